@@ -1,0 +1,16 @@
+// Latch-based clock gate on the sky130 integrated gating cell.
+module hsp_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_2 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
