@@ -1,0 +1,73 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
+
+# TESTBENCH
+BENCH_TOP := $(call design_words,.bench.top)
+BENCH_FILES := $(call design_words,.bench.files)
+BENCH_INCLUDES := $(call design_words,.bench.inc)
+BENCH_DEFINES := $(shell jq -r '.bench.defines // {} | if type == "object" then to_entries[] | "\(.key)=\(.value)" else .[] end' $(DESIGN_JSON) 2>/dev/null)
+BENCH_TIMESCALE := $(or $(call design_words,.bench.timescale),1ns/1ps)
+BENCH_PERIOD_NS := $(call design_words,.clocks[0].period_ns)
+BENCH_SEED ?= 1
+BENCH_TIMEOUT_S ?= 600
+
+# The runs are one line each, as plusargs; the workload run is the one named so, else the first.
+bench_runs = jq -r '.bench.plusargs[]' $(DESIGN_JSON)
+workload_run = jq -r '.bench.plusargs | map(select(test("workload"))) + . | .[0]' $(DESIGN_JSON)
+
+SKY130_MODELS = -DFUNCTIONAL -DUNIT_DELAY= \
+                -v $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+                -v $(SKY130_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                -v $(SKY130_REF)/sky130_sram_macros/verilog/$(SKY130_SRAM).v
+IHP_MODELS = -DFUNCTIONAL \
+             -v $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             -v $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             -v $(IHP_REF)/sg13g2_sram/verilog/$(IHP_SRAM).v \
+             -v $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: bench bench-ihp
+
+bench: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
+	$(call run_bench,build/sim/rtl,$(SKY130_MODELS) $(HSP_FILES),$(bench_runs),)
+
+# The netlist starts from X, with the cells' timing checks off.
+bench-ihp: $(DESIGN_JSON) $(IHP_DIR)/hsp.v $(BENCH_FILES)
+	$(call run_bench,build/sim/ihp,$(IHP_MODELS) $(IHP_DIR)/hsp.v,$(workload_run),-nospecify)
+
+# A run passes when the simulator exits 0 in time, its last line is BENCH PASS and no line says BENCH FAIL.
+define run_bench
+	@command -v jq > /dev/null || { echo "simulation: jq is needed to read $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(BENCH_TOP)" || { echo "simulation: no bench in $(DESIGN_JSON)"; exit 1; }
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES) $(BENCH_INCLUDES)) \
+	  $(addprefix -D,$(HSP_DEFINES) $(BENCH_DEFINES)) $(2) $(BENCH_FILES) > $(1)/files.f
+	@$(3) > $(1)/runs.txt
+	@test -s $(1)/runs.txt || { echo "simulation: no runs in $(DESIGN_JSON)"; exit 1; }
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	  timeout $(BENCH_TIMEOUT_S) poppy sim -f $(1)/files.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) $(4) \
+	    --seed $(BENCH_SEED) --threads $(THREADS) --cache build/sim/cache \
+	    $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$name.log 2> $(1)/$$name.err < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(1)/$$name.log)" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL" $(1)/$$name.log; then \
+	    echo "simulation: $$name passed"; \
+	  else \
+	    echo "simulation: $$name FAILED (exit $$status), see $(1)/$$name.log"; \
+	    grep -h -m 3 -E "BENCH FAIL|ERROR|Error" $(1)/$$name.log; grep -h -m 3 -i "error" $(1)/$$name.err; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep -h "^FIGURE" $(1)/$$name.log | sed 's/^/  /'; \
+	done < $(1)/runs.txt; \
+	test $$failed -eq 0
+endef
+
+# IHP REFERENCE
+# Run one step after another, so that no two use the threads at once.
+.PHONY: ihp-ref
+
+ihp-ref:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-ihp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-ihp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-ihp
