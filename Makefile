@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/sim.mk
+include tools/pnr.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/hsp.toml
+SIGNOFF_CORES ?= 8
+PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
+PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
+
+.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp
+
+all: synth place
+
+# CONTINUOUS INTEGRATION
+# Function first, then the layout through global placement, its equivalence and early sign-off,
+# the floorplan targets and the IHP reference.
+ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp
+	@echo "ci: every check passed"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,mutants
+
+ci-layout: synth
+	$(MAKE) --no-print-directory place
+
+ci-equiv: ci-layout
+	$(MAKE) --no-print-directory equiv-rtl NETLIST=$(PLACED_NETLIST)
+
+ci-early: ci-layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-early --early $(PLACED_DEF)
+
+ci-floorplan: ci-layout
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-selftest
+
+ci-ihp:
+	$(MAKE) --no-print-directory ihp-ref

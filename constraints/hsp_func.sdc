@@ -1,0 +1,69 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.375 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Functional mode holds the test pins low, so clock gates follow their enables, reset synchronizers are in use and scan_out is gated to 0
+set_case_analysis 0 [get_ports test_mode]
+# Scan flops take their functional data in this mode
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_in low outside shift, and no budget is given for it in this mode
+set_case_analysis 0 [get_ports scan_in*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {rst_n ring_rst_n rf_* ring_in_* scan_en test_mode scan_in*}]
+set_load 0.020 [all_outputs]
+set_load 0.030 [get_ports {ring_out_* scan_out*}]
+
+# SLEW
+# The SRAM's Liberty asks for 0.04 ns on its address and mask pins, which no cell meets. Its pins are
+# held to this limit instead, the cells' own at the slow corner.
+set_max_transition 1.5 [current_design]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so it is derated by 10% at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# CLK INTERFACE
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 5.0 [get_ports rf_*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rf_*]
+set_output_delay {*}$core_outside -max 6.25 [get_ports {iq_* ds_*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {iq_* ds_*}]
+
+# RING_CLK INTERFACE
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 18.0 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 18.0 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
+
+# CROSSINGS
+# ring_clk and clk are asynchronous, and every crossing goes through a synchronizer or a held handshake word, so crossing paths are bounded to one core period
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# As above, from clk into the ring domain
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Crossings have no hold relation between the two clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# As above, from clk into the ring domain
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ASYNCHRONOUS RESETS
+set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+# rst_n and ring_rst_n assert asynchronously and release through reset synchronizers, so their paths are bounded to one core period
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Reset release is timed by the synchronizers, so the raw ports have no removal check
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,0 +1,27 @@
+# SUPPLY NETS
+# Cells and SRAMs share one supply, so the macros' vccd1 and vssd1 join VPWR and VGND.
+add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^vssd1$}
+global_connect
+
+set_voltage_domain -name CORE -power VPWR -ground VGND
+
+# CORE GRID
+# met4 straps stop at the macros' halos. met5 straps run west to east over the whole die and end in
+# pins on both edges, where the chip's grid feeds the block.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# SRAM GRID
+# Each macro's met4 ring is joined to the met5 straps that cross it.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 \
+    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
