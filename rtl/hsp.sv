@@ -1,6 +1,6 @@
 // Harmonic subband processor for one receive line.
 module hsp #(
-  parameter int TAPS = 24
+  parameter int TAPS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
