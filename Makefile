@@ -5,6 +5,8 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/sim.mk
 include tools/pnr.mk
+include tools/scan.mk
+include tools/xcheck.mk
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/hsp.toml
@@ -22,11 +24,14 @@ all: synth place
 ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp
 	@echo "ci: every check passed"
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,mutants
+ci-function: synth
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory xcheck xcheck-selftest
 
 ci-layout: synth
 	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-check-selftest SCAN_NETLIST=$(PLACED_NETLIST)
 
 ci-equiv: ci-layout
 	$(MAKE) --no-print-directory equiv-rtl NETLIST=$(PLACED_NETLIST)

@@ -43,7 +43,7 @@ scan_in        in    8     shift      Scan chain inputs (chains 0 to 6 on clk, 7
 scan_out       out   8     shift      Scan chain outputs
 ============== ===== ===== ========== ==============================================================
 
-Every output is a register output. In a cycle where ``iq_valid`` is 0, ``iq_data``, ``iq_band`` and ``iq_line_start`` are 0. In a cycle where ``ds_valid`` is 0, ``ds_data`` and ``ds_band`` are 0. With ``scan_en`` at 0 the scan outputs are 0.
+Every output is a register output. In a cycle where ``iq_valid`` is 0, ``iq_data``, ``iq_band`` and ``iq_line_start`` are 0. In a cycle where ``ds_valid`` is 0, ``ds_data`` and ``ds_band`` are 0. With ``test_mode`` at 0 the scan outputs are 0.
 
 Input stream
 ============
