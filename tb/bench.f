@@ -1,0 +1,2 @@
+model/hsp_model.sv
+tb/hsp_tb.sv
