@@ -1,6 +1,6 @@
-=========================
+===========================
 HSP interface and behaviour
-=========================
+===========================
 
 The harmonic subband processor (``hsp``) takes the beamformed RF of one receive line pair, forms the pulse-inversion sum and difference, filters each into a complex subband decimated by two, and retunes each band's filter from the measured frequency downshift, zone by zone in depth. This note gives everything that is seen at the ports and registers. The testbench and the reference model are written from it.
 
@@ -163,24 +163,75 @@ Status      Meaning
 Registers
 ---------
 
-============ ======= ===== ============================================================= =========
-Address      Name    Access Fields                                                       Reset
-============ ======= ===== ============================================================= =========
-0x0000       ID      RO    [31:16] 0x4853, [15:8] 0x01, [7:0] TAPS                       0x485301xx
-0x0001       CTRL    RW    [0] HRETUNE harmonic retune enable, [1] FRETUNE fundamental   0
-0x0002       ZONE    RW    [7:0] Z. A written value below 16 is stored as 16, above 128   64
-                           as 128
-0x0003       SMOOTH  RW    [2:0] SHIFT, [12:8] FLOOR                                      0x0802
-0x0004       STATUS  W1C   [0] UNPAIRED_SECOND, [1] UNPAIRED_FIRST, [2] OUT_OF_SLOT,      0
-                           [3] ORPHAN, [4] LONG_LINE, [5] SHORT_FIRST
-0x0010       HCENTER RW    [11:0] CENTER of the harmonic band                             0
-0x0011       HSTART  RW    [11:0] START_EST, [21:16] START_SET                            0
-0x0012       HMAP    RW    [11:0] SET_BASE (signed), [18:16] SET_SHIFT                     0
-0x0013       HSTATE  RO    [11:0] latest S >>> 4, [21:16] set index, [24] shadow complete 0
-0x0020-0x23  F...          The same four registers for the fundamental band
-0x1000-0x13FF HLIB   RW    Harmonic library word ``16 s + k``: [15:0] Re(h[k]), [31:16] Im(h[k]) of set ``s``
-0x2000-0x23FF FLIB   RW    Fundamental library, the same layout
-============ ======= ===== ============================================================= =========
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 8 50 12
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x0000
+     - ID
+     - RO
+     - [31:16] 0x4853, [15:8] 0x01, [7:0] TAPS
+     - 0x485301, then TAPS
+   * - 0x0001
+     - CTRL
+     - RW
+     - [0] HRETUNE harmonic retune enable, [1] FRETUNE fundamental retune enable
+     - 0
+   * - 0x0002
+     - ZONE
+     - RW
+     - [7:0] Z. A written value below 16 is stored as 16, and above 128 as 128
+     - 64
+   * - 0x0003
+     - SMOOTH
+     - RW
+     - [2:0] SHIFT, [12:8] FLOOR
+     - 0x0802
+   * - 0x0004
+     - STATUS
+     - W1C
+     - [0] UNPAIRED_SECOND, [1] UNPAIRED_FIRST, [2] OUT_OF_SLOT, [3] ORPHAN, [4] LONG_LINE, [5] SHORT_FIRST
+     - 0
+   * - 0x0010
+     - HCENTER
+     - RW
+     - [11:0] CENTER of the harmonic band
+     - 0
+   * - 0x0011
+     - HSTART
+     - RW
+     - [11:0] START_EST, [21:16] START_SET
+     - 0
+   * - 0x0012
+     - HMAP
+     - RW
+     - [11:0] SET_BASE (signed), [18:16] SET_SHIFT
+     - 0
+   * - 0x0013
+     - HSTATE
+     - RO
+     - [11:0] latest S >>> 4, [21:16] set index, [24] shadow complete
+     - 0
+   * - 0x0020 to 0x0023
+     - FCENTER, FSTART, FMAP, FSTATE
+     - 
+     - The same four registers for the fundamental band
+     - 
+   * - 0x1000 to 0x13FF
+     - HLIB
+     - RW
+     - Harmonic library word ``16 s + k``: [15:0] Re(h[k]), [31:16] Im(h[k]) of set ``s``
+     - not reset
+   * - 0x2000 to 0x23FF
+     - FLIB
+     - RW
+     - Fundamental library, the same layout
+     - not reset
 
 Reserved bits read 0. Writes to read-only registers are ignored. A write of 1 to a ``STATUS`` bit clears it, and a bit that is set in the same cycle stays set. Library words ``k >= H`` of a set are stored but not used.
 

@@ -153,22 +153,22 @@ Eight chains are stitched by location after global placement, chains 0 to 6 on `
 Ports and budgets
 =================
 
-===== ============================================== ===== ===== ========= ===================
-Edge  Port                                           Dir   Width Clock     Budget
-===== ============================================== ===== ===== ========= ===================
-west  ``rf_data``                                    in    16    clk       input 5.0 ns
-west  ``rf_valid``, ``rf_line_start``, ``rf_polarity`` in    1     clk       input 5.0 ns
-east  ``iq_data``                                    out   32    clk       output 6.25 ns
-east  ``iq_valid``, ``iq_band``, ``iq_line_start``   out   1     clk       output 6.25 ns
-east  ``ds_data``                                    out   12    clk       output 6.25 ns
-east  ``ds_valid``, ``ds_band``                      out   1     clk       output 6.25 ns
-south ``clk``, ``rst_n``                             in    1
-south ``ring_clk``, ``ring_rst_n``                   in    1
-south ``ring_in_data``, ``ring_in_valid``            in    8, 1  ring_clk  input 18 ns
-south ``ring_out_data``, ``ring_out_valid``          out   8, 1  ring_clk  output 18 ns
-south ``scan_en``, ``test_mode``                     in    1               case analysis
-south ``scan_in``, ``scan_out``                      in/out 8    both      18 ns in shift
-===== ============================================== ===== ===== ========= ===================
+===== ================================================ ======= ===== ======== ==============
+Edge  Port                                             Dir     Width Clock    Budget
+===== ================================================ ======= ===== ======== ==============
+west  ``rf_data``                                      in      16    clk      input 5.0 ns
+west  ``rf_valid``, ``rf_line_start``, ``rf_polarity`` in      1     clk      input 5.0 ns
+east  ``iq_data``                                      out     32    clk      output 6.25 ns
+east  ``iq_valid``, ``iq_band``, ``iq_line_start``     out     1     clk      output 6.25 ns
+east  ``ds_data``                                      out     12    clk      output 6.25 ns
+east  ``ds_valid``, ``ds_band``                        out     1     clk      output 6.25 ns
+south ``clk``, ``rst_n``                               in      1
+south ``ring_clk``, ``ring_rst_n``                     in      1
+south ``ring_in_data``, ``ring_in_valid``              in      8, 1  ring_clk input 18 ns
+south ``ring_out_data``, ``ring_out_valid``            out     8, 1  ring_clk output 18 ns
+south ``scan_en``, ``test_mode``                       in      1              case analysis
+south ``scan_in``, ``scan_out``                        in, out 8     both     18 ns in shift
+===== ================================================ ======= ===== ======== ==============
 
 Budgets count from the mean clock arrival at the registers. Minimum delays are 0 ns. Data ports are driven by ``sky130_fd_sc_hd__buf_2`` and clocks by ``clkbuf_4``. Outputs drive 20 fF on the east edge and 30 fF on the south edge. Scan ports are budgeted like the ring ports, because the chip's test controller shares the ring's timing on the south edge.
 
