@@ -1118,6 +1118,9 @@ module hsp_tb;
     bit [31:0] new_value;
     bit [31:0] care;
     step = 0;
+    // The memories start with unknown contents, so the two library words are written first.
+    ring_write(library_address(0, 15, 14), 32'h0);
+    ring_write(library_address(1, 15, 14), 32'h0);
     for (offset = -2.0 * ring_period; offset <= 12.0 * ring_period; offset += clk_period) begin
       target = (step % 2 == 0) ? ADDR_ZONE : library_address(step % 4 == 1 ? 0 : 1, 15, 14);
       model.read_register(target, old_value, care);
