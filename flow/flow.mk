@@ -5,6 +5,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/hsp/base
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/hsp/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/hsp/base
 FLOW_CORES = 8
+# The kit's own extraction rules, the worst ones, which sign-off takes at the slow corner
+FLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # The netlist and SDC are taken in by hand, so later make calls keep the stages that are up to date.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -13,11 +15,14 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	NUM_CORES=$(FLOW_CORES) \
+	RCX_RULES=$(FLOW_RCX_RULES) \
 	$(PNR_FLOW_VARS) \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-platform floorplan place place-image check-floorplan check-floorplan-selftest
+.PHONY: flow-platform floorplan place place-image check-floorplan check-floorplan-selftest cts route final layout-image \
+	flow-clean signoff own-checks own-checks-selftest check-clock check-clock-selftest \
+	check-outline check-outline-selftest check-ir check-ir-selftest
 
 # PLATFORM
 $(FLOW_PLATFORM)/config.mk: flow/platform.tcl
@@ -33,21 +38,46 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	cp $(NETLIST) $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/hsp_func.sdc
+$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/hsp_layout.sdc constraints/hsp_func.sdc
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp constraints/hsp_func.sdc $@
+	cp constraints/hsp_layout.sdc $@
 
 FLOW_INPUTS = $(FLOW_PLATFORM)/config.mk $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# STAGE SCRIPTS
+# The stock flow rebuilds a stage only for a newer database. A changed setting or hook script drops
+# the stage that reads it and every later one, so the next call starts there.
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/short_rows.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/detail_place.tcl flow/port_buffers.tcl flow/tie_padding.tcl
+CTS_SCRIPTS = flow/cts_start.tcl flow/clock_gates.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS = flow/antennas.tcl
+
+$(FLOW_RESULTS)/.floorplan_scripts: $(FLOORPLAN_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[2-6]_*
+	touch $@
+
+$(FLOW_RESULTS)/.place_scripts: $(PLACE_SCRIPTS) $(FLOW_RESULTS)/.floorplan_scripts
+	rm -f $(FLOW_RESULTS)/[3-6]_*
+	touch $@
+
+$(FLOW_RESULTS)/.cts_scripts: $(CTS_SCRIPTS) $(FLOW_RESULTS)/.place_scripts
+	rm -f $(FLOW_RESULTS)/[4-6]_*
+	touch $@
+
+$(FLOW_RESULTS)/.route_scripts: $(ROUTE_SCRIPTS) $(FLOW_RESULTS)/.cts_scripts
+	rm -f $(FLOW_RESULTS)/[5-6]_*
+	touch $@
+
 # FLOORPLAN
-floorplan: $(FLOW_INPUTS)
+floorplan: $(FLOW_INPUTS) $(FLOW_RESULTS)/.floorplan_scripts
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb
 
 # PLACE
 # Global placement ends with the scan stitch. The database is then held to the constraints of both
 # modes, the macros' slots and the supply, and written as DEF for other tools.
-place: $(FLOW_INPUTS)
+place: $(FLOW_INPUTS) $(FLOW_RESULTS)/.place_scripts
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb
 	rm -f $(FLOW_REPORTS)/3_3_checks.rpt
 	cd $(FLOW_WORK) && HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) \
@@ -61,6 +91,27 @@ place: $(FLOW_INPUTS)
 place-image: $(FLOW_RESULTS)/3_3_place_gp.def
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen HSP_DEF=$(CURDIR)/$< \
 		HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_IMAGE=$(CURDIR)/$(FLOW_REPORTS)/3_3_place_gp.png \
+		openroad -no_init -no_splash -exit $(CURDIR)/flow/image.tcl
+
+# CLOCK TREE
+cts: $(FLOW_INPUTS) $(FLOW_RESULTS)/.cts_scripts
+	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/4_cts.odb
+
+# ROUTE
+route: $(FLOW_INPUTS) $(FLOW_RESULTS)/.route_scripts
+	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/5_route.odb
+
+# FINAL
+# The block's pin shapes are streamed on the pin datatype alone, so they are copied to the drawing
+# datatype, where the wires that end on them are checked.
+final: $(FLOW_INPUTS) $(FLOW_RESULTS)/.route_scripts
+	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/6_final.gds $(CURDIR)/$(FLOW_RESULTS)/6_final.v
+	klayout -b -r flow/gds_pins.py -rd source=$(FLOW_RESULTS)/6_1_merged.gds -rd gds=$(FLOW_RESULTS)/6_final.gds
+
+# The picture for the documents is kept under 300 KB.
+layout-image: $(FLOW_RESULTS)/6_final.def
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen HSP_DEF=$(CURDIR)/$< HSP_RESOLUTION=4 \
+		HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_IMAGE=$(CURDIR)/doc/layout.png \
 		openroad -no_init -no_splash -exit $(CURDIR)/flow/image.tcl
 
 # FLOORPLAN AND SCAN TARGETS
@@ -79,3 +130,58 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	else \
 		cat $(CURDIR)/$(FLOW_LOGS)/check_floorplan_selftest.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
+
+# OWN SIGN-OFF CHECKS
+# Each reads the final layout or the sign-off report, and each has a bad input under tests/cases
+# that it must fail on.
+FINAL_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_ROOT=$(CURDIR) HSP_CONFIG=$(CURDIR)/flow/config.mk
+CLOCK_CHECK_ENV = $(FINAL_CHECK_ENV) HSP_SDC=constraints/hsp_func.sdc HSP_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
+	HSP_LIBS="$(CURDIR)/$(FLOW_PLATFORM)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/$(FLOW_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
+SIGNOFF_REPORT = build/signoff/hsp/report.json
+
+check-clock:
+	cd $(FLOW_WORK) && $(CLOCK_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_clock.tcl
+
+check-outline:
+	cd $(FLOW_WORK) && $(FINAL_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl
+
+check-ir:
+	python3 signoff/check_ir.py $(SIGNOFF_REPORT)
+
+own-checks:
+	$(MAKE) --no-print-directory -k check-clock check-outline check-ir
+
+# expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
+expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
+	for pattern in $(2); do grep -q "FAIL $$pattern" $(1) || { cat $(1); echo "did not fail on $$pattern"; exit 1; }; done; \
+	echo "failed on the bad input as it should: $(2)"
+
+check-clock-selftest:
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_clock_selftest.log,insertion port_skew,\
+		$(CLOCK_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/clock_slow_leaf.tcl $(PNR_RUN) $(CURDIR)/flow/check_clock.tcl)
+
+check-outline-selftest:
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_outline_selftest.log,outline aspect,\
+		$(FINAL_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/outline_stretched.tcl $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_utilization_selftest.log,utilization,\
+		$(FINAL_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/band_overfilled.tcl $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl)
+
+check-ir-selftest:
+	mkdir -p $(FLOW_LOGS)
+	$(call expect_failure,$(FLOW_LOGS)/check_ir_selftest.log,ir_share,python3 signoff/check_ir.py tests/cases/ir_over_share.json)
+
+own-checks-selftest: check-clock-selftest check-outline-selftest check-ir-selftest
+
+# SIGN-OFF
+# The layout is rebuilt from the committed files, then judged by the sign-off command and our own
+# checks. A failing sign-off still runs the own checks before make stops.
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLATFORM)
+
+signoff:
+	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
+	$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0

@@ -101,3 +101,13 @@ foreach line [split [read_text $sram_dir/lef/$sram.lef] "\n"] {
     }
 }
 write_text $target/sram/$sram.lef [join $kept "\n"]
+
+# STREAM-OUT MAP
+# The stock map has no entries for metal fill, which would otherwise stream to layers of its own.
+set layer_map [read_text $target/sky130hd.lyt]
+set fill_entries {}
+foreach {metal number} {met1 68 met2 69 met3 70 met4 71 met5 72} {
+    lappend fill_entries "'$metal.FILL : $number/28'"
+}
+regsub {(<layer-map>layer_map\()('areaid)} $layer_map "\\1[join $fill_entries {;}];\\2" layer_map
+write_text $target/sky130hd.lyt $layer_map
