@@ -1,12 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-include tools/synth.mk
-include tools/eqcheck.mk
-include tools/sim.mk
-include tools/pnr.mk
-include tools/scan.mk
-include tools/xcheck.mk
+include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/hsp.toml
