@@ -149,7 +149,7 @@ check-ir:
 	python3 signoff/check_ir.py $(SIGNOFF_REPORT)
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-outline check-ir
+	$(MAKE) --no-print-directory -k check-clock check-outline check-ir xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
