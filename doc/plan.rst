@@ -61,6 +61,11 @@ TAPS   Cells        Registers    Cell area (um2)
 
 The first synthesis at the planned 24 taps gave 46,737 cells, 28% over the plan's estimate. The filter slices came out larger than estimated (about 970 cells each with their coefficient registers), and the kept registers add about 5%.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit d81f5b1, with ``TAPS`` at 16, once the first full layout had been signed off with it. Later RTL changes need a reason from a report, a review or a failing test. The outline was frozen with it from the cell area measured at placement, 400,733 um2 with scan flops over a band of 111 rows (301.92 um, 869,649 um2 open to placement), which is 46.1%, the row count nearest 45%. The die is 2930.2 x 1156.0 um, 3,387,311 um2, at 2.53:1 (run 004). The sign-off configuration holds the die area to it as a goal.
+
 Memories
 ========
 
