@@ -9,6 +9,7 @@ the adjusted capacity, and DRC counts the router's markers and the kit deck's ma
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC       Area (um2)
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
+000   2026-12-22 fa54817    placement  +0.82     0     n/a       n/a        n/a       400,101
 001   2026-12-22 fa54817*   sign-off   +0.399    0     +0.136    5          0 / 0     413,943
 002   2026-12-22 d81f5b1*   sign-off   +0.929    0     +0.135    not kept   0 / 0     420,159
 003   2026-12-22 059a142*   sign-off   +0.448    0     +0.135    15         0 / 0     415,756
