@@ -7,7 +7,7 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
 
 BUFFERS = re.compile(r"(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$")
-INVERTERS = re.compile(r"(inv|clkinv|clkinvlp)_\d+$")
+INVERTERS = re.compile(r"(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOPS = re.compile(r"s(e)?df\w*_\d+$")
 CLOCK_GATES = re.compile(r"s?dlclkp_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "CO", "S"}
