@@ -37,6 +37,7 @@ ci-early: ci-layout
 ci-floorplan: ci-layout
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
+	$(MAKE) --no-print-directory check-place-selftest
 
 ci-ihp:
 	$(MAKE) --no-print-directory ihp-ref

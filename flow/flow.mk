@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-platform floorplan place place-image check-floorplan check-floorplan-selftest cts route final layout-image \
+.PHONY: flow-platform floorplan place place-image check-floorplan check-floorplan-selftest check-place-selftest cts route final layout-image \
 	flow-clean signoff own-checks own-checks-selftest check-clock check-clock-selftest \
 	check-outline check-outline-selftest check-ir check-ir-selftest
 
@@ -113,6 +113,13 @@ layout-image: $(FLOW_RESULTS)/6_final.def
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen HSP_DEF=$(CURDIR)/$< HSP_RESOLUTION=4 \
 		HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_IMAGE=$(CURDIR)/doc/layout.png \
 		openroad -no_init -no_splash -exit $(CURDIR)/flow/image.tcl
+
+# The placement checks must fail on constraints that name a port the block does not have.
+check-place-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(FLOW_LOGS)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_place_selftest.log,sdc:,\
+		HSP_DB=$(CURDIR)/$< HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_SDC=$(CURDIR)/tests/cases/sdc_unmatched.sdc \
+		HSP_REPORT=$(CURDIR)/$(FLOW_LOGS)/check_place_selftest.rpt $(PNR_RUN) $(CURDIR)/flow/check_place.tcl)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
