@@ -53,7 +53,7 @@ A sample is taken in every cycle in which ``rf_valid`` is 1 and the core is out 
 - A sample with ``rf_line_start`` at 1 starts a line. ``rf_polarity`` gives its kind. It is accepted when it comes two or more cycles after the previous taken sample.
 - A sample with ``rf_line_start`` at 0 continues the open line. It is accepted when it comes exactly two cycles after the line's previous sample and the line holds fewer than 4096 samples. ``rf_polarity`` is ignored.
 - A line is open from its first sample. It closes in the cycle two after its last sample when that cycle does not continue it (``rf_valid`` at 0, or a new line start), or right after its 4096th sample.
-- A sample that comes one cycle after a taken sample is dropped and sets ``OUT_OF_SLOT``. A continuing sample with no open line, or with a gap other than two cycles, is dropped and sets ``ORPHAN``. A continuing sample after the 4096th is dropped and sets ``LONG_LINE``.
+- A sample that comes one cycle after a taken sample is dropped and sets ``OUT_OF_SLOT``. A dropped sample still counts as taken, so a sample one cycle after it is dropped too. A continuing sample with no open line, or with a gap other than two cycles, is dropped and sets ``ORPHAN``. A continuing sample in the slot two cycles after a line's 4096th sample is dropped and sets ``LONG_LINE``, and later ones set ``ORPHAN``.
 
 Pairing
 -------
@@ -130,7 +130,7 @@ The chip's blocks form a ring. Each block passes every byte from ``ring_in_data`
 Frames
 ------
 
-A frame is eight bytes with ``ring_in_valid`` at 1 in eight consecutive cycles. Frames may follow each other without a gap. A cycle with ``ring_in_valid`` at 0 ends a frame in progress, and a partial frame is forwarded but has no effect.
+A frame is eight bytes with ``ring_in_valid`` at 1 in eight consecutive cycles. Frames may follow each other without a gap. A cycle with ``ring_in_valid`` at 0 ends a frame in progress. A partial frame is forwarded, with its header changed as for a whole frame, but has no effect. While ``ring_out_valid`` is 0, ``ring_out_data`` is not defined, except in reset.
 
 ==== ================= =============================================================
 Byte Field             Content
