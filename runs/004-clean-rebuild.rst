@@ -7,7 +7,7 @@ sign-off run and our own checks, in 16 minutes on 8 threads. This time the kit's
 were run on the metal fill too.
 
 The layout came out the same as in run 003, to the last figure, and sign-off passed every check.
-The gatesim failure of run 003 had been mended in the RTL and bench in the meantime. The record
+The gatesim failure of run 003 had been mended in the bench in the meantime: the reset sweep now writes its library words before it reads them, since gate-level runs start the memories with random contents. The record
 check compared the run with the figures that run 003 wrote into the record file::
 
     PASS  drc          3 of 3 items passed, 800 s

@@ -14,6 +14,7 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 002   2026-12-22 d81f5b1*   sign-off   +0.929    0     +0.135    not kept   0 / 0     420,159
 003   2026-12-22 059a142*   sign-off   +0.448    0     +0.135    15         0 / 0     415,756
 004   2026-12-23 cc7f292*   sign-off   +0.448    0     +0.135    15         0 / 0     415,756
+005   2026-12-23 2bcb09d    sign-off   +0.448    0     +0.135    15         0 / 0     415,756
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
 \* The commit checked out, with the flow changes of the run not yet committed. The run's record
