@@ -6,26 +6,26 @@
 
 ## Status
 
-The block is signed off: `make signoff` from a clean layout folder gave **SIGNOFF PASS** (run 004, on the flow of commit 0ebcbce; the RTL is frozen at d81f5b1). The project's own checks (clock insertion, port skew, outline, utilization, IR share, scan shift through every chain, four-state reset) pass on the same layout. The IHP reference of the same commit is proved equal to the RTL outside the macros and passes the sustained workload.
+The block is signed off: `make signoff` from a clean layout folder gave **SIGNOFF PASS** (run 005, on commit 2bcb09d; the RTL is frozen at d81f5b1). The figures below are from that run, and `signoff/excerpts/run-005.txt` holds the report's verdict lines and main figures. The project's own checks (clock insertion, port skew, outline, utilization, IR share, scan shift through every chain, four-state reset) pass on the same layout. The IHP reference of the same commit is proved equal to the RTL outside the macros and passes the sustained workload.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), ss 1.60 V 100 C | setup slack +0.448 ns (func), +1.542 ns (shift) | sign-off, run 004 |
-| Hold | at ff and ss | +0.135 ns at ff, +0.548 ns at ss | sign-off, run 004 |
+| Core clock | 80 MHz (12.5 ns), ss 1.60 V 100 C | setup slack +0.448 ns (func), +1.542 ns (shift) | sign-off, run 005 |
+| Hold | at ff and ss | +0.135 ns at ff, +0.548 ns at ss | sign-off, run 005 |
 | Clock insertion delay | at most 3.5 ns at ss | 3.121 ns mean, 3.328 ns latest register | sign-off; own check |
-| Port budgets, skew at port registers | 5.0 / 6.25 / 18 ns | met; port skew 0.062 ns | sign-off, run 004 |
+| Port budgets, skew at port registers | 5.0 / 6.25 / 18 ns | met; port skew 0.062 ns | sign-off, run 005 |
 | Static IR drop | 2% per rail (1% block share) | 0.203% | sign-off; own check |
-| Routing layers | signals met1 to met4, met5 power | met5 signal wire 0 um | sign-off, run 004 |
-| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna faults | sign-off, run 004 |
+| Routing layers | signals met1 to met4, met5 power | met5 signal wire 0 um | sign-off, run 005 |
+| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna faults | sign-off, run 005 |
 | Throughput | 1 sample every 2 cycles | 2.000 cycles per sample | bench workload |
 | Output latency | at most 20 cycles | 15 cycles | bench workload |
 | Retune latency | at most 28 cycles | 27 (bound seen at the ports; 21 by design) | bench workload |
-| Placed cells | about 37,000 | 39,384 placed, 36,386 synthesized | sign-off, run 004 |
+| Placed cells | about 37,000 | 39,384 placed, 36,386 synthesized | sign-off, run 005 |
 | Starting utilization | 45% | 46.1% over the band at placement | own check |
 | Outline | about 2:1, west to east | 2930.2 x 1156.0 um, 3.39 mm2, 2.53:1 | own check |
-| Coverage | 90% lines and branches | 100% lines, 99.3% branches | sign-off, run 004 |
-| Mutants | 85% and 70% caught | 93.3% (28 of 30), 95% in control (19 of 20) | sign-off, run 004 |
-| Power at workload | (no limit) | 56.4 mW, 33.8 mW of it in the macros | sign-off, run 004 |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches | sign-off, run 005 |
+| Mutants | 85% and 70% caught | 93.3% (28 of 30), 95% in control (19 of 20) | sign-off, run 005 |
+| Power at workload | (no limit) | 56.4 mW, 33.8 mW of it in the macros | sign-off, run 005 |
 
 ### Open items and known weaknesses
 
@@ -36,6 +36,7 @@ The block is signed off: `make signoff` from a clean layout folder gave **SIGNOF
 - The bench sees the retune latency only as a bound at the ports (27 of 28 cycles). A retune that is late within the loop's margin would pass.
 - Three mutants survive: lost resets of `u_combine.cmb_zone_last` and `u_f_acorr.trail`, whose registers take known values within the minimum reset, and an inverted valid in the fundamental band's term of `iq_line_start`, which is 1 only in cycles where the harmonic term is 1. No test within the specification reaches them.
 - The bench does not check the exact cycle at which a register write lands, the data bytes of refused frames, a library rewrite that meets a burst on the same set (the specification allows a mix), or function with the clock gates open in test mode.
+- The sign-off command's RTL check proves 17,344 of 18,404 compare points of the final netlist and rests on 20,000 random cycles for the other 1,060, mostly multiplier partial products. Its equivalence check against the synthesized netlist is a full proof, and CI proves the placed netlist equal to the RTL with the equivalence tool (`tools/README.rst`).
 - Global routing ends 15 tracks over its adjusted capacity on a few edges that still have free tracks. Detailed routing is clean. Magic's full rule deck was not run.
 
 ## Documents
@@ -45,7 +46,7 @@ The block is signed off: `make signoff` from a clean layout folder gave **SIGNOF
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
 - `doc/integration.rst`: the hand-off views and the port note from IHP SG13G2.
 - `runs/`: the table of layout runs and a record of each run that decided something.
-- `signoff/excerpts/`: short excerpts of the sign-off report.
+- `signoff/excerpts/`: excerpts of the sign-off report.
 - `tools/README.rst`: the tools that run each step, their versions and their make targets.
 
 ## Building
