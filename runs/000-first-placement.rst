@@ -9,7 +9,7 @@ The flow was then taken through global placement on the designed floorplan at 12
     worst slack max 0.80
     tns max 0.00
 
-The issue's bound was a worst setup slack no worse than -0.63 ns (5% of the period), so no RTL change was needed for timing. The synthesis estimate had shown -3.49 ns on the autocorrelator's accumulate at 24 taps, by ideal clocks and unbuffered fan-out. The layout's repair of those nets left no such path.
+Our bound for this stage was a worst setup slack no worse than -0.63 ns (5% of the period), so no RTL change was needed for timing. The synthesis estimate had shown -3.49 ns on the autocorrelator's accumulate at 24 taps, by ideal clocks and unbuffered fan-out. The layout's repair of those nets left no such path.
 
 ======================= ============== ==============
 Figure                  commit fa54817 commit 0ebcbce
