@@ -165,7 +165,6 @@ package hsp_model_pkg;
     bit [2:0]  smooth_shift;
     bit [4:0]  floor_exp;
     bit [5:0]  status;
-    bit [5:0]  status_loose;
     bit [11:0] center[2];
     bit [11:0] start_est[2];
     bit [5:0]  start_set[2];
@@ -255,7 +254,6 @@ package hsp_model_pkg;
       smooth_shift = 3'd2;
       floor_exp = 5'd8;
       status = '0;
-      status_loose = '0;
       register_loose.delete();
       for (int b = 0; b < 2; b++) begin
         center[b] = '0;
@@ -333,10 +331,7 @@ package hsp_model_pkg;
           smooth_shift = value[2:0];
           floor_exp = value[12:8];
         end
-        16'h0004: begin
-          status = status & ~value[5:0];
-          status_loose = status_loose & ~value[5:0];
-        end
+        16'h0004: status = status & ~value[5:0];
         16'h0010, 16'h0020: center[address[5]] = value[11:0];
         16'h0011, 16'h0021: begin
           start_est[address[5]] = value[11:0];
@@ -369,10 +364,7 @@ package hsp_model_pkg;
         16'h0001: value = {30'd0, retune};
         16'h0002: value = {24'd0, zone};
         16'h0003: value = {19'd0, floor_exp, 5'd0, smooth_shift};
-        16'h0004: begin
-          value = {26'd0, status};
-          care = care & ~{26'd0, status_loose};
-        end
+        16'h0004: value = {26'd0, status};
         16'h0010, 16'h0020: value = {20'd0, center[address[5]]};
         16'h0011, 16'h0021: value = {10'd0, start_set[address[5]], 4'd0, start_est[address[5]]};
         16'h0012, 16'h0022: value = {13'd0, set_shift[address[5]], 4'd0, set_base[address[5]]};
@@ -430,10 +422,6 @@ package hsp_model_pkg;
         add_sample(cycle, data);
       end else if (after_full && cycle - line_previous == 2) begin
         status[LONG_LINE] = 1'b1;
-        status_loose[ORPHAN] = 1'b1;
-      end else if (after_full) begin
-        status[ORPHAN] = 1'b1;
-        status_loose[LONG_LINE] = 1'b1;
       end else begin
         status[ORPHAN] = 1'b1;
       end

@@ -29,9 +29,8 @@ module hsp_tb;
   // RING BYTE CHECKS
   localparam int CHECK_IDLE     = 0;
   localparam int CHECK_EXACT    = 1;
-  localparam int CHECK_EITHER   = 2;
-  localparam int CHECK_DEFERRED = 3;
-  localparam int CHECK_STATUS   = 4;
+  localparam int CHECK_DEFERRED = 2;
+  localparam int CHECK_STATUS   = 3;
 
   localparam int STATUS_LOST    = -1;
   localparam int STATUS_PARTIAL = -2;
@@ -250,12 +249,10 @@ module hsp_tb;
     bit       valid;
     bit [7:0] data;
     int       tag;
-    int       length;
   } ring_byte_t;
 
   typedef struct {
     int        tag;
-    int        length;
     bit [7:0]  in_byte[8];
     bit [7:0]  out_byte[8];
     real       in_time[8];
@@ -285,7 +282,6 @@ module hsp_tb;
   int         out_serial = -1;
   int         out_position = 0;
   bit [7:0]   out_value = '0;
-  bit [7:0]   out_other = '0;
 
   // access in progress and read-hold register
   real        access_time = -1.0e9;
@@ -322,7 +318,6 @@ module hsp_tb;
     end else begin
       item.valid = 1'b0;
       item.tag = -1;
-      item.length = 0;
     end
     if (!item.valid) item.data = 8'(random32());
     ring_in_valid = item.valid;
@@ -348,7 +343,6 @@ module hsp_tb;
     if (frame_position == 0) begin
       frame = '{default: 0};
       frame.tag = item.tag;
-      frame.length = item.length;
       header = item.data;
       frame.op = header[7:6];
       frame.target = !header[5] && header[3:0] == 4'd0 && (header[7:6] == OP_WRITE || header[7:6] == OP_READ);
@@ -366,10 +360,6 @@ module hsp_tb;
       header = item.data;
       if (frames[current_serial].target) out_value = header | 8'h20;
       else if (!header[5] && header[3:0] != 4'd0) out_value = {header[7:4], header[3:0] - 4'd1};
-      if (frames[current_serial].length < 8) begin
-        out_other = header;
-        out_check = CHECK_EITHER;
-      end
     end else if (frame_position >= 3 && frames[current_serial].target) begin
       out_check = (frame_position == 7) ? CHECK_STATUS : CHECK_DEFERRED;
     end
@@ -403,10 +393,6 @@ module hsp_tb;
         if (ring_out_data !== out_value)
           fail($sformatf("ring byte %0d: expected %h, seen %h", out_position, out_value, ring_out_data));
         if (out_position == 7) finish_frame(out_serial, int'(ring_out_data));
-      end
-      CHECK_EITHER: begin
-        if (ring_out_data !== out_value && ring_out_data !== out_other)
-          fail($sformatf("ring header of a partial frame: expected %h or %h, seen %h", out_value, out_other, ring_out_data));
       end
       CHECK_STATUS: evaluate_target(out_serial);
       default: ;
@@ -929,14 +915,12 @@ module hsp_tb;
       item.valid = 1'b1;
       item.data = bytes[i];
       item.tag = tag;
-      item.length = length;
       ring_queue.push_back(item);
     end
     for (int i = 0; i < gap; i++) begin
       item.valid = 1'b0;
       item.data = '0;
       item.tag = -1;
-      item.length = 0;
       ring_queue.push_back(item);
     end
     return tag;
@@ -1250,6 +1234,63 @@ module hsp_tb;
 
   // TEST: LINES
 
+  // A stray sample in the slot after a second-line sample pushes the next sample out of its slot too,
+  // so the line closes there with its pushed zero, and the samples after it are orphans. A stray line
+  // start must not open a first line, which would take those samples.
+  task automatic out_of_slot_in_line(input int accepted, input bit stray_start);
+    int first[$];
+    int second[$];
+    int words_before;
+    make_pair(SIGNAL_ECHO, 60, 60, 0.2, first, second);
+    clear_status();
+    sync_core();
+    words_before = words_checked;
+    push_line(1'b0, first);
+    push_line(1'b1, second[0:accepted - 1]);
+    void'(stimulus.pop_back());
+    push_sample(stray_start, 1'b0, 16'h7FFF);
+    push_sample(1'b0, 1'b1, second[accepted]);
+    if (stray_start) push_sample(1'b0, 1'b0, second[accepted + 1]);
+    push_idle(1);
+    for (int n = accepted + 2; n < accepted + 5; n++) begin
+      push_sample(1'b0, 1'b0, second[n]);
+      push_idle(1);
+    end
+    wait_quiet();
+    if (words_checked - words_before != accepted + 1)
+      fail($sformatf("second line cut after %0d samples gave %0d words", accepted, words_checked - words_before));
+    check_status(6'b001100, "out-of-slot sample in a second line");
+    clear_status();
+    push_pair(SIGNAL_RANDOM, 30, 30, 0.0);
+    wait_quiet();
+    check_status(6'b000000, "pair after an out-of-slot sample");
+  endtask
+
+  // The continuing sample in the slot after a full second line meets the line's pushed zero.
+  task automatic long_second_line();
+    int first[$];
+    int second[$];
+    int words_before;
+    make_pair(SIGNAL_RANDOM, LINE_MAX, LINE_MAX, 0.0, first, second);
+    clear_status();
+    sync_core();
+    words_before = words_checked;
+    push_line(1'b0, first);
+    push_line(1'b1, second);
+    push_sample(1'b0, 1'b0, 16'h2222);
+    push_idle(1);
+    wait_quiet();
+    if (words_checked - words_before != LINE_MAX + 1)
+      fail($sformatf("full second line gave %0d words", words_checked - words_before));
+    check_status(6'b010000, "continuing sample in the slot after a full line");
+    clear_status();
+    push_sample(1'b0, 1'b1, 16'h3333);
+    push_idle(1);
+    wait_quiet();
+    check_status(6'b001000, "later continuing sample after a full line");
+    clear_status();
+  endtask
+
   task automatic test_lines();
     setup_library(16);
     set_smooth(1, 8);
@@ -1282,6 +1323,11 @@ module hsp_tb;
     check_status(6'b100000, "lines");
     check_state("lines");
     if (latency_max != 15) fail($sformatf("largest latency %0d cycles", latency_max));
+
+    // input errors in a second line
+    out_of_slot_in_line(41, 1'b0);
+    out_of_slot_in_line(26, 1'b1);
+    long_second_line();
   endtask
 
   // TEST: SHORT LINES AND A CORE RESET IN A LIBRARY BURST
@@ -1400,11 +1446,14 @@ module hsp_tb;
     end
     check_registers("after writes to unused addresses");
 
-    // partial frames have no effect
+    // partial frames change the header and perform no access
     for (int length = 1; length < 8; length++) begin
       send_frame({OP_WRITE, 6'd0}, ADDR_CTRL, 32'h0, 8'h00, length, 2, status, data);
       if (status != STATUS_PARTIAL) fail("partial frame seen whole");
       send_frame({OP_READ, 6'd0}, ADDR_SMOOTH, 32'h0, 8'h00, length, 1, status, data);
+      send_frame({OP_WRITE, 2'b00, 4'(length)}, ADDR_ZONE, 32'd40, 8'h00, length, 1, status, data);
+      send_frame({OP_WRITE, 6'd0}, ADDR_ZONE, 32'd40, 8'h00, length, 1, status, data);
+      check_address(ADDR_ZONE, "partial write to ZONE");
     end
     check_registers("after partial frames");
     foreign_frames(15);
@@ -1545,15 +1594,17 @@ module hsp_tb;
     check_status(6'b001000, "ORPHAN");
     clear_status();
 
-    // a continuing sample after the 4096th
+    // continuing samples after the 4096th, in its next slot and the one after
     make_pair(SIGNAL_RANDOM, 4096, 30, 0.0, first, second);
     sync_core();
     push_line(1'b0, first);
     push_sample(1'b0, 1'b0, 16'h2222);
     push_idle(1);
+    push_sample(1'b0, 1'b0, 16'h3333);
+    push_idle(1);
     push_line(1'b1, second);
     wait_quiet();
-    check_status(6'b010000, "LONG_LINE");
+    check_status(6'b011000, "LONG_LINE and ORPHAN");
     clear_status();
   endtask
 
