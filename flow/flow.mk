@@ -22,7 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: flow-platform floorplan place place-image check-floorplan check-floorplan-selftest check-place-selftest cts route final layout-image \
 	flow-clean signoff own-checks own-checks-selftest check-clock check-clock-selftest \
-	check-outline check-outline-selftest check-ir check-ir-selftest
+	check-outline check-outline-selftest check-ir check-ir-selftest check-clock-cells check-clock-cells-selftest
 
 # PLATFORM
 $(FLOW_PLATFORM)/config.mk: flow/platform.tcl
@@ -152,11 +152,14 @@ check-clock:
 check-outline:
 	cd $(FLOW_WORK) && $(FINAL_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl
 
+check-clock-cells:
+	python3 flow/check_clock_cells.py $(FLOW_RESULTS)/6_final.v
+
 check-ir:
 	python3 signoff/check_ir.py $(SIGNOFF_REPORT)
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-outline check-ir xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-ir xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
@@ -173,11 +176,17 @@ check-outline-selftest:
 	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_utilization_selftest.log,utilization,\
 		$(FINAL_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/band_overfilled.tcl $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl)
 
+check-clock-cells-selftest:
+	mkdir -p $(FLOW_LOGS)
+	sed -f tests/cases/clock_data_buffer.sed $(FLOW_RESULTS)/6_final.v > $(FLOW_LOGS)/clock_data_buffer.v
+	$(call expect_failure,$(FLOW_LOGS)/check_clock_cells_selftest.log,clock_cells,python3 flow/check_clock_cells.py $(FLOW_LOGS)/clock_data_buffer.v)
+
 check-ir-selftest:
 	mkdir -p $(FLOW_LOGS)
 	$(call expect_failure,$(FLOW_LOGS)/check_ir_selftest.log,ir_share,python3 signoff/check_ir.py tests/cases/ir_over_share.json)
 
-own-checks-selftest: check-clock-selftest check-outline-selftest check-ir-selftest
+own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-ir-selftest
+	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # SIGN-OFF
 # The layout is rebuilt from the committed files, then judged by the sign-off command and our own
@@ -190,5 +199,5 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
-	$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	$(MAKE) --no-print-directory own-checks own-checks-selftest; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
