@@ -6,13 +6,14 @@
 
 ## Status
 
-The block is signed off: `make signoff` from a clean layout folder gave **SIGNOFF PASS** (run 005, on commit 2bcb09d; the RTL is frozen at d81f5b1). The figures below are from that run, and `signoff/excerpts/run-005.txt` holds the report's verdict lines and main figures. The project's own checks (clock insertion, port skew, outline, utilization, IR share, scan shift through every chain, four-state reset) pass on the same layout. The IHP reference of the same commit is proved equal to the RTL outside the macros and passes the sustained workload.
+The block is signed off: `make signoff` from a clean layout folder gave **SIGNOFF PASS** (run 005, on commit 2bcb09d; the RTL is frozen at d81f5b1). The figures below are from that run, and `signoff/excerpts/run-005.txt` holds the report's verdict lines and main figures. The project's own checks (clock insertion, port skew, clock cells, outline, utilization, IR share, scan shift through every chain, four-state reset) pass on the same layout, and each fails on its bad input. The IHP reference of the same commit is proved equal to the RTL outside the macros and passes the sustained workload.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 80 MHz (12.5 ns), ss 1.60 V 100 C | setup slack +0.448 ns (func), +1.542 ns (shift) | sign-off, run 005 |
 | Hold | at ff and ss | +0.135 ns at ff, +0.548 ns at ss | sign-off, run 005 |
 | Clock insertion delay | at most 3.5 ns at ss | 3.121 ns mean, 3.328 ns latest register | sign-off; own check |
+| Clock cells | clock buffers, inverters and gating cells only | 268 clkbuf_16, 387 clkbuf_8, 100 sdlclkp | own check, run 005 layout |
 | Port budgets, skew at port registers | 5.0 / 6.25 / 18 ns | met; port skew 0.062 ns | sign-off, run 005 |
 | Static IR drop | 2% per rail (1% block share) | 0.203% | sign-off; own check |
 | Routing layers | signals met1 to met4, met5 power | met5 signal wire 0 um | sign-off, run 005 |
