@@ -147,7 +147,7 @@ Clock         Port       Period                           Holds
 - A synchronized core-in-reset flag makes ``hsp_ring`` refuse frames for this block while the core is in reset.
 - Minimum reset length. A reset must be seen by the other domain's two-stage synchronizer (up to 3 cycles of that clock) and must hold long enough for the cleared toggle to pass the synchronizer behind it (another 3). With ``ring_clk`` the slower clock, 6 ``ring_clk`` cycles suffice, and the specification asks for 8 (320 ns) to leave margin.
 - Clock gates (``hsp_clock_gate``: ``sky130_fd_sc_hd__sdlclkp_*``, IHP ``sg13g2_slgcp_1``) enable the delay lines, coefficient registers, accumulators and register file. Their test enable is ``test_mode``.
-- Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells. The flow's platform is made by a script from the installed sky130hd platform that only removes cells.
+- Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells. The flow's platform is made by a script from the installed sky130hd platform that only removes cells (the low-power and delay clock cells). Beside that it maps the fill layers in the copied stream-out map, and makes run-time copies of the SRAM's Liberty without its 0.04 ns pin slew limit and of its LEF with an antenna gate area on each input. The kit's own files and decks are used unchanged.
 - Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, and the reset synchronizers are bypassed.
 
 Scan
