@@ -33,7 +33,7 @@ The block is signed off: `make signoff` from a clean layout folder gave **SIGNOF
 - Two locked limits misstate the requirement and stand in `signoff/pending`: the planned size of 74,000 cells (the requirement asks for about 37,000) and a 2% drop for the block, which is the whole budget of the chip and block together. Our check holds the block to 1%.
 - The outline is 2.53:1, not 2:1. The macro rows set the width, and a 2:1 outline would need about 0.9 mm2 of cells at 45% (plan, section Floorplan).
 - Placed cells are 39,384. 16 taps is the smallest setting the requirement accepts, so the count cannot come nearer 37,000.
-- The SRAM has only a typical Liberty view. Timing through it rests on a derate by the kit's own slow and fast cell ratios and is an estimate.
+- The SRAM has only a typical Liberty view. Timing through it rests on a derate by the kit's own slow and fast cell ratios and is an estimate. Its setup checks are derated at ss, but its hold checks keep the typical view's (negative) values, because the sign-off command takes any hold derate below 1 as easing the check.
 - The bench sees the retune latency only as a bound at the ports (27 of 28 cycles). A retune that is late within the loop's margin would pass.
 - Three mutants survive: lost resets of `u_combine.cmb_zone_last` and `u_f_acorr.trail`, whose registers take known values within the minimum reset, and an inverted valid in the fundamental band's term of `iq_line_start`, which is 1 only in cycles where the harmonic term is 1. No test within the specification reaches them.
 - The bench does not check the exact cycle at which a register write lands, the data bytes of refused frames, a library rewrite that meets a burst on the same set (the specification allows a mix), or function with the clock gates open in test mode.
