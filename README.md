@@ -56,7 +56,7 @@ The project needs the installed PDK (`$PDK_ROOT` with sky130A and ihp-sg13g2), O
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which CI runs through `.ci/run` (about 10 minutes) |
+| `make ci` | the test command, which CI runs through `.ci/run` (about 4 minutes on 15 cores) |
 | `make synth` | synthesis for sky130hd into `build/synth/hsp.v` |
 | `make place` | floorplan, power grid, scan swap, global placement and scan stitch, with checks |
 | `make final` | clock tree, routing, fill and GDS |
