@@ -17,7 +17,7 @@ all: synth place
 # Function first, then the layout through global placement, its equivalence and early sign-off,
 # the floorplan targets and the IHP reference.
 ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
