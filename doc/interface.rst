@@ -8,7 +8,7 @@ Conventions
 ===========
 
 - Cycle ``k`` of a clock is the period that ends with its rising edge ``k``. A value "in cycle k" is driven during that period and captured at edge ``k``. A register "loaded at edge k" shows its new value in cycle ``k+1``.
-- ``TAPS`` is the number of filter taps per band (even, 16 to 28). This build uses 24. ``H = TAPS/2``.
+- ``TAPS`` is the number of filter taps per band (even, 16 to 28). This build uses 16. ``H = TAPS/2``.
 - Samples, coefficients and results are two's complement. ``>>>`` is an arithmetic (floor) right shift. ``sat16(v)`` clamps ``v`` to [-32768, 32767].
 - Depth ``n`` counts the samples of a line from 0.
 
@@ -113,7 +113,7 @@ At each zone end the band computes, in this order:
 5. Smoothing. ``S`` is a 16-bit signed value with 4 fraction bits. ``Sp`` is ``S`` after the band's previous zone of the same line, or ``START_EST * 16`` for the line's zone 0. For a quiet zone ``S = Sp``. Otherwise ``S = Sp + (((E * 16) - Sp) >>> SHIFT)``, computed in 17 bits.
 6. Output. ``ds_data = S >>> 4`` (12 bits), with ``ds_valid`` at 1 and ``ds_band`` giving the band, in cycle ``c + 24``.
 7. Set index. For a quiet zone the band's set index is kept. Otherwise ``D = (S >>> 4) - SET_BASE`` (13 bits), and the index is 0 when ``D < 0``, else ``min(D >>> SET_SHIFT, 63)``.
-8. Library read. When the zone is not quiet and the band's retune enable is 1 at the time, the band reads set ``index`` from its library (words ``16 * index + k``). The burst writes the shadow words at edges ``c + 27`` to ``c + 26 + H``, so the flag is set ``13 + H`` cycles after the zone end (25 at 24 taps).
+8. Library read. When the zone is not quiet and the band's retune enable is 1 at the time, the band reads set ``index`` from its library (words ``16 * index + k``). The burst writes the shadow words at edges ``c + 27`` to ``c + 26 + H``, so the flag is set ``13 + H`` cycles after the zone end (21 at 16 taps).
 
 With samples every second cycle and ``Z >= 16``, a zone's set is active from the first word of the zone after next, at every zone size.
 

@@ -122,14 +122,14 @@ leading-zero count, normalizing shift                               2
 CORDIC, 12 iterations at two a cycle                                6
 estimate and smoothing                                              1
 set index and first library address                                 1
-library reads, one word a cycle (``H = TAPS/2``)                    12
+library reads, one word a cycle (``H = TAPS/2``)                    8
 wrapper read register, distribution register, shadow write          3
-total at 24 taps (``13 + H``)                                       25
+total at 16 taps (``13 + H``)                                       21
 =================================================================== ======
 
-The loop must also close for the shortest band zone, 8 band samples (Z = 16, or the short zones of Z = 17). The zone's last band sample is multiplied 7 cycles before its zone end (Q one cycle after I, the multiplier's second stage, two tree stages, rounding, and the two-stage lag multiply-accumulate). The first sample of the zone after next is multiplied 18 input samples, or 36 cycles, after that sample. That leaves 29 cycles from zone end to that multiply. The swap takes one of them and the shadow must be stable one before it, so the retune may take 27 cycles. At 24 taps it takes 25 (2 cycles of margin), and at 28 taps 27, so ``TAPS`` is capped at 28.
+The loop must also close for the shortest band zone, 8 band samples (Z = 16, or the short zones of Z = 17). The zone's last band sample is multiplied 7 cycles before its zone end (Q one cycle after I, the multiplier's second stage, two tree stages, rounding, and the two-stage lag multiply-accumulate). The first sample of the zone after next is multiplied 18 input samples, or 36 cycles, after that sample. That leaves 29 cycles from zone end to that multiply. The swap takes one of them and the shadow must be stable one before it, so the retune may take 27 cycles. At the 16 taps of this build it takes 21 (6 cycles of margin), at 24 taps 25, and at 28 taps 27, so ``TAPS`` is capped at 28.
 
-The start of a pair reloads the start set. Its burst starts one cycle after the first line's first sample and writes the last shadow word ``4 + H`` cycles after it, so a first line of ``H/2`` samples or more (6 at 24 taps) has the start set ready for the next second line.
+The start of a pair reloads the start set. Its burst starts one cycle after the first line's first sample and writes the last shadow word ``4 + H`` cycles after it, so a first line of ``H/2`` samples or more (4 at 16 taps) has the start set ready for the next second line.
 
 Clocks, resets and modes
 ========================
