@@ -120,7 +120,7 @@ With samples every second cycle and ``Z >= 16``, a zone's set is active from the
 Start of a pair
 ---------------
 
-When a first line starts (its first sample in cycle ``f``), each band's set index is set to ``START_SET`` at edge ``f + 1``, and the shadow-complete flag is cleared. A burst of that band that is running or waiting is abandoned. When the band's retune enable is 1, the band reads ``START_SET`` at once, writing the shadow at edges ``f + 5`` to ``f + 4 + H``. So the start set is active for the whole next second line when the first line holds at least ``H/2`` samples and the second line follows without a gap. After a shorter first line it is swapped in at the first boundary that finds it complete. Zone estimates still in progress when a first line starts are completed and output, and update the set index, but they read nothing from the library. Where such an estimate writes the set index on edge ``f + 1`` itself, the order is free: either index may stand in ``xSTATE``, and neither changes which sets are read, since the start set is read from ``START_SET``.
+When a first line starts (its first sample in cycle ``f``), each band's set index is set to ``START_SET`` at edge ``f + 1``, and the shadow-complete flag is cleared. A burst of that band that is running or waiting is abandoned. When the band's retune enable is 1, the band reads ``START_SET`` at once, writing the shadow at edges ``f + 5`` to ``f + 4 + H``. So the start set is active for the whole next second line when the first line holds at least ``H/2`` samples and the second line follows without a gap. After a shorter first line it is swapped in at the first boundary that finds it complete. Zone estimates still in progress when a first line starts are completed and output, and update the set index, but they read nothing from the library. Where such an estimate writes the set index on edge ``f + 1`` itself, the order is free: either index may stand in ``HSTATE`` or ``FSTATE``, and neither changes which sets are read, since the start set is read from ``START_SET``.
 
 Register ring
 =============
