@@ -39,9 +39,9 @@ for port in CLOCK_PORTS:
         failures += 1
         continue
     seen = set()
-    todo = [port]
-    while todo:
-        net = todo.pop()
+    frontier = [port]
+    while frontier:
+        net = frontier.pop()
         if net in seen:
             continue
         seen.add(net)
@@ -53,7 +53,7 @@ for port in CLOCK_PORTS:
             if not ALLOWED.match(cell):
                 print(f"FAIL clock_cells: {name} ({cell}) on the clock network of {port}")
                 failures += 1
-            todo.extend(out for pin_name, out in pins_of[name][1] if pin_name in OUTPUTS)
+            frontier.extend(out for pin_name, out in pins_of[name][1] if pin_name in OUTPUTS)
 
 summary = ", ".join(f"{count} {cell.split('__')[1]}" for cell, count in sorted(kinds.items()))
 if failures:
