@@ -38,6 +38,7 @@ The block is signed off: `make signoff` from a clean layout folder gave **SIGNOF
 - Three mutants survive: lost resets of `u_combine.cmb_zone_last` and `u_f_acorr.trail`, whose registers take known values within the minimum reset, and an inverted valid in the fundamental band's term of `iq_line_start`, which is 1 only in cycles where the harmonic term is 1. No test within the specification reaches them.
 - The bench does not check the exact cycle at which a register write lands, the data bytes of refused frames, a library rewrite that meets a burst on the same set (the specification allows a mix), or function with the clock gates open in test mode.
 - The sign-off command's RTL check proves 17,344 of 18,404 compare points of the final netlist and rests on 20,000 random cycles for the other 1,060, mostly multiplier partial products. Its equivalence check against the synthesized netlist is a full proof, and CI proves the placed netlist equal to the RTL with the equivalence tool (`tools/README.rst`).
+- No ECO stage was written, because the routed database had no violation left to fix.
 - Global routing ends 15 tracks over its adjusted capacity on a few edges that still have free tracks. Detailed routing is clean. Magic's full rule deck was not run.
 
 ## Documents
