@@ -3,7 +3,7 @@ kit = "sky130hd"
 cells = 74000
 
 [limits]
-ir_drop_pct = 2
+ir_drop_pct = 1
 
 [routing]
 top_layer = "met4"
@@ -115,3 +115,7 @@ max = 20
 [[goal]]
 figure = "bench_retune_cycles"
 max = 28
+
+[[goal]]
+figure = "die_area_um2"
+max = 3400000

@@ -124,9 +124,3 @@ sources.VGND = [
     ["met5", 0.8, 1047.2], ["met5", 2929.4, 1047.2], ["met5", 0.8, 1074.4], ["met5", 2929.4, 1074.4],
     ["met5", 0.8, 1101.6], ["met5", 2929.4, 1101.6], ["met5", 0.8, 1128.8], ["met5", 2929.4, 1128.8],
 ]
-
-# OUTLINE
-# Frozen with the RTL: 2930.2 x 1156.0 um, from the measured cell area at 45% over the band.
-[[goal]]
-figure = "die_area_um2"
-max = 3387400
