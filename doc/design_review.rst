@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +61,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - S1
      - Each line starts with the deepest zone's set and smoothing state
      - moderate
-     - Start estimate and start set per band; each first line reloads b the start set, and zone 0 smooths from the start estimate
-     - ench ``pairs``
+     - Start estimate and start set per band; each first line reloads the start set, and zone 0 smooths from the start estimate
+     - bench ``pairs``
    * - S2
      - One domain's reset clears handshake flops that feed running logic in the other domain, inside its setup window
      - serious
@@ -83,3 +83,53 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - moderate
      - Macros derated by the kit's own slow and fast cell ratios (2.11 and 0.64) on top of OCV
      - sign-off timing
+   * - F1
+     - The first outline, two rows of four flat macros, is 2,930.2 x 1,156.0 um, 2.53:1 against the requirement's about 2:1
+     - serious
+     - Each row holds three flat macros and one turned one, at opposite corners; 2,575.84 um wide; die area within the frozen 3,400,000 um2 goal
+     - own outline check (aspect 1.9 to 2.1); sign-off ``goals``
+   * - F2
+     - The plan named one ring side of each net for a turned macro, which read as an asymmetric ring; placed by it, the north-east macro would meet no met5 strap
+     - serious
+     - The plan states both ring sides at each short end (2.23 and 5.63 um in); met5 pitch 27.56 um; the north-east macro stands a whole number of pitches above the south-west one
+     - floorplan check (via rows over each turned macro); sign-off ``grid`` and ``ir``
+   * - F3
+     - A turned macro's met4 long-edge pins lie on a vertical edge and its met3 side pins on a horizontal one, so the router may find no access
+     - serious
+     - Pins reached by a via on the pin; judged at the first detailed route
+     - router's pin access in detailed routing; sign-off ``routing`` and ``drc``
+   * - F4
+     - Clock insertion may reach the 3.5 ns limit: the first 427 um from ``clk`` run up a gap with no rows, and the farthest registers are about 2 mm away
+     - serious
+     - Tree of clkbuf_8 and clkbuf_16 with its skew bounded; latency read at each trial tree
+     - own insertion check (latest register at most 3.5 ns); sign-off ``clocks``
+   * - F5
+     - The outline changed after the RTL freeze
+     - moderate
+     - The die area stays frozen (goal 3,400,000 um2); the outline was redrawn within it, and the plan's RTL freeze section says so
+     - sign-off ``goals``
+   * - F6
+     - Pins facing a gap were miscounted (28), and met4 straps in the gaps take routing tracks
+     - minor
+     - 27 pins counted from the macro's LEF; the straps' cost (about 4 of 32 met4 tracks) stated
+     - global route of each trial
+   * - F7
+     - A line-buffer bit's two macro pins (south-west turned macro and its flat neighbour) stand up to 1 mm apart, and the fast-corner derate of the macro's hold checks eases a positive hold
+     - moderate
+     - Read register between the pins; the macro's hold times are negative, so the constraints scale them by the fast ratio, which tightens them; an own check times every SRAM input's hold with the requirement not below zero
+     - sign-off timing; own SRAM hold check
+   * - F8
+     - Port-1 tie-offs and flat macros' pins without a halo
+     - minor
+     - Ties routed in strips and gaps from band cells; flat macros' band edges unchanged from the first layout, which routed
+     - sign-off ``routing``, ``antenna`` and ``drc``
+   * - F9
+     - The turned macros' read data pins that face a gap drive more than the macro's 27.6 fF limit before any buffer can stand (23 pins at the first placement)
+     - serious
+     - Short rows under a soft blockage in the gap beside each turned macro's port-0 edge, where repair buffers stand
+     - sign-off ``electrical``
+   * - F10
+     - The narrowed band ends are necks: logic placed there overflowed global routing at the south-west macro's corner (34 tracks)
+     - serious
+     - Die three rows taller within the area goal; past a 250 um port strip the ends take repair buffers only; wider halo on the turned macros; small soft keep-outs at the gap mouths
+     - global route of each trial (runs 006 to 008)

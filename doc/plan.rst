@@ -59,12 +59,14 @@ TAPS   Cells        Registers    Cell area (um2)
 28     53,069       8,764        528,279
 ====== ============ ============ ================
 
-The first synthesis at the planned 24 taps gave 46,737 cells, 28% over the plan's estimate. The filter slices came out larger than estimated (about 970 cells each with their coefficient registers), and the kept registers add about 5%.
+The first synthesis at the planned 24 taps gave 46,737 cells, 28% over the plan's estimate. The table's slope, about 1,300 cells a tap, is a third more than the estimate's 980, and the kept registers add about 5%.
+
+The size target is this count, about 37,000 placed cells, and each run reports its own figure. The specification's limits plan 74,000 cells. That figure is the basis of the sign-off size check, not the target: it is set at twice the estimate, because synthesis settings alone move the count by about half.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit d81f5b1, with ``TAPS`` at 16, once the first full layout had been signed off with it. Later RTL changes need a reason from a report, a review or a failing test. The outline was frozen with it from the cell area measured at placement, 400,733 um2 with scan flops over a band of 111 rows (301.92 um, 869,649 um2 open to placement), which is 46.1%, the row count nearest 45%. The die is 2930.2 x 1156.0 um, 3,387,311 um2, at 2.53:1 (run 004). The sign-off configuration holds the die area to it as a goal.
+The RTL was frozen at commit d81f5b1, with ``TAPS`` at 16, once the first full layout had been signed off with it. Later RTL changes need a reason from a report, a review or a failing test. The die area was frozen with it from the cell area measured at placement, 400,733 um2 with scan flops (run 004). The first outline at that area was 2930.2 x 1156.0 um, 3,387,311 um2, at 2.53:1. The specification's limits hold the die area to 3,400,000 um2 as a goal, and the outline was then redrawn at 2:1 within it (see Floorplan).
 
 Memories
 ========
@@ -180,21 +182,61 @@ Budgets count from the mean clock arrival at the registers. Minimum delays are 0
 Floorplan
 =========
 
-- Two rows of four macros, along the north and south edges, face a central logic band that runs west to east. Port 0's 70 pins on the macro's bottom edge face the band, and its 10 side pins face a gap between two macros.
-- Slots from west to east: north N1 MY, N2 R0, N3 MY, N4 R0, and south S1 R180, S2 MX, S3 R180, S4 MX. Each pair shares gap 1 or gap 3 for its side pins. Gap 2 in the middle is left for port 1's tie-offs and, in the south row, the clock.
-- ``u_lbuf_ram0`` takes N1 and N2, ``u_lbuf_ram1`` S1 and S2, next to the input logic. The harmonic library takes N3 and N4 and the fundamental library S3 and S4. The harmonic filter sits in the north half of the band and the fundamental filter in the south half, each next to its library, with the output logic at the east end.
-- The gaps (about 60 um) and the end slivers are blocked for placement, because logic placed between SRAMs overflows global routing. A routing-only strip of about 10 um lies between each macro row and the die edge.
-- Input pins are on the west edge within the band's height, output pins on the east edge, and the clock, ring and scan pins in the gaps of the south row, with ``clk`` at the middle gap.
+The eight macros stand in two rows along the north and south edges and face a central logic band that runs west to east. Each row holds three flat macros and one macro turned by 90 degrees, and the two turned macros sit at opposite corners, north-east and south-west. Their 683 um height reaches into the band from opposite ends, so the band is full height in the middle and narrows to about 158 um at each end.
+
+======== ============================ ================ =========================================
+Slot     Macro                        Orientation      Side pins face
+======== ============================ ================ =========================================
+S1       ``u_lbuf_ram1.u_macro_lo``   MYR90 (turned)   band, on the macro's north edge
+S2       ``u_lbuf_ram1.u_macro_hi``   R180             gap S2-S3
+S3       ``u_flib_ram.u_macro_lo``    MX               gap S2-S3
+S4       ``u_flib_ram.u_macro_hi``    MX               gap S3-S4
+N1       ``u_lbuf_ram0.u_macro_lo``   MY               gap N1-N2
+N2       ``u_lbuf_ram0.u_macro_hi``   MY               gap N2-N3
+N3       ``u_hlib_ram.u_macro_lo``    R0               gap N2-N3
+N4       ``u_hlib_ram.u_macro_hi``    MXR90 (turned)   band, on the macro's south edge
+======== ============================ ================ =========================================
+
+- Slots run from west to east in each row. The north row and the south row map onto each other by a turn of the die through 180 degrees.
+- Port 0 has 70 pins on the macro's long bottom edge (two address bits, mask, write and read data), beside two of port 1's address bits, and 10 side pins near one end of a short edge (``clk0``, ``csb0``, ``web0`` and seven address bits). The long-edge pins are met4 and the side pins met3. Every flat macro turns port 0 to the band. A turned macro turns port 0 to the east (S1) or west (N4), along its neighbour's gap and the band end. Its pins beyond 272 um from the side-pin end (``din0[28]`` to ``din0[31]``, ``dout0[11]`` to ``dout0[31]`` and the two port-1 bits, 27 in all) then face the 30 um gap beside it and are routed through that gap into the band. The rest, with ``addr0``, ``wmask0`` and the side pins, face the band end directly.
+- On a turned macro the met4 long-edge pins lie on a vertical edge and the met3 side pins on a horizontal one, so each is reached by a via on the pin rather than along its own layer. The router's pin access is judged at the first detailed route of the new floorplan.
+- The line buffer is next to the input logic at the west end, so a line-buffer macro takes the turned south-west slot. Its read data leaves after the falling edge and is registered in the wrapper at the next rising edge. That path had 2.7 ns of slack at ss in the first layout. Both macros of the wrapper feed one read register, so on the new floorplan a bit's two pins (S1's east edge and S2's north edge) stand up to about 1 mm apart, and the register sits between them. That costs up to about 0.8 ns at ss, within the slack, and sign-off timing shows it.
+- The harmonic library takes N3 and N4 and the fundamental library S3 and S4, each next to its filter, and the output logic sits at the east end. A library's burst runs from the wrapper's read register to a distribution register and on to the shadow registers, all three inside the band, so the turned slot N4 changes only the wire from the macro to the read register.
+- Port 1 is tied inactive, and its pins face the die edge. The tie-offs are routed in the edge strips and the gaps.
+- Gaps are 30 um wide. The gap beside a turned macro carries its 27 long-edge pins, the middle gaps carry the side pins of two macros, and the outer gap those of one. Gaps, edge strips and the die edge beyond each macro row hold no rows. The band keeps a 10 um placement halo around the turned macros, where their port-0 and side pins enter the band. The flat macros have none, as in the first layout, whose band rows started at the macro edge and routed.
+- Input pins (``rf_*``) are on the west edge within the band's narrowed west end, and output pins (``iq_*``, ``ds_*``) on the east edge within its narrowed east end, about 150 um each, on met3 at 0.68 um pitch. ``clk``, ``rst_n``, the test pins and scan chains 0 to 6 are in the south row's middle gap, and the ring pins with chain 7 in its eastern gap. The gap beside the turned south-west macro carries no pins, because its own pins fill it.
 
 Outline
 -------
 
-The macro is 683.1 x 416.54 um. Four macros and three 60 um gaps set the width at about 4 x 683.1 + 3 x 60 = 2,912 um, plus the end slivers, so about 2,930 um. Utilization is standard-cell area (synthesized, with scan flops) over the area open to placement, the band, and starts at 45%. At the estimated 0.5 mm2 of cells the band is 0.5 / 0.45 / 2.93 = 380 um high, and the outline is 2 x (416.5 + 10) + 380 = about 1,240 um high, 3.6 mm2 at 2.4:1. A 2:1 outline would need about 0.9 mm2 of cells at 45%. We keep 45%, because taps, buffers and the tree add 7 to 10 points and a band near 70% will not route on four layers, and we report the aspect ratio that results. The outline is frozen at RTL freeze from the measured cell area.
+The macro is 683.1 x 416.54 um. A row holds three flat macros and one turned macro, 3 x 683.1 + 416.54 = 2,465.84 um, and three 30 um gaps and two 10 um edge strips bring the width to 2,575.84 um. Utilization is standard-cell area (synthesized, with scan flops, at placement) over the area open to placement, and starts at 45%. The band is the die height less two macro rows and their strips, on the row grid (2.72 um). The turned macros take a corner of it each, 426.5 x 283 um with their halo and strip. Run 004 placed 400,733 um2 of cells, so the band must hold about 890,000 um2.
+
+======================= ========================= ========================
+Figure                  Paper (no rows, no halo)  Drawn
+======================= ========================= ========================
+Die                     2,575.8 x 1,288 um        2,575.84 x 1,296.16 um
+Aspect                  2.00:1                    1.99:1
+Die area                3.32 mm2                  3,338,701 um2
+Band height             435 um                    162 rows, 440.64 um
+Corner intrusions       2 x 416.5 x 266.6 um      2 x 436.5 x 283.2 um (halo, strip)
+Area open to placement  0.899 mm2                 888,382 um2
+Utilization at 400,733  44.6%                     45.1%
+======================= ========================= ========================
+
+- The paper figures of a 1,288 um die give 46.0% once the band is cut to whole rows and the turned macros keep their halo, so the die is three rows taller. The aspect stays within 1.9 to 2.1 and the area within the 3,400,000 um2 goal.
+- The turned macros sit 7.15 um further from their edges than the flat ones, so that both meet the met5 straps in step (see Power).
+- We keep 45%, because taps, repair buffers and the tree add 7 to 10 points, and the first layout showed 15 tracks of global-route overflow at about 48% final utilization on four layers.
+- The first outline, two rows of four flat macros with 60 um gaps, was 2,930.2 x 1,156 um at 2.53:1. A 2:1 die of that width would be 4.29 mm2, over the area goal, at 22% utilization, and with 30 um gaps four flat macros still take 2,842 um.
 
 Power
 -----
 
-The grid has met1 rails, met4 straps off the macros and met5 straps west to east over everything, joined to each macro's met4 ring. The block is fed at the met5 strap ends on the west and east edges, where the chip's grid joins, and these are the sources of the drop analysis. Each macro counts 2 mW. The chip is a hierarchy of its top and four copies of this block, and their static drops add. The requirement allows 2% per rail in all, so we share it out: 1% for this block, from its strap ends to its cells, and 1% for the chip's grid from the bumps to those strap ends. The specification's limits give the block 2%, the whole budget, and a configuration cannot tighten a locked limit. A check of our own therefore holds the sign-off run's ``ir_drop_pct`` to 1%, and the item stands in the pending list until the limits are corrected.
+The grid has met1 rails, met4 straps off the macros and met5 straps west to east over everything. The block is fed at the met5 strap ends on the west and east edges, where the chip's grid joins, and these are the sources of the drop analysis. Each macro counts 2 mW. The chip is a hierarchy of its top and four copies of this block, and their static drops add. The requirement allows 2% per rail in all, so we share it out: 1% for this block, from its strap ends to its cells, and 1% for the chip's grid from the bumps to those strap ends. The specification's limits hold the block to its 1%.
+
+- A flat macro's ring has vertical met4 sides, which every met5 strap crosses.
+- A turned macro's met4 ring sides run west to east, in line with the met5 straps. Each short end has a ground side 2.23 um and a supply side 5.63 um inside the macro's edge, so the lower ground side lies 2.23 um above the lower edge and the upper supply side 677.47 um above it, 675.24 um apart. The ring is the same in both turned orientations. The met5 pitch is therefore 27.56 um (24.5 x 27.56 = 675.22, 20 nm short, which the 1.6 um straps absorb), with ground straps on the odd half pitches, so that one ground strap lies along the lower ground side and one supply strap along the upper supply side of each turned macro, joined over their whole 407 um length. The grid's offset is taken from the south-west macro's place, and the north-east macro is placed a whole number of pitches above it.
+- The met4 straps of the band keep 2 um from the macros, so they stop short of the turned macros' ends and do not touch their rings. They also run in the gaps, where they join nothing but take about 4 of the 32 met4 tracks.
+- Each turned macro is joined by one ground and one supply via row 407 to 414 um long (254 and 258 cuts). Each flat macro has 15 crossings a net.
 
 Signals use met1 to met4, and met5 carries only power. Clock insertion delay must be at most 3.5 ns at the slow corner, with the macros' clock pins balanced to the flops' mean.
 

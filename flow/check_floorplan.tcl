@@ -6,6 +6,7 @@ if {[info exists env(HSP_EDIT)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set failures 0
 
 proc fail {topic text} {
@@ -18,185 +19,507 @@ proc pass {topic text} {
     puts "PASS $topic: $text"
 }
 
+proc stop {} {
+    upvar #0 failures failures
+    puts "check_floorplan: $failures check(s) failed"
+    exit 1
+}
+
 proc microns {value} {
     upvar #0 dbu dbu
     format %.2f [expr {$value / double($dbu)}]
 }
 
-proc overlap {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-    set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
-    if {$width <= 0 || $height <= 0} { return 0 }
-    expr {double($width) * $height}
+proc square_microns {value} {
+    upvar #0 dbu dbu
+    format %.0f [expr {$value / double($dbu) / $dbu}]
 }
 
+# GEOMETRY
+# Boxes are lists {x0 y0 x1 y1} in database units.
 proc box {object} {
     set shape [$object getBBox]
     list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
 }
 
-# Utilization target
-set target_pct 45.0
-set tolerance_pct 3.0
+proc where {area} {
+    lassign $area x0 y0 x1 y1
+    return "([microns $x0] [microns $y0] [microns $x1] [microns $y1])"
+}
+
+proc intersect {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set x0 [expr {max($ax0, $bx0)}]
+    set y0 [expr {max($ay0, $by0)}]
+    set x1 [expr {min($ax1, $bx1)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$x1 <= $x0 || $y1 <= $y0} { return {} }
+    list $x0 $y0 $x1 $y1
+}
+
+proc area {areas} {
+    set sum 0.0
+    foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        set sum [expr {$sum + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    return $sum
+}
+
+proc overlap {a b} {
+    set common [intersect $a $b]
+    if {$common eq ""} { return 0.0 }
+    area [list $common]
+}
+
+# The parts of a region that no cover reaches, on a grid cut at every cover edge
+proc uncovered {region covers} {
+    lassign $region x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    set clipped {}
+    foreach cover $covers {
+        set common [intersect $region $cover]
+        if {$common eq ""} continue
+        lappend clipped $common
+        lassign $common cx0 cy0 cx1 cy1
+        lappend xs $cx0 $cx1
+        lappend ys $cy0 $cy1
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set pieces {}
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set left [lindex $xs [expr {$i - 1}]]
+        set right [lindex $xs $i]
+        for {set j 1} {$j < [llength $ys]} {incr j} {
+            set bottom [lindex $ys [expr {$j - 1}]]
+            set top [lindex $ys $j]
+            set covered 0
+            foreach common $clipped {
+                lassign $common cx0 cy0 cx1 cy1
+                if {$cx0 <= $left && $right <= $cx1 && $cy0 <= $bottom && $top <= $cy1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} { lappend pieces [list $left $bottom $right $top] }
+        }
+    }
+    return $pieces
+}
+
+proc extent {areas} {
+    set x0 [tcl::mathfunc::min {*}[lmap area $areas { lindex $area 0 }]]
+    set y0 [tcl::mathfunc::min {*}[lmap area $areas { lindex $area 1 }]]
+    set x1 [tcl::mathfunc::max {*}[lmap area $areas { lindex $area 2 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap area $areas { lindex $area 3 }]]
+    list $x0 $y0 $x1 $y1
+}
+
+proc by_left {a b} {
+    expr {[lindex [box $a] 0] - [lindex [box $b] 0]}
+}
+
+# SETTINGS
+set channel [open $env(HSP_CONFIG) r]
+set settings [read $channel]
+close $channel
+
+proc setting {name {default ""}} {
+    upvar #0 settings settings env env
+    if {[regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(\\S+)\\s*$" $settings -> value]} {
+        return $value
+    }
+    if {[info exists env($name)]} { return $env($name) }
+    if {$default ne ""} { return $default }
+    fail settings "$name is not set in $env(HSP_CONFIG)"
+    stop
+}
+
+proc to_dbu {value} {
+    upvar #0 dbu dbu
+    expr {round($value * $dbu)}
+}
+
+set strip [to_dbu [setting HSP_EDGE_STRIP]]
+set halo [to_dbu [setting HSP_MACRO_HALO]]
+set port_strip [to_dbu [setting HSP_PORT_STRIP 0]]
+set edge_keepout [to_dbu [setting HSP_EDGE_KEEPOUT 0]]
+
+# OUTLINE
+# The specification's die-area goal, and the 2:1 outline of the plan with the long axis west to east
+set aspect_range {1.9 2.1}
+set die_area_limit 3400000.0
+
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set text [format "%s x %s um, %.2f:1 west to east" [microns [$die dx]] [microns [$die dy]] $aspect]
+if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
+    fail aspect "$text, outside [join $aspect_range { to }]:1"
+} else {
+    pass aspect "$text, within [join $aspect_range { to }]:1"
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+if {$die_area > $die_area_limit} {
+    fail area [format "die %.0f um2, over %.0f um2" $die_area $die_area_limit]
+} else {
+    pass area [format "die %.0f um2, at most %.0f um2" $die_area $die_area_limit]
+}
 
 # MACRO SLOTS
-# Slots and orientations as the plan gives them, from west to east in each row.
+# Per slot, from west to east in each row: the macro, its orientation, and the edges that its port-0
+# pins and its side pins face, as the plan's floorplan table gives them.
 set expected_slots {
-    u_lbuf_ram0.u_macro_lo {N1 MY}
-    u_lbuf_ram0.u_macro_hi {N2 R0}
-    u_hlib_ram.u_macro_lo  {N3 MY}
-    u_hlib_ram.u_macro_hi  {N4 R0}
-    u_lbuf_ram1.u_macro_lo {S1 R180}
-    u_lbuf_ram1.u_macro_hi {S2 MX}
-    u_flib_ram.u_macro_lo  {S3 R180}
-    u_flib_ram.u_macro_hi  {S4 MX}
+    S1 {u_lbuf_ram1.u_macro_lo MYR90 east north}
+    S2 {u_lbuf_ram1.u_macro_hi R180 north east}
+    S3 {u_flib_ram.u_macro_lo MX north west}
+    S4 {u_flib_ram.u_macro_hi MX north west}
+    N1 {u_lbuf_ram0.u_macro_lo MY south east}
+    N2 {u_lbuf_ram0.u_macro_hi MY south east}
+    N3 {u_hlib_ram.u_macro_lo R0 south west}
+    N4 {u_hlib_ram.u_macro_hi MXR90 west south}
 }
+set turned_orientations {R90 R270 MXR90 MYR90}
+
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set rows_of_macros [dict create N {} S {}]
+set macro_rows [dict create S {} N {}]
+set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    set side [expr {[lindex [box $inst] 1] > $die_middle ? "N" : "S"}]
-    dict lappend rows_of_macros $side $inst
+    lassign [box $inst] x0 y0 x1 y1
+    dict lappend macro_rows [expr {$y0 + $y1 > 2 * $die_middle ? "N" : "S"}] $inst
+    lappend macro_boxes [box $inst]
 }
-set found_slots {}
-foreach side {N S} {
-    set members [lsort -command {apply {{a b} {
-        expr {[lindex [box $a] 0] - [lindex [box $b] 0]}
-    }}} [dict get $rows_of_macros $side]]
+set slot_of {}
+foreach side {S N} {
+    dict set macro_rows $side [lsort -command by_left [dict get $macro_rows $side]]
     set column 0
-    foreach inst $members {
-        incr column
-        dict set found_slots [string map {\\ ""} [$inst getName]] [list $side$column [$inst getOrient] $inst]
+    foreach inst [dict get $macro_rows $side] {
+        dict set slot_of $side[incr column] $inst
     }
 }
-if {[dict size $found_slots] != 8} {
-    fail macro "expected 8 macros, found [dict size $found_slots]"
+if {[llength $macro_boxes] != 8 || [llength [dict get $macro_rows S]] != 4} {
+    fail slots "expected four macros in each row, found [llength [dict get $macro_rows S]] south and [llength [dict get $macro_rows N]] north"
+    stop
 }
-dict for {name slot} $expected_slots {
-    if {![dict exists $found_slots $name]} {
-        fail macro "$name is missing"
+
+dict for {slot expected} $expected_slots {
+    lassign $expected name orientation
+    set inst [dict get $slot_of $slot]
+    set found_name [string map {\\ ""} [$inst getName]]
+    if {$found_name ne $name || [$inst getOrient] ne $orientation} {
+        fail slots "$slot holds $found_name [$inst getOrient], expected $name $orientation"
+    } else {
+        pass slots "$slot holds $name $orientation"
+    }
+}
+
+# MACRO PINS
+# Port 0's data pins lie on the macro's long edge, and clk0, csb0 and web0 on a short one.
+proc facing {inst pattern} {
+    lassign [box $inst] x0 y0 x1 y1
+    set faces {}
+    foreach iterm [$inst getITerms] {
+        if {![regexp $pattern [[$iterm getMTerm] getName]]} continue
+        lassign [box $iterm] px0 py0 px1 py1
+        set distances [list west [expr {$px0 - $x0}] east [expr {$x1 - $px1}] \
+            south [expr {$py0 - $y0}] north [expr {$y1 - $py1}]]
+        set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+        if {$nearest ni $faces} { lappend faces $nearest }
+    }
+    return $faces
+}
+
+set port0_faces {}
+dict for {slot expected} $expected_slots {
+    lassign $expected name orientation port0_face side_face
+    set inst [dict get $slot_of $slot]
+    set port0 [facing $inst {^d(in|out)0\[}]
+    set side [facing $inst {^(clk0|csb0|web0)$}]
+    dict set port0_faces $slot $port0
+    if {$port0 ne $port0_face || $side ne $side_face} {
+        fail faces "$slot port 0 faces {$port0} and its side pins {$side}, expected $port0_face and $side_face"
+    } else {
+        pass faces "$slot port 0 faces $port0_face, side pins $side_face"
+    }
+}
+
+# BAND
+# The band runs between the flat macros of the two rows, and each turned macro reaches into it.
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+set turned {}
+foreach side {S N} {
+    foreach inst [dict get $macro_rows $side] {
+        lassign [box $inst] x0 y0 x1 y1
+        if {[$inst getOrient] in $turned_orientations} {
+            lappend turned $inst
+        } elseif {$side eq "S"} {
+            set band_bottom [expr {max($band_bottom, $y1)}]
+        } else {
+            set band_top [expr {min($band_top, $y0)}]
+        }
+    }
+}
+set band [list [$core xMin] $band_bottom [$core xMax] $band_top]
+
+# A turned macro at the west or east end of its row narrows that end of the band.
+proc end_of {inst} {
+    upvar #0 macro_rows macro_rows
+    foreach side {S N} {
+        set index [lsearch -exact [dict get $macro_rows $side] $inst]
+        if {$index == 0} { return west }
+        if {$index == 3} { return east }
+    }
+    return ""
+}
+set macro_row_areas [dict create \
+    S [list [$core xMin] [$core yMin] [$core xMax] $band_bottom] \
+    N [list [$core xMin] $band_top [$core xMax] [$core yMax]]]
+puts "band [where $band], [microns [expr {$band_top - $band_bottom}]] um high"
+
+# Tools attach halos to instances as blockages of their own. Only the floorplan's blockages are
+# keep-outs here.
+set hard {}
+set soft {}
+set instance_halos 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} {
+        incr instance_halos
+    } elseif {[$blockage isSoft]} {
+        lappend soft [box $blockage]
+    } else {
+        lappend hard [box $blockage]
+    }
+}
+if {$instance_halos} {
+    puts "note: $instance_halos blockages that belong to instances are left out"
+}
+set rows {}
+foreach site_row [$block getRows] { lappend rows [list [$site_row getName] [box $site_row]] }
+
+proc rows_in {area} {
+    upvar #0 rows rows
+    set found {}
+    foreach row $rows {
+        if {[overlap [lindex $row 1] $area] > 0} { lappend found $row }
+    }
+    return $found
+}
+
+# BUFFER GAPS
+# The gap on a turned macro's port-0 side, from the edge strip to the band, holds short rows under a
+# soft blockage.
+set buffer_gaps {}
+foreach inst $turned {
+    set slot [dict keys [dict filter $slot_of value $inst]]
+    set side [string index $slot 0]
+    set members [dict get $macro_rows $side]
+    set index [lsearch -exact $members $inst]
+    set face [dict get $port0_faces $slot]
+    set neighbour ""
+    if {$face eq "east" && $index < 3} {
+        set neighbour [lindex $members [expr {$index + 1}]]
+        set left [lindex [box $inst] 2]
+        set right [lindex [box $neighbour] 0]
+    } elseif {$face eq "west" && $index > 0} {
+        set neighbour [lindex $members [expr {$index - 1}]]
+        set left [lindex [box $neighbour] 2]
+        set right [lindex [box $inst] 0]
+    }
+    if {$neighbour eq ""} {
+        fail buffer-gap "$slot has port 0 facing {$face}, where no gap lies"
         continue
     }
-    lassign [dict get $found_slots $name] found_slot found_orientation
-    if {[list $found_slot $found_orientation] ne $slot} {
-        fail macro "$name sits in $found_slot $found_orientation, expected $slot"
-    } else {
-        pass macro "$name in $found_slot $found_orientation"
-    }
-}
-
-# BAND AND KEEP-OUTS
-# The band lies between the two macro rows. Gaps, end slivers and the strips to the die edge must be
-# covered by placement blockages and hold no rows.
-set south_top [$die yMin]
-set north_bottom [$die yMax]
-foreach {name slot} $found_slots {
-    lassign [box [lindex $slot 2]] x0 y0 x1 y1
-    if {[string index [lindex $slot 0] 0] eq "S"} {
-        set south_top [expr {max($south_top, $y1)}]
-    } else {
-        set north_bottom [expr {min($north_bottom, $y0)}]
-    }
-}
-set band [list [$die xMin] $south_top [$die xMax] $north_bottom]
-
-set keep_outs {}
-foreach side {S N} {
     if {$side eq "S"} {
-        set row_bottom [$die yMin]
-        set row_top $south_top
+        set gap [list $left [expr {[$core yMin] + $strip}] $right $band_bottom]
     } else {
-        set row_bottom $north_bottom
-        set row_top [$die yMax]
+        set gap [list $left $band_top $right [expr {[$core yMax] - $strip}]]
     }
-    set members [lsort -command {apply {{a b} {
-        expr {[lindex [box $a] 0] - [lindex [box $b] 0]}
-    }}} [dict get $rows_of_macros $side]]
-    set left [$die xMin]
-    set index 0
-    foreach inst $members {
-        lassign [box $inst] x0 y0 x1 y1
-        set kind [expr {$index == 0 ? "west sliver" : "gap $index"}]
-        lappend keep_outs "$side $kind" [list $left $row_bottom $x0 $row_top]
-        if {$side eq "S"} {
-            lappend keep_outs "$side strip under [$inst getName]" [list $x0 $row_bottom $x1 $y0]
-        } else {
-            lappend keep_outs "$side strip over [$inst getName]" [list $x0 $y1 $x1 $row_top]
+    lappend buffer_gaps $gap
+
+    set open [uncovered $gap [concat $hard $soft]]
+    set gap_rows [rows_in $gap]
+    set faults {}
+    if {[llength $open]} {
+        lappend faults "[square_microns [area $open]] um2 unblocked at [where [extent $open]]"
+    }
+    set spans {}
+    foreach row $gap_rows {
+        lassign $row name row_box
+        if {[intersect $row_box $gap] ne $row_box} {
+            lappend faults "row $name reaches out of the gap"
+        } elseif {[llength [uncovered $row_box $soft]]} {
+            lappend faults "row $name is not all under the soft blockage"
+        } elseif {[area [uncovered $row_box $hard]] < [area [list $row_box]]} {
+            lappend faults "row $name is under a hard blockage"
         }
-        set left $x1
-        incr index
+        lappend spans [list [lindex $row_box 1] [lindex $row_box 3]]
     }
-    lappend keep_outs "$side east sliver" [list $left $row_bottom [$die xMax] $row_top]
-}
-
-set blockages {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    lappend blockages [box $blockage]
-}
-set row_boxes {}
-foreach site_row [$block getRows] { lappend row_boxes [box $site_row] }
-
-foreach {name area} $keep_outs {
-    lassign $area x0 y0 x1 y1
-    set size [expr {double($x1 - $x0) * ($y1 - $y0)}]
-    if {$size <= 0} continue
-    set covered 0.0
-    foreach blockage $blockages { set covered [expr {$covered + [overlap $area $blockage]}] }
-    set rows 0.0
-    foreach row_box $row_boxes { set rows [expr {$rows + [overlap $area $row_box]}] }
-    if {$covered < 0.999 * $size} {
-        fail keep-out "$name ([microns $x0] [microns $y0] [microns $x1] [microns $y1]) is [format %.1f [expr {100 * $covered / $size}]]% blocked"
-    } elseif {$rows > 0} {
-        fail keep-out "$name holds placement rows"
+    set height 0
+    set reached [lindex $gap 1]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span bottom top
+        if {$top > $reached} {
+            set height [expr {$height + $top - max($bottom, $reached)}]
+            set reached $top
+        }
+    }
+    set gap_height [expr {[lindex $gap 3] - [lindex $gap 1]}]
+    if {$height < 0.9 * $gap_height} {
+        lappend faults "rows cover [microns $height] of its [microns $gap_height] um"
+    }
+    set text "$slot gap [where $gap], [llength $gap_rows] rows"
+    if {[llength $faults]} {
+        fail buffer-gap "$text: [join $faults {; }]"
     } else {
-        pass keep-out "$name blocked"
+        pass buffer-gap "$text under soft blockage only"
     }
+}
+
+# KEEP-OUTS
+# Both macro rows and their edge strips, but for the buffer gaps, must be hard-blocked and rowless.
+foreach side {S N} {
+    set row_area [dict get $macro_row_areas $side]
+    set name [expr {$side eq "S" ? "south macro row" : "north macro row"}]
+    set open [uncovered $row_area [concat $hard $buffer_gaps]]
+    set stray {}
+    foreach row [rows_in $row_area] {
+        lassign $row row_name row_box
+        set outside [overlap $row_box $row_area]
+        foreach gap $buffer_gaps { set outside [expr {$outside - [overlap $row_box $gap]}] }
+        if {$outside > 0} { lappend stray $row_name }
+    }
+    if {[llength $open]} {
+        fail keep-out "$name [where $row_area] has [square_microns [area $open]] um2 without a hard blockage at [where [extent $open]]"
+    }
+    if {[llength $stray]} {
+        fail keep-out "$name holds [llength $stray] rows outside the buffer gaps, such as [lindex $stray 0]"
+    }
+    if {![llength $open] && ![llength $stray]} {
+        pass keep-out "$name [where $row_area] hard-blocked and rowless outside the buffer gaps"
+    }
+}
+
+# HALOS
+# The band around each turned macro, HSP_MACRO_HALO wide, must be hard-blocked and rowless.
+foreach inst $turned {
+    set slot [dict keys [dict filter $slot_of value $inst]]
+    lassign [box $inst] x0 y0 x1 y1
+    set kept [intersect [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]] $band]
+    if {$kept eq ""} {
+        fail halo "$slot does not reach into the band"
+        continue
+    }
+    set open [uncovered $kept $hard]
+    set inside [rows_in $kept]
+    if {[llength $open]} {
+        fail halo "$slot halo [where $kept] has [square_microns [area $open]] um2 without a hard blockage at [where [extent $open]]"
+    } elseif {[llength $inside]} {
+        fail halo "$slot halo [where $kept] holds [llength $inside] rows, such as [lindex $inside 0 0]"
+    } else {
+        pass halo "$slot halo [where $kept] hard-blocked and rowless"
+    }
+}
+
+# BAND BLOCKAGES
+# A soft blockage in the band may only stand at a narrowed end, leaving the port strip at the die edge
+# open, or along a band edge, no deeper than the edge keep-out where the flat macros' pins enter.
+set band_soft 0
+foreach blockage $soft {
+    if {[overlap $blockage $band] <= 0} continue
+    incr band_soft
+    lassign $blockage x0 y0 x1 y1
+    set at_end 0
+    foreach inst $turned {
+        lassign [box $inst] tx0 ty0 tx1 ty1
+        switch [end_of $inst] {
+            west { if {$x1 <= $tx1 + $halo} { set at_end 1 } }
+            east { if {$x0 >= $tx0 - $halo} { set at_end 1 } }
+        }
+    }
+    set at_edge [expr {$edge_keepout > 0 && $y1 - $y0 <= $edge_keepout && ($y0 == $band_bottom || $y1 == $band_top)}]
+    if {$at_edge} {
+        pass band-edges "soft blockage [where $blockage] along a band edge, at most [microns $edge_keepout] um deep"
+    } elseif {!$at_end} {
+        fail band-ends "soft blockage [where $blockage] lies neither at a narrowed band end nor along a band edge"
+    } elseif {!$port_strip} {
+        fail band-ends "soft blockage [where $blockage] at a band end, but no HSP_PORT_STRIP is set"
+    } elseif {$x0 < [$core xMin] + $port_strip || $x1 > [$core xMax] - $port_strip} {
+        fail band-ends "soft blockage [where $blockage] reaches into the [microns $port_strip] um port strip"
+    } else {
+        pass band-ends "soft blockage [where $blockage] at a band end, past the port strip"
+    }
+}
+if {!$band_soft} {
+    pass band-ends "no soft blockage in the band"
 }
 
 # UTILIZATION
-# Standard-cell area, scan flops and placer buffers included, over the row area that no macro or
-# blockage covers. The rows that touch a macro are cut at the macro's halo, so the open area is
-# slightly smaller than the band.
+# Standard-cell area at global placement, scan flops and placer buffers included but taps left out,
+# over the row area open to placement, which is every row less the parts under a macro or under a
+# hard or soft blockage of the floorplan. The buffer gaps' rows are thus not open.
+set utilization_range {43.0 47.0}
+
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
+    if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
+set covers [concat $hard $soft $macro_boxes]
 set open_area 0.0
-foreach row_box $row_boxes {
-    set open [expr {double([lindex $row_box 2] - [lindex $row_box 0]) * ([lindex $row_box 3] - [lindex $row_box 1])}]
-    foreach blockage $blockages { set open [expr {$open - [overlap $row_box $blockage]}] }
-    foreach {name slot} $found_slots { set open [expr {$open - [overlap $row_box [box [lindex $slot 2]]]}] }
-    set open_area [expr {$open_area + $open}]
+foreach row $rows {
+    set open_area [expr {$open_area + [area [uncovered [lindex $row 1] $covers]]}]
 }
-set band_area [overlap $band $band]
 if {$open_area <= 0} {
-    fail utilization "no area is open to placement"
+    fail utilization "no row area is open to placement"
 } else {
     set utilization [expr {100.0 * $cell_area / $open_area}]
-    set text [format "%.1f%% (cells %.0f um2, open %.0f um2, band %.0f um2), target %.0f +- %.0f" \
-        $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$open_area / $dbu / $dbu}] \
-        [expr {$band_area / $dbu / $dbu}] $target_pct $tolerance_pct]
-    if {abs($utilization - $target_pct) > $tolerance_pct} {
-        fail utilization $text
+    set text [format "%.1f%% (cells %s um2, open %s um2, band %s um2)" $utilization \
+        [square_microns $cell_area] [square_microns $open_area] [square_microns [area [list $band]]]]
+    if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
+        fail utilization "$text, outside [join $utilization_range { to }]%"
     } else {
-        pass utilization $text
+        pass utilization "$text, within [join $utilization_range { to }]%"
     }
 }
 
 # PINS
-set gaps {}
-set members [lsort -command {apply {{a b} {
-    expr {[lindex [box $a] 0] - [lindex [box $b] 0]}
-}}} [dict get $rows_of_macros S]]
-for {set index 1} {$index < [llength $members]} {incr index} {
-    lappend gaps [list [lindex [box [lindex $members [expr {$index - 1}]]] 2] [lindex [box [lindex $members $index]] 0]]
+# Data pins lie within the band's narrowed ends, the rest in the south row's middle and eastern gaps.
+set west_bottom $band_bottom
+set east_top $band_top
+foreach inst $turned {
+    lassign [box $inst] x0 y0 x1 y1
+    switch [end_of $inst] {
+        west { set west_bottom [expr {max($west_bottom, $y1 + $halo)}] }
+        east { set east_top [expr {min($east_top, $y0 - $halo)}] }
+    }
 }
+set south_gaps {}
+set members [dict get $macro_rows S]
+for {set index 1} {$index < 4} {incr index} {
+    lappend south_gaps [list [lindex [box [lindex $members [expr {$index - 1}]]] 2] [lindex [box [lindex $members $index]] 0]]
+}
+lassign [lindex $south_gaps 1] middle_left middle_right
+lassign [lindex $south_gaps 2] eastern_left eastern_right
+set pin_places [list \
+    {rf_*} [list west $west_bottom $band_top "west edge from [microns $west_bottom] to [microns $band_top]"] \
+    {iq_* ds_*} [list east $band_bottom $east_top "east edge from [microns $band_bottom] to [microns $east_top]"] \
+    {clk rst_n scan_en test_mode {scan_in\[[0-6]\]} {scan_out\[[0-6]\]}} [list south $middle_left $middle_right \
+        "south edge in the middle gap, [microns $middle_left] to [microns $middle_right]"] \
+    {ring_* {scan_in\[7\]} {scan_out\[7\]}} [list south $eastern_left $eastern_right \
+        "south edge in the eastern gap, [microns $eastern_left] to [microns $eastern_right]"]]
+
+set min_layer [setting MIN_ROUTING_LAYER]
+set max_layer [setting MAX_ROUTING_LAYER]
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $min_layer] getRoutingLevel]
+set highest [[$tech findLayer $max_layer] getRoutingLevel]
+
 set pin_faults 0
+set signal_pins 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set pins [$bterm getBPins]
@@ -205,37 +528,44 @@ foreach bterm [$block getBTerms] {
         incr pin_faults
         continue
     }
-    lassign [box [lindex $pins 0]] x0 y0 x1 y1
     set layers {}
-    foreach pin $pins { foreach shape [$pin getBoxes] { lappend layers [[$shape getTechLayer] getName] } }
-    set layers [lsort -unique $layers]
+    foreach pin $pins {
+        foreach shape [$pin getBoxes] { lappend layers [$shape getTechLayer] }
+    }
+    set layer_names [lsort -unique [lmap layer $layers { $layer getName }]]
     if {[$bterm getSigType] in {POWER GROUND}} {
-        if {"met5" ni $layers} {
+        if {"met5" ni $layer_names} {
             fail pins "supply pin $name has no met5 pin"
             incr pin_faults
         }
         continue
     }
-    if {"met5" in $layers} {
-        fail pins "$name uses met5, which carries power only"
-        incr pin_faults
-    }
-    if {[string match rf_* $name]} {
-        set fits [expr {$x0 == [$die xMin] && $y0 >= $south_top && $y1 <= $north_bottom}]
-        set want "west edge within the band"
-    } elseif {[string match iq_* $name] || [string match ds_* $name]} {
-        set fits [expr {$x1 == [$die xMax] && $y0 >= $south_top && $y1 <= $north_bottom}]
-        set want "east edge within the band"
-    } else {
-        set fits 0
-        set gap_index 0
-        foreach gap $gaps {
-            incr gap_index
-            if {$y0 == [$die yMin] && $x0 >= [lindex $gap 0] && $x1 <= [lindex $gap 1]} {
-                set fits [expr {$name ne "clk" || $gap_index == 2}]
-            }
+    incr signal_pins
+    foreach layer $layers {
+        if {[$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+            fail pins "$name is on [$layer getName], outside $min_layer to $max_layer"
+            incr pin_faults
+            break
         }
-        set want [expr {$name eq "clk" ? "south edge in gap 2" : "south edge in a gap"}]
+    }
+    set place ""
+    foreach {patterns candidate} $pin_places {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set place $candidate }
+        }
+        if {$place ne ""} break
+    }
+    if {$place eq ""} {
+        fail pins "$name has no place in the plan"
+        incr pin_faults
+        continue
+    }
+    lassign $place edge low high want
+    lassign [box [lindex $pins 0]] x0 y0 x1 y1
+    switch $edge {
+        west { set fits [expr {$x0 == [$die xMin] && $y0 >= $low && $y1 <= $high}] }
+        east { set fits [expr {$x1 == [$die xMax] && $y0 >= $low && $y1 <= $high}] }
+        south { set fits [expr {$y0 == [$die yMin] && $x0 >= $low && $x1 <= $high}] }
     }
     if {!$fits} {
         fail pins "$name at ([microns $x0] [microns $y0]) is not on the $want"
@@ -243,18 +573,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {!$pin_faults} {
-    pass pins "[llength [$block getBTerms]] pins on their edges"
+    pass pins "$signal_pins signal pins in their regions on $min_layer to $max_layer, supply pins on met5"
 }
 
 # LAYERS
 # Signals stay on met1 to met4 by the flow's settings, and met5 carries the supply only.
-set channel [open $env(HSP_CONFIG) r]
-set settings [read $channel]
-close $channel
-foreach {variable expected} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
-    if {![regexp "export $variable\\s*\\??=\\s*(\\S+)" $settings -> value]} {
-        fail layers "$variable is not set"
-    } elseif {$value ne $expected} {
+foreach {variable value expected} [list MIN_ROUTING_LAYER $min_layer met1 MAX_ROUTING_LAYER $max_layer met4] {
+    if {$value ne $expected} {
         fail layers "$variable is $value, expected $expected"
     } else {
         pass layers "$variable = $value"
@@ -264,8 +589,10 @@ set met5_nets {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
+            if {[$shape isVia]} continue
             if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "met5"} {
                 lappend met5_nets [$net getName]
+                break
             }
         }
     }
@@ -275,6 +602,81 @@ if {$met5_nets ne {VGND VPWR}} {
     fail layers "met5 straps belong to {$met5_nets}, expected VGND and VPWR"
 } else {
     pass layers "met5 straps on VGND and VPWR only"
+}
+
+# MET5 JOINS
+# Each turned macro's met4 ring runs west to east under the met5 straps. Every supply must reach it
+# through a via4 row along one of its ring sides, over at least 90% of the side, because the plan
+# joins each side over its whole length.
+proc via_master {shape} {
+    set via [$shape getBlockVia]
+    if {$via eq "NULL"} { set via [$shape getTechVia] }
+    return $via
+}
+
+set via4_rows [dict create VGND {} VPWR {}]
+foreach net_name {VGND VPWR} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} continue
+            set via [via_master $shape]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "met4" || [[$via getTopLayer] getName] ne "met5"} continue
+            set cuts 0
+            foreach cut [$via getBoxes] {
+                if {[[$cut getTechLayer] getType] eq "CUT"} { incr cuts }
+            }
+            dict lappend via4_rows $net_name [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $cuts]
+        }
+    }
+}
+
+foreach inst $turned {
+    set slot [dict keys [dict filter $slot_of value $inst]]
+    set transform [$inst getTransform]
+    foreach {net_name pin_name} {VGND vssd1 VPWR vccd1} {
+        set mterm [[$inst getMaster] findMTerm $pin_name]
+        if {$mterm eq "NULL"} {
+            fail met5 "$slot has no $pin_name pin"
+            continue
+        }
+        set best {}
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "met4"} continue
+                set side [odb::Rect]
+                $side init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $side
+                set ring_side [list [$side xMin] [$side yMin] [$side xMax] [$side yMax]]
+                set length [expr {max([$side dx], [$side dy])}]
+                set joined 0
+                set cuts 0
+                foreach via [dict get $via4_rows $net_name] {
+                    lassign $via via_box via_cuts
+                    set common [intersect $via_box $ring_side]
+                    if {$common eq ""} continue
+                    lassign $common cx0 cy0 cx1 cy1
+                    set joined [expr {$joined + max($cx1 - $cx0, $cy1 - $cy0)}]
+                    incr cuts $via_cuts
+                }
+                if {$best eq "" || $joined > [lindex $best 0]} {
+                    set best [list $joined $length $cuts $ring_side]
+                }
+            }
+        }
+        if {$best eq ""} {
+            fail met5 "$slot has no met4 ring side on $pin_name"
+            continue
+        }
+        lassign $best joined length cuts ring_side
+        set text "$slot $net_name ring side at y [microns [lindex $ring_side 1]], via4 row [microns $joined] of [microns $length] um, $cuts cuts"
+        if {$joined < 0.9 * $length} {
+            fail met5 $text
+        } else {
+            pass met5 $text
+        }
+    }
 }
 
 # SCAN CHAINS
@@ -419,7 +821,6 @@ if {$left_out} {
 }
 
 if {$failures} {
-    puts "check_floorplan: $failures check(s) failed"
-    exit 1
+    stop
 }
 puts "check_floorplan: all checks passed"

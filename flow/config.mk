@@ -23,14 +23,22 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Four macros and three 60 um gaps set the width. The band between the macro rows is sized for 45%
-# utilization of the cell area with scan flops at the first synthesis with 24 taps (111 rows, 301.92 um),
-# and each macro row sits about 10 um from its die edge. Die and core are the same, and rows are kept
-# in the band alone.
-export DIE_AREA = 0 0 2930.2 1156.0
-export CORE_AREA = 0 0 2930.2 1156.0
-export HSP_MACRO_GAP = 60
+# Each macro row holds three flat macros and one turned one, with 30 um gaps and 10 um edge strips,
+# 2575.84 um in all. The height is the most that the die-area goal allows, a band of 170 rows, because
+# the band's narrowed ends are necks for the routing. Past a port strip at the die edge they take
+# repair buffers only, and the turned macros' halos and a strip along the flat macros' pin edges are
+# kept free for pin escape. Die and core are the same, and rows are kept in the band and in the gaps
+# beside the turned macros' read pins.
+export DIE_AREA = 0 0 2575.84 1317.92
+export CORE_AREA = 0 0 2575.84 1317.92
+export HSP_MACRO_GAP = 30
 export HSP_EDGE_STRIP = 10
+export HSP_MACRO_HALO = 15
+export HSP_PORT_STRIP = 270
+export HSP_EDGE_KEEPOUT = 4
+export HSP_MET5_PITCH = 27.56
+# met3 is the layer that overflows, and each met4 strap's via stack takes a met3 track at every row.
+export HSP_MET4_PITCH = 40.71
 export MACRO_PLACEMENT_TCL = $(HSP_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(HSP_ROOT)/flow/scan_swap.tcl
 export POST_TAPCELL_TCL = $(HSP_ROOT)/flow/short_rows.tcl
@@ -42,7 +50,9 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACE
-export PLACE_DENSITY = 0.55
+# The narrowed band ends and the multiplier slices overflowed global routing at 0.55 in small
+# hotspots, so cells are spread closer to the band's mean utilization.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(HSP_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(HSP_ROOT)/flow/detail_place.tcl
 
@@ -63,6 +73,12 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(HSP_ROOT)/flow/tie_padding.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HSP_ROOT)/flow/antennas.tcl
+
+# ECO
+# The routed database is repaired before the fillers go in, on extracted parasitics at both corners.
+export PRE_FILLCELL_TCL = $(HSP_ROOT)/flow/eco.tcl
+export HSP_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export HSP_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # FINISH
 export USE_FILL = 1

@@ -18,18 +18,18 @@ proc snap_up {value pitch origin} {
 }
 
 # MACROS
-# Slots run west to east. Each wrapper takes two neighbouring slots, lo then hi, and the orientations
-# turn port 0 towards the band with each pair's side pins facing the gap between them.
+# Each row holds three flat macros and one turned one, at opposite corners. Port 0 faces the band, or
+# for a turned macro the band end and the gap beside it, and each flat macro's side pins face a gap.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set wrapper_slots {
-    u_lbuf_ram0 {north 0}
-    u_hlib_ram  {north 2}
-    u_lbuf_ram1 {south 0}
-    u_flib_ram  {south 2}
-}
-set orientations {
-    north {MY R0 MY R0}
-    south {R180 MX R180 MX}
+set slots {
+    u_lbuf_ram1.u_macro_lo {south 0 MYR90}
+    u_lbuf_ram1.u_macro_hi {south 1 R180}
+    u_flib_ram.u_macro_lo  {south 2 MX}
+    u_flib_ram.u_macro_hi  {south 3 MX}
+    u_lbuf_ram0.u_macro_lo {north 0 MY}
+    u_lbuf_ram0.u_macro_hi {north 1 MY}
+    u_hlib_ram.u_macro_lo  {north 2 R0}
+    u_hlib_ram.u_macro_hi  {north 3 MXR90}
 }
 
 set macros {}
@@ -45,86 +45,207 @@ set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 set gap $::env(HSP_MACRO_GAP)
 set strip $::env(HSP_EDGE_STRIP)
+set halo $::env(HSP_MACRO_HALO)
+set pitch $::env(HSP_MET5_PITCH)
 
-# The band edges fall on row boundaries, so no row is cut by a macro.
-set sliver [expr {($core_right - $core_left - 4 * $macro_width - 3 * $gap) / 2.0}]
-set south_y [expr {[snap_up [expr {$core_bottom + $strip + $macro_height}] $row_height $core_bottom] - $macro_height}]
-set north_y [snap_down [expr {$core_top - $strip - $macro_height}] $row_height $core_bottom]
-set row_y [dict create south $south_y north $north_y]
+proc turned {orientation} {
+    expr {$orientation in {R90 R270 MXR90 MYR90}}
+}
 
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {![regexp {^(.+)[./]u_macro_(lo|hi)$} $name -> wrapper half]} {
-        error "macro $name does not sit in a memory wrapper"
+# The band edges fall on row boundaries, so no row is cut by a flat macro.
+set band_bottom [snap_up [expr {$core_bottom + $strip + $macro_height}] $row_height $core_bottom]
+set band_top [snap_down [expr {$core_top - $strip - $macro_height}] $row_height $core_bottom]
+
+# The turned macros' met4 rings run west to east. Both must lie a whole number of met5 pitches apart,
+# so each moves half the remainder away from its edge.
+set south_turned [expr {$core_bottom + $strip}]
+set north_turned [expr {$core_top - $strip - $macro_width}]
+set shift [expr {fmod($north_turned - $south_turned, $pitch) / 2.0}]
+set south_turned [expr {round(($south_turned + $shift) * 100) / 100.0}]
+set north_turned [expr {round(($north_turned - $shift) * 100) / 100.0}]
+
+set placed {}
+foreach side {south north} {
+    set x [expr {$core_left + $strip}]
+    foreach column {0 1 2 3} {
+        set name ""
+        dict for {candidate slot} $slots {
+            lassign $slot slot_side slot_column orientation
+            if {$slot_side eq $side && $slot_column == $column} { set name $candidate; break }
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "macro $name not found"
+        }
+        set x [snap_down $x $site_width $core_left]
+        if {[turned $orientation]} {
+            set y [expr {$side eq "south" ? $south_turned : $north_turned}]
+            set width $macro_height
+        } else {
+            set y [expr {$side eq "south" ? $band_bottom - $macro_height : $band_top}]
+            set width $macro_width
+        }
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+        puts "macro $name slot [string toupper [string index $side 0]][expr {$column + 1}] at $x $y $orientation"
+        set x [expr {$x + $width + $gap}]
     }
-    if {![dict exists $wrapper_slots $wrapper]} {
-        error "macro $name belongs to no known wrapper"
-    }
-    lassign [dict get $wrapper_slots $wrapper] side first_column
-    set column [expr {$first_column + ($half eq "hi")}]
-    set x [snap_down [expr {$core_left + $sliver + $column * ($macro_width + $gap)}] $site_width $core_left]
-    set orientation [lindex [dict get $orientations $side] $column]
-    place_macro -macro_name [$inst getName] -location [list $x [dict get $row_y $side]] -orientation $orientation -exact
-    $inst setPlacementStatus LOCKED
-    puts "macro $name slot [string toupper [string index $side 0]][expr {$column + 1}] at $x [dict get $row_y $side] $orientation"
+}
+if {[llength $placed] != 8} {
+    error "placed [llength $placed] of 8 macros"
 }
 
 # KEEP-OUTS
-# Gaps and end slivers beside the macros take no cells, because logic between SRAMs overflows global
-# routing at the gap mouths. The strips between each macro row and the die edge are left for routing only.
-proc block_placement {block left bottom right top} {
+# Both macro rows, with their gaps and edge strips, take no cells, because logic between SRAMs
+# overflows global routing at the gap mouths. The gap on a turned macro's port-0 side is the exception:
+# its read data pins face that gap, too far from the band for the macro's 27.6 fF output limit, so the
+# gap holds rows under a soft blockage, where repair buffers can stand but the placer puts no logic.
+# Where a turned macro reaches into the band, a halo around it is kept free for its pins.
+proc block_placement {block left bottom right top {soft 0}} {
     set dbu [$block getDbUnitsPerMicron]
     if {$right - $left < 0.01 || $top - $bottom < 0.01} return
-    odb::dbBlockage_create $block \
+    set blockage [odb::dbBlockage_create $block \
         [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+    if {$soft} { $blockage setSoft }
 }
 
-foreach side {south north} {
-    set edges {}
-    foreach inst $macros {
-        set box [$inst getBBox]
-        if {abs([$box yMin] / double($dbu) - [dict get $row_y $side]) < 0.01} {
-            lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-        }
-    }
-    set edges [lsort -real -index 0 $edges]
-    if {$side eq "south"} {
-        set bottom $core_bottom
-        set top [expr {$south_y + $macro_height}]
-        block_placement $block $core_left $core_bottom $core_right $south_y
+set buffer_gaps {}
+foreach inst $placed {
+    if {![turned [$inst getOrient]]} continue
+    set box [$inst getBBox]
+    set macro_left [expr {[$box xMin] / double($dbu)}]
+    set macro_right [expr {[$box xMax] / double($dbu)}]
+    if {[$box yMin] / double($dbu) < $band_bottom} {
+        set gap_left [snap_up $macro_right $site_width $core_left]
+        set gap_right [snap_down [expr {$macro_right + $gap}] $site_width $core_left]
+        set gap_bottom [snap_up [expr {$core_bottom + $strip}] $row_height $core_bottom]
+        lappend buffer_gaps [list $gap_left $gap_bottom $gap_right $band_bottom]
     } else {
-        set bottom $north_y
-        set top $core_top
-        block_placement $block $core_left [expr {$north_y + $macro_height}] $core_right $core_top
+        set gap_left [snap_up [expr {$macro_left - $gap}] $site_width $core_left]
+        set gap_right [snap_down $macro_left $site_width $core_left]
+        set gap_top [snap_down [expr {$core_top - $strip}] $row_height $core_bottom]
+        lappend buffer_gaps [list $gap_left $band_top $gap_right $gap_top]
     }
+}
+foreach {bottom top} [list $core_bottom $band_bottom $band_top $core_top] {
     set left $core_left
-    foreach edge $edges {
-        block_placement $block $left $bottom [lindex $edge 0] $top
-        set left [lindex $edge 1]
+    foreach column [lsort -real -index 0 $buffer_gaps] {
+        lassign $column gap_left gap_bottom gap_right gap_top
+        if {$gap_bottom < $bottom - 0.01 || $gap_top > $top + 0.01} continue
+        block_placement $block $left $bottom $gap_left $top
+        block_placement $block $gap_left $bottom $gap_right $gap_bottom
+        block_placement $block $gap_left $gap_top $gap_right $top
+        block_placement $block $gap_left $gap_bottom $gap_right $gap_top 1
+        set left $gap_right
     }
     block_placement $block $left $bottom $core_right $top
 }
 
+set turned_boxes {}
+foreach inst $placed {
+    if {![turned [$inst getOrient]]} continue
+    set box [$inst getBBox]
+    set left [expr {max($core_left, [$box xMin] / double($dbu) - $halo)}]
+    set right [expr {min($core_right, [$box xMax] / double($dbu) + $halo)}]
+    set bottom [expr {max($band_bottom, [$box yMin] / double($dbu) - $halo)}]
+    set top [expr {min($band_top, [$box yMax] / double($dbu) + $halo)}]
+    block_placement $block $left $bottom $right $top
+    lappend turned_boxes [list $left $bottom $right $top]
+}
+
+# BAND ENDS
+# The narrowed ends of the band are necks for the traffic between their logic and the rest. Past the
+# port strip at the die edge they take repair buffers only.
+set port_strip [expr {[info exists ::env(HSP_PORT_STRIP)] ? $::env(HSP_PORT_STRIP) : 0}]
+if {$port_strip > 0} {
+    foreach box $turned_boxes {
+        lassign $box left bottom right top
+        if {$left <= $core_left + $strip} {
+            block_placement $block [expr {$core_left + $port_strip}] $top $right $band_top 1
+        } else {
+            block_placement $block $left $band_bottom [expr {$core_right - $port_strip}] $bottom 1
+        }
+    }
+}
+
+# MACRO EDGES
+# The flat macros' port-0 pins enter the band along its edges, so a strip there is kept for them.
+set edge_keepout [expr {[info exists ::env(HSP_EDGE_KEEPOUT)] ? $::env(HSP_EDGE_KEEPOUT) : 0}]
+if {$edge_keepout > 0} {
+    block_placement $block $core_left $band_bottom $core_right [expr {$band_bottom + $edge_keepout}] 1
+    block_placement $block $core_left [expr {$band_top - $edge_keepout}] $core_right $band_top 1
+}
+
 # ROWS
 # Rows outside the band would hold only taps, so they are removed and the band is all that cells can use.
-set band_bottom [expr {$south_y + $macro_height}]
-set band_top $north_y
+# Rows that cross a turned macro's halo are cut at the halo, so that no tap lands inside it.
+# The buffer gaps keep their own short rows.
 foreach site_row [$block getRows] {
     set box [$site_row getBBox]
-    if {[$box yMin] < round($band_bottom * $dbu) || [$box yMax] > round($band_top * $dbu)} {
+    if {[$box yMin] >= round($band_bottom * $dbu) && [$box yMax] <= round($band_top * $dbu)} continue
+    set site [$site_row getSite]
+    set pitch [$site getWidth]
+    set name [$site_row getName]
+    set orient [$site_row getOrient]
+    set row_left [$box xMin]
+    set row_y [$box yMin]
+    set row_top [$box yMax]
+    odb::dbRow_destroy $site_row
+    foreach column $buffer_gaps {
+        lassign $column gap_left gap_bottom gap_right gap_top
+        if {$row_y < round($gap_bottom * $dbu) || $row_top > round($gap_top * $dbu)} continue
+        set start [expr {$row_left + int(ceil((round($gap_left * $dbu) - $row_left) / double($pitch))) * $pitch}]
+        set sites [expr {(round($gap_right * $dbu) - $start) / $pitch}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_gap $site $start $row_y $orient HORIZONTAL $sites $pitch
+        }
+    }
+}
+foreach keepout $turned_boxes {
+    lassign $keepout left bottom right top
+    foreach site_row [$block getRows] {
+        set box [$site_row getBBox]
+        if {[$box yMax] <= round($bottom * $dbu) || [$box yMin] >= round($top * $dbu)} continue
+        set site [$site_row getSite]
+        set pitch [$site getWidth]
+        set name [$site_row getName]
+        set orient [$site_row getOrient]
+        set row_left [$box xMin]
+        set row_right [$box xMax]
+        set row_y [$box yMin]
         odb::dbRow_destroy $site_row
+        set cut_left [expr {$row_left + int(floor((round($left * $dbu) - $row_left) / double($pitch))) * $pitch}]
+        set cut_right [expr {$row_left + int(ceil((round($right * $dbu) - $row_left) / double($pitch))) * $pitch}]
+        set sites_west [expr {($cut_left - $row_left) / $pitch}]
+        set sites_east [expr {($row_right - $cut_right) / $pitch}]
+        if {$sites_west > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $sites_west $pitch
+        }
+        if {$sites_east > 0} {
+            odb::dbRow_create $block ${name}_east $site $cut_right $row_y $orient HORIZONTAL $sites_east $pitch
+        }
     }
 }
 
 # PINS
-# Data enters on the west edge and leaves on the east edge, both within the band. Clock, reset, ring
-# and scan pins sit in the south row's gaps with clk in the middle gap, so their routes avoid the macros.
+# Data enters on the west edge and leaves on the east edge, each within the band's narrowed end.
+# Clock, reset, test and ring pins sit in the south row's gaps east of the turned macro, whose own
+# pins fill the gap beside it. clk is in the middle gap.
 set south_gaps {}
-set x [expr {$core_left + $sliver + $macro_width}]
+set edges {}
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box yMax] / double($dbu) <= $band_bottom + 0.01 || ([turned [$inst getOrient]] && [$box yMin] / double($dbu) < $band_bottom)} {
+        lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+set edges [lsort -real -index 0 $edges]
 for {set index 0} {$index < 3} {incr index} {
-    lappend south_gaps [list [expr {$x + 2}] [expr {$x + $gap - 2}]]
-    set x [expr {$x + $macro_width + $gap}]
+    set left [lindex $edges $index 1]
+    set right [lindex $edges [expr {$index + 1}] 0]
+    lappend south_gaps [list [expr {$left + 2}] [expr {$right - 2}]]
 }
 
 proc port_names {block patterns} {
@@ -145,10 +266,16 @@ proc gap_region {gaps index} {
     return "bottom:$left-$right"
 }
 
-set_io_pin_constraint -pin_names [port_names $block {rf_*}] -region "left:$band_bottom-$band_top"
-set_io_pin_constraint -pin_names [port_names $block {iq_* ds_*}] -region "right:$band_bottom-$band_top"
-set_io_pin_constraint -pin_names [port_names $block {{scan_in\[[0-3]\]} {scan_out\[[0-3]\]}}] -region [gap_region $south_gaps 0]
-set_io_pin_constraint -pin_names [port_names $block {clk rst_n scan_en test_mode {scan_in\[[4-6]\]} {scan_out\[[4-6]\]}}] -region [gap_region $south_gaps 1]
+set west_bottom $band_bottom
+set east_top $band_top
+foreach box $turned_boxes {
+    lassign $box left bottom right top
+    if {$left <= $core_left + $strip} { set west_bottom [expr {max($west_bottom, $top)}] }
+    if {$right >= $core_right - $strip} { set east_top [expr {min($east_top, $bottom)}] }
+}
+set_io_pin_constraint -pin_names [port_names $block {rf_*}] -region "left:$west_bottom-$band_top"
+set_io_pin_constraint -pin_names [port_names $block {iq_* ds_*}] -region "right:$band_bottom-$east_top"
+set_io_pin_constraint -pin_names [port_names $block {clk rst_n scan_en test_mode {scan_in\[[0-6]\]} {scan_out\[[0-6]\]}}] -region [gap_region $south_gaps 1]
 set_io_pin_constraint -pin_names [port_names $block {ring_* {scan_in\[7\]} {scan_out\[7\]}}] -region [gap_region $south_gaps 2]
 place_pins -hor_layers met3 -ver_layers met2
 

@@ -20,9 +20,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-platform floorplan place place-image check-floorplan check-floorplan-selftest check-place-selftest cts route final layout-image \
+.PHONY: flow-platform floorplan place place-image check-floorplan check-floorplan-selftest check-place-selftest cts grt route final layout-image \
 	flow-clean signoff own-checks own-checks-selftest check-clock check-clock-selftest \
-	check-outline check-outline-selftest check-ir check-ir-selftest check-clock-cells check-clock-cells-selftest
+	check-outline check-outline-selftest check-clock-cells check-clock-cells-selftest
 
 # PLATFORM
 $(FLOW_PLATFORM)/config.mk: flow/platform.tcl
@@ -70,6 +70,10 @@ $(FLOW_RESULTS)/.route_scripts: $(ROUTE_SCRIPTS) $(FLOW_RESULTS)/.cts_scripts
 	rm -f $(FLOW_RESULTS)/[5-6]_*
 	touch $@
 
+$(FLOW_RESULTS)/.eco_scripts: flow/eco.tcl $(FLOW_RESULTS)/.route_scripts
+	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	touch $@
+
 # FLOORPLAN
 floorplan: $(FLOW_INPUTS) $(FLOW_RESULTS)/.floorplan_scripts
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb
@@ -98,13 +102,17 @@ cts: $(FLOW_INPUTS) $(FLOW_RESULTS)/.cts_scripts
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/4_cts.odb
 
 # ROUTE
-route: $(FLOW_INPUTS) $(FLOW_RESULTS)/.route_scripts
+# Global routing alone, where each floorplan is judged before detailed routing.
+grt: $(FLOW_INPUTS) $(FLOW_RESULTS)/.route_scripts
+	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_INPUTS) $(FLOW_RESULTS)/.eco_scripts
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/5_route.odb
 
 # FINAL
 # The block's pin shapes are streamed on the pin datatype alone, so they are copied to the drawing
 # datatype, where the wires that end on them are checked.
-final: $(FLOW_INPUTS) $(FLOW_RESULTS)/.route_scripts
+final: $(FLOW_INPUTS) $(FLOW_RESULTS)/.eco_scripts
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/6_final.gds $(CURDIR)/$(FLOW_RESULTS)/6_final.v
 	klayout -b -r flow/gds_pins.py -rd source=$(FLOW_RESULTS)/6_1_merged.gds -rd gds=$(FLOW_RESULTS)/6_final.gds
 
@@ -122,21 +130,26 @@ check-place-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 		HSP_REPORT=$(CURDIR)/$(FLOW_LOGS)/check_place_selftest.rpt $(PNR_RUN) $(CURDIR)/flow/check_place.tcl)
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
-	cd $(FLOW_WORK) && HSP_DB=$(CURDIR)/$< HSP_CONFIG=$(CURDIR)/flow/config.mk \
-		$(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl
+FLOORPLAN_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb HSP_CONFIG=$(CURDIR)/flow/config.mk
 
-# The check must fail on a layout with one macro turned the wrong way.
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
+	cd $(FLOW_WORK) && $(FLOORPLAN_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl
+
+# The check must fail on a turned macro in the wrong orientation, on a turned macro moved off the met5
+# step, on an open halo with stray blockage, pin, strap and scan faults, on an oversized outline and
+# on an overfilled band.
 check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
-	cd $(FLOW_WORK) && if HSP_DB=$(CURDIR)/$< HSP_CONFIG=$(CURDIR)/flow/config.mk \
-		HSP_EDIT=$(CURDIR)/tests/cases/floorplan_turned_macro.tcl \
-		$(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl > $(CURDIR)/$(FLOW_LOGS)/check_floorplan_selftest.log 2>&1; then \
-		echo "check_floorplan passed a turned macro"; exit 1; \
-	elif grep -q "FAIL macro" $(CURDIR)/$(FLOW_LOGS)/check_floorplan_selftest.log; then \
-		echo "check_floorplan failed on the turned macro as it should"; \
-	else \
-		cat $(CURDIR)/$(FLOW_LOGS)/check_floorplan_selftest.log; echo "check_floorplan failed for another reason"; exit 1; \
-	fi
+	mkdir -p $(FLOW_LOGS)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_selftest.log,slots faces buffer-gap keep-out,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/floorplan_turned_macro.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_met5_selftest.log,met5,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/floorplan_met5_step.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_band_selftest.log,halo:.N4 band-ends pins:.rf_data.0..is.on.met5 layers:.met5 scan:.chain.3,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/floorplan_open_band.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_outline_selftest.log,aspect area,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/outline_oversized.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_utilization_selftest.log,utilization,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/band_overfilled.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
 
 # OWN SIGN-OFF CHECKS
 # Each reads the final layout or the sign-off report, and each has a bad input under tests/cases
@@ -144,7 +157,6 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_ROOT=$(CURDIR) HSP_CONFIG=$(CURDIR)/flow/config.mk
 CLOCK_CHECK_ENV = $(FINAL_CHECK_ENV) HSP_SDC=constraints/hsp_func.sdc HSP_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
 	HSP_LIBS="$(CURDIR)/$(FLOW_PLATFORM)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/$(FLOW_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
-SIGNOFF_REPORT = build/signoff/hsp/report.json
 
 check-clock:
 	cd $(FLOW_WORK) && $(CLOCK_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_clock.tcl
@@ -152,14 +164,34 @@ check-clock:
 check-outline:
 	cd $(FLOW_WORK) && $(FINAL_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl
 
+# The drop analysis sources in the sign-off configuration are the final layout's met5 strap ends.
+power-sources:
+	python3 flow/power_sources.py $(FLOW_RESULTS)/6_final.def $(SIGNOFF_CONFIG)
+
+check-power-sources:
+	python3 flow/power_sources.py $(FLOW_RESULTS)/6_final.def $(SIGNOFF_CONFIG) --check
+
+check-power-sources-selftest:
+	mkdir -p $(FLOW_LOGS)
+	cp tests/cases/power_sources_stale.toml $(FLOW_LOGS)/power_sources_stale.toml
+	$(call expect_failure,$(FLOW_LOGS)/check_power_sources_selftest.log,power_sources,python3 flow/power_sources.py $(FLOW_RESULTS)/6_final.def $(FLOW_LOGS)/power_sources_stale.toml --check)
+
 check-clock-cells:
 	python3 flow/check_clock_cells.py $(FLOW_RESULTS)/6_final.v
 
-check-ir:
-	python3 signoff/check_ir.py $(SIGNOFF_REPORT)
+# SRAM hold at the fast corner, in both modes
+.PHONY: check-sram-hold check-sram-hold-selftest
+SRAM_HOLD_ENV = $(FINAL_CHECK_ENV) HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM)
+
+check-sram-hold:
+	mkdir -p $(FLOW_LOGS)
+	status=0; for mode in func shift; do \
+		(cd $(FLOW_WORK) && $(SRAM_HOLD_ENV) HSP_SDC=constraints/hsp_$$mode.sdc HSP_SPEF=$(CURDIR)/$(FLOW_LOGS)/sram_hold_$$mode.spef \
+		$(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl) || status=1; \
+	done; exit $$status
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-ir xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-power-sources check-sram-hold xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
@@ -171,8 +203,11 @@ check-clock-selftest:
 		$(CLOCK_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/clock_slow_leaf.tcl $(PNR_RUN) $(CURDIR)/flow/check_clock.tcl)
 
 check-outline-selftest:
+	mkdir -p $(FLOW_LOGS)
 	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_outline_selftest.log,outline aspect,\
 		$(FINAL_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/outline_stretched.tcl $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_area_selftest.log,outline aspect area,\
+		$(FINAL_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/outline_oversized.tcl $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl)
 	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_utilization_selftest.log,utilization,\
 		$(FINAL_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/band_overfilled.tcl $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl)
 
@@ -181,16 +216,25 @@ check-clock-cells-selftest:
 	sed -f tests/cases/clock_data_buffer.sed $(FLOW_RESULTS)/6_final.v > $(FLOW_LOGS)/clock_data_buffer.v
 	$(call expect_failure,$(FLOW_LOGS)/check_clock_cells_selftest.log,clock_cells,python3 flow/check_clock_cells.py $(FLOW_LOGS)/clock_data_buffer.v)
 
-check-ir-selftest:
+# The hold check must fail on an SRAM clock made late enough to use up the macro's negative hold, which
+# the timer by itself still passes, and on SRAM inputs whose hold checks an exception drops.
+check-sram-hold-selftest:
 	mkdir -p $(FLOW_LOGS)
-	$(call expect_failure,$(FLOW_LOGS)/check_ir_selftest.log,ir_share,python3 signoff/check_ir.py tests/cases/ir_over_share.json)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_sram_hold_selftest.log,sram_hold,\
+		$(SRAM_HOLD_ENV) HSP_SDC=constraints/hsp_func.sdc HSP_SPEF=$(CURDIR)/$(FLOW_LOGS)/sram_hold_selftest.spef \
+		HSP_EDIT=$(CURDIR)/tests/cases/sram_hold_late_clock.tcl $(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl)
+	grep -q "[1-9][0-9]* checks below zero" $(FLOW_LOGS)/check_sram_hold_selftest.log
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_sram_hold_dropped_selftest.log,sram_hold,\
+		$(SRAM_HOLD_ENV) HSP_SDC=constraints/hsp_func.sdc HSP_SPEF=$(CURDIR)/$(FLOW_LOGS)/sram_hold_selftest.spef \
+		HSP_EDIT=$(CURDIR)/tests/cases/sram_hold_dropped_check.tcl $(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl)
+	grep -q "has a hold check but no timed path" $(FLOW_LOGS)/check_sram_hold_dropped_selftest.log
 
-own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-ir-selftest
+own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # SIGN-OFF
-# The layout is rebuilt from the committed files, then judged by the sign-off command and our own
-# checks. A failing sign-off still runs the own checks before make stops.
+# The layout and its hand-off views are rebuilt from the committed files, then judged by the sign-off
+# command and our own checks. A failing sign-off still runs the own checks before make stops.
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLATFORM)
 
@@ -198,6 +242,7 @@ signoff:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-selftest; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0

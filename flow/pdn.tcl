@@ -10,13 +10,40 @@ global_connect
 
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
+# MET5 PITCH
+# A turned macro's met4 ring sides run west to east. The ground straps are set in line with the lower
+# ground side of the turned macros, and the pitch puts a supply strap on each upper supply side.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set met5_pitch $::env(HSP_MET5_PITCH)
+set ground_sides {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    foreach mpin [[$master findMTerm vssd1] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] ne "met4" || [$shape getDY] < [$shape getDX]} continue
+            set along [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
+            if {[$inst getOrient] in {MYR90 R270}} { set along [expr {$width - $along}] }
+            lappend ground_sides [expr {([lindex [$inst getLocation] 1] + $along) / double($dbu)}]
+        }
+    }
+}
+if {[llength $ground_sides] == 0} {
+    error "no turned macro found to set the met5 straps by"
+}
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set met5_offset [expr {fmod([tcl::mathfunc::min {*}$ground_sides] - $core_bottom, $met5_pitch)}]
+puts "met5 straps at pitch $met5_pitch, ground offset $met5_offset, turned macro ground sides at [lsort -real $ground_sides]"
+
 # CORE GRID
 # met4 straps stop at the macros' halos. met5 straps run west to east over the whole die and end in
 # pins on both edges, where the chip's grid feeds the block.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch $::env(HSP_MET4_PITCH) -offset [expr {$::env(HSP_MET4_PITCH) / 2.0}]
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch $met5_pitch -offset $met5_offset -starts_with GROUND -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 

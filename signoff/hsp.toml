@@ -75,52 +75,70 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
 
+# VIEWS
+# The released abstract and timing views must equal the ones that make handoff built from this layout.
+[[rebuilt]]
+committed = "views/hsp.lef"
+built = "build/handoff/hsp.lef"
+
+[[rebuilt]]
+committed = "views/hsp_*.lib"
+built = "build/handoff/hsp_*.lib"
+
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.
 [power]
+# Written by flow/power_sources.py from the layout's met5 straps. Do not edit by hand.
 sources.VPWR = [
-    ["met5", 0.8, 27.2], ["met5", 2929.4, 27.2], ["met5", 0.8, 54.4], ["met5", 2929.4, 54.4],
-    ["met5", 0.8, 81.6], ["met5", 2929.4, 81.6], ["met5", 0.8, 108.8], ["met5", 2929.4, 108.8],
-    ["met5", 0.8, 136.0], ["met5", 2929.4, 136.0], ["met5", 0.8, 163.2], ["met5", 2929.4, 163.2],
-    ["met5", 0.8, 190.4], ["met5", 2929.4, 190.4], ["met5", 0.8, 217.6], ["met5", 2929.4, 217.6],
-    ["met5", 0.8, 244.8], ["met5", 2929.4, 244.8], ["met5", 0.8, 272.0], ["met5", 2929.4, 272.0],
-    ["met5", 0.8, 299.2], ["met5", 2929.4, 299.2], ["met5", 0.8, 326.4], ["met5", 2929.4, 326.4],
-    ["met5", 0.8, 353.6], ["met5", 2929.4, 353.6], ["met5", 0.8, 380.8], ["met5", 2929.4, 380.8],
-    ["met5", 0.8, 408.0], ["met5", 2929.4, 408.0], ["met5", 0.8, 435.2], ["met5", 2929.4, 435.2],
-    ["met5", 0.8, 462.4], ["met5", 2929.4, 462.4], ["met5", 0.8, 489.6], ["met5", 2929.4, 489.6],
-    ["met5", 0.8, 516.8], ["met5", 2929.4, 516.8], ["met5", 0.8, 544.0], ["met5", 2929.4, 544.0],
-    ["met5", 0.8, 571.2], ["met5", 2929.4, 571.2], ["met5", 0.8, 598.4], ["met5", 2929.4, 598.4],
-    ["met5", 0.8, 625.6], ["met5", 2929.4, 625.6], ["met5", 0.8, 652.8], ["met5", 2929.4, 652.8],
-    ["met5", 0.8, 680.0], ["met5", 2929.4, 680.0], ["met5", 0.8, 707.2], ["met5", 2929.4, 707.2],
-    ["met5", 0.8, 734.4], ["met5", 2929.4, 734.4], ["met5", 0.8, 761.6], ["met5", 2929.4, 761.6],
-    ["met5", 0.8, 788.8], ["met5", 2929.4, 788.8], ["met5", 0.8, 816.0], ["met5", 2929.4, 816.0],
-    ["met5", 0.8, 843.2], ["met5", 2929.4, 843.2], ["met5", 0.8, 870.4], ["met5", 2929.4, 870.4],
-    ["met5", 0.8, 897.6], ["met5", 2929.4, 897.6], ["met5", 0.8, 924.8], ["met5", 2929.4, 924.8],
-    ["met5", 0.8, 952.0], ["met5", 2929.4, 952.0], ["met5", 0.8, 979.2], ["met5", 2929.4, 979.2],
-    ["met5", 0.8, 1006.4], ["met5", 2929.4, 1006.4], ["met5", 0.8, 1033.6], ["met5", 2929.4, 1033.6],
-    ["met5", 0.8, 1060.8], ["met5", 2929.4, 1060.8], ["met5", 0.8, 1088.0], ["met5", 2929.4, 1088.0],
-    ["met5", 0.8, 1115.2], ["met5", 2929.4, 1115.2], ["met5", 0.8, 1142.4], ["met5", 2929.4, 1142.4],
+    ["met5", 0.8, 29.54], ["met5", 2575.0, 29.54], ["met5", 0.8, 57.10], ["met5", 2575.0, 57.10],
+    ["met5", 0.8, 84.66], ["met5", 2575.0, 84.66], ["met5", 0.8, 112.22], ["met5", 2575.0, 112.22],
+    ["met5", 0.8, 139.78], ["met5", 2575.0, 139.78], ["met5", 0.8, 167.34], ["met5", 2575.0, 167.34],
+    ["met5", 0.8, 194.90], ["met5", 2575.0, 194.90], ["met5", 0.8, 222.46], ["met5", 2575.0, 222.46],
+    ["met5", 0.8, 250.02], ["met5", 2575.0, 250.02], ["met5", 0.8, 277.58], ["met5", 2575.0, 277.58],
+    ["met5", 0.8, 305.14], ["met5", 2575.0, 305.14], ["met5", 0.8, 332.70], ["met5", 2575.0, 332.70],
+    ["met5", 0.8, 360.26], ["met5", 2575.0, 360.26], ["met5", 0.8, 387.82], ["met5", 2575.0, 387.82],
+    ["met5", 0.8, 415.38], ["met5", 2575.0, 415.38], ["met5", 0.8, 442.94], ["met5", 2575.0, 442.94],
+    ["met5", 0.8, 470.50], ["met5", 2575.0, 470.50], ["met5", 0.8, 498.06], ["met5", 2575.0, 498.06],
+    ["met5", 0.8, 525.62], ["met5", 2575.0, 525.62], ["met5", 0.8, 553.18], ["met5", 2575.0, 553.18],
+    ["met5", 0.8, 580.74], ["met5", 2575.0, 580.74], ["met5", 0.8, 608.30], ["met5", 2575.0, 608.30],
+    ["met5", 0.8, 635.86], ["met5", 2575.0, 635.86], ["met5", 0.8, 663.42], ["met5", 2575.0, 663.42],
+    ["met5", 0.8, 690.98], ["met5", 2575.0, 690.98], ["met5", 0.8, 718.54], ["met5", 2575.0, 718.54],
+    ["met5", 0.8, 746.10], ["met5", 2575.0, 746.10], ["met5", 0.8, 773.66], ["met5", 2575.0, 773.66],
+    ["met5", 0.8, 801.22], ["met5", 2575.0, 801.22], ["met5", 0.8, 828.78], ["met5", 2575.0, 828.78],
+    ["met5", 0.8, 856.34], ["met5", 2575.0, 856.34], ["met5", 0.8, 883.90], ["met5", 2575.0, 883.90],
+    ["met5", 0.8, 911.46], ["met5", 2575.0, 911.46], ["met5", 0.8, 939.02], ["met5", 2575.0, 939.02],
+    ["met5", 0.8, 966.58], ["met5", 2575.0, 966.58], ["met5", 0.8, 994.14], ["met5", 2575.0, 994.14],
+    ["met5", 0.8, 1021.70], ["met5", 2575.0, 1021.70], ["met5", 0.8, 1049.26], ["met5", 2575.0, 1049.26],
+    ["met5", 0.8, 1076.82], ["met5", 2575.0, 1076.82], ["met5", 0.8, 1104.38], ["met5", 2575.0, 1104.38],
+    ["met5", 0.8, 1131.94], ["met5", 2575.0, 1131.94], ["met5", 0.8, 1159.50], ["met5", 2575.0, 1159.50],
+    ["met5", 0.8, 1187.06], ["met5", 2575.0, 1187.06], ["met5", 0.8, 1214.62], ["met5", 2575.0, 1214.62],
+    ["met5", 0.8, 1242.18], ["met5", 2575.0, 1242.18], ["met5", 0.8, 1269.74], ["met5", 2575.0, 1269.74],
+    ["met5", 0.8, 1297.30], ["met5", 2575.0, 1297.30],
 ]
 sources.VGND = [
-    ["met5", 0.8, 13.6], ["met5", 2929.4, 13.6], ["met5", 0.8, 40.8], ["met5", 2929.4, 40.8],
-    ["met5", 0.8, 68.0], ["met5", 2929.4, 68.0], ["met5", 0.8, 95.2], ["met5", 2929.4, 95.2],
-    ["met5", 0.8, 122.4], ["met5", 2929.4, 122.4], ["met5", 0.8, 149.6], ["met5", 2929.4, 149.6],
-    ["met5", 0.8, 176.8], ["met5", 2929.4, 176.8], ["met5", 0.8, 204.0], ["met5", 2929.4, 204.0],
-    ["met5", 0.8, 231.2], ["met5", 2929.4, 231.2], ["met5", 0.8, 258.4], ["met5", 2929.4, 258.4],
-    ["met5", 0.8, 285.6], ["met5", 2929.4, 285.6], ["met5", 0.8, 312.8], ["met5", 2929.4, 312.8],
-    ["met5", 0.8, 340.0], ["met5", 2929.4, 340.0], ["met5", 0.8, 367.2], ["met5", 2929.4, 367.2],
-    ["met5", 0.8, 394.4], ["met5", 2929.4, 394.4], ["met5", 0.8, 421.6], ["met5", 2929.4, 421.6],
-    ["met5", 0.8, 448.8], ["met5", 2929.4, 448.8], ["met5", 0.8, 476.0], ["met5", 2929.4, 476.0],
-    ["met5", 0.8, 503.2], ["met5", 2929.4, 503.2], ["met5", 0.8, 530.4], ["met5", 2929.4, 530.4],
-    ["met5", 0.8, 557.6], ["met5", 2929.4, 557.6], ["met5", 0.8, 584.8], ["met5", 2929.4, 584.8],
-    ["met5", 0.8, 612.0], ["met5", 2929.4, 612.0], ["met5", 0.8, 639.2], ["met5", 2929.4, 639.2],
-    ["met5", 0.8, 666.4], ["met5", 2929.4, 666.4], ["met5", 0.8, 693.6], ["met5", 2929.4, 693.6],
-    ["met5", 0.8, 720.8], ["met5", 2929.4, 720.8], ["met5", 0.8, 748.0], ["met5", 2929.4, 748.0],
-    ["met5", 0.8, 775.2], ["met5", 2929.4, 775.2], ["met5", 0.8, 802.4], ["met5", 2929.4, 802.4],
-    ["met5", 0.8, 829.6], ["met5", 2929.4, 829.6], ["met5", 0.8, 856.8], ["met5", 2929.4, 856.8],
-    ["met5", 0.8, 884.0], ["met5", 2929.4, 884.0], ["met5", 0.8, 911.2], ["met5", 2929.4, 911.2],
-    ["met5", 0.8, 938.4], ["met5", 2929.4, 938.4], ["met5", 0.8, 965.6], ["met5", 2929.4, 965.6],
-    ["met5", 0.8, 992.8], ["met5", 2929.4, 992.8], ["met5", 0.8, 1020.0], ["met5", 2929.4, 1020.0],
-    ["met5", 0.8, 1047.2], ["met5", 2929.4, 1047.2], ["met5", 0.8, 1074.4], ["met5", 2929.4, 1074.4],
-    ["met5", 0.8, 1101.6], ["met5", 2929.4, 1101.6], ["met5", 0.8, 1128.8], ["met5", 2929.4, 1128.8],
+    ["met5", 0.8, 15.76], ["met5", 2575.0, 15.76], ["met5", 0.8, 43.32], ["met5", 2575.0, 43.32],
+    ["met5", 0.8, 70.88], ["met5", 2575.0, 70.88], ["met5", 0.8, 98.44], ["met5", 2575.0, 98.44],
+    ["met5", 0.8, 126.00], ["met5", 2575.0, 126.00], ["met5", 0.8, 153.56], ["met5", 2575.0, 153.56],
+    ["met5", 0.8, 181.12], ["met5", 2575.0, 181.12], ["met5", 0.8, 208.68], ["met5", 2575.0, 208.68],
+    ["met5", 0.8, 236.24], ["met5", 2575.0, 236.24], ["met5", 0.8, 263.80], ["met5", 2575.0, 263.80],
+    ["met5", 0.8, 291.36], ["met5", 2575.0, 291.36], ["met5", 0.8, 318.92], ["met5", 2575.0, 318.92],
+    ["met5", 0.8, 346.48], ["met5", 2575.0, 346.48], ["met5", 0.8, 374.04], ["met5", 2575.0, 374.04],
+    ["met5", 0.8, 401.60], ["met5", 2575.0, 401.60], ["met5", 0.8, 429.16], ["met5", 2575.0, 429.16],
+    ["met5", 0.8, 456.72], ["met5", 2575.0, 456.72], ["met5", 0.8, 484.28], ["met5", 2575.0, 484.28],
+    ["met5", 0.8, 511.84], ["met5", 2575.0, 511.84], ["met5", 0.8, 539.40], ["met5", 2575.0, 539.40],
+    ["met5", 0.8, 566.96], ["met5", 2575.0, 566.96], ["met5", 0.8, 594.52], ["met5", 2575.0, 594.52],
+    ["met5", 0.8, 622.08], ["met5", 2575.0, 622.08], ["met5", 0.8, 649.64], ["met5", 2575.0, 649.64],
+    ["met5", 0.8, 677.20], ["met5", 2575.0, 677.20], ["met5", 0.8, 704.76], ["met5", 2575.0, 704.76],
+    ["met5", 0.8, 732.32], ["met5", 2575.0, 732.32], ["met5", 0.8, 759.88], ["met5", 2575.0, 759.88],
+    ["met5", 0.8, 787.44], ["met5", 2575.0, 787.44], ["met5", 0.8, 815.00], ["met5", 2575.0, 815.00],
+    ["met5", 0.8, 842.56], ["met5", 2575.0, 842.56], ["met5", 0.8, 870.12], ["met5", 2575.0, 870.12],
+    ["met5", 0.8, 897.68], ["met5", 2575.0, 897.68], ["met5", 0.8, 925.24], ["met5", 2575.0, 925.24],
+    ["met5", 0.8, 952.80], ["met5", 2575.0, 952.80], ["met5", 0.8, 980.36], ["met5", 2575.0, 980.36],
+    ["met5", 0.8, 1007.92], ["met5", 2575.0, 1007.92], ["met5", 0.8, 1035.48], ["met5", 2575.0, 1035.48],
+    ["met5", 0.8, 1063.04], ["met5", 2575.0, 1063.04], ["met5", 0.8, 1090.60], ["met5", 2575.0, 1090.60],
+    ["met5", 0.8, 1118.16], ["met5", 2575.0, 1118.16], ["met5", 0.8, 1145.72], ["met5", 2575.0, 1145.72],
+    ["met5", 0.8, 1173.28], ["met5", 2575.0, 1173.28], ["met5", 0.8, 1200.84], ["met5", 2575.0, 1200.84],
+    ["met5", 0.8, 1228.40], ["met5", 2575.0, 1228.40], ["met5", 0.8, 1255.96], ["met5", 2575.0, 1255.96],
+    ["met5", 0.8, 1283.52], ["met5", 2575.0, 1283.52], ["met5", 0.8, 1311.08], ["met5", 2575.0, 1311.08],
 ]
+# End of the written sources.

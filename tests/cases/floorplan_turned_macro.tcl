@@ -1,8 +1,9 @@
-# N1 turned from MY to R0 in place, so its side pins face the die edge
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string map {\\ ""} [$inst getName]] ne "u_lbuf_ram0.u_macro_lo"} continue
+# S1 turned from MYR90 to MXR90 in place, so its port 0 faces the west die edge and its side pins the south one
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] ne "u_lbuf_ram1.u_macro_lo"} continue
     set box [$inst getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -orientation MXR90 -exact
 }

@@ -1,0 +1,135 @@
+# ECO
+# Runs on the routed database before the fillers go in. Timing, slew and capacitance are judged on
+# extracted parasitics at both corners, with the SRAM derates of the flow's constraints. Only cells
+# that the repair adds or resizes move, and only their nets are routed again.
+set ::eco_report [open $::env(REPORTS_DIR)/5_3_eco.rpt w]
+
+proc eco_log {text} {
+    puts "eco: $text"
+    puts $::eco_report $text
+    flush $::eco_report
+}
+
+proc eco_extract {} {
+    foreach {corner rules} [list slow $::env(HSP_RCX_SLOW) fast $::env(HSP_RCX_FAST)] {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+    }
+}
+
+proc eco_state {} {
+    dict create \
+        setup_ns [format %.3f [sta::worst_slack -max]] \
+        hold_ns [format %.3f [sta::worst_slack -min]] \
+        setup_endpoints [sta::endpoint_violation_count max] \
+        hold_endpoints [sta::endpoint_violation_count min] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]
+}
+
+proc eco_clean {state} {
+    expr {[dict get $state setup_endpoints] == 0 && [dict get $state hold_endpoints] == 0 &&
+          [dict get $state slew] == 0 && [dict get $state capacitance] == 0}
+}
+
+proc eco_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+eco_extract
+set before [eco_state]
+eco_log "before: $before"
+
+if {[eco_clean $before]} {
+    eco_log "changed: nothing, the routed database meets setup, hold, slew and capacitance at both corners"
+} else {
+    # REPAIR
+    set cells_before [eco_cells $block]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.02 -sequence "unbuffer,sizeup,swap,buffer"
+    repair_timing -hold -hold_margin 0.05
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]] || [lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} { $inst setPlacementStatus PLACED }
+    }
+
+    # TOUCHED NETS
+    set added 0
+    set resized 0
+    set moved 0
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            incr added
+        } else {
+            lassign [dict get $cells_before $name] master location
+            if {$master ne [[$inst getMaster] getName]} {
+                incr resized
+            } elseif {$location ne [$inst getLocation]} {
+                incr moved
+            } else {
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    set removed 0
+    dict for {name cell} $cells_before {
+        if {[$block findInst $name] eq "NULL"} { incr removed }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    eco_log "changed: $added cells added, $removed removed, $resized resized, $moved moved by legalization, [dict size $touched] nets routed again"
+
+    # ROUTE
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 0
+    global_connect
+
+    eco_extract
+    set after [eco_state]
+    eco_log "after: $after"
+}
+
+# CHECK
+# The router's markers must be gone, and what the ECO leaves is listed for the sign-off run to judge.
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_3_eco_drc.rpt]} {
+    set channel [open $::env(REPORTS_DIR)/5_3_eco_drc.rpt r]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $channel
+}
+set final [expr {[info exists after] ? $after : $before}]
+eco_log "result: [expr {[eco_clean $final] ? "clean" : "violations remain"}], router markers $markers"
+close $::eco_report
+if {$markers > 0} {
+    error "eco: $markers router markers after the ECO route"
+}
