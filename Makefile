@@ -3,13 +3,14 @@ SHELL := /bin/bash
 
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/hsp.toml
 SIGNOFF_CORES ?= 8
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp handoff
+.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp
 
 all: synth place
 
@@ -42,20 +43,3 @@ ci-floorplan: ci-layout
 ci-ihp:
 	$(MAKE) --no-print-directory ihp-ref
 
-# HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics and a timing view for each corner, from the final layout.
-HANDOFF := build/handoff
-HANDOFF_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
-
-handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/hsp_func.sdc > $(HANDOFF)/hsp_view.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-		HSP_DB=$(CURDIR)/$< HSP_OUT=$(CURDIR)/$(HANDOFF) HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) \
-		HSP_CORNER=$$corner HSP_SDC=$(CURDIR)/$(HANDOFF)/hsp_view.sdc \
-		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF)/$$corner.log $(CURDIR)/flow/handoff.tcl > /dev/null || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/hsp.gds
-	cp constraints/hsp_func.sdc constraints/hsp_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)

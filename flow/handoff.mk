@@ -1,0 +1,135 @@
+.PHONY: handoff views views-checks views-checks-selftest views-repeat views-repeat-selftest views-sdc-check views-sdc-check-selftest \
+	views-model-check views-model-check-selftest views-sram-estimate views-sram-estimate-selftest
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, constraints for each mode and corner, and a timing view for
+# each corner, from the final layout.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_LAYOUT_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM)
+HANDOFF_TIMING_ENV = HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_NETLIST=$(CURDIR)/$(HANDOFF)/hsp.v
+
+# Views released into views/, and compared between two builds
+VIEW_FILES = hsp.lef $(foreach corner,$(HANDOFF_CORNERS),hsp_$(corner).lib)
+REPEAT_FILES = $(VIEW_FILES) hsp.v hsp.def hsp.gds $(foreach corner,$(HANDOFF_CORNERS),hsp_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),hsp_$(mode)_$(corner).sdc))
+
+handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
+	for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_OUT=$(CURDIR)/$(HANDOFF) \
+		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/layout_$$corner.log $(CURDIR)/flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_TIMING_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef HSP_MODE=$$mode \
+		HSP_SDC=$(CURDIR)/constraints/hsp_$$mode.sdc HSP_OUT=$(CURDIR)/$(HANDOFF)/hsp_$${mode}_$$corner.sdc \
+		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log $(CURDIR)/flow/handoff_sdc.tcl > /dev/null || exit 1; \
+	done; done
+	for corner in $(HANDOFF_CORNERS); do \
+		grep -v set_driving_cell $(HANDOFF)/hsp_func_$$corner.sdc > $(HANDOFF_WORK)/hsp_view_$$corner.sdc; \
+		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef \
+		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF)/hsp_$$corner.lib \
+		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/view_$$corner.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
+	done
+	sed -i '1s|^# generated-by:.*|# Written by make handoff from the final layout of hsp|' $(HANDOFF)/hsp.lef
+	sed -i '1s|^/\* generated-by:.*|/* Written by make handoff from the final layout of hsp */|' $(HANDOFF)/hsp_*.lib
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/hsp.gds
+	ls -l $(HANDOFF)
+
+# RELEASE
+# The abstract and the timing views are committed, and each sign-off run proves them equal to a
+# fresh build.
+views: $(addprefix $(HANDOFF)/,$(VIEW_FILES))
+	mkdir -p views
+	cp $^ views/
+
+# CHECKS
+views-checks: views-repeat views-sdc-check views-model-check views-sram-estimate
+
+views-checks-selftest: views-repeat-selftest views-sdc-check-selftest views-model-check-selftest views-sram-estimate-selftest
+
+# REPEATED BUILD
+# A second build from the same layout must give the same bytes.
+views-repeat:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF)-repeat
+	python3 flow/views_compare.py repeat $(HANDOFF) $(HANDOFF)-repeat $(REPEAT_FILES)
+
+views-repeat-selftest:
+	rm -rf $(HANDOFF_WORK)/repeat_selftest
+	mkdir -p $(HANDOFF_WORK)/repeat_selftest
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(HANDOFF_WORK)/repeat_selftest/
+	sed -i -f tests/cases/views_view_changed.sed $(HANDOFF_WORK)/repeat_selftest/hsp_ss_100C_1v60.lib
+	$(call expect_failure,$(HANDOFF_LOGS)/repeat_selftest.log,repeat,\
+		python3 flow/views_compare.py repeat $(HANDOFF) $(HANDOFF_WORK)/repeat_selftest $(VIEW_FILES))
+
+# CONSTRAINT COMPARISON
+# The hand-off SDCs must time the final netlist as the project SDCs do, mode by mode and corner by corner.
+# views_slacks NAME, MODE, CORNER, SDC: the slack table of one timing session of the netlist
+views_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=netlist HSP_CORNER=$(3) HSP_MODE=$(2) \
+	HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$(3).spef HSP_SDC=$(4) HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \
+	$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/$(1)_$(2)_$(3).log $(CURDIR)/flow/views_slacks.tcl > /dev/null
+
+views-sdc-check:
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+		$(call views_slacks,project,$${mode},$${corner},$(CURDIR)/constraints/hsp_$$mode.sdc) || exit 1; \
+		$(call views_slacks,handoff,$${mode},$${corner},$(CURDIR)/$(HANDOFF)/hsp_$${mode}_$$corner.sdc) || exit 1; \
+	done; done
+	python3 flow/views_compare.py sdc $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+
+# The comparison must fail on a hand-off SDC with one port delay moved.
+views-sdc-check-selftest:
+	sed -f tests/cases/handoff_sdc_port_moved.sed $(HANDOFF)/hsp_func_ss_100C_1v60.sdc > $(HANDOFF_WORK)/moved_func_ss_100C_1v60.sdc
+	$(call views_slacks,project,func,ss_100C_1v60,$(CURDIR)/constraints/hsp_func.sdc)
+	$(call views_slacks,moved,func,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/moved_func_ss_100C_1v60.sdc)
+	$(call expect_failure,$(HANDOFF_LOGS)/sdc_selftest.log,sdc,\
+		python3 flow/views_compare.py sdc $(HANDOFF_WORK) --candidate moved --modes func --corners ss_100C_1v60)
+
+# VIEW COMPARISON
+# Each timing view must give the setup and hold at every input, and the clock-to-output at every
+# output, that the block's own timing gives under the constraints that wrote it.
+# view_slacks NAME, CORNER, VIEW: the slack table of the view in a wrapper
+view_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=view HSP_CORNER=$(2) HSP_VIEW=$(3) \
+	HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$(2).sdc HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_func_$(2).tsv \
+	$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/$(1)_func_$(2).log $(CURDIR)/flow/views_slacks.tcl > /dev/null
+
+views-model-check:
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call views_slacks,block,func,$${corner},$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$$corner.sdc) || exit 1; \
+		$(call view_slacks,view,$${corner},$(CURDIR)/$(HANDOFF)/hsp_$$corner.lib) || exit 1; \
+	done
+	python3 flow/views_compare.py model $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS)
+
+# The comparison must fail on a view whose clock-to-output at iq_valid is 10 ns late.
+views-model-check-selftest:
+	sed -f tests/cases/view_late_output.sed $(HANDOFF)/hsp_ss_100C_1v60.lib > $(HANDOFF_WORK)/late_ss_100C_1v60.lib
+	$(call views_slacks,block,func,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/hsp_view_ss_100C_1v60.sdc)
+	$(call view_slacks,late,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/late_ss_100C_1v60.lib)
+	$(call expect_failure,$(HANDOFF_LOGS)/model_selftest.log,model,\
+		python3 flow/views_compare.py model $(HANDOFF_WORK) --candidate late --corners ss_100C_1v60)
+
+# SRAM ESTIMATE
+# The slow and fast views are written again with the SRAM at its typical derates. Every figure
+# that then changes rests on the derated typical view of the SRAM, and is an estimate.
+ESTIMATE_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+views-sram-estimate:
+	for corner in $(ESTIMATE_CORNERS); do \
+		$(HANDOFF_TIMING_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef HSP_MODE=func \
+		HSP_ROLE=typical HSP_SDC=$(CURDIR)/constraints/hsp_func.sdc HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.sdc \
+		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/typical_sram_sdc_$$corner.log $(CURDIR)/flow/handoff_sdc.tcl > /dev/null || exit 1; \
+		sed -i /set_driving_cell/d $(HANDOFF_WORK)/typical_sram_$$corner.sdc; \
+		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef \
+		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.lib \
+		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/typical_sram_view_$$corner.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
+		python3 flow/views_compare.py estimate $(HANDOFF)/hsp_$$corner.lib $(HANDOFF_WORK)/typical_sram_$$corner.lib || exit 1; \
+	done
+
+# The comparison must fail on two views that are not written alike.
+views-sram-estimate-selftest:
+	sed -f tests/cases/views_view_line_dropped.sed $(HANDOFF)/hsp_ss_100C_1v60.lib > $(HANDOFF_WORK)/dropped_ss_100C_1v60.lib
+	$(call expect_failure,$(HANDOFF_LOGS)/estimate_selftest.log,estimate,\
+		python3 flow/views_compare.py estimate $(HANDOFF)/hsp_ss_100C_1v60.lib $(HANDOFF_WORK)/dropped_ss_100C_1v60.lib)

@@ -1,0 +1,86 @@
+# NETLIST OR VIEW
+# The view side times a one-instance wrapper of the timing view, under the same constraints.
+set side $env(HSP_SIDE)
+file delete $env(HSP_OUT)
+if {$side eq "netlist"} {
+    source [file dirname [info script]]/handoff_load.tcl
+    set ::SIGNOFF_MODE $env(HSP_MODE)
+    read_sdc $env(HSP_SDC)
+} else {
+    set corner $env(HSP_CORNER)
+
+    # Ports of the wrapper, from the netlist's declarations
+    set source [open $env(HSP_NETLIST)]
+    set ports {}
+    set declarations {}
+    while {[gets $source line] >= 0 && ![regexp {^\s*wire\s} $line]} {
+        if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
+            lappend ports $name
+            lappend declarations "  $direction $range$name;"
+        }
+    }
+    close $source
+    if {![llength $ports]} { error "no ports read from $env(HSP_NETLIST)" }
+    set wrapper [file rootname $env(HSP_OUT)].v
+    set out [open $wrapper w]
+    puts $out "module hsp_wrap ([join $ports {, }]);"
+    puts $out [join $declarations \n]
+    puts $out "  hsp u_hsp ([join [lmap port $ports { format {.%s(%s)} $port $port }] {, }]);"
+    puts $out "endmodule"
+    close $out
+
+    read_liberty $env(HSP_PLATFORM)/lib/sky130_fd_sc_hd__$corner.lib
+    read_liberty $env(HSP_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+    read_liberty $env(HSP_VIEW)
+    read_verilog $wrapper
+    link_design hsp_wrap
+    read_sdc $env(HSP_SDC)
+}
+
+# Worst slack over every group, in ns
+proc worst {delay} {
+    with_output_to_variable text { report_worst_slack -$delay -digits 6 }
+    if {![regexp {worst slack \S+ ([-0-9.e]+)} $text -> slack]} {
+        error "unread worst slack: $text"
+    }
+    return $slack
+}
+
+# Worst path through the given report options, as {slack crpr} in ns; empty where none is timed
+proc port_path {args} {
+    with_output_to_variable text { report_checks {*}$args -format full_clock -digits 6 }
+    set found {}
+    foreach report [lrange [split [regsub -all {Startpoint:} $text \x01] \x01] 1 end] {
+        if {![regexp {\n\s*([-0-9.]+)\s+slack \(} $report -> slack]} { error "unread path: $report" }
+        if {![regexp {\n\s*([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $report -> crpr]} { set crpr 0.0 }
+        if {![llength $found] || $slack < [lindex $found 0]} { set found [list $slack $crpr] }
+    }
+    return $found
+}
+
+# SLACKS
+set out [open $env(HSP_OUT) w]
+puts $out [join {kind name side slack crpr} \t]
+puts $out [join [list design all setup [worst max] 0.0] \t]
+puts $out [join [list design all hold [worst min] 0.0] \t]
+if {$side eq "netlist"} {
+    # Paths into and out of the SRAMs carry their own derates.
+    set macros [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]
+    if {![llength $macros]} { error "no SRAM found" }
+    set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+    foreach {name through} [list into [list -to $macro_inputs] out_of [list -from $macros]] {
+        foreach {check delay} {setup max hold min} {
+            set path [port_path {*}$through -path_delay $delay]
+            if {[llength $path]} { puts $out [join [list macro $name $check {*}$path] \t] }
+        }
+    }
+}
+foreach {kind ports through} [list input [all_inputs] -from output [all_outputs] -to] {
+    foreach port [lsort [lmap port $ports { get_full_name $port }]] {
+        foreach {check delay} {setup max hold min} {
+            set path [port_path $through [get_ports $port] -path_delay $delay]
+            if {[llength $path]} { puts $out [join [list $kind $port $check {*}$path] \t] }
+        }
+    }
+}
+close $out
