@@ -203,29 +203,35 @@ N4       ``u_hlib_ram.u_macro_hi``    MXR90 (turned)   band, on the macro's sout
 - The line buffer is next to the input logic at the west end, so a line-buffer macro takes the turned south-west slot. Its read data leaves after the falling edge and is registered in the wrapper at the next rising edge. That path had 2.7 ns of slack at ss in the first layout. Both macros of the wrapper feed one read register, so on the new floorplan a bit's two pins (S1's east edge and S2's north edge) stand up to about 1 mm apart, and the register sits between them. That costs up to about 0.8 ns at ss, within the slack, and sign-off timing shows it.
 - The harmonic library takes N3 and N4 and the fundamental library S3 and S4, each next to its filter, and the output logic sits at the east end. A library's burst runs from the wrapper's read register to a distribution register and on to the shadow registers, all three inside the band, so the turned slot N4 changes only the wire from the macro to the read register.
 - Port 1 is tied inactive, and its pins face the die edge. The tie-offs are routed in the edge strips and the gaps.
-- Gaps are 30 um wide. The gap beside a turned macro carries its 27 long-edge pins, the middle gaps carry the side pins of two macros, and the outer gap those of one. Gaps, edge strips and the die edge beyond each macro row hold no rows. The band keeps a 10 um placement halo around the turned macros, where their port-0 and side pins enter the band. The flat macros have none, as in the first layout, whose band rows started at the macro edge and routed.
+- Gaps are 30 um wide. The gap beside a turned macro carries its 27 long-edge pins, the middle gaps carry the side pins of two macros, and the outer gap those of one. Edge strips and the other gaps hold no rows.
+- The read data pins that face a gap would drive up to 260 um of wire before the band, more than the macro's 27.6 fF output limit. The gap beside each turned macro's port 0 therefore holds rows under a soft blockage, where the repair places buffers next to the pins and the placer puts no logic. The middle gap of the south row, where ``clk`` enters, holds such rows too, so that the tree's root stands at the pin and drives the 427 um up the gap (about 0.3 ns less insertion than with the port driving it).
+- The band keeps a 15 um placement halo around the turned macros, where their port-0 and side pins enter the band, and a 4 um strip along the flat macros' pin edges under a soft blockage.
+- The narrowed ends are necks for the traffic between their logic and the rest of the band, so past a 270 um port strip at the die edge they take repair buffers only.
 - Input pins (``rf_*``) are on the west edge within the band's narrowed west end, and output pins (``iq_*``, ``ds_*``) on the east edge within its narrowed east end, about 150 um each, on met3 at 0.68 um pitch. ``clk``, ``rst_n``, the test pins and scan chains 0 to 6 are in the south row's middle gap, and the ring pins with chain 7 in its eastern gap. The gap beside the turned south-west macro carries no pins, because its own pins fill it.
 
 Outline
 -------
 
-The macro is 683.1 x 416.54 um. A row holds three flat macros and one turned macro, 3 x 683.1 + 416.54 = 2,465.84 um, and three 30 um gaps and two 10 um edge strips bring the width to 2,575.84 um. Utilization is standard-cell area (synthesized, with scan flops, at placement) over the area open to placement, and starts at 45%. The band is the die height less two macro rows and their strips, on the row grid (2.72 um). The turned macros take a corner of it each, 426.5 x 283 um with their halo and strip. Run 004 placed 400,733 um2 of cells, so the band must hold about 890,000 um2.
+The macro is 683.1 x 416.54 um. A row holds three flat macros and one turned macro, 3 x 683.1 + 416.54 = 2,465.84 um, and three 30 um gaps and two 10 um edge strips bring the width to 2,575.84 um. Utilization is standard-cell area (synthesized, with scan flops, at placement, without taps) over the area open to placement, the rows that no blockage covers, and starts at 45%. The band is the die height less two macro rows and their strips, on the row grid (2.72 um). Run 004 placed 400,733 um2 of cells, so about 890,000 um2 must be open.
 
-======================= ========================= ========================
+======================= ========================= ==============================
 Figure                  Paper (no rows, no halo)  Drawn
-======================= ========================= ========================
-Die                     2,575.8 x 1,288 um        2,575.84 x 1,296.16 um
-Aspect                  2.00:1                    1.99:1
-Die area                3.32 mm2                  3,338,701 um2
-Band height             435 um                    162 rows, 440.64 um
-Corner intrusions       2 x 416.5 x 266.6 um      2 x 436.5 x 283.2 um (halo, strip)
-Area open to placement  0.899 mm2                 888,382 um2
-Utilization at 400,733  44.6%                     45.1%
-======================= ========================= ========================
+======================= ========================= ==============================
+Die                     2,575.8 x 1,288 um        2,575.84 x 1,317.92 um
+Aspect                  2.00:1                    1.95:1
+Die area                3.32 mm2                  3,394,751 um2
+Band height             435 um                    170 rows, 462.40 um
+Band area               1.120 mm2                 1,190,930 um2
+Corner intrusions       2 x 416.5 x 266.6 um      2 x 441.2 x 284.6 um (halo 15)
+Band ends past ports    none                      2 x about 171 x 178 um
+Pin-edge strips         none                      2 x 4 um
+Area open to placement  0.898 mm2                 862,202 um2
+Utilization             44.6% (at 400,733 um2)    46.9% (404,053 um2, run 007)
+======================= ========================= ==============================
 
-- The paper figures of a 1,288 um die give 46.0% once the band is cut to whole rows and the turned macros keep their halo, so the die is three rows taller. The aspect stays within 1.9 to 2.1 and the area within the 3,400,000 um2 goal.
-- The turned macros sit 7.15 um further from their edges than the flat ones, so that both meet the met5 straps in step (see Power).
-- We keep 45%, because taps, repair buffers and the tree add 7 to 10 points, and the first layout showed 15 tracks of global-route overflow at about 48% final utilization on four layers.
+- The first draw on paper gave 46.0% once the band was cut to whole rows and the turned macros kept a halo, and its global routing overflowed at the necks where the narrowed ends meet the band (run 006). The die was therefore made as tall as the 3,400,000 um2 goal allows (eight rows more), and the area that the ends, halos and pin-edge strips keep free came out of the open area, which leaves 46.9%, within the 43 to 47% that the floorplan check holds.
+- The turned macros sit about 5 um further from their edges than the flat ones, so that both meet the met5 straps in step (see Power).
+- We keep near 45%, because taps, repair buffers and the tree add 7 to 10 points, and the first layout showed 15 tracks of global-route overflow at about 48% final utilization on four layers.
 - The first outline, two rows of four flat macros with 60 um gaps, was 2,930.2 x 1,156 um at 2.53:1. A 2:1 die of that width would be 4.29 mm2, over the area goal, at 22% utilization, and with 30 um gaps four flat macros still take 2,842 um.
 
 Power
@@ -235,7 +241,7 @@ The grid has met1 rails, met4 straps off the macros and met5 straps west to east
 
 - A flat macro's ring has vertical met4 sides, which every met5 strap crosses.
 - A turned macro's met4 ring sides run west to east, in line with the met5 straps. Each short end has a ground side 2.23 um and a supply side 5.63 um inside the macro's edge, so the lower ground side lies 2.23 um above the lower edge and the upper supply side 677.47 um above it, 675.24 um apart. The ring is the same in both turned orientations. The met5 pitch is therefore 27.56 um (24.5 x 27.56 = 675.22, 20 nm short, which the 1.6 um straps absorb), with ground straps on the odd half pitches, so that one ground strap lies along the lower ground side and one supply strap along the upper supply side of each turned macro, joined over their whole 407 um length. The grid's offset is taken from the south-west macro's place, and the north-east macro is placed a whole number of pitches above it.
-- The met4 straps of the band keep 2 um from the macros, so they stop short of the turned macros' ends and do not touch their rings. They also run in the gaps, where they join nothing but take about 4 of the 32 met4 tracks.
+- The met4 straps are 1.6 um wide, 40.71 um apart, and keep 2 um from the macros, so they stop short of the turned macros' ends and do not touch their rings. met3 is the layer that overflows, and each strap's via stack takes a met3 track at every row, so they stand further apart than the first layout's 27.14 um. They also run in the gaps, where they join nothing but take about 2 of the 32 met4 tracks.
 - Each turned macro is joined by one ground and one supply via row 407 to 414 um long (254 and 258 cuts). Each flat macro has 15 crossings a net.
 
 Signals use met1 to met4, and met5 carries only power. Clock insertion delay must be at most 3.5 ns at the slow corner, with the macros' clock pins balanced to the flops' mean.

@@ -308,37 +308,8 @@ proc rows_in {area} {
     return $found
 }
 
-# BUFFER GAPS
-# The gap on a turned macro's port-0 side, from the edge strip to the band, holds short rows under a
-# soft blockage.
-set buffer_gaps {}
-foreach inst $turned {
-    set slot [dict keys [dict filter $slot_of value $inst]]
-    set side [string index $slot 0]
-    set members [dict get $macro_rows $side]
-    set index [lsearch -exact $members $inst]
-    set face [dict get $port0_faces $slot]
-    set neighbour ""
-    if {$face eq "east" && $index < 3} {
-        set neighbour [lindex $members [expr {$index + 1}]]
-        set left [lindex [box $inst] 2]
-        set right [lindex [box $neighbour] 0]
-    } elseif {$face eq "west" && $index > 0} {
-        set neighbour [lindex $members [expr {$index - 1}]]
-        set left [lindex [box $neighbour] 2]
-        set right [lindex [box $inst] 0]
-    }
-    if {$neighbour eq ""} {
-        fail buffer-gap "$slot has port 0 facing {$face}, where no gap lies"
-        continue
-    }
-    if {$side eq "S"} {
-        set gap [list $left [expr {[$core yMin] + $strip}] $right $band_bottom]
-    } else {
-        set gap [list $left $band_top $right [expr {[$core yMax] - $strip}]]
-    }
-    lappend buffer_gaps $gap
-
+proc check_gap {slot gap} {
+    upvar #0 hard hard soft soft
     set open [uncovered $gap [concat $hard $soft]]
     set gap_rows [rows_in $gap]
     set faults {}
@@ -377,6 +348,45 @@ foreach inst $turned {
         pass buffer-gap "$text under soft blockage only"
     }
 }
+
+# BUFFER GAPS
+# The gap on a turned macro's port-0 side, from the edge strip to the band, holds short rows under a
+# soft blockage.
+set buffer_gaps {}
+foreach inst $turned {
+    set slot [dict keys [dict filter $slot_of value $inst]]
+    set side [string index $slot 0]
+    set members [dict get $macro_rows $side]
+    set index [lsearch -exact $members $inst]
+    set face [dict get $port0_faces $slot]
+    set neighbour ""
+    if {$face eq "east" && $index < 3} {
+        set neighbour [lindex $members [expr {$index + 1}]]
+        set left [lindex [box $inst] 2]
+        set right [lindex [box $neighbour] 0]
+    } elseif {$face eq "west" && $index > 0} {
+        set neighbour [lindex $members [expr {$index - 1}]]
+        set left [lindex [box $neighbour] 2]
+        set right [lindex [box $inst] 0]
+    }
+    if {$neighbour eq ""} {
+        fail buffer-gap "$slot has port 0 facing {$face}, where no gap lies"
+        continue
+    }
+    if {$side eq "S"} {
+        set gap [list $left [expr {[$core yMin] + $strip}] $right $band_bottom]
+    } else {
+        set gap [list $left $band_top $right [expr {[$core yMax] - $strip}]]
+    }
+    lappend buffer_gaps $gap
+    check_gap $slot $gap
+}
+
+# The clock enters in the south row's middle gap, which also holds rows for the tree's root.
+set members [dict get $macro_rows S]
+set clock_gap [list [lindex [box [lindex $members 1]] 2] [expr {[$core yMin] + $strip}] [lindex [box [lindex $members 2]] 0] $band_bottom]
+lappend buffer_gaps $clock_gap
+check_gap clock $clock_gap
 
 # KEEP-OUTS
 # Both macro rows and their edge strips, but for the buffer gaps, must be hard-blocked and rowless.

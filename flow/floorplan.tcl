@@ -129,6 +129,21 @@ foreach inst $placed {
         lappend buffer_gaps [list $gap_left $band_top $gap_right $gap_top]
     }
 }
+# The clock enters in the south row's middle gap, which holds rows for the tree's root as well, so
+# that the long wire up the gap is driven by the tree and not by the port.
+set south_flat {}
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box yMax] / double($dbu) <= $band_bottom + 0.01} {
+        lappend south_flat [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+set south_flat [lsort -real -index 0 $south_flat]
+set gap_left [snap_up [lindex $south_flat 0 1] $site_width $core_left]
+set gap_right [snap_down [lindex $south_flat 1 0] $site_width $core_left]
+set gap_bottom [snap_up [expr {$core_bottom + $strip}] $row_height $core_bottom]
+lappend buffer_gaps [list $gap_left $gap_bottom $gap_right $band_bottom]
+
 foreach {bottom top} [list $core_bottom $band_bottom $band_top $core_top] {
     set left $core_left
     foreach column [lsort -real -index 0 $buffer_gaps] {
