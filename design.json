@@ -66,7 +66,9 @@
       "+test=short",
       "+test=quiet",
       "+test=ring",
-      "+test=pairs"
+      "+test=pairs",
+      "+test=latency",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

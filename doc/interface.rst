@@ -156,90 +156,141 @@ Status      Meaning
 =========== ============================================================================================
 
 - A write frame that is accepted writes its data to its address in the core.
-- A read frame that is accepted starts a read of its address. Its data bytes carry the block's read-hold register, which is the result of the last read that completed. So a host reads an address with two read frames, and takes the data of the second. The data bytes of a refused frame carry the read-hold register too, but the host must not use them.
+- A read frame that is accepted starts a read of its address. Its data bytes carry the block's read-hold register, which is the result of the last read that completed. So a host reads an address with two read frames, and takes the data of the second.
+- The data bytes of every read frame for this block carry the read-hold register, whatever its status and also in a partial frame. Each byte carries the register as it stands when the byte passes, so while a read completes, a byte of a later frame may still show the value from before that read. The host must not use the data of a refused read. A write frame passes its data bytes unchanged, whatever its status.
 - An access is in progress from its status byte until the core's acknowledge has crossed back, about 3 ``clk`` and 3 ``ring_clk`` cycles for a register and up to ``H + 4`` ``clk`` cycles more for a library word. A host that gets status 2 or 3 sends the frame again.
 - Addresses that no register or library holds read as 0 and ignore writes, and the frame is accepted.
 
 Registers
 ---------
 
+Each register is written at the access edge of its frame (see Access timing). The last column gives when a written value is first used, with ``c`` the cycle of a paired second line's first sample, ``f`` that of a first line's first sample and ``E`` the zone end of the band.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 8 50 12
+   :widths: 12 10 7 37 11 23
 
    * - Address
      - Name
      - Access
      - Fields
      - Reset
+     - A write is used
    * - 0x0000
      - ID
      - RO
      - [31:16] 0x4853, [15:8] 0x01, [7:0] TAPS
-     - 0x485301, then TAPS
+     - 0x48530110 at 16 taps
+     - never (ignored)
    * - 0x0001
      - CTRL
      - RW
      - [0] HRETUNE harmonic retune enable, [1] FRETUNE fundamental retune enable
      - 0
+     - by a start-set read if ``w <= f``, by a zone's library read if ``w <= E + 9``
    * - 0x0002
      - ZONE
      - RW
      - [7:0] Z. A written value below 16 is stored as 16, and above 128 as 128
-     - 64
+     - 0x40
+     - by a paired second line if ``w <= c``
    * - 0x0003
      - SMOOTH
      - RW
      - [2:0] SHIFT, [12:8] FLOOR
      - 0x0802
+     - FLOOR if ``w <= E + 1``, SHIFT if ``w <= E + 8``
    * - 0x0004
      - STATUS
      - W1C
      - [0] UNPAIRED_SECOND, [1] UNPAIRED_FIRST, [2] OUT_OF_SLOT, [3] ORPHAN, [4] LONG_LINE, [5] SHORT_FIRST
      - 0
+     - clears at ``w`` the bits set before ``w``
    * - 0x0010
      - HCENTER
      - RW
      - [11:0] CENTER of the harmonic band
      - 0
+     - if ``w <= E + 8``
    * - 0x0011
      - HSTART
      - RW
      - [11:0] START_EST, [21:16] START_SET
      - 0
+     - START_SET if ``w <= f``, START_EST by zone 0 if ``w <= E + 8``
    * - 0x0012
      - HMAP
      - RW
      - [11:0] SET_BASE (signed), [18:16] SET_SHIFT
      - 0
+     - if ``w <= E + 9``
    * - 0x0013
      - HSTATE
      - RO
-     - [11:0] latest S >>> 4, [21:16] set index, [24] shadow complete
+     - [11:0] latest ``S >>> 4``, [21:16] set index, [24] shadow complete
      - 0
-   * - 0x0020 to 0x0023
-     - FCENTER, FSTART, FMAP, FSTATE
-     - 
-     - The same four registers for the fundamental band
-     - 
+     - never (ignored)
+   * - 0x0020
+     - FCENTER
+     - RW
+     - [11:0] CENTER of the fundamental band
+     - 0
+     - if ``w <= E + 8``
+   * - 0x0021
+     - FSTART
+     - RW
+     - [11:0] START_EST, [21:16] START_SET
+     - 0
+     - START_SET if ``w <= f``, START_EST by zone 0 if ``w <= E + 8``
+   * - 0x0022
+     - FMAP
+     - RW
+     - [11:0] SET_BASE (signed), [18:16] SET_SHIFT
+     - 0
+     - if ``w <= E + 9``
+   * - 0x0023
+     - FSTATE
+     - RO
+     - [11:0] latest ``S >>> 4``, [21:16] set index, [24] shadow complete
+     - 0
+     - never (ignored)
    * - 0x1000 to 0x13FF
      - HLIB
      - RW
      - Harmonic library word ``16 s + k``: [15:0] Re(h[k]), [31:16] Im(h[k]) of set ``s``
      - not reset
+     - by the bursts that read the word after ``w``
    * - 0x2000 to 0x23FF
      - FLIB
      - RW
      - Fundamental library, the same layout
      - not reset
+     - by the bursts that read the word after ``w``
 
-Reserved bits read 0. Writes to read-only registers are ignored. A write of 1 to a ``STATUS`` bit clears it, and a bit that is set in the same cycle stays set. Library words ``k >= H`` of a set are stored but not used.
+Reserved bits read 0, and writes to them are ignored. Writes to read-only registers are ignored. A write of 1 to a ``STATUS`` bit clears it, and a bit that is set on the access edge of that write stays set. Library words ``k >= H`` of a set are stored but not used. The library write's access edge comes after any burst that runs when it arrives (see below).
+
+Access timing
+-------------
+
+An accepted access is performed in the core at one ``clk`` edge, its access edge ``w``. A write loads the register at edge ``w``. A read returns the value that the register holds in the cycle that ends at edge ``w``, and that value goes into the read-hold register. Where the core uses a register on an edge, it takes the value of the cycle that ends there, so a write is used from edge ``w + 1`` on. The access edge follows the status byte by a few cycles of both clocks, and only these rules, not that delay, are specified.
+
+The uses of the configuration fields lie at fixed edges after their events, which gives the limits in the register table:
+
+- ``ZONE`` at edge ``c + 1`` of the paired second line's first sample.
+- ``START_SET`` and the retune enable of the start-set read at edge ``f + 1``.
+- ``FLOOR`` at edge ``E + 2`` of a zone end, in the quiet test.
+- ``CENTER``, ``SHIFT`` and, for zone 0, ``START_EST`` at edge ``E + 9``, where ``S`` is loaded.
+- The set index map (``SET_BASE``, ``SET_SHIFT``) and the retune enable of the zone's library read at edge ``E + 10``.
+
+A write that comes later is used at the next event of its kind. A ``SMOOTH`` write with ``E + 2 <= w <= E + 8`` therefore gives its ``SHIFT`` to the zone ending at ``E`` and its ``FLOOR`` to the next zone of the band.
+
+The read-only fields change at these edges: the estimate of ``HSTATE`` and ``FSTATE`` at ``E + 9``, the set index at ``E + 10`` (or at ``f + 1`` for the start set), and the shadow-complete flag at the edge that writes the last shadow word. The flag is cleared by a swap at edge ``c + 5`` of a boundary sample, or at edge ``f + 1``. An input error whose sample is on ``rf_data`` in cycle ``c`` sets its ``STATUS`` bit at edge ``c + 2``.
 
 Where requests meet
 -------------------
 
 - Library write or read from the ring against a retune burst: the burst wins and the ring access waits until the burst ends (at most ``H + 4`` cycles). A set that is rewritten while its band's retune is enabled can therefore be read as a mix of old and new words. Clear the band's retune enable before rewriting a set that may be in use.
-- A configuration register written in the middle of a line takes effect at its next use: ``ZONE`` at the next paired second line, ``CENTER``, ``SMOOTH`` and ``MAP`` at the next zone end, ``START`` at the next first line or zone 0 end, and ``CTRL`` at the next burst that would start.
+- A configuration register written in the middle of a line is used from its next use on, as Access timing gives.
 - Two ring frames for this block cannot overlap, because a frame that finds an access in progress is refused.
 
 Resets
@@ -247,11 +298,15 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each must be held low for at least 8 ``ring_clk`` cycles (320 ns) with both clocks running, which covers both synchronizers and the handshake between the domains.
 
-- Core reset alone. Every ``clk`` register returns to its reset value (outputs 0, registers at their reset values, coefficient sets and flags 0, pending first line cleared). The memories keep their contents. Samples are taken from the third rising edge of ``clk`` after ``rst_n`` rises. The ring keeps forwarding other blocks' frames. Frames for this block are refused with status 3 from at most 3 ``ring_clk`` cycles after ``rst_n`` falls until at most 4 ``ring_clk`` cycles after the core's reset ends. An access in progress when ``rst_n`` falls is abandoned on the ring side. A library write that had already crossed may have been performed, and the host must write its libraries again after a core reset.
-- Ring reset alone. The ring logic and the read-hold register are reset, frames in flight are lost, and ``ring_out_valid`` is 0. The core keeps processing undisturbed. An access whose request had reached the core before the reset is performed there, and its acknowledge is dropped. Bytes are taken from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+- Core reset alone. Every ``clk`` register returns to its reset value (outputs 0, registers at their reset values, coefficient sets and flags 0, pending first line cleared). The memories keep their contents. Samples are taken from the third rising edge of ``clk`` after ``rst_n`` rises (the first in test mode). The ring keeps forwarding other blocks' frames. Frames for this block are refused with status 3 from at most 3 ``ring_clk`` cycles after ``rst_n`` falls until at most 4 ``ring_clk`` cycles after the core's reset ends. An access in progress when ``rst_n`` falls is abandoned on the ring side. A library write that had already crossed may have been performed, and the host must write its libraries again after a core reset.
+- Ring reset alone. The ring logic and the read-hold register are reset, frames in flight are lost, and ``ring_out_valid`` is 0. The core keeps processing undisturbed. An access whose request had reached the core before the reset is performed there, and its acknowledge is dropped. Bytes are taken from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the first in test mode).
 - The handshake side of each domain is cleared by its own reset directly, and by the other domain's reset through a synchronizer and a synchronous clear, so that no register of the running domain changes on the other reset's asynchronous edge.
 
 Test mode
 =========
 
-With ``test_mode`` at 1 the clock gates are open and the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` reach the registers directly. With ``scan_en`` at 1 the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. The chains are inserted after synthesis, so in the RTL ``scan_out`` is 0.
+With ``test_mode`` at 1 the clock gates are open and the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` reach the registers directly. Samples are then taken from the first rising edge of ``clk`` after ``rst_n`` rises, and ring bytes from the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. ``test_mode`` may change only while both resets are asserted.
+
+With ``scan_en`` at 0 in test mode, the ring, the registers other than ``HSTATE`` and ``FSTATE``, the access timing and ``STATUS`` behave as in functional mode, and ``iq_valid``, ``iq_band``, ``iq_line_start``, ``ds_valid`` and ``ds_band`` keep their timing. The values of ``iq_data``, ``ds_data``, ``HSTATE`` and ``FSTATE`` are not defined, because the open gates load the delay lines, coefficient registers and accumulators in every cycle, which the gates alone enable in functional mode.
+
+With ``scan_en`` at 1 the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. The chains are inserted after synthesis, so in the RTL ``scan_out`` is 0.

@@ -17,18 +17,24 @@ package hsp_model_pkg;
     int        sample_cycle;
     int        retune_bound;   // -1 unless this word is the first to show a zone's new set
     bit        known;
+    bit        zero;           // the pushed zero after a second line
   } iq_expect_t;
 
   typedef struct {
     bit [11:0] data;
     bit        band;
     int        zone;
+    bit        known;
   } ds_expect_t;
 
-  localparam int EV_WORD  = 0;
-  localparam int EV_START = 1;
-  localparam int EV_BURST = 2;
-  localparam int EV_INDEX = 3;
+  localparam int EV_WORD     = 0;
+  localparam int EV_START    = 1;
+  localparam int EV_BURST    = 2;
+  localparam int EV_INDEX    = 3;
+  localparam int EV_QUIET    = 4;
+  localparam int EV_ESTIMATE = 5;
+  localparam int EV_WRITE    = 6;
+  localparam int EV_STATUS   = 7;
 
   typedef struct {
     int          kind;
@@ -44,9 +50,12 @@ package hsp_model_pkg;
     bit          known;
     int          zone_end;     // zone end edge of the source zone, -1 for the start set
     int          generation;
-    int          estimate;
     int          index;
-    bit          keep_index;
+    int          zone_index;
+    longint      r1_re;
+    longint      r1_im;
+    bit [15:0]   address;
+    bit [31:0]   value;
   } event_t;
 
   typedef struct {
@@ -115,6 +124,14 @@ package hsp_model_pkg;
     return ((a + 8) & 'hFFFF) >> 4;
   endfunction
 
+  // SET INDEX
+  function automatic int map_index(int smoothed, bit [11:0] set_base, bit [2:0] set_shift);
+    int limited;
+    limited = (smoothed >>> 4) - signed12(set_base);
+    if (limited < 0) return 0;
+    return ((limited >>> set_shift) > 63) ? 63 : (limited >>> set_shift);
+  endfunction
+
   // ZONE ESTIMATE
   function automatic estimate_t zone_estimate(longint r1_re, longint r1_im, int center, int floor_exp,
                                               int shift, int previous, int set_base, int set_shift);
@@ -124,7 +141,6 @@ package hsp_model_pkg;
     longint y_norm;
     int msb;
     int difference;
-    int limited;
     magnitude = (r1_re < 0) ? -r1_re : r1_re;
     if (((r1_im < 0) ? -r1_im : r1_im) > magnitude) magnitude = (r1_im < 0) ? -r1_im : r1_im;
     result.quiet = magnitude < (longint'(1) << floor_exp);
@@ -148,9 +164,7 @@ package hsp_model_pkg;
       difference = result.raw * 16 - previous;
       result.smoothed = signed16(previous + (difference >>> shift));
     end
-    limited = (result.smoothed >>> 4) - signed12(set_base);
-    if (limited < 0) result.index = 0;
-    else result.index = ((limited >>> set_shift) > 63) ? 63 : (limited >>> set_shift);
+    result.index = map_index(result.smoothed, set_base, set_shift);
     return result;
   endfunction
 
@@ -212,6 +226,8 @@ package hsp_model_pkg;
     int     latest_estimate[2];
     int     set_index[2];
     int     shadow_zone[2];
+    int     zone_floor[2];
+    bit     zone_quiet[2];
     int     swap_zone[2][$];
     int     swap_line[2][$];
     int     swap_generation[2][$];
@@ -226,6 +242,17 @@ package hsp_model_pkg;
     int         estimates[2];
     int         quiet_zones[2];
     string      faults[$];
+
+    // TIMED ACCESSES AND MODES
+    bit         test_mode = 1'b0;
+    bit         test_mode_data = 1'b0;   // check words and estimates in test mode too
+    int         test_mode_hold = 0;      // cycles after a reset in test mode before samples count
+    bit         set_wins = 1'b1;         // a STATUS bit set on the edge of its clear stays set
+    int         shadow_delay = 0;        // extra cycles before the last shadow write
+    bit [15:0]  capture_address[int];
+    bit [31:0]  captured_value[int];
+    bit [31:0]  captured_care[int];
+    int         burst_end[2][int];   // zone end edge to the edge of its last shadow write
 
     function new();
       for (int b = 0; b < 2; b++)
@@ -371,6 +398,7 @@ package hsp_model_pkg;
         16'h0013, 16'h0023: begin
           band = address[5];
           value = {7'd0, complete[band], 2'd0, 6'(set_index[band]), 4'd0, 12'(latest_estimate[band])};
+          if (test_mode && !test_mode_data) care = '0;
         end
         default: value = '0;
       endcase
@@ -392,10 +420,11 @@ package hsp_model_pkg;
     function void step(int cycle, bit reset_low, bit valid, bit line_start, bit polarity, bit [15:0] data);
       bit taken;
       bit continues;
+      capture_reads(cycle);
       process_events(cycle);
       if (reset_low) begin
         core_reset(cycle);
-        hold = 2;
+        hold = test_mode ? test_mode_hold : 2;
         return;
       end
 
@@ -411,7 +440,7 @@ package hsp_model_pkg;
       end
       if (!taken) return;
       if (cycle - last_taken == 1) begin
-        status[OUT_OF_SLOT] = 1'b1;
+        raise(OUT_OF_SLOT, cycle);
         last_taken = cycle;
         return;
       end
@@ -421,9 +450,9 @@ package hsp_model_pkg;
       end else if (continues) begin
         add_sample(cycle, data);
       end else if (after_full && cycle - line_previous == 2) begin
-        status[LONG_LINE] = 1'b1;
+        raise(LONG_LINE, cycle);
       end else begin
-        status[ORPHAN] = 1'b1;
+        raise(ORPHAN, cycle);
       end
     endfunction
 
@@ -443,7 +472,7 @@ package hsp_model_pkg;
       line_length = 0;
       line_previous = cycle;
       if (!polarity) begin
-        if (pending) status[UNPAIRED_FIRST] = 1'b1;
+        if (pending) raise(UNPAIRED_FIRST, cycle);
         pending = 1'b1;
         first_length = 0;
         line_kind = 0;
@@ -461,7 +490,7 @@ package hsp_model_pkg;
         line_zone = zone;
         line_serial++;
       end else begin
-        status[UNPAIRED_SECOND] = 1'b1;
+        raise(UNPAIRED_SECOND, cycle);
         line_kind = 2;
       end
       add_sample(cycle, data);
@@ -485,7 +514,7 @@ package hsp_model_pkg;
             first_value = buffer[n];
           end else begin
             first_value = 0;
-            status[SHORT_FIRST] = 1'b1;
+            raise(SHORT_FIRST, cycle);
           end
           sum_line[n] = first_value + second_value;
           diff_line[n] = first_value - second_value;
@@ -528,7 +557,9 @@ package hsp_model_pkg;
 
     // Events of one edge run in a fixed order. A swap sees the flag as it was before the edge, a
     // first line clears it and drops older bursts, a burst that ends on the edge sets it, and an
-    // estimate still in progress overrides the index that the first line set.
+    // estimate still in progress overrides the index that the first line set. Every event reads
+    // the registers as they stood in the cycle that the edge ends, so register writes come after
+    // them, and a STATUS bit set on the edge of its clearing write comes last and stays set.
     function void process_events(int edge_index);
       event_t list[$];
       if (!events.exists(edge_index)) return;
@@ -537,7 +568,46 @@ package hsp_model_pkg;
       foreach (list[i]) if (list[i].kind == EV_WORD) do_word(list[i]);
       foreach (list[i]) if (list[i].kind == EV_START) do_start(list[i], edge_index);
       foreach (list[i]) if (list[i].kind == EV_BURST) do_burst(list[i]);
-      foreach (list[i]) if (list[i].kind == EV_INDEX) do_index(list[i]);
+      foreach (list[i]) if (list[i].kind == EV_QUIET) do_quiet(list[i]);
+      foreach (list[i]) if (list[i].kind == EV_ESTIMATE) do_estimate(list[i]);
+      foreach (list[i]) if (list[i].kind == EV_INDEX) do_index(list[i], edge_index);
+      if (!set_wins) foreach (list[i]) if (list[i].kind == EV_STATUS) status[list[i].index] = 1'b1;
+      foreach (list[i]) if (list[i].kind == EV_WRITE) write_register(list[i].address, list[i].value);
+      if (set_wins) foreach (list[i]) if (list[i].kind == EV_STATUS) status[list[i].index] = 1'b1;
+    endfunction
+
+    // An input error of cycle c sets its STATUS bit at edge c+2.
+    function void raise(int status_bit, int cycle);
+      event_t item;
+      item = '{default: 0};
+      item.kind = EV_STATUS;
+      item.index = status_bit;
+      schedule(cycle + 2, item);
+    endfunction
+
+    // A register write whose access edge the bench knows
+    function void write_at(int edge_index, bit [15:0] address, bit [31:0] value);
+      event_t item;
+      item = '{default: 0};
+      item.kind = EV_WRITE;
+      item.address = address;
+      item.value = value;
+      schedule(edge_index, item);
+    endfunction
+
+    // A read whose access edge the bench knows returns the value of the cycle that ends there.
+    function void read_at(int edge_index, bit [15:0] address);
+      capture_address[edge_index] = address;
+    endfunction
+
+    function void capture_reads(int edge_index);
+      bit [31:0] value;
+      bit [31:0] care;
+      if (!capture_address.exists(edge_index)) return;
+      read_register(capture_address[edge_index], value, care);
+      captured_value[edge_index] = value;
+      captured_care[edge_index] = care;
+      capture_address.delete(edge_index);
     endfunction
 
     function void do_start(event_t item, int edge_index);
@@ -555,7 +625,7 @@ package hsp_model_pkg;
         burst.index = -1;
         burst.generation = generation[b];
         read_set(b, start_set[b], burst);
-        schedule(edge_index + 3 + half, burst);
+        schedule(edge_index + 3 + half + shadow_delay, burst);
       end
     endfunction
 
@@ -585,11 +655,55 @@ package hsp_model_pkg;
       complete[b] = 1'b1;
     endfunction
 
-    function void do_index(event_t item);
+    // The quiet test reads FLOOR at edge E+2 of the zone end E.
+    function void do_quiet(event_t item);
+      zone_floor[item.band] = floor_exp;
+    endfunction
+
+    // Smoothing reads CENTER, SHIFT and START_EST at edge E+9, where the estimate is loaded.
+    function void do_estimate(event_t item);
       int b;
+      int previous;
+      estimate_t result;
+      ds_expect_t expect_estimate;
       b = item.band;
-      latest_estimate[b] = item.estimate;
-      if (!item.keep_index) set_index[b] = item.index;
+      previous = (item.zone_index == 0) ? signed12(start_est[b]) * 16 : smoothed[b];
+      result = zone_estimate(item.r1_re, item.r1_im, center[b], zone_floor[b], smooth_shift, previous,
+                             set_base[b], set_shift[b]);
+      smoothed[b] = result.smoothed;
+      zone_quiet[b] = result.quiet;
+      latest_estimate[b] = result.smoothed >>> 4;
+      estimates[b]++;
+      if (result.quiet) quiet_zones[b]++;
+      expect_estimate.data = 12'(result.smoothed >>> 4);
+      expect_estimate.band = b;
+      expect_estimate.zone = item.zone_index;
+      expect_estimate.known = !test_mode || test_mode_data;
+      if (ds_expect.exists(item.cycle + 24)) faults.push_back($sformatf("two estimates for cycle %0d", item.cycle + 24));
+      ds_expect[item.cycle + 24] = expect_estimate;
+    endfunction
+
+    // The set index reads MAP, and the burst CTRL, at edge E+10.
+    function void do_index(event_t item, int edge_index);
+      int b;
+      event_t burst;
+      b = item.band;
+      if (zone_quiet[b]) return;
+      set_index[b] = map_index(smoothed[b], set_base[b], set_shift[b]);
+      if (retune[b] && last_first_start < item.cycle) begin
+        burst = '{default: 0};
+        burst.kind = EV_BURST;
+        burst.band = b;
+        burst.zone_end = item.cycle + 13;
+        burst.index = item.zone_index;
+        burst.generation = generation[b];
+        read_set(b, set_index[b], burst);
+        schedule(edge_index + 3 + half + shadow_delay, burst);
+        burst_end[b][item.cycle + 13] = edge_index + 3 + half + shadow_delay;
+        swap_zone[b].push_back(item.zone_index);
+        swap_line[b].push_back(line_serial);
+        swap_generation[b].push_back(generation[b]);
+      end
     endfunction
 
     function bit [31:0] filter_word(int window[32], int re_set[16], int im_set[16]);
@@ -647,7 +761,8 @@ package hsp_model_pkg;
       expect_word.line_start = (item.depth == 0);
       expect_word.depth = item.depth;
       expect_word.sample_cycle = item.cycle;
-      expect_word.known = active_known[b];
+      expect_word.known = active_known[b] && (!test_mode || test_mode_data);
+      expect_word.zero = item.zero;
       expect_word.retune_bound = -1;
       if (swapped && source >= 0) begin
         word_old = filter_word(item.window, old_re, old_im);
@@ -673,49 +788,27 @@ package hsp_model_pkg;
       if ((item.depth % item.zone_length) >= item.zone_length - 2) zone_end(item);
     endfunction
 
+    // The zone end E is edge c+13 of the zone's last band sample c. Its estimate is formed in three
+    // steps, each of which reads its own registers.
     function void zone_end(event_t item);
       int b;
-      int previous;
-      int zone_index;
-      estimate_t result;
-      event_t update;
-      event_t burst;
-      ds_expect_t expect_estimate;
+      event_t step;
       b = item.band;
-      zone_index = item.depth / item.zone_length;
-      previous = (zone_index == 0) ? signed12(start_est[b]) * 16 : smoothed[b];
-      result = zone_estimate(r1_re[b], r1_im[b], center[b], floor_exp, smooth_shift, previous,
-                             set_base[b], set_shift[b]);
+      step = '{default: 0};
+      step.band = b;
+      step.cycle = item.cycle;
+      step.zone_end = item.cycle + 13;
+      step.zone_index = item.depth / item.zone_length;
+      step.r1_re = r1_re[b];
+      step.r1_im = r1_im[b];
       r1_re[b] = 0;
       r1_im[b] = 0;
-      smoothed[b] = result.smoothed;
-      estimates[b]++;
-      if (result.quiet) quiet_zones[b]++;
-      expect_estimate.data = 12'(result.smoothed >>> 4);
-      expect_estimate.band = b;
-      expect_estimate.zone = zone_index;
-      if (ds_expect.exists(item.cycle + 24)) faults.push_back($sformatf("two estimates for cycle %0d", item.cycle + 24));
-      ds_expect[item.cycle + 24] = expect_estimate;
-      update = '{default: 0};
-      update.kind = EV_INDEX;
-      update.band = b;
-      update.estimate = result.smoothed >>> 4;
-      update.index = result.index;
-      update.keep_index = result.quiet;
-      schedule(item.cycle + 23, update);
-      if (!result.quiet && retune[b] && last_first_start < item.cycle) begin
-        burst = '{default: 0};
-        burst.kind = EV_BURST;
-        burst.band = b;
-        burst.zone_end = item.cycle + 13;
-        burst.index = zone_index;
-        burst.generation = generation[b];
-        read_set(b, result.index, burst);
-        schedule(item.cycle + 26 + half, burst);
-        swap_zone[b].push_back(zone_index);
-        swap_line[b].push_back(line_serial);
-        swap_generation[b].push_back(generation[b]);
-      end
+      step.kind = EV_QUIET;
+      schedule(item.cycle + 15, step);
+      step.kind = EV_ESTIMATE;
+      schedule(item.cycle + 22, step);
+      step.kind = EV_INDEX;
+      schedule(item.cycle + 23, step);
     endfunction
 
     // Zone k's set must be active from the first word of zone k+2

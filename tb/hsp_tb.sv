@@ -105,6 +105,8 @@ module hsp_tb;
   int refusals_busy = 0;
   int refusals_reset = 0;
   int latency_max = 0;
+  int latency_low[2] = '{1000, 1000};
+  int latency_high[2] = '{0, 0};
   int retune_bound_min = 1000;
   int retune_observed = 0;
   int saturated_words = 0;
@@ -199,6 +201,11 @@ module hsp_tb;
     model.step(cycle, !rst_n, entry.valid, entry.line_start, entry.polarity, entry.data);
   end
 
+  function automatic void note_latency(int band, int cycles);
+    if (cycles < latency_low[band]) latency_low[band] = cycles;
+    if (cycles > latency_high[band]) latency_high[band] = cycles;
+  endfunction
+
   function automatic void check_outputs();
     iq_expect_t word;
     ds_expect_t estimate;
@@ -218,6 +225,8 @@ module hsp_tb;
         // the word is the first of its band to hold sample n-1, two cycles older than sample n
         if (cycle - word.sample_cycle + (word.depth > 0 ? 2 : 0) > latency_max)
           latency_max = cycle - word.sample_cycle + (word.depth > 0 ? 2 : 0);
+        if (!word.zero) note_latency(word.band, cycle - word.sample_cycle);
+        if (word.depth > 0) note_latency(word.band, cycle - word.sample_cycle + 2);
         if (word.retune_bound >= 0) begin
           retune_observed++;
           if (word.retune_bound < retune_bound_min) retune_bound_min = word.retune_bound;
@@ -229,7 +238,7 @@ module hsp_tb;
     if (model.ds_expect.exists(cycle)) begin
       estimate = model.ds_expect[cycle];
       model.ds_expect.delete(cycle);
-      if (ds_valid !== 1'b1 || ds_band !== estimate.band || ds_data !== estimate.data) begin
+      if (ds_valid !== 1'b1 || ds_band !== estimate.band || (estimate.known && ds_data !== estimate.data)) begin
         fail($sformatf("estimate band %0d zone %0d: expected %h, seen valid %b band %b data %h",
                        estimate.band, estimate.zone, estimate.data, ds_valid, ds_band, ds_data));
       end else begin
@@ -239,7 +248,7 @@ module hsp_tb;
     end else if (ds_valid !== 1'b0 || ds_data !== '0 || ds_band !== 1'b0) begin
       fail($sformatf("no estimate expected, seen valid %b band %b data %h", ds_valid, ds_band, ds_data));
     end
-    if (scan_out !== '0) fail($sformatf("scan_out is %h with scan_en at 0", scan_out));
+    if (!test_mode && scan_out !== '0) fail($sformatf("scan_out is %h with scan_en at 0", scan_out));
     while (model.faults.size() > 0) fail($sformatf("model: %s", model.faults.pop_front()));
   endfunction
 
@@ -291,6 +300,26 @@ module hsp_tb;
   bit [31:0]  hold_value = '0;
   bit [31:0]  hold_care = '1;
   bit         hold_known = 1'b1;
+  bit [31:0]  hold_last = '0;      // read-hold before the last accepted read
+  bit [31:0]  hold_last_care = '0;
+  bit         hold_last_known = 1'b0;
+  int         hold_edge = -1;      // access edge of a timed read not yet passed
+  bit         loose_reads = 1'b0;
+  bit         refused_flip = 1'b0;
+  int         refused_seen[3][2] = '{'{0, 0}, '{0, 0}, '{0, 0}};   // [busy, reset, partial][write, read]
+
+  // steered frames
+  real        ring_stretch = 0.0;
+  int         crossing = -1;       // access edge minus the first clk edge after the status byte
+  int         crossing_span = 8;   // latest line start tried, from that first edge
+  int         timed_edge[int];     // frame tag to its access edge
+  bit         timed_loose[int];    // frame tag of a read whose access edge is still being measured
+  real        timed_ring_edge[int];
+  int         timed_first_edge[int];
+  int         launch_tag = -1;
+  int         write_skew = 0;      // moves the model's access edge of timed writes
+  string      skew_class = "";     // of this class only, or of every class
+  string      timing_class = "";
 
   function automatic bit is_library(bit [15:0] address);
     return (address[15:12] == 4'h1 || address[15:12] == 4'h2) && address[11:10] == 2'b00;
@@ -308,7 +337,7 @@ module hsp_tb;
     if (!ring_rst_n && ring_release_time >= 0.0 && $realtime >= ring_release_time) begin
       ring_rst_n = 1'b1;
       ring_release_time = -1.0;
-      ring_hold = 2;
+      ring_hold = test_mode ? 0 : 2;
     end
 
     taken = ring_rst_n && ring_hold == 0;
@@ -334,6 +363,7 @@ module hsp_tb;
       if (frame_position > 0) begin
         frames[current_serial].finished = 1'b1;
         frame_status[frames[current_serial].tag] = STATUS_PARTIAL;
+        if (frames[current_serial].target) check_refused_data(current_serial, STATUS_PARTIAL);
         ->frame_event;
       end
       frame_position = 0;
@@ -349,6 +379,7 @@ module hsp_tb;
       current_serial = frame_serial++;
       frames[current_serial] = frame;
     end
+    if (frame_position == 7 && timed_ring_edge.exists(item.tag)) launch_tag = item.tag;
     frames[current_serial].in_byte[frame_position] = item.data;
     frames[current_serial].in_time[frame_position] = $realtime;
     frames[current_serial].taken_bytes++;
@@ -420,6 +451,7 @@ module hsp_tb;
     bit [15:0] address;
     bit [31:0] data;
     bit [31:0] seen;
+    int skew;
     frame = frames[serial];
     status = frame.out_byte[7];
     address = {frame.in_byte[1], frame.in_byte[2]};
@@ -446,23 +478,96 @@ module hsp_tb;
     if (!((status == 1 && !must_reset) || (status == 2 && may_busy) || (status == 3 && may_reset)))
       fail($sformatf("frame for %h: status %0d (core reset must %0d may %0d, busy may %0d)",
                      address, status, must_reset, may_reset, may_busy));
+    settle_hold();
     if (status == 1) begin
       if (frame.op == OP_WRITE) begin
         if (seen !== data) fail($sformatf("accepted write to %h: data bytes changed to %h", address, seen));
-        if (!abandoned) model.write_register(address, data);
+        if (timed_edge.exists(frame.tag)) begin
+          skew = (skew_class == "" || skew_class == timing_class) ? write_skew : 0;
+          if (timed_edge[frame.tag] + skew <= cycle)
+            fail($sformatf("timed write to %h: access edge %0d passed before its status came back", address, timed_edge[frame.tag]));
+          else model.write_at(timed_edge[frame.tag] + skew, address, data);
+        end else if (!abandoned) model.write_register(address, data);
         else if (is_library(address)) model.loosen_register(address);
       end else begin
         if (hold_known && ((seen ^ hold_value) & hold_care) != 0)
           fail($sformatf("read of %h: read-hold bytes %h, expected %h (care %h)", address, seen, hold_value, hold_care));
-        model.read_register(address, hold_value, hold_care);
-        hold_known = !abandoned;
+        hold_last = hold_value;
+        hold_last_care = hold_care;
+        hold_last_known = hold_known;
+        if (timed_edge.exists(frame.tag)) begin
+          if (timed_edge[frame.tag] <= cycle)
+            fail($sformatf("timed read of %h: access edge %0d passed before its status came back", address, timed_edge[frame.tag]));
+          model.read_at(timed_edge[frame.tag], address);
+          hold_edge = timed_edge[frame.tag];
+          hold_known = 1'b0;
+        end else begin
+          model.read_register(address, hold_value, hold_care);
+          hold_known = !abandoned && !timed_loose.exists(frame.tag) && !loose_reads;
+        end
       end
       access_time = frame.in_time[7];
       access_library = is_library(address);
       access_op = frame.op;
       access_address = address;
+    end else if (status == 2 || status == 3) begin
+      check_refused_data(serial, status);
     end
     finish_frame(serial, status);
+  endfunction
+
+  // REFUSED FRAMES
+  // A read frame carries the read-hold register in its data bytes whatever its status, and a write
+  // frame passes its data unchanged. Where a read completes during the frame, a byte may show the
+  // read-hold from before that read.
+
+  function automatic void check_refused_data(int serial, int status);
+    frame_t frame;
+    bit [7:0] seen;
+    bit [7:0] expected;
+    bit [7:0] care;
+    bit [7:0] earlier;
+    bit [7:0] earlier_care;
+    int shift;
+    int kind;
+    bit checked;
+    bit recent;               // the last accepted read may still be on its way back
+    frame = frames[serial];
+    settle_hold();
+    kind = (status == 2) ? 0 : (status == 3) ? 1 : 2;
+    recent = frame.in_time[3] < access_time + busy_limit(access_library);
+    checked = 1'b0;
+    for (int position = 3; position <= 6 && position < frame.taken_bytes; position++) begin
+      shift = 8 * (6 - position);
+      seen = frame.out_byte[position];
+      if (frame.op == OP_WRITE) begin
+        expected = frame.in_byte[position] ^ 8'(refused_flip);
+        if (seen !== expected)
+          fail($sformatf("refused write (status %0d): data byte %0d is %h, sent %h", status, position, seen, expected));
+        checked = 1'b1;
+      end else if (recent ? (hold_known && hold_last_known) : hold_known) begin
+        expected = 8'(hold_value >> shift) ^ 8'(refused_flip);
+        care = 8'(hold_care >> shift);
+        earlier = 8'(hold_last >> shift) ^ 8'(refused_flip);
+        earlier_care = 8'(hold_last_care >> shift);
+        if (((seen ^ expected) & care) != 0 && (!recent || ((seen ^ earlier) & earlier_care) != 0))
+          fail($sformatf("refused read (status %0d): data byte %0d is %h, read-hold %h (before the last read %h)",
+                         status, position, seen, expected, earlier));
+        checked = 1'b1;
+      end
+    end
+    if (checked) refused_seen[kind][frame.op == OP_READ]++;
+  endfunction
+
+  // The value of a timed read is known once the model has passed its access edge.
+  function automatic void settle_hold();
+    if (hold_edge < 0 || !model.captured_value.exists(hold_edge)) return;
+    hold_value = model.captured_value[hold_edge];
+    hold_care = model.captured_care[hold_edge];
+    hold_known = 1'b1;
+    model.captured_value.delete(hold_edge);
+    model.captured_care.delete(hold_edge);
+    hold_edge = -1;
   endfunction
 
   // Frames cut by a ring reset are lost, and an access that may not have reached the core is left open.
@@ -485,6 +590,8 @@ module hsp_tb;
     hold_value = '0;
     hold_care = '1;
     hold_known = 1'b1;
+    hold_last_known = 1'b0;
+    hold_edge = -1;
     ->frame_event;
   endfunction
 
@@ -549,6 +656,136 @@ module hsp_tb;
   function automatic bit [15:0] library_address(int band, int set, int k);
     return (band == 0 ? 16'h1000 : 16'h2000) + 16'(16 * set + k);
   endfunction
+
+  // TIMED FRAMES
+  // A frame is steered so that its status byte is taken at a planned ring_clk edge. The ring clock
+  // stays low a little longer once before the frame, which moves its phase against clk. The access
+  // edge in clk then follows from the crossing delay, which each run measures at its start.
+
+  function automatic real edge_time(int edge_index);
+    return (real'(edge_index) + 0.5) * clk_period;
+  endfunction
+
+  function automatic int first_edge_after(real at_time);
+    return int'($floor(at_time / clk_period - 0.5)) + 1;
+  endfunction
+
+  // The status byte must be taken at the planned edge, and the next clk edge must be the planned one.
+  always @(posedge ring_clk) begin : launch_monitor
+    int tag;
+    if (launch_tag >= 0) begin
+      tag = launch_tag;
+      launch_tag = -1;
+      if ($realtime < timed_ring_edge[tag] - 0.002 || $realtime > timed_ring_edge[tag] + 0.002)
+        fail($sformatf("steered frame: status byte taken at %0.3f ns, planned %0.3f ns", $realtime, timed_ring_edge[tag]));
+      fork
+        begin
+          @(posedge clk);
+          if (cycle != timed_first_edge[tag])
+            fail($sformatf("steered frame: first clk edge %0d after its status byte, planned %0d", cycle, timed_first_edge[tag]));
+        end
+      join_none
+    end
+  end
+
+  task automatic steer_frame(input bit [1:0] op, input bit [15:0] address, input bit [31:0] data,
+                             input real ring_edge, input int access_edge,
+                             output int status, output bit [31:0] data_out);
+    int tag;
+    real start;
+    while (ring_queue.size() > 0 || frame_position != 0) @(negedge ring_clk);
+    @(negedge ring_clk);
+    while ($realtime + 9.5 * ring_period <= ring_edge) @(negedge ring_clk);
+    start = $realtime + 8.5 * ring_period;
+    if (start > ring_edge + 0.001) begin
+      fail($sformatf("steered frame to %h planned too late (ring edge %0.3f ns)", address, ring_edge));
+      status = STATUS_LOST;
+      return;
+    end
+    if (ring_edge - 4.5 * ring_period < access_time + busy_limit(access_library))
+      fail($sformatf("steered frame to %h planned inside the previous access", address));
+    #0.001;
+    ring_stretch = ring_edge - start;
+    tag = queue_frame({op, 6'd0}, address, data, 8'd0, 8, 1);
+    timed_ring_edge[tag] = ring_edge;
+    timed_first_edge[tag] = first_edge_after(ring_edge);
+    if (access_edge >= 0) timed_edge[tag] = access_edge;
+    else timed_loose[tag] = 1'b1;
+    wait_frame(tag, status, data_out);
+    if (status != 1) fail($sformatf("steered frame to %h came back with status %0d", address, status));
+  endtask
+
+  // Aimed a little before a clk edge, so that no edge of the two clocks meets.
+  function automatic real aim(int access_edge);
+    return edge_time(access_edge - crossing) - 0.3 * clk_period;
+  endfunction
+
+  task automatic timed_write(input bit [15:0] address, input bit [31:0] data, input int access_edge);
+    int status;
+    bit [31:0] ignored;
+    if (crossing < 0) begin
+      fail("timed write before the crossing delay was measured");
+      return;
+    end
+    steer_frame(OP_WRITE, address, data, aim(access_edge), access_edge, status, ignored);
+  endtask
+
+  // The second frame brings back the read-hold, which is the value read at the access edge. Its
+  // own read is left unchecked, because it may meet a change of the register.
+  task automatic timed_read(input bit [15:0] address, input int access_edge, output bit [31:0] data);
+    int status;
+    bit [31:0] ignored;
+    if (crossing < 0) begin
+      fail("timed read before the crossing delay was measured");
+      return;
+    end
+    steer_frame(OP_READ, address, 32'(random32()), aim(access_edge), access_edge, status, ignored);
+    loose_reads = 1'b1;
+    ring_access(OP_READ, address, 32'(random32()), data);
+    loose_reads = 1'b0;
+  endtask
+
+  // The set index of a band takes START_SET at edge f+1 of a first line starting in cycle f. A read
+  // whose first clk edge after its status byte is k sees it when the line starts at k+j with
+  // j <= crossing - 2.
+  task automatic measure_crossing();
+    int first[$];
+    int second[$];
+    int first_edge;
+    int newest;
+    int set;
+    int status;
+    bit [31:0] data;
+    bit seen[int];
+    make_pair(SIGNAL_RANDOM, 4, 4, 0.0, first, second);
+    newest = -100;
+    for (int offset = -1; offset <= crossing_span; offset++) begin
+      set = (offset % 2 == 0) ? 6 : 5;
+      set_start(0, 0, set);
+      first_edge = cycle + 48;
+      if (next_slot() > first_edge + offset) fail("crossing: stimulus still queued");
+      push_idle(first_edge + offset - next_slot());
+      push_line(1'b0, first);
+      steer_frame(OP_READ, band_address(0, REG_STATE), 32'(random32()),
+                  edge_time(first_edge) - 0.3 * clk_period, -1, status, data);
+      ring_access(OP_READ, band_address(0, REG_STATE), 32'(random32()), data);
+      seen[offset] = (data[21:16] == 6'(set));
+      if (seen[offset]) newest = offset;
+    end
+    push_line(1'b1, second);
+    wait_quiet();
+    foreach (seen[offset])
+      if (seen[offset] != (offset <= newest))
+        fail($sformatf("crossing: start set seen %0d with the line %0d cycles after the first edge, but not before", seen[offset], offset));
+    if (newest < 0 || newest >= crossing_span) begin
+      fail($sformatf("crossing: no edge found where the start set appears (last seen at %0d)", newest));
+    end else begin
+      crossing = newest + 2;
+      $display("crossing: a register access lands %0d clk edges after the first edge that follows its status byte", crossing);
+    end
+    set_start(0, 0, 0);
+    clear_status();
+  endtask
 
   // STIMULUS
 
@@ -972,14 +1209,104 @@ module hsp_tb;
     end
   endtask
 
+  // RETUNE TIME
+  // The shadow-complete flag of a band rises at the edge that writes the last shadow word. A STATE
+  // read whose access edge is E+t, for the zone end E, shows it from t = T+1 on, where T is the
+  // retune time. The swap at the boundary after next clears it 28 cycles or more after E.
+  int retune_clear[2][int];      // reads that found the flag low, by band and offset
+  int retune_set[2][int];
+  int retune_unread = 0;         // reads after zones that started no burst
+  int retune_limit = 28;
+  int latency_limit = 20;
+
+  function automatic int zone_end_edge(int line_cycle, int zone_size, int zone, int band);
+    int depth;
+    depth = zone * zone_size + zone_size - 1;
+    if (depth % 2 != band) depth--;
+    return line_cycle + 2 * depth + 13;
+  endfunction
+
+  // A steered frame needs thirteen ring cycles of notice and a free ring.
+  function automatic bit reachable(int access_edge);
+    return aim(access_edge) > $realtime + 13.0 * ring_period &&
+           aim(access_edge) - 5.0 * ring_period > access_time + busy_limit(access_library);
+  endfunction
+
+  // Each read takes the first zone end of its band in the second line that the ring can still reach.
+  task automatic probe_retune(input int line_cycle, input int zone_size, input int zones,
+                              input int bands[$], input int offsets[$]);
+    int zone[2];
+    int band;
+    int zone_end;
+    bit [31:0] data;
+    zone = '{0, 0};
+    foreach (offsets[i]) begin
+      band = bands[i];
+      zone_end = zone_end_edge(line_cycle, zone_size, zone[band], band);
+      while (zone[band] < zones && !reachable(zone_end + offsets[i])) begin
+        zone[band]++;
+        zone_end = zone_end_edge(line_cycle, zone_size, zone[band], band);
+      end
+      if (zone[band] >= zones) begin
+        fail($sformatf("zone size %0d: no zone end left for a flag read %0d cycles after it", zone_size, offsets[i]));
+        return;
+      end
+      timed_read(band_address(band, REG_STATE), zone_end + offsets[i], data);
+      zone[band]++;
+      if (!model.burst_end[band].exists(zone_end)) retune_unread++;
+      else if (data[24]) retune_set[band][offsets[i]]++;
+      else retune_clear[band][offsets[i]]++;
+    end
+  endtask
+
+  // The retune time is exact when the flag was read low at T and high at T+1, and never otherwise.
+  function automatic bit retune_exact(int band, output int value);
+    int highest_clear;
+    int lowest_set;
+    int clear_reads[int];
+    int set_reads[int];
+    highest_clear = -1000;
+    lowest_set = 1000;
+    clear_reads = retune_clear[band];
+    set_reads = retune_set[band];
+    foreach (clear_reads[offset]) if (offset > highest_clear) highest_clear = offset;
+    foreach (set_reads[offset]) if (offset < lowest_set) lowest_set = offset;
+    value = highest_clear;
+    return lowest_set == highest_clear + 1;
+  endfunction
+
+  function automatic string retune_reads(int band);
+    string text;
+    int clear_reads[int];
+    int set_reads[int];
+    text = "";
+    clear_reads = retune_clear[band];
+    set_reads = retune_set[band];
+    foreach (clear_reads[offset]) text = {text, $sformatf(" %0d:low", offset)};
+    foreach (set_reads[offset]) text = {text, $sformatf(" %0d:high", offset)};
+    return text;
+  endfunction
+
+  function automatic void clear_retune_reads();
+    for (int band = 0; band < 2; band++) begin
+      retune_clear[band].delete();
+      retune_set[band].delete();
+    end
+  endfunction
+
   // TEST: SUSTAINED WORKLOAD
 
-  // The retune time is bounded from the ports alone. A word that first shows a zone's new set was
-  // computed after the swap at edge c+5 of its newest sample, so the shadow was complete by edge c+4.
-  // The bound is that edge minus the zone end (the cycle of the zone's last word). The figure is the
-  // tightest bound seen, which the 16-sample zones of the first pair set.
+  // The retune time is read from the flag in the 16-sample zones of the first pair. The words give
+  // a bound at the ports as well: a word that first shows a zone's new set was computed after the
+  // swap at edge c+5 of its newest sample, so the shadow was complete by edge c+4, and the bound is
+  // that edge minus the zone end.
   task automatic test_workload();
     int second_start;
+    int bands[$];
+    int offsets[$];
+    int exact[2];
+    int worst;
+    measure_crossing();
     setup_library(64);
     set_smooth(2, 8);
     set_zone(16);
@@ -990,21 +1317,110 @@ module hsp_tb;
     latency_max = 0;
     retune_bound_min = 1000;
     retune_observed = 0;
+    clear_retune_reads();
     second_start = next_slot() + 2 * 4096;
     push_pair(SIGNAL_ECHO, 4096, 4096, 0.25);
     push_pair(SIGNAL_ECHO, 4096, 4096, 0.25);
+    for (int offset = 14; offset <= 28; offset++)
+      for (int band = 0; band < 2; band++) begin
+        bands.push_back(band);
+        offsets.push_back(offset);
+      end
+    probe_retune(second_start, 16, 4096 / 16, bands, offsets);
     while (cycle < second_start + 2000) @(posedge clk);
     set_zone(64);
     wait_quiet();
     check_state("workload end");
     check_status(6'b0, "workload");
     if (sample_count != 4 * 4096) fail($sformatf("%0d samples driven", sample_count));
+    worst = -1;
+    for (int band = 0; band < 2; band++) begin
+      if (!retune_exact(band, exact[band]))
+        fail($sformatf("band %0d: flag reads do not give one retune time:%s", band, retune_reads(band)));
+      if (exact[band] > worst) worst = exact[band];
+    end
     $display("FIGURE cycles_per_sample %0.3f", real'(last_sample_cycle - first_sample_cycle + 2) / real'(sample_count));
     $display("FIGURE latency_cycles %0d", latency_max);
-    $display("FIGURE retune_cycles %0d", retune_bound_min);
+    $display("FIGURE retune_cycles %0d", worst);
+    $display("workload: retune %0d cycles harmonic, %0d fundamental, from %0d flag reads; the words bound it by %0d",
+             exact[0], exact[1], offsets.size() - retune_unread, retune_bound_min);
     $display("workload: %0d retuned sets seen first at the ports, %0d estimates per band", retune_observed, ds_count[0]);
     if (latency_max != 15) fail($sformatf("latency %0d cycles", latency_max));
-    if (retune_observed == 0 || retune_bound_min > 28) fail($sformatf("retune bound %0d", retune_bound_min));
+    if (retune_observed == 0 || retune_bound_min > retune_limit) fail($sformatf("retune bound %0d", retune_bound_min));
+    if (worst > retune_limit || worst > retune_bound_min)
+      fail($sformatf("retune %0d cycles, limit %0d, bound from the words %0d", worst, retune_limit, retune_bound_min));
+  endtask
+
+  // TEST: LATENCY AND RETUNE TIME AT EVERY ZONE SIZE
+
+  // The first line is short, so most of each second line is paired with zeros and sets SHORT_FIRST.
+  // Zone size 16 reads the flag at every offset from 14 to 28, and the other sizes on both sides of
+  // the retune time found there.
+  task automatic test_latency();
+    int bands[$];
+    int offsets[$];
+    int length;
+    int line_cycle;
+    int exact[2];
+    int reference[2];
+    int low[2];
+    int high[2];
+    int worst;
+    int worst_size;
+    measure_crossing();
+    setup_library(16);
+    set_smooth(0, 0);
+    set_ctrl(3);
+    worst = -1;
+    worst_size = 0;
+    for (int size = 16; size <= 128; size++) begin
+      set_zone(size);
+      sync_core();
+      length = (size == 16) ? 2400 : (6 * size > 400) ? 6 * size : 400;
+      line_cycle = next_slot() + 2 * 16;
+      latency_low = '{1000, 1000};
+      latency_high = '{0, 0};
+      clear_retune_reads();
+      retune_unread = 0;
+      push_pair(SIGNAL_ECHO, 16, length, 0.3);
+      bands.delete();
+      offsets.delete();
+      for (int step = 0; step < ((size == 16) ? 30 : 4); step++) begin
+        bands.push_back(step % 2);
+        offsets.push_back((size == 16) ? 14 + step / 2 : reference[step % 2] + step / 2);
+      end
+      probe_retune(line_cycle, size, length / size, bands, offsets);
+      wait_quiet();
+      if (retune_unread != 0) fail($sformatf("zone size %0d: %0d flag reads after zones without a burst", size, retune_unread));
+      for (int band = 0; band < 2; band++) begin
+        if (!retune_exact(band, exact[band]))
+          fail($sformatf("zone size %0d band %0d: flag reads do not give one retune time:%s", size, band, retune_reads(band)));
+        if (size == 16) reference[band] = exact[band];
+        if (exact[band] > retune_limit)
+          fail($sformatf("zone size %0d band %0d: retune %0d cycles, limit %0d", size, band, exact[band], retune_limit));
+        if (exact[band] > worst) begin
+          worst = exact[band];
+          worst_size = size;
+        end
+        if (size == 16) begin
+          low[band] = latency_low[band];
+          high[band] = latency_high[band];
+        end else if (latency_low[band] != low[band] || latency_high[band] != high[band]) begin
+          fail($sformatf("zone size %0d band %0d: latency %0d to %0d cycles, %0d to %0d at zone size 16",
+                         size, band, latency_low[band], latency_high[band], low[band], high[band]));
+        end
+        if (latency_high[band] > latency_limit)
+          fail($sformatf("zone size %0d band %0d: latency %0d cycles, limit %0d", size, band, latency_high[band], latency_limit));
+      end
+      if (errors > 0) break;
+    end
+    check_status(6'b100000, "zone size sweep");
+    clear_status();
+    $display("latency: harmonic %0d to %0d cycles, fundamental %0d to %0d cycles, at every zone size from 16 to 128",
+             low[0], high[0], low[1], high[1]);
+    $display("retune: %0d cycles harmonic, %0d fundamental, at every zone size from 16 to 128; worst %0d at zone size %0d",
+             reference[0], reference[1], worst, worst_size);
+    $display("FIGURE retune_cycles %0d", worst);
   endtask
 
   // TEST: ZONE SIZES THAT BOUND THE RETUNE LOOP
@@ -1617,6 +2033,314 @@ module hsp_tb;
     pairing_errors();
   endtask
 
+  // TEST: REGISTER TIMING, REFUSED FRAMES AND TEST MODE
+
+  int collision_attempts = 60;
+  bit clear_wins = 1'b0;
+
+  function automatic void report_timing(string name, int writes, int errors_before);
+    $display("write timing %s: %0d writes, %0d mismatches", name, writes, errors - errors_before);
+  endfunction
+
+  // Frames without a gap behind an accepted access are refused as busy, frames during a long
+  // core reset are refused with status 3, and partial frames end before their status byte.
+  task automatic refused_frames();
+    int tags[$];
+    int status;
+    bit [31:0] data;
+    bit [15:0] reads[4] = '{ADDR_ZONE, ADDR_SMOOTH, ADDR_ID, ADDR_CTRL};
+    for (int round = 0; round < 8; round++) begin
+      tags.delete();
+      for (int i = 0; i < 6; i++) begin
+        if ((i + round) % 2 == 0) tags.push_back(queue_frame({OP_READ, 6'd0}, reads[(i + round) % 4], 32'(random32()), 8'd0, 8, 0));
+        else tags.push_back(queue_frame({OP_WRITE, 6'd0}, ADDR_ZONE, 32'(config_zone), 8'd0, 8, 0));
+      end
+      foreach (tags[i]) wait_frame(tags[i], status, data);
+      wait_cycles(40);
+    end
+    for (int length = 4; length < 8; length++) begin
+      send_frame({OP_READ, 6'd0}, ADDR_SMOOTH, 32'(random32()), 8'h00, length, 2, status, data);
+      send_frame({OP_WRITE, 6'd0}, ADDR_SMOOTH, 32'(random32()), 8'h00, length, 2, status, data);
+    end
+    fork
+      core_reset_at_cycle(cycle + 1, 10 * reset_cycles());
+      begin
+        wait_cycles(4 * reset_cycles());
+        for (int i = 0; i < 3; i++) begin
+          send_frame({OP_READ, 6'd0}, ADDR_CTRL, 32'(random32()), 8'h00, 8, 1, status, data);
+          send_frame({OP_WRITE, 6'd0}, ADDR_CTRL, 32'h3, 8'h00, 8, 1, status, data);
+        end
+      end
+    join
+    wait_core_out_of_reset();
+    restore_config();
+  endtask
+
+  function automatic bit [31:0] start_value(int set, int estimate);
+    return {10'd0, 6'(set), 4'd0, 12'(estimate)};
+  endfunction
+
+  // The first zone end at or after a zone of a band whose write edge the ring can still reach
+  function automatic int next_zone(int line_cycle, int zone_size, int zone, int band, int offset);
+    while (!reachable(zone_end_edge(line_cycle, zone_size, zone, band) + offset)) zone++;
+    return zone;
+  endfunction
+
+  // Each register class is written on the last access edge at which a use still takes the new
+  // value, and on the edge after it, for the harmonic and the fundamental band.
+  task automatic write_timing();
+    int line_cycle;
+    int first_cycle;
+    int zone;
+    int zone_end;
+    int band;
+    int late;
+    int errors_before;
+    int value;
+    bit [31:0] data;
+    string names[5] = '{"FLOOR", "SHIFT", "CENTER", "MAP", "CTRL at a zone end"};
+    string classes[5] = '{"FLOOR", "SHIFT", "CENTER", "MAP", "CTRL_ZONE"};
+    int limits[5] = '{1, 8, 8, 9, 9};
+    set_smooth(2, 0);
+    set_zone(16);
+    set_ctrl(3);
+    sync_core();
+
+    // ZONE at the start of a paired second line
+    timing_class = "ZONE";
+    errors_before = errors;
+    for (late = 0; late <= 1; late++) begin
+      line_cycle = next_slot() + 2 * 60;
+      push_pair(SIGNAL_ECHO, 60, 100, 0.3);
+      timed_write(ADDR_ZONE, late ? 24 : 32, line_cycle + late);
+      wait_quiet();
+    end
+    config_zone = 24;
+    report_timing("ZONE", 2, errors_before);
+
+    // START_SET at the start of a first line
+    timing_class = "START_SET";
+    errors_before = errors;
+    for (int step = 0; step < 4; step++) begin
+      band = step / 2;
+      late = step % 2;
+      value = late ? 4 : 9;
+      first_cycle = next_slot() + 60;
+      push_idle(60);
+      push_pair(SIGNAL_ECHO, 100, 40, 0.3);
+      timed_write(band_address(band, REG_START), start_value(value, config_start_est[band]), first_cycle + late);
+      config_start_set[band] = value;
+      timed_read(band_address(band, REG_STATE), first_cycle + 60, data);
+      wait_quiet();
+    end
+    report_timing("START_SET", 4, errors_before);
+
+    // CTRL at the start of a first line, seen in the shadow-complete flag
+    timing_class = "CTRL_START";
+    errors_before = errors;
+    for (int step = 0; step < 4; step++) begin
+      band = (step == 1 || step == 2) ? 1 : 0;
+      late = step % 2;
+      value = late ? 3 : 0;
+      first_cycle = next_slot() + 60;
+      push_idle(60);
+      push_pair(SIGNAL_ECHO, 100, 40, 0.3);
+      timed_write(ADDR_CTRL, value, first_cycle + late);
+      config_ctrl = value;
+      timed_read(band_address(band, REG_STATE), first_cycle + 60, data);
+      wait_quiet();
+    end
+    report_timing("CTRL at a first line", 4, errors_before);
+
+    // START_EST at the end of zone 0
+    set_zone(16);
+    sync_core();
+    timing_class = "START_EST";
+    errors_before = errors;
+    for (int step = 0; step < 4; step++) begin
+      band = step / 2;
+      late = step % 2;
+      value = late ? 0 : 1500;
+      line_cycle = next_slot() + 2 * 60;
+      push_pair(SIGNAL_ECHO, 60, 64, 0.3);
+      timed_write(band_address(band, REG_START), start_value(config_start_set[band], value),
+                  zone_end_edge(line_cycle, 16, 0, band) + 8 + late);
+      config_start_est[band] = value;
+      wait_quiet();
+    end
+    report_timing("START_EST", 4, errors_before);
+
+    // the other classes at the zone ends of one long line
+    set_zone(64);
+    sync_core();
+    line_cycle = next_slot() + 2 * 100;
+    push_pair(SIGNAL_ECHO, 100, 64 * 40, 0.3);
+    zone = 0;
+    foreach (names[kind]) begin
+      timing_class = classes[kind];
+      errors_before = errors;
+      for (int step = 0; step < 4; step++) begin
+        band = step / 2;
+        late = step % 2;
+        zone = next_zone(line_cycle, 64, zone, band, limits[kind] + late);
+        zone_end = zone_end_edge(line_cycle, 64, zone, band);
+        case (kind)
+          0: timed_write(ADDR_SMOOTH, {19'd0, 5'(late ? 0 : 31), 5'd0, 3'd2}, zone_end + 1 + late);
+          1: timed_write(ADDR_SMOOTH, {19'd0, 5'd0, 5'd0, 3'(late ? 2 : 5)}, zone_end + 8 + late);
+          2: timed_write(band_address(band, REG_CENTER), (band == 0 ? 1024 : 512) + (late ? 0 : 400), zone_end + 8 + late);
+          3: begin
+            if (late) timed_write(band_address(band, REG_MAP), {13'd0, 3'(config_map_shift[band]), 4'd0, 12'(config_map_base[band])}, zone_end + 9 + late);
+            else timed_write(band_address(band, REG_MAP), {13'd0, 3'd0, 4'd0, 12'(-40)}, zone_end + 9 + late);
+          end
+          default: timed_write(ADDR_CTRL, late ? 3 : (band == 0 ? 2 : 1), zone_end + 9 + late);
+        endcase
+        if (kind >= 3) timed_read(band_address(band, REG_STATE), zone_end + 60, data);
+        zone++;
+      end
+      report_timing(names[kind], 4, errors_before);
+    end
+
+    // the estimate in STATE changes at edge E+9 and the set index at E+10
+    timing_class = "STATE";
+    errors_before = errors;
+    for (int step = 0; step < 6; step++) begin
+      band = step % 2;
+      zone = next_zone(line_cycle, 64, zone, band, 9 + step / 2);
+      timed_read(band_address(band, REG_STATE), zone_end_edge(line_cycle, 64, zone, band) + 9 + step / 2, data);
+      zone++;
+    end
+    $display("read timing STATE: 6 reads, %0d mismatches", errors - errors_before);
+    if (stimulus.size() == 0) fail("zone-end writes outlasted their line");
+    wait_quiet();
+    check_state("write timing");
+  endtask
+
+  // An ORPHAN sample in cycle c sets its bit at edge c+2. The clearing write is steered by ring_clk
+  // phase steps from two edges before that edge to one after it.
+  task automatic status_collision();
+    int set_edge;
+    real start;
+    real ring_edge;
+    int clear_edge;
+    int attempts;
+    int landed;
+    int status;
+    bit [31:0] data;
+    bit expected;
+    landed = 0;
+    attempts = 0;
+    clear_status();
+    sync_core();
+    set_edge = cycle + 80;
+    start = edge_time(set_edge - crossing - 2) - 0.6 * clk_period;
+    for (int step = 0; step < collision_attempts; step++) begin
+      set_edge = cycle + 80;
+      ring_edge = edge_time(set_edge - crossing - 2) - 0.6 * clk_period + real'(step) * 1.9;
+      clear_edge = first_edge_after(ring_edge) + crossing;
+      if (clear_edge > set_edge + 1) break;
+      if (edge_time(first_edge_after(ring_edge)) - ring_edge < 0.4 || ring_edge - edge_time(first_edge_after(ring_edge) - 1) < 0.4)
+        continue;
+      attempts++;
+      push_idle(set_edge - 2 - next_slot());
+      push_sample(1'b0, 1'b0, 16'(random32()));
+      steer_frame(OP_WRITE, ADDR_STATUS, 32'(1 << ORPHAN), ring_edge, clear_edge, status, data);
+      wait_stimulus();
+      ring_read(ADDR_STATUS, data);
+      expected = set_edge >= clear_edge;
+      if (data[ORPHAN] !== expected)
+        fail($sformatf("STATUS: ORPHAN set at edge %0d, cleared at edge %0d, reads %b", set_edge, clear_edge, data[ORPHAN]));
+      if (clear_edge == set_edge) begin
+        landed++;
+        if (landed == 1) $display("STATUS collision: clear and ORPHAN set on edge %0d at attempt %0d, the bit stays set", set_edge, attempts);
+      end
+    end
+    if (landed == 0) fail($sformatf("STATUS collision: no clear landed on the edge of an ORPHAN set in %0d attempts", attempts));
+    else $display("STATUS collision: %0d of %0d attempts landed on the set edge", landed, attempts);
+    clear_status();
+  endtask
+
+  // Test mode is entered and left with both resets asserted. The reset synchronizers are bypassed,
+  // so the first clk edge after rst_n rises takes a sample and the first ring_clk edge after
+  // ring_rst_n rises takes a byte.
+  task automatic test_mode_checks();
+    int tag;
+    int status;
+    bit [31:0] data;
+    int first[$];
+    int second[$];
+    int errors_before;
+    int line_cycle;
+    core_reset_at_cycle(cycle + 1, 4 * reset_cycles());
+    ring_reset_at($realtime, 8);
+    test_mode = 1'b1;
+    model.test_mode = 1'b1;
+    stimulus.delete();
+    stimulus_start = rst_release_cycle;
+    push_sample(1'b0, 1'b0, 16'h1234);
+    push_idle(4);
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    tag = queue_frame({OP_READ, 6'd0}, ADDR_ZONE, 32'(random32()), 8'd0, 8, 2);
+    wait_frame(tag, status, data);
+    if (status != 3) fail($sformatf("test mode: frame in the first ring cycle came back with status %0d", status));
+    wait_core_out_of_reset();
+    stimulus_start = 0;
+    restore_config();
+    check_registers("test mode");
+    check_status(6'b001000, "test mode, sample on the first edge after the reset");
+    clear_status();
+
+    // write timing and the output flags in test mode, with retune off
+    set_ctrl(0);
+    set_zone(16);
+    sync_core();
+    errors_before = errors;
+    for (int late = 0; late <= 1; late++) begin
+      line_cycle = next_slot() + 2 * 60;
+      push_pair(SIGNAL_ECHO, 60, 100, 0.3);
+      timed_write(ADDR_ZONE, late ? 16 : 32, line_cycle + late);
+      wait_quiet();
+    end
+    config_zone = 16;
+    report_timing("ZONE in test mode", 2, errors_before);
+    push_pair(SIGNAL_RANDOM, 200, 200, 0.0);
+    wait_quiet();
+    check_registers("test mode");
+
+    // back to functional mode
+    core_reset_at_cycle(cycle + 1, reset_cycles());
+    ring_reset_at($realtime, 8);
+    test_mode = 1'b0;
+    model.test_mode = 1'b0;
+    stimulus.delete();
+    wait_core_out_of_reset();
+    wait_ring_out_of_reset();
+    restore_config();
+    set_ctrl(3);
+    sync_core();
+    push_pair(SIGNAL_ECHO, 300, 300, 0.3);
+    wait_quiet();
+    check_registers("after test mode");
+    check_state("after test mode");
+  endtask
+
+  task automatic test_registers();
+    string kinds[3] = '{"busy", "in reset", "partial"};
+    measure_crossing();
+    refused_frames();
+    setup_library(64);
+    write_timing();
+    timing_class = "STATUS";
+    status_collision();
+    timing_class = "TEST_MODE";
+    test_mode_checks();
+    foreach (kinds[kind])
+      for (int read = 0; read < 2; read++)
+        if (refused_seen[kind][read] == 0) fail($sformatf("no %s %s frame had its data bytes checked", kinds[kind], read ? "read" : "write"));
+    $display("refused frames checked: busy %0d writes %0d reads, in reset %0d writes %0d reads, partial %0d writes %0d reads",
+             refused_seen[0][0], refused_seen[0][1], refused_seen[1][0], refused_seen[1][1], refused_seen[2][0], refused_seen[2][1]);
+  endtask
+
   // TEST: START OF A PAIR
 
   task automatic test_pairs();
@@ -1721,6 +2445,13 @@ module hsp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 12.5;
+    void'($value$plusargs("write_skew=%d", write_skew));
+    void'($value$plusargs("skew_class=%s", skew_class));
+    void'($value$plusargs("latency_limit=%d", latency_limit));
+    void'($value$plusargs("retune_limit=%d", retune_limit));
+    void'($value$plusargs("refused_data_flip=%d", refused_flip));
+    void'($value$plusargs("collision_attempts=%d", collision_attempts));
+    void'($value$plusargs("crossing_span=%d", crossing_span));
     prng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (prng_state == 0) prng_state = 1;
     ring_phase = real'(random32() % 4000) / 100.0;
@@ -1728,16 +2459,30 @@ module hsp_tb;
     ds_count[1] = 0;
     model = new();
     model.set_taps(taps);
+    void'($value$plusargs("shadow_delay=%d", model.shadow_delay));
+    void'($value$plusargs("status_clear_wins=%d", clear_wins));
+    model.set_wins = !clear_wins;
+    void'($value$plusargs("test_mode_data=%d", model.test_mode_data));
+    void'($value$plusargs("test_mode_hold=%d", model.test_mode_hold));
     fork
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(ring_phase);
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          #(ring_period / 2.0);
+          if (!ring_clk && ring_stretch > 0.0) begin
+            #(ring_stretch);
+            ring_stretch = 0.0;
+          end
+          ring_clk = ~ring_clk;
+        end
       end
     join_none
     start_up();
     case (test_name)
       "workload": test_workload();
+      "latency":  test_latency();
+      "registers": test_registers();
       "zones":    test_zones();
       "resets":   test_resets();
       "lines":    test_lines();
