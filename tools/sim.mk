@@ -71,3 +71,42 @@ ihp-ref:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-ihp
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-ihp
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-ihp
+
+# BENCH SELF-TESTS
+# Each bad input under tests/cases must make the bench fail with its own line. An .args case holds
+# the plusargs on its first line and the expected line on its second; a .sed case edits a copy of
+# the bench (bench_tb_*) or of the model and names its line in a first comment.
+BENCH_CASES := $(sort $(wildcard tests/cases/bench_*.args tests/cases/bench_*.sed))
+
+.PHONY: bench-selftest
+
+bench-selftest: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
+	@rm -rf build/sim/cases
+	@mkdir -p build/sim/cases
+	@printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES) $(BENCH_INCLUDES)) \
+	  $(addprefix -D,$(HSP_DEFINES) $(BENCH_DEFINES)) $(SKY130_MODELS) $(HSP_FILES) $(BENCH_FILES) > build/sim/cases/files.f
+	@missed=0; \
+	for case in $(BENCH_CASES); do \
+	  name=$$(basename $${case%.*}); \
+	  cp build/sim/cases/files.f build/sim/cases/$$name.f; \
+	  case $$case in \
+	    *.args) plusargs=$$(sed -n 1p $$case); expect=$$(sed -n 2p $$case);; \
+	    *.sed) expect=$$(sed -n '1s/^# fails with: //p' $$case); \
+	      case $$name in *latency*) plusargs=+test=latency;; *) plusargs=+test=registers;; esac; \
+	      case $$name in bench_tb_*) target=tb/hsp_tb.sv;; *) target=model/hsp_model.sv;; esac; \
+	      sed -f $$case $$target > build/sim/cases/$$name.sv; \
+	      if cmp -s $$target build/sim/cases/$$name.sv; then echo "bench-selftest: $$name changed nothing"; missed=$$((missed + 1)); continue; fi; \
+	      sed -i "s|^$$target\$$|build/sim/cases/$$name.sv|" build/sim/cases/$$name.f;; \
+	  esac; \
+	  test -n "$$expect" || { echo "bench-selftest: $$name names no expected line"; missed=$$((missed + 1)); continue; }; \
+	  timeout $(BENCH_TIMEOUT_S) poppy sim -f build/sim/cases/$$name.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
+	    --seed $(BENCH_SEED) --threads $(THREADS) --cache build/sim/cache $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
+	    > build/sim/cases/$$name.log 2>&1 < /dev/null; \
+	  if grep -q "BENCH FAIL" build/sim/cases/$$name.log && grep -q -E -- "$$expect" build/sim/cases/$$name.log; then \
+	    echo "bench-selftest: $$name failed as it should"; \
+	  else \
+	    echo "bench-selftest: $$name MISSED ($$plusargs), see build/sim/cases/$$name.log"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	test -n "$(BENCH_CASES)" || { echo "bench-selftest: no cases"; exit 1; }; \
+	test $$missed -eq 0
