@@ -4,25 +4,26 @@ SHELL := /bin/bash
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/handoff.mk
+include flow/integration.mk
 
 SIGNOFF_CONFIG := signoff/hsp.toml
 SIGNOFF_CORES ?= 8
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp
+.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration
 
 all: synth place
 
 # CONTINUOUS INTEGRATION
 # Function first, then the layout through global placement, its equivalence and early sign-off,
-# the floorplan targets and the IHP reference.
-ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp
-	@echo "ci: 6 passed, 0 failed"
+# the floorplan targets, the IHP reference and the integration check of the released views.
+ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory xcheck xcheck-selftest
+	$(MAKE) --no-print-directory xcheck xcheck-selftest bench-selftest
 
 ci-layout: synth
 	$(MAKE) --no-print-directory place
@@ -42,4 +43,8 @@ ci-floorplan: ci-layout
 
 ci-ihp:
 	$(MAKE) --no-print-directory ihp-ref
+
+# The released views are placed four times in a test top, routed to and timed.
+ci-integration:
+	$(MAKE) --no-print-directory integration-check integration-check-selftest INTEGRATION_VIEWS=views
 

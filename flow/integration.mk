@@ -1,0 +1,48 @@
+.PHONY: integration-check integration-check-selftest
+
+# INTEGRATION CHECK
+# Four copies of the block are placed from its abstract, every pin is routed from outside, and the top
+# is timed with the block's models at the slow and fast corners.
+INTEGRATION_VIEWS ?= build/handoff
+# Clocks, drivers, loads and port budgets come from the block's own functional SDC.
+INTEGRATION_SDC ?= constraints/hsp_func.sdc
+INTEGRATION_WORK ?= build/integration
+INTEGRATION_THREADS ?= 4
+INTEGRATION_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# run_integration VIEWS, WORK: every step runs, and the recipe fails if one of them failed
+define run_integration
+	rm -rf $(2); mkdir -p $(2); \
+	export HSP_VIEWS=$(CURDIR)/$(1) HSP_WORK=$(CURDIR)/$(2) HSP_BLOCK_SDC=$(CURDIR)/$(INTEGRATION_SDC); \
+	failed=0; \
+	$(PNR_RUN) $(CURDIR)/flow/integration.tcl > $(2)/layout.log 2>&1 || failed=1; \
+	grep -E "^(PASS|FAIL|integration)" $(2)/layout.log; \
+	for corner in $(INTEGRATION_CORNERS); do \
+		HSP_CORNER=$$corner $(PNR_RUN) $(CURDIR)/flow/integration_timing.tcl > $(2)/timing_$$corner.log 2>&1 || failed=1; \
+		grep -E "^(PASS|FAIL|integration)" $(2)/timing_$$corner.log || tail -5 $(2)/timing_$$corner.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "integration-check: FAILED on $(1), logs in $(2)"; exit 1; fi; \
+	echo "integration-check: passed on $(1)"
+endef
+
+integration-check: PNR_THREADS = $(INTEGRATION_THREADS)
+integration-check:
+	@$(call run_integration,$(INTEGRATION_VIEWS),$(INTEGRATION_WORK))
+
+# The check must fail on an abstract with one pin moved off its track, and on a model whose setup
+# at one input breaks its budget. Each bad view set is a copy of the views with one file edited.
+INTEGRATION_SELFTEST := $(INTEGRATION_WORK)/selftest
+
+integration-check-selftest: PNR_THREADS = $(INTEGRATION_THREADS)
+integration-check-selftest:
+	rm -rf $(INTEGRATION_SELFTEST)
+	mkdir -p $(INTEGRATION_SELFTEST)/off_track/views $(INTEGRATION_SELFTEST)/budget/views
+	cp $(INTEGRATION_VIEWS)/hsp.lef $(INTEGRATION_VIEWS)/hsp_*.lib $(INTEGRATION_SELFTEST)/off_track/views/
+	cp $(INTEGRATION_VIEWS)/hsp.lef $(INTEGRATION_VIEWS)/hsp_*.lib $(INTEGRATION_SELFTEST)/budget/views/
+	tclsh tests/cases/integration_pin_off_track.tcl $(INTEGRATION_VIEWS)/hsp.lef $(INTEGRATION_SELFTEST)/off_track/views/hsp.lef
+	tclsh tests/cases/integration_budget_broken.tcl $(INTEGRATION_VIEWS)/hsp_ss_100C_1v60.lib \
+		$(INTEGRATION_SELFTEST)/budget/views/hsp_ss_100C_1v60.lib
+	@$(call expect_failure,$(INTEGRATION_SELFTEST)/off_track.log,pin_track,\
+		($(call run_integration,$(INTEGRATION_SELFTEST)/off_track/views,$(INTEGRATION_SELFTEST)/off_track/work)))
+	@$(call expect_failure,$(INTEGRATION_SELFTEST)/budget.log,budget,\
+		($(call run_integration,$(INTEGRATION_SELFTEST)/budget/views,$(INTEGRATION_SELFTEST)/budget/work)))

@@ -1,0 +1,486 @@
+set views $env(HSP_VIEWS)
+set work $env(HSP_WORK)
+set platform $env(FLOW_HOME)/platforms/sky130hd
+set copies 4
+# Routing room around each copy: a strip on the west and east, a channel under the south edge
+set strip_um 40.0
+set channel_um 50.0
+# Channel ports stand two tracks apart, starting this far above the channel's floor
+set port_step 2
+set port_floor_um 5.0
+# Feed cells stand this far under the copy's south edge
+set feed_gap_um 5.0
+
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $views/hsp.lef
+source [file dirname [info script]]/integration_sdc.tcl
+
+set failures 0
+
+proc fail {topic text} {
+    upvar #0 failures failures
+    puts "FAIL $topic: $text"
+    incr failures
+}
+
+proc pass {topic text} {
+    puts "PASS $topic: $text"
+}
+
+proc microns {value} {
+    format %.3f [expr {$value / 1000.0}]
+}
+
+proc round_up {value step} {
+    expr {(($value + $step - 1) / $step) * $step}
+}
+
+proc round_down {value step} {
+    expr {($value / $step) * $step}
+}
+
+# BLOCK PINS
+# Sizes, pins and sides come from the abstract alone.
+set tech [ord::get_db_tech]
+set master [[ord::get_db] findMaster hsp]
+set width [$master getWidth]
+set height [$master getHeight]
+set pins {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength $boxes] != 1} {
+        fail pin_shape "[$mterm getName] has [llength $boxes] shapes, where one on the block's edge is expected"
+        continue
+    }
+    lassign [lindex $boxes 0] layer x1 y1 x2 y2
+    if {$x1 == 0} {
+        set side west
+    } elseif {$x2 == $width} {
+        set side east
+    } elseif {$y1 == 0} {
+        set side south
+    } elseif {$y2 == $height} {
+        set side north
+    } else {
+        fail pin_shape "[$mterm getName] does not touch the outline"
+        continue
+    }
+    dict set pins [$mterm getName] [dict create direction [string tolower [$mterm getIoType]] side $side \
+        layer $layer box [list $x1 $y1 $x2 $y2]]
+}
+puts [format "block %s x %s um, %d signal pins" [microns $width] [microns $height] [dict size $pins]]
+
+# DRIVERS
+# The cell that the block's SDC names as the driver of each input
+set drivers {}
+foreach entry [read_block_sdc $env(HSP_BLOCK_SDC)] {
+    lassign $entry command arguments
+    if {$command ne "set_driving_cell"} continue
+    lassign [parse_options $arguments] options positions
+    dict for {pin facts} $pins {
+        if {[names_pin [lindex $positions 0] $pin [dict get $facts direction]]} {
+            dict set drivers $pin [list [dict get $options -lib_cell] [dict get $options -pin]]
+        }
+    }
+}
+
+# TOP NETLIST
+# Copy k's pin NAME[i] is joined to the top port NAME_k[i]. The ring runs from copy 0 to the last
+# copy, so each ring output but the last drives the ring input of the next copy. Every other input on
+# the south edge is driven by a cell in the channel right under it, of the type that the block's SDC
+# gives as its driver, so that the copy sees the slew that it was timed with.
+proc split_name {name} {
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+        return [list $base $index]
+    }
+    return [list $name ""]
+}
+
+proc bit {base index} {
+    expr {$index eq "" ? $base : "$base\[$index\]"}
+}
+
+proc is_link {pin copy} {
+    upvar #0 copies copies
+    expr {([string match ring_in_* $pin] && $copy > 0) || ([string match ring_out_* $pin] && $copy < $copies - 1)}
+}
+
+proc copy_net {base copy} {
+    upvar #0 copies copies
+    if {[string match ring_out_* $base] && $copy < $copies - 1} {
+        return [string map {ring_out_ ring_in_} $base]_[expr {$copy + 1}]
+    }
+    return ${base}_$copy
+}
+
+proc is_fed {pin copy} {
+    upvar #0 pins pins drivers drivers
+    set facts [dict get $pins $pin]
+    expr {[dict get $facts side] eq "south" && [dict get $facts direction] eq "input"
+        && ![is_link $pin $copy] && [dict exists $drivers $pin]}
+}
+
+proc signal_input {cell} {
+    foreach mterm [[[ord::get_db] findMaster $cell] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { return [$mterm getName] }
+    }
+    error "$cell has no signal input"
+}
+
+set widths [dict create]
+dict for {pin facts} $pins {
+    lassign [split_name $pin] base index
+    set size [expr {$index eq "" ? 0 : $index + 1}]
+    if {![dict exists $widths $base] || [dict get $widths $base] < $size} {
+        dict set widths $base $size
+    }
+}
+
+set ports {}
+set wires {}
+set feeds {}
+for {set copy 0} {$copy < $copies} {incr copy} {
+    dict for {base size} $widths {
+        set first [bit $base [expr {$size ? 0 : ""}]]
+        set range [expr {$size ? "\[[expr {$size - 1}]:0\] " : ""}]
+        set net [copy_net $base $copy]
+        if {[is_link $first $copy]} {
+            dict set wires $net "  wire ${range}$net;"
+            continue
+        }
+        dict set ports $net "  [dict get $pins $first direction] ${range}$net;"
+        if {![is_fed $first $copy]} continue
+        dict set wires ${net}_near "  wire ${range}${net}_near;"
+        set indices [expr {$size ? [lsearch -all [lrepeat $size x] x] : [list ""]}]
+        foreach index $indices {
+            lassign [dict get $drivers [bit $base $index]] cell output
+            set name [expr {$index eq "" ? "u_${net}_near" : "u_${net}_near_$index"}]
+            dict set feeds $name [dict create copy $copy pin [bit $base $index] cell $cell text \
+                "  $cell $name (.[signal_input $cell]\([bit $net $index]\), .$output\([bit ${net}_near $index]\));"]
+        }
+    }
+}
+
+set netlist $work/hsp_quad.v
+set channel [open $netlist w]
+puts $channel "// Written by the integration check from the abstract of hsp"
+puts $channel "module hsp_quad ([join [dict keys $ports] {, }]);"
+puts $channel [join [dict values $ports] "\n"]
+puts $channel [join [dict values $wires] "\n"]
+dict for {name facts} $feeds { puts $channel [dict get $facts text] }
+for {set copy 0} {$copy < $copies} {incr copy} {
+    set connections {}
+    dict for {base size} $widths {
+        set net [copy_net $base $copy]
+        if {[is_fed [bit $base [expr {$size ? 0 : ""}]] $copy]} { set net ${net}_near }
+        lappend connections "    .$base\($net\)"
+    }
+    puts $channel "  hsp u_hsp$copy (\n[join $connections ",\n"]\n  );"
+}
+puts $channel "endmodule"
+close $channel
+
+read_verilog $netlist
+link_design hsp_quad
+set block [ord::get_db_block]
+
+# TRACK STEPS
+# Copies are placed on a whole number of track steps of every layer, so a pin that is on a track in
+# the block is on one in the top.
+$block setDieArea [odb::new_Rect 0 0 [expr {2 * $width}] [expr {$copies * 2 * $height}]]
+source $platform/make_tracks.tcl
+
+proc track_step {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set coordinates [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    expr {[lindex $coordinates 1] - [lindex $coordinates 0]}
+}
+
+proc least_multiple {values} {
+    set result [lindex $values 0]
+    foreach value [lrange $values 1 end] {
+        set a $result
+        set b $value
+        while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+        set result [expr {$result / $a * $value}]
+    }
+    return $result
+}
+
+set layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ne "li1"} { lappend layers [$layer getName] }
+}
+set step_x [least_multiple [lmap layer $layers { track_step $layer x }]]
+set step_y [least_multiple [lmap layer $layers { track_step $layer y }]]
+
+# FLOORPLAN
+# The copies stand in one column, all unturned, with RF on the west and outputs on the east. Each has
+# its own channel under its south edge.
+set strip [expr {round($strip_um * 1000)}]
+set channel_height [expr {round($channel_um * 1000)}]
+set origin_x [round_up $strip $step_x]
+set origins {}
+set next_y [round_up $channel_height $step_y]
+for {set copy 0} {$copy < $copies} {incr copy} {
+    lappend origins [list $origin_x $next_y]
+    set next_y [round_up [expr {$next_y + $height + $channel_height}] $step_y]
+}
+set die_width [round_up [expr {$origin_x + $width + $strip}] $step_x]
+set die_height $next_y
+$block setDieArea [odb::new_Rect 0 0 $die_width $die_height]
+foreach grid [$block getTrackGrids] { odb::dbTrackGrid_destroy $grid }
+source $platform/make_tracks.tcl
+puts [format "die %s x %s um, copies at x = %s um, y = %s um" [microns $die_width] [microns $die_height] \
+    [microns $origin_x] [join [lmap origin $origins { microns [lindex $origin 1] }] {, }]]
+
+for {set copy 0} {$copy < $copies} {incr copy} {
+    set inst [$block findInst u_hsp$copy]
+    lassign [lindex $origins $copy] x y
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+# FEED CELLS
+# One row under each copy, each cell as near under its pin as the cells beside it allow
+set feed_gap [expr {round($feed_gap_um * 1000)}]
+set feed_rows {}
+for {set copy 0} {$copy < $copies} {incr copy} {
+    lassign [lindex $origins $copy] origin_x origin_y
+    set row {}
+    dict for {name facts} $feeds {
+        if {[dict get $facts copy] != $copy} continue
+        lassign [dict get $pins [dict get $facts pin] box] x1 y1 x2 y2
+        lappend row [list [expr {$origin_x + ($x1 + $x2) / 2}] $name]
+    }
+    set next_x 0
+    foreach entry [lsort -integer -index 0 $row] {
+        lassign $entry pin_x name
+        set inst [$block findInst $name]
+        set cell [$inst getMaster]
+        set site [$cell getSite]
+        set x [round_down [expr {max($pin_x - [$cell getWidth] / 2, $next_x)}] [$site getWidth]]
+        if {$x < $next_x} { incr x [$site getWidth] }
+        set y [round_down [expr {$origin_y - $feed_gap - [$cell getHeight]}] [$site getHeight]]
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set next_x [expr {$x + [$cell getWidth] + [$site getWidth]}]
+        dict set feed_rows $copy $y
+    }
+}
+puts "[dict size $feeds] feed cells under the south edges"
+
+# TOP PORTS
+# West and east pins face a port on the same track at the die's edge. The rest go to ports on the
+# nearer edge, on tracks in the copy's channel.
+proc place_port {name layer x y} {
+    place_pin -pin_name $name -layer $layer -location [list [microns $x] [microns $y]] -force_to_die_boundary
+}
+
+set channel_layer met3
+set channel_track [track_step $channel_layer y]
+set port_floor [expr {round($port_floor_um * 1000)}]
+for {set copy 0} {$copy < $copies} {incr copy} {
+    lassign [lindex $origins $copy] origin_x origin_y
+    set west_y [round_up [expr {$origin_y - $channel_height + $port_floor}] $channel_track]
+    set east_y $west_y
+    set channel_ports {}
+    dict for {pin facts} $pins {
+        if {[is_link $pin $copy]} continue
+        lassign [split_name $pin] base index
+        set port [bit [copy_net $base $copy] $index]
+        lassign [dict get $facts box] x1 y1 x2 y2
+        set center_x [expr {$origin_x + ($x1 + $x2) / 2}]
+        set center_y [expr {$origin_y + ($y1 + $y2) / 2}]
+        switch [dict get $facts side] {
+            west { place_port $port [dict get $facts layer] 0 $center_y }
+            east { place_port $port [dict get $facts layer] $die_width $center_y }
+            south { lappend channel_ports [list $center_x $port] }
+            north { fail pin_side "$pin is on the north edge, where the column leaves no channel" }
+        }
+    }
+    foreach entry [lsort -integer -index 0 $channel_ports] {
+        lassign $entry center_x port
+        if {$center_x < $origin_x + $width / 2} {
+            place_port $port $channel_layer 0 $west_y
+            incr west_y [expr {$port_step * $channel_track}]
+        } else {
+            place_port $port $channel_layer $die_width $east_y
+            incr east_y [expr {$port_step * $channel_track}]
+        }
+    }
+    if {[dict exists $feed_rows $copy] && max($west_y, $east_y) > [dict get $feed_rows $copy]} {
+        fail channel "copy $copy has more channel ports than the $channel_um um channel holds under its feed cells"
+    }
+}
+
+# PINS ON TRACKS
+# A pin is on track when its centre line lies on a track of its layer in the layer's own direction.
+proc on_track {layer coordinate axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    expr {[lsearch -exact -integer -sorted $tracks $coordinate] >= 0}
+}
+
+set off_track 0
+for {set copy 0} {$copy < $copies} {incr copy} {
+    lassign [[$block findInst u_hsp$copy] getLocation] origin_x origin_y
+    dict for {pin facts} $pins {
+        lassign [dict get $facts box] x1 y1 x2 y2
+        set layer [dict get $facts layer]
+        if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+            set axis x
+            set doubled [expr {2 * $origin_x + $x1 + $x2}]
+        } else {
+            set axis y
+            set doubled [expr {2 * $origin_y + $y1 + $y2}]
+        }
+        if {$doubled % 2 || ![on_track $layer [expr {$doubled / 2}] $axis]} {
+            fail pin_track [format "u_hsp%d/%s on %s at %s = %.4f um is between tracks" $copy $pin $layer $axis \
+                [expr {$doubled / 2000.0}]]
+            incr off_track
+        }
+    }
+}
+if {!$off_track} {
+    pass pin_track "[expr {[dict size $pins] * $copies}] pins of $copies copies on their tracks"
+}
+
+# ROUTE
+set_routing_layers -signal met1-met4
+global_route
+set drc_report $work/route_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4
+write_def $work/hsp_quad.def
+
+# ROUTER VIOLATIONS
+if {![file exists $drc_report]} {
+    fail violations "the router wrote no report"
+} else {
+    set channel [open $drc_report r]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    if {$violations} {
+        fail violations "$violations left by the router, listed in $drc_report"
+    } else {
+        pass violations "none left by the router"
+    }
+}
+
+# PIN ACCESS
+# Every pin of a copy or a feed cell and every top port must be met by wire of its own net, on the
+# pin's layer or by a via that lands there.
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $boxes }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                lappend boxes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        } else {
+            lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc touches {boxes layer x1 y1 x2 y2} {
+    foreach box $boxes {
+        lassign $box box_layer bx1 by1 bx2 by2
+        if {$box_layer eq $layer && $bx1 <= $x2 && $bx2 >= $x1 && $by1 <= $y2 && $by2 >= $y1} { return 1 }
+    }
+    return 0
+}
+
+proc pin_layers {mterm} {
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
+    }
+    lsort -unique $layers
+}
+
+set unreached 0
+set reached 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set boxes [wire_boxes $net]
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set found 0
+        foreach layer [pin_layers [$iterm getMTerm]] {
+            if {[touches $boxes $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { set found 1 }
+        }
+        if {$found} {
+            incr reached
+        } else {
+            fail pin_access "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not reached by net [$net getName]"
+            incr unreached
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set found 0
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[touches $boxes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    set found 1
+                }
+            }
+        }
+        if {$found} {
+            incr reached
+        } else {
+            fail pin_access "port [$bterm getName] is not reached by its wire"
+            incr unreached
+        }
+    }
+}
+if {!$unreached} {
+    pass pin_access "$reached pins and ports reached by their nets"
+}
+
+# SUPPLY STRAPS
+# The chip's grid joins the block at both ends of its met5 straps.
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set straps {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "met5" && [$box xMin] == 0 && [$box xMax] == $width} {
+                lappend straps [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set straps [lsort -unique -integer -index 0 $straps]
+    if {![llength $straps]} {
+        fail straps "[$mterm getName] has no met5 strap from the west edge to the east edge"
+        continue
+    }
+    lassign [lindex $straps 0] first_low first_high
+    lassign [lindex $straps end] last_low last_high
+    pass straps [format "%s: %d met5 straps, %s um wide, from y = %s to %s um, joined at x = 0 and %s um" \
+        [$mterm getName] [llength $straps] [microns [expr {$first_high - $first_low}]] \
+        [microns $first_low] [microns $last_high] [microns $width]]
+}
+
+if {$failures} {
+    puts "integration: $failures failures"
+    exit 1
+}
+puts "integration: layout passed"
