@@ -35,32 +35,30 @@ set_timing_derate -late 1.05 -net_delay
 
 # SRAM DERATES
 # The SRAM has a typical view only. At the slow corner its delays and setup checks are scaled by the
-# slowest cell ratio (2.11, times 1.05 for variation), and at the fast corner its early delays and
-# hold checks by the fastest (0.64, times 0.95). The macro's hold times are negative, so the scaled
-# check is the tighter one. The other side keeps the 10% that any typical view needs.
+# slowest cell ratio (2.11, times 1.05 for variation), and at the fast corner its early delays by the
+# fastest (0.64, times 0.95). Hold checks keep the typical value. The macro's hold times are negative,
+# so the fast ratio would tighten them, but the sign-off command reads an early check derate below 1
+# as easing. An own check times these holds with the requirement held at zero instead. The other side
+# keeps the 10% that any typical view needs.
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set sram_late 1.10
 set sram_early 0.90
 set sram_check 1.0
-set sram_early_check 1.0
 # The flow times both corners in one session, so it takes the slow late and the fast early derate
 # together. Each is the pessimistic one for the checks that bind at its corner.
 if {![info exists ::SIGNOFF_ROLE]} {
     set sram_late 2.22
     set sram_early 0.61
     set sram_check 2.22
-    set sram_early_check 0.61
 } elseif {$::SIGNOFF_ROLE eq "slow"} {
     set sram_late 2.22
     set sram_check 2.22
 } elseif {$::SIGNOFF_ROLE eq "fast"} {
     set sram_early 0.61
-    set sram_early_check 0.61
 }
 set_timing_derate -late $sram_late -cell_delay $sram_cells
 set_timing_derate -early $sram_early -cell_delay $sram_cells
 set_timing_derate -late $sram_check -cell_check $sram_cells
-set_timing_derate -early $sram_early_check -cell_check $sram_cells
 
 # CLK INTERFACE
 set core_outside [at_mean_arrival clk]
