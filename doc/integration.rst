@@ -7,7 +7,7 @@ The chip holds four copies of ``hsp``, one per receive line. Each copy is a hard
 Views
 =====
 
-``make handoff`` writes every view from the final layout, and ``make views`` releases the abstract and the three timing models into ``views/``. The abstract and the models are what the chip reads, and the rest is for timing and sign-off at the chip level.
+``make handoff`` writes every view of ``hsp`` from the final layout into ``build/handoff/``, and ``make views`` copies the abstract and the three timing models into ``views/``, where they are committed. The abstract and the models are what the chip reads, and the rest is for timing and sign-off at the chip level. Each sign-off run proves the committed files equal to the ones just built, and two builds from the same layout give the same bytes in every file (``make views-repeat``).
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +43,177 @@ Views
      - final placement and routing
      - all
 
+CORNER is one of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+
 Timing models
 -------------
 
-How the models are written and how closely they follow the block's flat timing will be described here.
+The figures in this section are from the final layout of run 008. The make targets named here give them again for a new layout, and ``make views-checks`` runs all of them.
+
+Constraints
+~~~~~~~~~~~
+
+The project SDCs count the port budgets from the mean clock arrival at the registers. They do so through a reference register, near the mean at every corner, that the sign-off procedures pick once the tree is built. The hand-off SDCs hold the same constraints with every port delay resolved to a plain number from the clock edge, so any STA tool reads them without those procedures.
+
+- An input's number is its budget plus the reference register's arrival, late for the setup side and early for the hold side.
+- An output's number is its budget minus that arrival, early for the setup side and late for the hold side.
+
+The arrival grows with the corner, and its early and late values differ by the 5% derates. The SRAM derates also change with the corner. There is therefore one file for each mode and corner, and the two modes of a corner share their numbers. The arrivals include the delay of the ``clkbuf_4`` that the SDC puts on each clock port. They are in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``ring_clk`` early
+     - ``ring_clk`` late
+   * - ss_100C_1v60
+     - 2.7968
+     - 3.0912
+     - 1.3124
+     - 1.4505
+   * - tt_025C_1v80
+     - 1.5270
+     - 1.6878
+     - 0.7095
+     - 0.7842
+   * - ff_n40C_1v95
+     - 1.0145
+     - 1.1213
+     - 0.4707
+     - 0.5203
+
+``make views-sdc-check`` times the hand-off netlist with its parasitics under the project SDC and under the hand-off SDC of each mode and corner. It compares the worst setup and hold slack of the block, the worst slack into and out of the SRAMs and the worst setup and hold slack at every port, with a tolerance of 1 ps.
+
+At an output the reference register shares part of the clock tree with the register that drives the port, and the project SDC earns a common-path credit for that share. A number cannot hold the credit, so the hand-off SDC is stricter by exactly that amount, which is taken off before the comparison. We take the hand-off figure as the right one, because the register at the top that the budget stands for shares none of the block's tree. The slacks of the project SDC and the differences are in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Largest port difference
+     - Largest credit
+     - Largest SRAM difference
+   * - func
+     - ss_100C_1v60
+     - 0.1448
+     - 0.5742
+     - 0.0000
+     - 0.2597
+     - 0.0000
+   * - func
+     - tt_025C_1v80
+     - 4.1482
+     - 0.2594
+     - 0.0000
+     - 0.0676
+     - 0.0000
+   * - func
+     - ff_n40C_1v95
+     - 4.6768
+     - 0.1306
+     - 0.0000
+     - 0.0453
+     - 0.0000
+   * - shift
+     - ss_100C_1v60
+     - 1.7376
+     - 0.5742
+     - 0.0000
+     - 0.2597
+     - 0.0000
+   * - shift
+     - tt_025C_1v80
+     - 6.7680
+     - 0.2463
+     - 0.0000
+     - 0.0873
+     - 0.0000
+   * - shift
+     - ff_n40C_1v95
+     - 8.8105
+     - 0.1306
+     - 0.0000
+     - 0.0453
+     - 0.0000
+
+The worst slacks are equal under both SDCs. These slacks use the hand-off parasitics, which come from the router's own extraction. With them the worst setup slack at ss is 0.145 ns, against 0.450 ns in the same timer with the parasitics that sign-off extracts, so the hand-off set is the pessimistic one.
+
+Model check
+~~~~~~~~~~~
+
+Each timing model is written in a session of its own, from the hand-off SDC of the functional mode at its corner without the driving cells. ``make views-model-check`` puts the model in a one-instance wrapper, times it under the same SDC and compares it with the block's own timing of the netlist with its parasitics. The setup and hold at every input and the late and early clock-to-output at every output must agree within 10 ps, which leaves room for the lookup between the points of the model's tables. The table gives the largest difference of each kind, as the model's figure minus the block's, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock-to-output late
+     - Clock-to-output early
+   * - ss_100C_1v60
+     - +0.0010
+     - 0.0000
+     - +0.0062
+     - -0.0062
+   * - tt_025C_1v80
+     - +0.0040
+     - 0.0000
+     - -0.0019
+     - -0.0025
+   * - ff_n40C_1v95
+     - +0.0044
+     - 0.0000
+     - -0.0020
+     - -0.0027
+
+A positive setup, hold or late clock-to-output difference and a negative early clock-to-output make the model pessimistic. The late clock-to-output of the model is also up to 5 ps early at ss (``ds_data[3]``) and 2 ps early at tt and ff, which is optimistic.
+
+The models cannot carry the following:
+
+- The mean clock arrival. A model's clock tree arcs give the earliest and the latest insertion delay from an ideal clock pin (2.67 and 2.81 ns for a rising ``clk`` at ss), not the mean against which the port budgets count. The budgets stand only in the hand-off SDCs.
+- Derates on their delays. The clock-to-output and clock tree arcs are nominal, so the top must apply the block's 5% derates to the model's arcs, as the comparison does. The setup and hold arcs already hold the block's derates.
+- The reset bound. The block bounds ``rst_n`` and ``ring_rst_n`` by ``set_max_delay -ignore_clock_latency``. A model gives each reset a recovery arc against its clock instead, which credits the clock's insertion delay. The model is therefore optimistic by about that delay (2.82 ns for ``rst_n`` and 1.43 ns for ``ring_rst_n`` at ss, 1.03 and 0.49 ns at ff). These two rows are printed and not held to the tolerance, and the top must bound both resets itself.
+- Scan shift. In the functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is constant, so these ports have no arcs. Shift is timed on the netlist with the shift SDCs.
+- Exceptions between ``clk`` and ``ring_clk``. The writer leaves them out, which touches no port path here, because every crossing lies inside the block.
+
+SRAM estimates
+~~~~~~~~~~~~~~
+
+The SRAM has a typical view only, so its delays and checks are derated at the slow and fast corners (*HSP design plan*, section Memories). ``make views-sram-estimate`` writes the slow and fast models again with the SRAM at its typical derates and lists every figure that changes. With this layout none does, because every port is registered and no port path passes through a macro.
+
+The block's own paths into and out of the SRAMs rest on the derate, so their slacks at ss and ff are estimates. In the functional mode, with the project SDC and the hand-off parasitics, they are (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup into
+     - Hold into
+     - Setup out of
+     - Hold out of
+   * - ss_100C_1v60
+     - 4.539 (est.)
+     - 0.877 (est.)
+     - 2.379 (est.)
+     - 6.923 (est.)
+   * - tt_025C_1v80
+     - 8.318
+     - 0.444
+     - 4.148
+     - 6.694
+   * - ff_n40C_1v95
+     - 9.710 (est.)
+     - 0.283 (est.)
+     - 4.677 (est.)
+     - 6.517 (est.)
+
+At tt and ff the worst setup path of the block leaves an SRAM, so the block's worst setup slack at ff (4.677 ns) is an estimate as well.
 
 Placing the block
 =================
@@ -80,37 +247,43 @@ The abstract obstructs the whole outline on every layer up to met5, so the chip 
      - met2
      - the eastern gap of the south macro row
 
-The exact pin positions are those of ``hsp.lef``. They will move with the new floorplan, but not to another edge.
+The exact pin positions are those of ``hsp.lef``.
 
 Each copy needs routing room on three sides: a strip on the west and east for the RF and output wires and the supply joins, and a channel under its south edge for the clocks, resets, test pins and the ring. Where copies are stacked, the channel under one copy lies along the north edge of the next, which has no pins.
 
 Supply
 ------
 
-The block's supply straps run on met5 from the west edge to the east edge over the whole outline, and each strap is fed at both of its ends. The chip's grid must join every strap at its west and east ends, and these joins are the sources of the block's drop analysis. The requirement allows 2% static drop per rail from the bumps to the cells, and we share it out as 1% for the block, from its strap ends to its cells, and 1% for the chip's grid from the bumps to those strap ends. The two drops add, so the chip's grid must keep to its 1% at the strap ends of every copy.
+The block's supply straps run on met5 from the west edge to the east edge over the whole 2575.84 x 1317.92 um outline, and each strap is fed at both of its ends. The chip's grid must join every strap at its west and east ends, and these joins are the sources of the block's drop analysis. The requirement allows 2% static drop per rail from the bumps to the cells, and we share it out as 1% for the block, from its strap ends to its cells, and 1% for the chip's grid from the bumps to those strap ends. The two drops add, so the chip's grid must keep to its 1% at the strap ends of every copy.
 
 .. list-table::
    :header-rows: 1
 
    * - Supply
      - Layer
+     - Straps
+     - First strap centre
+     - Last strap centre
      - Strap ends
-     - Positions
-   * - ``VPWR``
-     - met5
-     - west edge (x = 0) and east edge
-     - ``hsp.lef``, pin ``VPWR``, the met5 shapes of its port
    * - ``VGND``
      - met5
-     - west edge (x = 0) and east edge
-     - ``hsp.lef``, pin ``VGND``, the met5 shapes of its port
+     - 48
+     - y = 15.76 um
+     - y = 1311.08 um
+     - x = 0 and x = 2575.84 um
+   * - ``VPWR``
+     - met5
+     - 47
+     - y = 29.54 um
+     - y = 1297.30 um
+     - x = 0 and x = 2575.84 um
 
-The integration check prints the number, width and span of the straps that it finds in the abstract.
+Every strap is 1.6 um wide, and the straps of each net repeat at a pitch of 27.56 um, so the two nets alternate every 13.78 um. The shapes are the met5 shapes of the ports ``VPWR`` and ``VGND`` in ``hsp.lef``. The integration check prints the number, width and span of the straps that it finds in the abstract.
 
 Clocks and port budgets
 -----------------------
 
-The clock insertion delay inside a copy is at most 3.5 ns at the slow corner, from its ``clk`` pin to its registers, and the chip's clock tree must allow for it. The timing models give the earliest and the latest arrival at the block's registers as their minimum and maximum clock tree paths. At the slow corner, with a ``sky130_fd_sc_hd__clkbuf_4`` at the pin, these are 2.75 ns and 2.88 ns for ``clk`` in the released views.
+The clock insertion delay inside a copy is at most 3.5 ns at the slow corner, from its ``clk`` pin to its registers, and the chip's clock tree must allow for it. The timing models give the earliest and the latest arrival at the block's registers as their minimum and maximum clock tree paths. At the slow corner, with a ``sky130_fd_sc_hd__clkbuf_4`` at the pin, these are 2.75 ns and 2.89 ns for ``clk`` in the released views of run 008.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. An input budget is the time after that arrival at which the data reaches the copy's pin, and an output budget is the time before the next arrival that the chip takes after the copy's pin. Minimum delays are 0 ns. The block was closed with each data input driven by ``sky130_fd_sc_hd__buf_2``, each clock by ``clkbuf_4``, and each output loaded with 20 fF on the east edge and 30 fF on the south edge.
 
@@ -156,7 +329,7 @@ Integration check
 
 It passes when every copy pin lies on its track, the router leaves no violation, every copy pin and every port is reached by its net, both supplies have met5 straps across the block, and every budgeted pin of every copy is timed and meets its setup and hold budget at both corners. ``make integration-check-selftest`` passes only when the check fails on an abstract with ``rf_valid`` moved 0.17 um off its track, and on a slow model whose ``rf_valid`` setup grew by 8 ns.
 
-The check passes on the released views (2575.84 x 1317.92 um), and it passed on the views of the signed-off 2930.2 x 1156.0 um layout before them. The figures below are of the released views.
+The check passed on the released views of run 008 (2575.84 x 1317.92 um), and before them on those of run 007 and of the 2930.2 x 1156.0 um layout of run 005. The figures below are from the views of run 008.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +338,17 @@ The check passes on the released views (2575.84 x 1317.92 um), and it passed on 
      - ss_100C_1v60
      - ff_n40C_1v95
    * - Worst setup at a budget
-     - +2.772 ns (``iq_data``)
-     - +4.879 ns (``iq_data``)
+     - +3.020 ns (``iq_data``)
+     - +4.969 ns (``iq_data``)
    * - Worst hold at a budget
-     - +0.824 ns (``ring_in_data``)
-     - +0.070 ns (``ring_in_data``)
+     - +0.801 ns (``ring_in_data``)
+     - +0.131 ns (``ring_in_data``)
    * - Ring link setup, worst
-     - +30.143 ns
-     - +36.783 ns
+     - +29.049 ns
+     - +36.590 ns
    * - Ring link hold, worst
-     - +3.665 ns
-     - +1.146 ns
+     - +4.161 ns
+     - +1.260 ns
    * - Pins on track
      - 432 of 432
      -
@@ -186,7 +359,7 @@ The check passes on the released views (2575.84 x 1317.92 um), and it passed on 
      - 940 of 940
      -
 
-The thinnest hold is at ``ring_in_data[0]`` of copy 3 at the fast corner. Its wire from copy 2 is over 2 mm long and brings a slew of 1.29 ns, at which the model asks for a longer hold. The earliest inner arrival can be that of an SRAM clock pin, so the margins at both corners rest on the SRAM derate too and are estimates.
+The thinnest hold is at ``ring_in_data[0]`` of copy 3 at the fast corner. Its wire from copy 2 is over 2 mm long and brings a slow slew (1.29 ns on the views of run 007), at which the model asks for a longer hold. The earliest inner arrival can be that of an SRAM clock pin, so the margins at both corners rest on the SRAM derate too and are estimates.
 
 The check leaves out the following.
 
@@ -197,7 +370,7 @@ The check leaves out the following.
 Port note from IHP SG13G2
 =========================
 
-The RTL is shared between the kits, and only the wrappers in ``rtl/sky130/`` and ``rtl/ihp/`` differ. The IHP reference build ends at synthesis, while the sky130 build is the signed-off layout of run 005 (2930.2 x 1156.0 um). The counts below are taken from the IHP reference netlist and from the final netlist of that layout, and the clock networks were traced from the ``clk`` and ``ring_clk`` ports through buffers, inverters and clock gates to the register clock pins.
+The RTL is shared between the kits, and only the wrappers in ``rtl/sky130/`` and ``rtl/ihp/`` differ. The IHP reference build ends at synthesis, while the sky130 build is the final layout of run 008 (2575.84 x 1317.92 um). The counts below are taken from the IHP reference netlist and from the final netlist of that layout, and the clock networks were traced from the ``clk`` and ``ring_clk`` ports through buffers, inverters and clock gates to the register clock pins. Five more ``clkbuf_8`` cells in the sky130 netlist drive data nets and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +383,7 @@ The RTL is shared between the kits, and only the wrappers in ``rtl/sky130/`` and
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``, two per wrapper selected by address bit 9 (8), port 1 held deselected
    * - Clock gate (``hsp_clock_gate``)
      - ``sg13g2_slgcp_1`` (43)
-     - ``sky130_fd_sc_hd__sdlclkp_2`` in the wrapper. The layout copies and sizes the gates to ``sdlclkp_1`` (10), ``sdlclkp_2`` (18) and ``sdlclkp_4`` (72)
+     - ``sky130_fd_sc_hd__sdlclkp_2`` in the wrapper. The layout copies and sizes the gates to ``sdlclkp_1`` (12), ``sdlclkp_2`` (19) and ``sdlclkp_4`` (69)
    * - Synchronizer flops (``hsp_sync``, 4 instances, 8 flops)
      - ``sg13g2_dfrbpq_1``
      - ``sky130_fd_sc_hd__sdfrtp_1``, the scan flop swapped in after the floorplan
@@ -219,10 +392,10 @@ The RTL is shared between the kits, and only the wrappers in ``rtl/sky130/`` and
      - ``sky130_fd_sc_hd__sdfrtp_1``
    * - Reset-synchronizer test bypass
      - ``sg13g2_mux2_1``, ``sg13g2_mux2_2``
-     - ``sky130_fd_sc_hd__mux2_4``
+     - ``sky130_fd_sc_hd__mux2_2``
    * - Clock buffers
      - none, since the build has no clock tree
-     - ``sky130_fd_sc_hd__clkbuf_16`` (268) and ``clkbuf_8`` (387)
+     - ``sky130_fd_sc_hd__clkbuf_16`` (205) and ``clkbuf_8`` (328)
    * - Clock inverters
      - none
      - none

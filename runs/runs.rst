@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a layout that was signed off in full. Slacks are sign-off's, the worst over both
+Each row is a layout that was signed off in full, except run 006, whose trials of the 2:1 floorplan were judged at global routing (its row gives the trial that went on). Slacks are sign-off's, the worst over both
 modes and corners (setup at ss, hold at ff). Overflow is the router's final count of tracks over
 the adjusted capacity, and DRC counts the router's markers and the kit deck's markers.
 
@@ -15,8 +15,11 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 003   2026-12-22 059a142*   sign-off   +0.448    0     +0.135    15         0 / 0     415,756
 004   2026-12-23 cc7f292*   sign-off   +0.448    0     +0.135    15         0 / 0     415,756
 005   2026-12-23 2bcb09d    sign-off   +0.448    0     +0.135    15         0 / 0     415,756
+006   2026-12-23 4d80d07    global rt  +0.49     0     n/a       5          n/a       n/a
+007   2026-12-23 1a69d5c*   sign-off   +0.435    0     +0.124    4          0 / 0     414,700
+008   2026-12-23 70e0968*   sign-off   +0.451    0     +0.120    1          0 / 0     414,555
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
-\* The commit checked out, with the flow changes of the run not yet committed. The run's record
-says what they were.
+\* The commit checked out, with changes of the run not yet committed. The run's record says what
+they were.
 
