@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - F4
      - Clock insertion may reach the 3.5 ns limit: the first 427 um from ``clk`` run up a gap with no rows, and the farthest registers are about 2 mm away
      - serious
-     - Tree of clkbuf_8 and clkbuf_16 with its skew bounded; latency read at each trial tree
+     - Rows under a soft blockage in the clock's entry gap, so that the tree's root stands at the pin (3.696 ns at the latest register without them, 3.166 ns with them)
      - own insertion check (latest register at most 3.5 ns); sign-off ``clocks``
    * - F5
      - The outline changed after the RTL freeze
@@ -131,5 +131,5 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - F10
      - The narrowed band ends are necks: logic placed there overflowed global routing at the south-west macro's corner (34 tracks)
      - serious
-     - Die three rows taller within the area goal; past a 250 um port strip the ends take repair buffers only; wider halo on the turned macros; small soft keep-outs at the gap mouths
-     - global route of each trial (runs 006 to 008)
+     - Die eight rows taller, to the area goal's limit; past a 270 um port strip the ends take repair buffers only; 15 um halo on the turned macros, a 4 um strip along the flat macros' pin edges, met4 straps 40.71 um apart; 1 track over the adjusted capacity is left
+     - global route of each trial (run 006) and of runs 007 and 008; sign-off ``routing`` and ``drc``
