@@ -18,6 +18,7 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 006   2026-12-23 4d80d07    global rt  +0.49     0     n/a       5          n/a       n/a
 007   2026-12-23 1a69d5c*   sign-off   +0.435    0     +0.124    4          0 / 0     414,700
 008   2026-12-23 70e0968*   sign-off   +0.451    0     +0.120    1          0 / 0     414,555
+009   2026-12-23 eeb9e44    release    +0.451    0     +0.120    1          0 / 0     414,555
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
 \* The commit checked out, with changes of the run not yet committed. The run's record says what

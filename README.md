@@ -8,7 +8,7 @@ Each macro row holds three flat macros and one turned by 90 degrees, at opposite
 
 ## Release 1.0
 
-The figures below are from run 008 (`make signoff`'s layout of the commit named in `runs/runs.rst`, judged by the sign-off command with `--record`), and `signoff/excerpts/run-008.txt` holds the report's verdict lines, main figures and the own checks. The release run from a clean checkout, which repeats them, is recorded in `runs/009-release.rst`. The RTL is frozen at d81f5b1.
+The figures below are from run 008 (`make signoff`'s layout of the commit named in `runs/runs.rst`, judged by the sign-off command with `--record`), and `signoff/excerpts/run-008.txt` holds the report's verdict lines, main figures and the own checks. Release 1.0 is commit eeb9e44: its release run (run 009) rebuilt it from a clean checkout with an empty build folder, gave SIGNOFF PASS with every recorded figure of run 008 equal, passed every own check, the hand-off view checks and the integration check, and gave SIGNOFF PASS with `--release` as well (`runs/009-release.rst`). Later commits change documents only. The RTL is frozen at d81f5b1.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
