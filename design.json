@@ -68,7 +68,8 @@
       "+test=ring",
       "+test=pairs",
       "+test=latency",
-      "+test=registers"
+      "+test=registers",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,8 +37,8 @@ ring_in_data   in    8     ring_clk   Register ring byte in
 ring_in_valid  in    1     ring_clk   Byte present
 ring_out_data  out   8     ring_clk   Register ring byte out
 ring_out_valid out   1     ring_clk   Byte present
-scan_en        in    1     static     Scan shift enable (0 in func)
-test_mode      in    1     static     Test mode: clock gates open, reset synchronizers bypassed
+scan_en        in    1     static     Scan shift enable, clock gates open (0 in func)
+test_mode      in    1     static     Test mode: reset synchronizers bypassed, scan outputs on
 scan_in        in    8     shift      Scan chain inputs (chains 0 to 6 on clk, 7 on ring_clk)
 scan_out       out   8     shift      Scan chain outputs
 ============== ===== ===== ========== ==============================================================
@@ -305,8 +305,8 @@ Resets
 Test mode
 =========
 
-With ``test_mode`` at 1 the clock gates are open and the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` reach the registers directly. Samples are then taken from the first rising edge of ``clk`` after ``rst_n`` rises, and ring bytes from the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. ``test_mode`` may change only while both resets are asserted.
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` reach the registers directly. Samples are then taken from the first rising edge of ``clk`` after ``rst_n`` rises, and ring bytes from the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. ``test_mode`` may change only while both resets are asserted, and ``scan_en`` must be 0 whenever ``test_mode`` is 0.
 
-With ``scan_en`` at 0 in test mode, the ring, the registers other than ``HSTATE`` and ``FSTATE``, the access timing and ``STATUS`` behave as in functional mode, and ``iq_valid``, ``iq_band``, ``iq_line_start``, ``ds_valid`` and ``ds_band`` keep their timing. The values of ``iq_data``, ``ds_data``, ``HSTATE`` and ``FSTATE`` are not defined, because the open gates load the delay lines, coefficient registers and accumulators in every cycle, which the gates alone enable in functional mode.
+The clock gates take their test enable from ``scan_en``. They are open while ``scan_en`` is 1, and with ``scan_en`` at 0 each gate follows its own enable, in test mode as in functional mode. In test mode with ``scan_en`` at 0 (capture), the block therefore behaves in every cycle exactly as in functional mode. This covers every output, every register including ``HSTATE`` and ``FSTATE``, the ring, the access timing and ``STATUS``. Only the reset timing above differs, and the scan outputs, which show the last flip-flop of each chain in the layout and are 0 in the RTL.
 
 With ``scan_en`` at 1 the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. The chains are inserted after synthesis, so in the RTL ``scan_out`` is 0.

@@ -24,7 +24,6 @@ package hsp_model_pkg;
     bit [11:0] data;
     bit        band;
     int        zone;
-    bit        known;
   } ds_expect_t;
 
   localparam int EV_WORD     = 0;
@@ -245,7 +244,6 @@ package hsp_model_pkg;
 
     // TIMED ACCESSES AND MODES
     bit         test_mode = 1'b0;
-    bit         test_mode_data = 1'b0;   // check words and estimates in test mode too
     int         test_mode_hold = 0;      // cycles after a reset in test mode before samples count
     bit         set_wins = 1'b1;         // a STATUS bit set on the edge of its clear stays set
     int         shadow_delay = 0;        // extra cycles before the last shadow write
@@ -398,7 +396,6 @@ package hsp_model_pkg;
         16'h0013, 16'h0023: begin
           band = address[5];
           value = {7'd0, complete[band], 2'd0, 6'(set_index[band]), 4'd0, 12'(latest_estimate[band])};
-          if (test_mode && !test_mode_data) care = '0;
         end
         default: value = '0;
       endcase
@@ -678,7 +675,6 @@ package hsp_model_pkg;
       expect_estimate.data = 12'(result.smoothed >>> 4);
       expect_estimate.band = b;
       expect_estimate.zone = item.zone_index;
-      expect_estimate.known = !test_mode || test_mode_data;
       if (ds_expect.exists(item.cycle + 24)) faults.push_back($sformatf("two estimates for cycle %0d", item.cycle + 24));
       ds_expect[item.cycle + 24] = expect_estimate;
     endfunction
@@ -761,7 +757,7 @@ package hsp_model_pkg;
       expect_word.line_start = (item.depth == 0);
       expect_word.depth = item.depth;
       expect_word.sample_cycle = item.cycle;
-      expect_word.known = active_known[b] && (!test_mode || test_mode_data);
+      expect_word.known = active_known[b];
       expect_word.zero = item.zero;
       expect_word.retune_bound = -1;
       if (swapped && source >= 0) begin

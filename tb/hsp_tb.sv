@@ -111,6 +111,7 @@ module hsp_tb;
   int retune_observed = 0;
   int saturated_words = 0;
   int ds_count[2];
+  int reads_checked = 0;
   int cycle = 0;
 
   function automatic void fail(string text);
@@ -238,7 +239,7 @@ module hsp_tb;
     if (model.ds_expect.exists(cycle)) begin
       estimate = model.ds_expect[cycle];
       model.ds_expect.delete(cycle);
-      if (ds_valid !== 1'b1 || ds_band !== estimate.band || (estimate.known && ds_data !== estimate.data)) begin
+      if (ds_valid !== 1'b1 || ds_band !== estimate.band || ds_data !== estimate.data) begin
         fail($sformatf("estimate band %0d zone %0d: expected %h, seen valid %b band %b data %h",
                        estimate.band, estimate.zone, estimate.data, ds_valid, ds_band, ds_data));
       end else begin
@@ -646,6 +647,7 @@ module hsp_tb;
   task automatic ring_expect(input bit [15:0] address, input bit [31:0] value, input bit [31:0] care, input string what);
     bit [31:0] data;
     ring_read(address, data);
+    reads_checked++;
     if (((data ^ value) & care) != 0) fail($sformatf("%s: %h reads %h, expected %h", what, address, data, value));
   endtask
 
@@ -2290,7 +2292,7 @@ module hsp_tb;
     check_status(6'b001000, "test mode, sample on the first edge after the reset");
     clear_status();
 
-    // write timing and the output flags in test mode, with retune off
+    // write timing and the outputs in test mode, with retune off
     set_ctrl(0);
     set_zone(16);
     sync_core();
@@ -2339,6 +2341,121 @@ module hsp_tb;
         if (refused_seen[kind][read] == 0) fail($sformatf("no %s %s frame had its data bytes checked", kinds[kind], read ? "read" : "write"));
     $display("refused frames checked: busy %0d writes %0d reads, in reset %0d writes %0d reads, partial %0d writes %0d reads",
              refused_seen[0][0], refused_seen[0][1], refused_seen[1][0], refused_seen[1][1], refused_seen[2][0], refused_seen[2][1]);
+  endtask
+
+  // TEST: CAPTURE
+
+  int scan_en_cycles = 0;   // scan_en pulse in the first capture line, a bad input
+
+  // With scan_en at 0 the clock gates follow their own enables in test mode too, so the block runs
+  // exactly as in functional mode. The flag reads of the first pair check the retune time.
+  task automatic test_capture();
+    int sizes[4] = '{16, 37, 64, 128};
+    int lengths[4] = '{1200, 740, 1024, 1280};
+    int second_start;
+    int bands[$];
+    int offsets[$];
+    int exact[2];
+    int errors_before;
+    int words_before;
+    int estimates_before;
+    int reads_before;
+    int swaps_before;
+    int swaps_total;
+    measure_crossing();
+
+    // enter test mode with both resets asserted
+    core_reset_at_cycle(cycle + 1, reset_cycles());
+    ring_reset_at($realtime, 8);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    model.test_mode = 1'b1;
+    stimulus.delete();
+    wait_core_out_of_reset();
+    wait_ring_out_of_reset();
+    errors_before = errors;
+    words_before = words_checked;
+    estimates_before = estimates_checked;
+    reads_before = reads_checked;
+    retune_observed = 0;
+    retune_bound_min = 1000;
+    retune_unread = 0;
+    clear_retune_reads();
+    check_registers("capture, reset values");
+
+    // configuration
+    setup_library(64);
+    set_smooth(2, 8);
+    set_start(0, 150, 20);
+    set_start(1, -40, 7);
+    set_ctrl(3);
+    check_registers("capture, configured");
+
+    // two pairs at each zone size
+    for (int offset = 19; offset <= 24; offset++)
+      for (int band = 0; band < 2; band++) begin
+        bands.push_back(band);
+        offsets.push_back(offset);
+      end
+    swaps_total = 0;
+    foreach (sizes[i]) begin
+      set_zone(sizes[i]);
+      sync_core();
+      swaps_before = model.timely_swaps;
+      second_start = next_slot() + 2 * lengths[i];
+      push_pair(SIGNAL_ECHO, lengths[i], lengths[i], 0.3);
+      push_pair(SIGNAL_ECHO, lengths[i], lengths[i], 0.3);
+      if (i == 0) begin
+        if (scan_en_cycles > 0)
+          fork
+            begin
+              while (cycle < second_start + 400) @(negedge clk);
+              scan_en = 1'b1;
+              repeat (scan_en_cycles) @(negedge clk);
+              scan_en = 1'b0;
+            end
+          join_none
+        probe_retune(second_start, sizes[i], lengths[i] / sizes[i], bands, offsets);
+      end
+      wait_quiet();
+      check_state($sformatf("capture, zone size %0d", sizes[i]));
+      swaps_total += model.timely_swaps - swaps_before;
+      if (model.timely_swaps - swaps_before < 4 * (lengths[i] / sizes[i] - 3))
+        fail($sformatf("capture, zone size %0d: only %0d zone sets seen", sizes[i], model.timely_swaps - swaps_before));
+    end
+    if (retune_unread != 0) fail($sformatf("capture: %0d flag reads after zones without a burst", retune_unread));
+    for (int band = 0; band < 2; band++)
+      if (!retune_exact(band, exact[band]))
+        fail($sformatf("capture, band %0d: flag reads do not give one retune time:%s", band, retune_reads(band)));
+    if (retune_observed < 20) fail($sformatf("capture: only %0d retuned sets seen first at the ports", retune_observed));
+
+    // STATUS and ring traffic for other blocks
+    push_pair(SIGNAL_ECHO, 200, 300, 0.3);
+    wait_quiet();
+    check_status(6'b100000, "capture, short first line");
+    clear_status();
+    foreign_frames(2);
+    check_registers("capture");
+    $display("capture: retune %0d cycles harmonic, %0d fundamental; %0d sets checked active from zone k+2, %0d retuned sets seen first at the ports",
+             exact[0], exact[1], swaps_total, retune_observed);
+    $display("capture: %0d words, %0d estimates, %0d register reads and %0d timed STATE reads checked, %0d mismatches",
+             words_checked - words_before, estimates_checked - estimates_before, reads_checked - reads_before,
+             offsets.size(), errors - errors_before);
+
+    // back to functional mode
+    core_reset_at_cycle(cycle + 1, reset_cycles());
+    ring_reset_at($realtime, 8);
+    test_mode = 1'b0;
+    model.test_mode = 1'b0;
+    stimulus.delete();
+    wait_core_out_of_reset();
+    wait_ring_out_of_reset();
+    restore_config();
+    set_zone(16);
+    sync_core();
+    push_pair(SIGNAL_ECHO, 300, 300, 0.3);
+    wait_quiet();
+    check_registers("after capture");
   endtask
 
   // TEST: START OF A PAIR
@@ -2452,6 +2569,7 @@ module hsp_tb;
     void'($value$plusargs("refused_data_flip=%d", refused_flip));
     void'($value$plusargs("collision_attempts=%d", collision_attempts));
     void'($value$plusargs("crossing_span=%d", crossing_span));
+    void'($value$plusargs("scan_en_cycles=%d", scan_en_cycles));
     prng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (prng_state == 0) prng_state = 1;
     ring_phase = real'(random32() % 4000) / 100.0;
@@ -2462,7 +2580,6 @@ module hsp_tb;
     void'($value$plusargs("shadow_delay=%d", model.shadow_delay));
     void'($value$plusargs("status_clear_wins=%d", clear_wins));
     model.set_wins = !clear_wins;
-    void'($value$plusargs("test_mode_data=%d", model.test_mode_data));
     void'($value$plusargs("test_mode_hold=%d", model.test_mode_hold));
     fork
       forever #(clk_period / 2.0) clk = ~clk;
@@ -2490,6 +2607,7 @@ module hsp_tb;
       "quiet":    test_quiet();
       "ring":     test_ring();
       "pairs":    test_pairs();
+      "capture":  test_capture();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
