@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - F7
      - A line-buffer bit's two macro pins (south-west turned macro and its flat neighbour) stand up to 1 mm apart, and the fast-corner derate of the macro's hold checks eases a positive hold
      - moderate
-     - Read register between the pins; the macro's hold times are negative, so the constraints scale them by the fast ratio, which tightens them; an own check times every SRAM input's hold with the requirement not below zero
+     - Read register between the pins; the constraints keep the macro's typical hold values at the fast corner, and an own check times every SRAM input's hold at ff in both modes with the requirement held at zero
      - sign-off timing; own SRAM hold check
    * - F8
      - Port-1 tie-offs and flat macros' pins without a halo
@@ -133,3 +133,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - Die eight rows taller, to the area goal's limit; past a 270 um port strip the ends take repair buffers only; 15 um halo on the turned macros, a 4 um strip along the flat macros' pin edges, met4 straps 40.71 um apart; 1 track over the adjusted capacity is left
      - global route of each trial (run 006) and of runs 007 and 008; sign-off ``routing`` and ``drc``
+   * - F11
+     - In capture (``test_mode`` 1, ``scan_en`` 0) every clock gate is held open by its test enable, which is ``test_mode``, so the gated registers load in every cycle. Filter data, ``HSTATE`` and ``FSTATE`` then differ from functional mode (bench ``capture`` on the 1.0 RTL: 9,330 mismatches), and a stuck-at fault in a gate's enable logic cannot be seen in capture
+     - serious
+     - The gates' test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.1 carries the change in the RTL, and its layout is the 1.0 layout with the 100 ``SCE`` pins moved to the ``scan_en`` network by a metal-only ECO
+     - bench ``capture`` and ``registers``; sign-off ``frozen``, ``equiv`` and ``rtl``

@@ -266,7 +266,7 @@ module hsp #(
   ) u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .core_start       (core_start),
     .core_write       (core_write),
     .core_addr        (core_addr),
@@ -343,7 +343,7 @@ module hsp #(
   ) u_h_fir (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .cmb_valid       (cmb_valid),
     .cmb_line_first  (cmb_line_first),
     .cmb_zero        (cmb_zero),
@@ -372,7 +372,7 @@ module hsp #(
   hsp_autocorr u_h_acorr (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .res_valid      (h_res_valid),
     .res_first      (h_res_first),
     .res_zone_first (h_res_zone_first),
@@ -388,7 +388,7 @@ module hsp #(
   hsp_retune u_h_retune (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .zone_end      (h_zone_end),
     .zone_zero     (h_zone_zero),
     .r1_re         (h_r1_re),
@@ -416,7 +416,7 @@ module hsp #(
   ) u_h_lib (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .burst_req    (h_burst_req),
     .burst_cancel (h_burst_cancel),
     .burst_set    (h_burst_set),
@@ -481,7 +481,7 @@ module hsp #(
   ) u_f_fir (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .cmb_valid       (cmb_valid),
     .cmb_line_first  (cmb_line_first),
     .cmb_zero        (cmb_zero),
@@ -510,7 +510,7 @@ module hsp #(
   hsp_autocorr u_f_acorr (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .res_valid      (f_res_valid),
     .res_first      (f_res_first),
     .res_zone_first (f_res_zone_first),
@@ -526,7 +526,7 @@ module hsp #(
   hsp_retune u_f_retune (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .zone_end      (f_zone_end),
     .zone_zero     (f_zone_zero),
     .r1_re         (f_r1_re),
@@ -554,7 +554,7 @@ module hsp #(
   ) u_f_lib (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .burst_req    (f_burst_req),
     .burst_cancel (f_burst_cancel),
     .burst_set    (f_burst_set),

@@ -2,7 +2,7 @@
 module hsp_autocorr (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        res_valid,
   input  logic [15:0] res_data,
   input  logic        res_first,
@@ -108,7 +108,7 @@ module hsp_autocorr (
   hsp_clock_gate u_acc_gate (
     .clk     (clk),
     .en      (lead || trail),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (acc_clk)
   );
 

@@ -5,7 +5,7 @@ module hsp_band_fir #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cmb_valid,
   input  logic [16:0] cmb_sum,
   input  logic [16:0] cmb_diff,
@@ -61,7 +61,7 @@ module hsp_band_fir #(
   hsp_clock_gate u_line_gate (
     .clk     (clk),
     .en      (cmb_valid),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (line_clk)
   );
 
@@ -123,7 +123,7 @@ module hsp_band_fir #(
   hsp_clock_gate u_preadd_gate (
     .clk     (clk),
     .en      (stage_valid[0]),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (preadd_clk)
   );
 
@@ -138,7 +138,7 @@ module hsp_band_fir #(
     hsp_clock_gate u_shadow_gate (
       .clk     (clk),
       .en      ((coef_we && (coef_index == 4'(k))) || !rst_n),
-      .test_en (test_mode),
+      .test_en (scan_en),
       .gclk    (shadow_clk)
     );
 
@@ -154,7 +154,7 @@ module hsp_band_fir #(
     hsp_clock_gate u_active_gate (
       .clk     (clk),
       .en      (swap || !rst_n),
-      .test_en (test_mode),
+      .test_en (scan_en),
       .gclk    (active_clk)
     );
 

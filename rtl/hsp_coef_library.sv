@@ -4,7 +4,7 @@ module hsp_coef_library #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        burst_req,
   input  logic [5:0]  burst_set,
   input  logic        burst_cancel,
@@ -125,7 +125,7 @@ module hsp_coef_library #(
   hsp_clock_gate u_coef_gate (
     .clk     (clk),
     .en      (data_on),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (coef_clk)
   );
 

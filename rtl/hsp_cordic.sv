@@ -2,7 +2,7 @@
 module hsp_cordic (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               start,
   input  logic signed [17:0] x_in,
   input  logic signed [17:0] y_in,
@@ -52,7 +52,7 @@ module hsp_cordic (
   hsp_clock_gate u_rotate_gate (
     .clk     (clk),
     .en      (start || (|stage_valid[STAGES-2:0])),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (rotate_clk)
   );
 

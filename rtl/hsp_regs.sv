@@ -4,7 +4,7 @@ module hsp_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        core_start,
   input  logic        core_write,
   input  logic [15:0] core_addr,
@@ -100,7 +100,7 @@ module hsp_regs #(
   hsp_clock_gate u_config_gate (
     .clk     (clk),
     .en      (register_write | ~rst_n),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (config_clk)
   );
 

@@ -2,7 +2,7 @@
 module hsp_retune (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        zone_end,
   input  logic        zone_zero,
   input  logic [39:0] r1_re,
@@ -135,7 +135,7 @@ module hsp_retune (
   hsp_cordic u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .start     (start_rotate),
     .x_in      (rotate_x),
     .y_in      (rotate_y),
