@@ -5,6 +5,7 @@ include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/handoff.mk
 include flow/integration.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/hsp.toml
 SIGNOFF_CORES ?= 8

@@ -191,7 +191,7 @@ check-sram-hold:
 	done; exit $$status
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-power-sources check-sram-hold xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-floorplan-start check-power-sources check-sram-hold xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
@@ -233,15 +233,18 @@ own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outli
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # SIGN-OFF
-# The layout and its hand-off views are rebuilt from the committed files, then judged by the sign-off
-# command and our own checks. A failing sign-off still runs the own checks before make stops.
+# The release 1.0 layout, the metal-only ECO on it and the hand-off views are rebuilt from the
+# committed files, then judged by the sign-off command and our own checks. A failing sign-off still
+# runs the own checks before make stops.
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLATFORM)
+	rm -rf $(START_WORK)
 
 signoff:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory start
+	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-selftest; checks=$$?; \

@@ -15,6 +15,14 @@ sdc = ["constraints/hsp_func.sdc"]
 name = "shift"
 sdc = ["constraints/hsp_shift.sdc"]
 
+# METAL-ONLY ECO
+# Release 1.1 is the routed layout of release 1.0 with the clock gates' test enables moved to the
+# scan_en network by wiring alone. The start is that layout, rebuilt from the release 1.0 netlist.
+[frozen]
+start = "build/start/results/sky130hd/hsp/base/6_final.def"
+keep = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+
 # DECKS
 # Metal fill is added by the flow, so the kit's density rules are run on it.
 [decks]
