@@ -55,17 +55,20 @@ if {[eco_clean $before]} {
     eco_log "changed: nothing, the routed database meets setup, hold, slew and capacitance at both corners"
 } else {
     # REPAIR
+    # The setup margin covers the slack that the new wires lose once routed and extracted (0.056 ns
+    # in the trial at 11.9 ns). Cells stay free during the repair, so that it can size them.
     set cells_before [eco_cells $block]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.02 -sequence "unbuffer,sizeup,swap,buffer"
+    repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer"
     repair_timing -hold -hold_margin 0.05
+
+    # Cells that the repair left alone are held while the new and resized ones are legalized.
     foreach inst [$block getInsts] {
-        if {![dict exists $cells_before [$inst getName]] || [lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-            $inst setPlacementStatus PLACED
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
         }
     }
     detailed_placement
@@ -111,6 +114,11 @@ if {[eco_clean $before]} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 0
     global_connect
+    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.rpt]
+    eco_log "antenna violations: $antennas"
+    if {$antennas > 0} {
+        error "eco: $antennas antenna violations after the ECO route"
+    }
 
     eco_extract
     set after [eco_state]
@@ -132,4 +140,7 @@ eco_log "result: [expr {[eco_clean $final] ? "clean" : "violations remain"}], ro
 close $::eco_report
 if {$markers > 0} {
     error "eco: $markers router markers after the ECO route"
+}
+if {![eco_clean $final]} {
+    error "eco: violations remain after the ECO: $final"
 }
