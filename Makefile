@@ -9,6 +9,8 @@ include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/hsp.toml
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 

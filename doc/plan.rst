@@ -148,14 +148,23 @@ Clock         Port       Period                           Holds
 - Each domain's side of the handshake is cleared by its own reset directly, and by the other domain's reset through a synchronizer and a synchronous clear. So a reset of one domain changes no register of the other on its asynchronous edge, and leaves no toggle out of step. Requests are masked while the other domain's reset flag is seen, and that flag outlasts the settling of the cleared toggle.
 - A synchronized core-in-reset flag makes ``hsp_ring`` refuse frames for this block while the core is in reset.
 - Minimum reset length. A reset must be seen by the other domain's two-stage synchronizer (up to 3 cycles of that clock) and must hold long enough for the cleared toggle to pass the synchronizer behind it (another 3). With ``ring_clk`` the slower clock, 6 ``ring_clk`` cycles suffice, and the specification asks for 8 (320 ns) to leave margin.
-- Clock gates (``hsp_clock_gate``: ``sky130_fd_sc_hd__sdlclkp_*``, IHP ``sg13g2_slgcp_1``) enable the delay lines, coefficient registers, accumulators and register file. Their test enable is ``test_mode``.
+- Clock gates (``hsp_clock_gate``: ``sky130_fd_sc_hd__sdlclkp_*``, IHP ``sg13g2_slgcp_1``) enable the delay lines, coefficient registers, accumulators and register file. Their test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.0 took it from ``test_mode``, which held every gate open in capture (finding F11).
 - Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells. The flow's platform is made by a script from the installed sky130hd platform that only removes cells (the low-power and delay clock cells). Beside that it maps the fill layers in the copied stream-out map, and makes run-time copies of the SRAM's Liberty without its 0.04 ns pin slew limit and of its LEF with an antenna gate area on each input. The kit's own files and decks are used unchanged.
-- Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, and the reset synchronizers are bypassed.
+- Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, and the reset synchronizers are bypassed. Capture (``test_mode`` 1, ``scan_en`` 0) is timed as ``func``, since the two differ only in the reset bypass and the scan outputs.
 
 Scan
 ====
 
 Eight chains are stitched by location after global placement, chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``, so no chain mixes clocks. ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL, with the outputs tied low. No chain ends on a synchronizer's first stage.
+
+============= ==================================================================================
+Pin           Drives
+============= ==================================================================================
+``scan_en``   every scan flop's scan select and every clock gate's test enable
+``test_mode`` the two reset synchronizers' bypass, and the gates that let each chain's last flop
+              reach its ``scan_out`` (the scan outputs are 0 while it is 0)
+``scan_in``   the first flop of each chain
+============= ==================================================================================
 
 Ports and budgets
 =================
@@ -251,10 +260,26 @@ Timing
 
 The block is one flat level, so the sign-off command's timing of ``hsp`` is its flat timing. No separate flat analysis across levels is needed.
 
+Metal-only changes
+==================
+
+Release 1.1 is the routed layout of release 1.0 with a change in wiring alone. Every cell, filler and tap keeps its master and place, so the base layers and met5 with its vias stay as they were, and the change lies in met1 to met4, their vias, and the li1 pads and mcon cuts where the router reaches a moved pin. The ECO stage (``flow/eco_metal.tcl``) walks the ``test_mode`` network from the port through its buffers and inverters and moves each clock gate's ``SCE`` pin, or the input of a buffer that drives gates alone, to the nearest ``scan_en`` net of the same polarity. A ``scan_en`` net takes at most three such pins. Only the nets that lose or gain a pin are routed again, and the router may move a few neighbours to clear its own markers.
+
+1.0 has no spare cells, so a change in wiring can only reconnect what is already there.
+
+- It can move a load to another existing net, join a pin to either polarity of a signal where the layout already has both (the buffer trees of ``scan_en``, ``test_mode`` and the resets contain inverters), tie an input to a constant from an existing tie cell, and reuse a cell that the change leaves idle, such as a buffer that drove only moved pins.
+- It cannot add a gate, a flip-flop or a buffer, so it cannot change a function that needs new logic, change a state machine, repair a setup or hold miss by buffering or sizing, or add an antenna diode. A new long wire must therefore meet its slew and antenna limits as drawn.
+
+The next base-layer revision should carry spare cells, so that a small logic change can be made in metal.
+
+- Kinds, in each group: two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one ``mux2_2``, one ``xor2_1``, one ``buf_4`` and one ``dfrtp_2``. With the group's own tie cell, which holds every input low, that is 11 cells and 90 um2. The cells are kept from repair and resizing.
+- Spread: groups about 150 um apart in two rows along the logic band, about 34 groups in all. Each cell of the band is then within about 110 um of a group. In this ECO every moved pin found a net within 58.4 um, and the worst slew on the nets it touched was 0.750 ns at ss against the 1.5 ns limit.
+- Cost: about 370 cells and 3,060 um2, 0.8% of the 404,053 um2 placed in 1.0. Utilization at placement then rises from 46.9% to 47.2%, so the band must be sized with the spares in it to stay within 43 to 47%.
+
 Verification
 ============
 
-- The interface specification, a bit-exact reference model in SystemVerilog and the self-checking testbench come before the RTL. The testbench is written from the specification by a different author than the RTL.
+- The interface specification, a bit-exact reference model in SystemVerilog and the self-checking testbench come before the RTL. The testbench and the model are written from the specification, apart from the RTL, and are not changed to suit it.
 - One run is the sustained workload: full 4096-sample line pairs at one sample every two cycles, with adaptive retune on. It prints ``FIGURE cycles_per_sample``, ``FIGURE latency_cycles`` and ``FIGURE retune_cycles``, and gives the activity for power.
 - The other runs cover the zone sizes that bound the loop, each reset alone in mid-traffic and at its minimum length, both resets together from a random start state, ring access in every cycle of a crossing, pairing errors and short lines, library rewrites, and the start of a pair.
 - IHP reference: every landing synthesizes the same commit for IHP, proves it equal to the RTL outside the macros, and runs the sustained workload on that netlist.

@@ -246,6 +246,6 @@ signoff:
 	$(MAKE) --no-print-directory start
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-selftest; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
