@@ -68,8 +68,7 @@
       "+test=ring",
       "+test=pairs",
       "+test=latency",
-      "+test=registers",
-      "+test=capture"
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2341,6 +2341,8 @@ module hsp_tb;
         if (refused_seen[kind][read] == 0) fail($sformatf("no %s %s frame had its data bytes checked", kinds[kind], read ? "read" : "write"));
     $display("refused frames checked: busy %0d writes %0d reads, in reset %0d writes %0d reads, partial %0d writes %0d reads",
              refused_seen[0][0], refused_seen[0][1], refused_seen[1][0], refused_seen[1][1], refused_seen[2][0], refused_seen[2][1]);
+    timing_class = "CAPTURE";
+    test_capture();
   endtask
 
   // TEST: CAPTURE
@@ -2362,7 +2364,7 @@ module hsp_tb;
     int reads_before;
     int swaps_before;
     int swaps_total;
-    measure_crossing();
+    if (crossing < 0) measure_crossing();
 
     // enter test mode with both resets asserted
     core_reset_at_cycle(cycle + 1, reset_cycles());
