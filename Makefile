@@ -14,15 +14,16 @@ SIGNOFF_FLAGS ?=
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration
+.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-eco
 
 all: synth place
 
 # CONTINUOUS INTEGRATION
 # Function first, then the layout through global placement, its equivalence and early sign-off,
-# the floorplan targets, the IHP reference and the integration check of the released views.
-ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration
-	@echo "ci: 7 passed, 0 failed"
+# the floorplan targets, the IHP reference, the integration check of the released views, and the
+# metal-only ECO on the rebuilt release 1.0 layout.
+ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-eco
+	@echo "ci: 8 passed, 0 failed"
 
 ci-function: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
@@ -50,4 +51,10 @@ ci-ihp:
 # The released views are placed four times in a test top, routed to and timed.
 ci-integration:
 	$(MAKE) --no-print-directory integration-check integration-check-selftest INTEGRATION_VIEWS=views
+
+# The ECO must keep the start's cells, pins, outline and met5 as they are.
+ci-eco:
+	$(MAKE) --no-print-directory start
+	$(MAKE) --no-print-directory eco-final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-eco --only frozen
 
