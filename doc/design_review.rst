@@ -134,7 +134,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Die eight rows taller, to the area goal's limit; past a 270 um port strip the ends take repair buffers only; 15 um halo on the turned macros, a 4 um strip along the flat macros' pin edges, met4 straps 40.71 um apart; 1 track over the adjusted capacity is left
      - global route of each trial (run 006) and of runs 007 and 008; sign-off ``routing`` and ``drc``
    * - F11
-     - In capture (``test_mode`` 1, ``scan_en`` 0) every clock gate is held open by its test enable, which is ``test_mode``, so the gated registers load in every cycle. Filter data, ``HSTATE`` and ``FSTATE`` then differ from functional mode (bench ``capture`` on the 1.0 RTL: 9,330 mismatches), and a stuck-at fault in a gate's enable logic cannot be seen in capture
+     - In capture (``test_mode`` 1, ``scan_en`` 0) every clock gate is held open by its test enable, which is ``test_mode``, so the gated registers load in every cycle. Filter data, ``HSTATE`` and ``FSTATE`` then differ from functional mode (the capture sequence on the 1.0 RTL: 9,330 mismatches), and a stuck-at fault in a gate's enable logic cannot be seen in capture
      - serious
      - The gates' test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.1 carries the change in the RTL, and its layout is the 1.0 layout with the 100 ``SCE`` pins moved to the ``scan_en`` network by a metal-only ECO
-     - bench ``capture`` and ``registers``; sign-off ``frozen``, ``equiv`` and ``rtl``
+     - bench ``registers``, which runs the capture sequence (also alone as ``+test=capture``); sign-off ``frozen``, ``equiv`` and ``rtl``

@@ -48,7 +48,7 @@ CORNER is one of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 Timing models
 -------------
 
-The figures in this section are from the final layout of run 008. The make targets named here give them again for a new layout, and ``make views-checks`` runs all of them.
+The figures in this section are from the views of release 1.1 (run 011), the metal-only ECO of the 1.0 layout. Where a figure of the 1.0 views (run 008) differs, it follows in parentheses. The make targets named here give them again for a new layout, and ``make views-checks`` runs all of them.
 
 Constraints
 ~~~~~~~~~~~
@@ -69,13 +69,13 @@ The arrival grows with the corner, and its early and late values differ by the 5
      - ``ring_clk`` early
      - ``ring_clk`` late
    * - ss_100C_1v60
-     - 2.7968
-     - 3.0912
+     - 2.7967 (2.7968)
+     - 3.0911 (3.0912)
      - 1.3124
      - 1.4505
    * - tt_025C_1v80
      - 1.5270
-     - 1.6878
+     - 1.6877 (1.6878)
      - 0.7095
      - 0.7842
    * - ff_n40C_1v95
@@ -103,45 +103,45 @@ At an output the reference register shares part of the clock tree with the regis
      - 0.1448
      - 0.5742
      - 0.0000
-     - 0.2597
+     - 0.1017 (0.2597)
      - 0.0000
    * - func
      - tt_025C_1v80
      - 4.1482
-     - 0.2594
+     - 0.2581 (0.2594)
      - 0.0000
-     - 0.0676
+     - 0.1099 (0.0676)
      - 0.0000
    * - func
      - ff_n40C_1v95
      - 4.6768
-     - 0.1306
+     - 0.1307 (0.1306)
      - 0.0000
-     - 0.0453
+     - 0.0364 (0.0453)
      - 0.0000
    * - shift
      - ss_100C_1v60
-     - 1.7376
+     - 1.7363 (1.7376)
      - 0.5742
      - 0.0000
-     - 0.2597
+     - 0.1926 (0.2597)
      - 0.0000
    * - shift
      - tt_025C_1v80
-     - 6.7680
-     - 0.2463
+     - 6.7676 (6.7680)
+     - 0.2468 (0.2463)
      - 0.0000
-     - 0.0873
+     - 0.1604 (0.0873)
      - 0.0000
    * - shift
      - ff_n40C_1v95
-     - 8.8105
-     - 0.1306
+     - 8.8102 (8.8105)
+     - 0.1307 (0.1306)
      - 0.0000
-     - 0.0453
+     - 0.0576 (0.0453)
      - 0.0000
 
-The worst slacks are equal under both SDCs. These slacks use the hand-off parasitics, which come from the router's own extraction. With them the worst setup slack at ss is 0.145 ns, against 0.450 ns in the same timer with the parasitics that sign-off extracts, so the hand-off set is the pessimistic one.
+The worst slacks are equal under both SDCs. The credits moved more than the slacks, because the reference register is the one nearest the mean arrival, and the ECO's new wires moved the arrivals by fractions of a picosecond, enough to pick another register with a different shared path. These slacks use the hand-off parasitics, which come from the router's own extraction. With them the worst setup slack at ss is 0.145 ns, against 0.450 ns in the same timer with the parasitics that sign-off extracts, so the hand-off set is the pessimistic one.
 
 Model check
 ~~~~~~~~~~~
@@ -283,7 +283,7 @@ Every strap is 1.6 um wide, and the straps of each net repeat at a pitch of 27.5
 Clocks and port budgets
 -----------------------
 
-The clock insertion delay inside a copy is at most 3.5 ns at the slow corner, from its ``clk`` pin to its registers, and the chip's clock tree must allow for it. The timing models give the earliest and the latest arrival at the block's registers as their minimum and maximum clock tree paths. At the slow corner, with a ``sky130_fd_sc_hd__clkbuf_4`` at the pin, these are 2.75 ns and 2.89 ns for ``clk`` in the released views of run 008.
+The clock insertion delay inside a copy is at most 3.5 ns at the slow corner, from its ``clk`` pin to its registers, and the chip's clock tree must allow for it. The timing models give the earliest and the latest arrival at the block's registers as their minimum and maximum clock tree paths. At the slow corner, with a ``sky130_fd_sc_hd__clkbuf_4`` at the pin, these are 2.75 ns and 2.89 ns for ``clk`` in the released views of runs 008 and 011.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. An input budget is the time after that arrival at which the data reaches the copy's pin, and an output budget is the time before the next arrival that the chip takes after the copy's pin. Minimum delays are 0 ns. The block was closed with each data input driven by ``sky130_fd_sc_hd__buf_2``, each clock by ``clkbuf_4``, and each output loaded with 20 fF on the east edge and 30 fF on the south edge.
 
@@ -329,7 +329,7 @@ Integration check
 
 It passes when every copy pin lies on its track, the router leaves no violation, every copy pin and every port is reached by its net, both supplies have met5 straps across the block, and every budgeted pin of every copy is timed and meets its setup and hold budget at both corners. ``make integration-check-selftest`` passes only when the check fails on an abstract with ``rf_valid`` moved 0.17 um off its track, and on a slow model whose ``rf_valid`` setup grew by 8 ns.
 
-The check passed on the released views of run 008 (2575.84 x 1317.92 um), and before them on those of run 007 and of the 2930.2 x 1156.0 um layout of run 005. The figures below are from the views of run 008.
+The check passed on the released views of release 1.1 (run 011) and of release 1.0 (run 008, 2575.84 x 1317.92 um), and before them on those of run 007 and of the 2930.2 x 1156.0 um layout of run 005. The figures below are the same for the views of runs 008 and 011.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +370,7 @@ The check leaves out the following.
 Port note from IHP SG13G2
 =========================
 
-The RTL is shared between the kits, and only the wrappers in ``rtl/sky130/`` and ``rtl/ihp/`` differ. The IHP reference build ends at synthesis, while the sky130 build is the final layout of run 008 (2575.84 x 1317.92 um). The counts below are taken from the IHP reference netlist and from the final netlist of that layout, and the clock networks were traced from the ``clk`` and ``ring_clk`` ports through buffers, inverters and clock gates to the register clock pins. Five more ``clkbuf_8`` cells in the sky130 netlist drive data nets and are not counted.
+The RTL is shared between the kits, and only the wrappers in ``rtl/sky130/`` and ``rtl/ihp/`` differ. The IHP reference build ends at synthesis, while the sky130 build is the final layout of run 008 (2575.84 x 1317.92 um), whose cells release 1.1 keeps. The counts below are taken from the IHP reference netlist and from the final netlist of that layout, and the clock networks were traced from the ``clk`` and ``ring_clk`` ports through buffers, inverters and clock gates to the register clock pins. Five more ``clkbuf_8`` cells in the sky130 netlist drive data nets and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,7 @@ The RTL is shared between the kits, and only the wrappers in ``rtl/sky130/`` and
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``, two per wrapper selected by address bit 9 (8), port 1 held deselected
    * - Clock gate (``hsp_clock_gate``)
      - ``sg13g2_slgcp_1`` (43)
-     - ``sky130_fd_sc_hd__sdlclkp_2`` in the wrapper. The layout copies and sizes the gates to ``sdlclkp_1`` (12), ``sdlclkp_2`` (19) and ``sdlclkp_4`` (69)
+     - ``sky130_fd_sc_hd__sdlclkp_2`` in the wrapper. The layout copies and sizes the gates to ``sdlclkp_1`` (12), ``sdlclkp_2`` (19) and ``sdlclkp_4`` (69). In both kits the test enable is ``scan_en`` from release 1.1 on
    * - Synchronizer flops (``hsp_sync``, 4 instances, 8 flops)
      - ``sg13g2_dfrbpq_1``
      - ``sky130_fd_sc_hd__sdfrtp_1``, the scan flop swapped in after the floorplan

@@ -273,13 +273,13 @@ Release 1.1 is the routed layout of release 1.0 with a change in wiring alone. E
 The next base-layer revision should carry spare cells, so that a small logic change can be made in metal.
 
 - Kinds, in each group: two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one ``mux2_2``, one ``xor2_1``, one ``buf_4`` and one ``dfrtp_2``. With the group's own tie cell, which holds every input low, that is 11 cells and 90 um2. The cells are kept from repair and resizing.
-- Spread: groups about 150 um apart in two rows along the logic band, about 34 groups in all. Each cell of the band is then within about 110 um of a group. In this ECO every moved pin found a net within 58.4 um, and the worst slew on the nets it touched was 0.750 ns at ss against the 1.5 ns limit.
-- Cost: about 370 cells and 3,060 um2, 0.8% of the 404,053 um2 placed in 1.0. Utilization at placement then rises from 46.9% to 47.2%, so the band must be sized with the spares in it to stay within 43 to 47%.
+- Spread: groups on a grid of about 150 um, in three rows where the band has its full 462 um height and in one row along the narrowed ends, about 45 groups in all. Each cell of the band is then within about 110 um of a group in a straight line. In this ECO (run 011) every moved pin found a net within 58.4 um, and the worst slew on the nets it touched was 0.750 ns at ss against the 1.5 ns limit.
+- Cost: about 500 cells and 4,050 um2, 1.0% of the 403,344 um2 placed in 1.0 (floorplan check of run 011 on the 1.0 placement). Utilization at placement then rises from 46.8% to 47.3%, so the band must be sized with the spares in it to stay within 43 to 47%.
 
 Verification
 ============
 
 - The interface specification, a bit-exact reference model in SystemVerilog and the self-checking testbench come before the RTL. The testbench and the model are written from the specification, apart from the RTL, and are not changed to suit it.
 - One run is the sustained workload: full 4096-sample line pairs at one sample every two cycles, with adaptive retune on. It prints ``FIGURE cycles_per_sample``, ``FIGURE latency_cycles`` and ``FIGURE retune_cycles``, and gives the activity for power.
-- The other runs cover the zone sizes that bound the loop, each reset alone in mid-traffic and at its minimum length, both resets together from a random start state, ring access in every cycle of a crossing, pairing errors and short lines, library rewrites, and the start of a pair.
+- The other runs cover the zone sizes that bound the loop, each reset alone in mid-traffic and at its minimum length, both resets together from a random start state, ring access in every cycle of a crossing, pairing errors and short lines, library rewrites, and the start of a pair. The registers run also runs a whole workload in capture (test mode with ``scan_en`` at 0) and compares every word, estimate and register with the model, as in functional mode.
 - IHP reference: every landing synthesizes the same commit for IHP, proves it equal to the RTL outside the macros, and runs the sustained workload on that netlist.

@@ -2,7 +2,7 @@
 Run 010: the ECO stage's repair path
 ==========================================
 
-On every layout so far the ECO stage of ``make final`` (``flow/eco.tcl``) found nothing to repair, so its repair path had never run. ``make eco-trial`` runs it once on a routed database with real violations: the routed database of release 1.0 (``5_2_route.odb`` of the start, before the fillers), with the flow's constraints copied and the core clock set to 11.9 ns, 0.6 ns shorter. Slacks below are the stage's own, on its extraction at both corners. The released constraints keep 12.5 ns, and on the release layout the stage still takes its other path and changes nothing.
+On every layout so far the ECO stage of ``make final`` (``flow/eco.tcl``) found nothing to repair, so its repair path had never run. ``make eco-trial`` runs it once on a routed database with real violations: the routed database of release 1.0 (``5_2_route.odb`` of the start, before the fillers), with the flow's constraints copied and the core clock set to 11.9 ns, 0.6 ns shorter. Slacks below are the stage's own, on its extraction at both corners. The trials ran on commit d0be6d7 with the stage's changes not yet committed, and the second trial's stage is that of commit d93a183. The released constraints keep 12.5 ns, and on the release layout the stage still takes its other path and changes nothing.
 
 First trial
 ===========

@@ -7,11 +7,11 @@ hsp,core_area_um2,3.3346e+06
 hsp,die_area_um2,3.39475e+06
 hsp,excepted_endpoints,4266
 hsp,exceptions,17
-hsp,hold_slack_ns,0.120048
+hsp,hold_slack_ns,0.120091
 hsp,max_delays_ns,12.5
 hsp,period_ns,12.5
-hsp,power_mw,56.3939
-hsp,setup_slack_ns,0.451007
-hsp,synth_cells,36386
+hsp,power_mw,56.3954
+hsp,setup_slack_ns,0.451009
+hsp,synth_cells,36193
 hsp,timed_endpoints,28896
-hsp,wire_length_um,1.84015e+06
+hsp,wire_length_um,1.83923e+06
