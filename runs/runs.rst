@@ -21,6 +21,7 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 009   2026-12-23 eeb9e44    release    +0.451    0     +0.120    1          0 / 0     414,555
 010   2026-12-23 d0be6d7*   ECO trial  +0.081    0     +0.133    n/a        0 / n/a   n/a
 011   2026-12-23 18ffde4    sign-off   +0.451    0     +0.120    1          0 / 0     414,555
+012   2026-12-23 0ebe098    release    +0.451    0     +0.120    1          0 / 0     414,555
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
 \* The commit checked out, with changes of the run not yet committed. The run's record says what

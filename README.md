@@ -12,7 +12,7 @@ Release 1.1 makes one change in function to release 1.0. Every clock gate now ta
 
 The base layers were kept. The 1.1 layout is the 1.0 layout, rebuilt exactly from the release 1.0 netlist, with the clock gates' `SCE` pins moved to the `scan_en` network by a metal-only ECO (`flow/eco_metal.tcl`). The sign-off command's `frozen` check compares it with the rebuilt 1.0 layout, and its `equiv` and `rtl` checks compare it with the 1.1 synthesis and RTL.
 
-The figures below are from run 011 (`make signoff SIGNOFF_FLAGS=--record` on commit 18ffde4, whose later commits change documents only), and `signoff/excerpts/run-011.txt` holds the report's verdict lines, main figures and the own checks. Release 1.1 is the commit named in `runs/runs.rst`, and its release run from a clean checkout is recorded in `runs/`.
+The figures below are from run 011 (`make signoff SIGNOFF_FLAGS=--record` on commit 18ffde4, whose later commits change documents only), and `signoff/excerpts/run-011.txt` holds the report's verdict lines, main figures and the own checks. Release 1.1 is commit 0ebe098. Its release run (run 012) rebuilt it from a clean checkout with an empty build folder and gave SIGNOFF PASS with every figure of run 011 equal and the same final DEF, passed every own check, the hand-off view checks and the integration check, and gave SIGNOFF PASS with `--release` as well (`runs/012-release-1.1.rst`). Later commits change documents only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -73,7 +73,7 @@ The figures below are from run 011 (`make signoff SIGNOFF_FLAGS=--record` on com
 | Release | Commit | Layout | How to rebuild |
 |---|---|---|---|
 | 1.0 | eeb9e44 | full flow from the 1.0 RTL | check out the commit with an empty build folder, then `make signoff`, `make handoff` and `make integration-check` |
-| 1.1 | named in `runs/runs.rst` | the 1.0 layout with the metal-only ECO | check out the commit with an empty build folder, then `make signoff` (which rebuilds the 1.0 layout from `release/1.0/hsp.v.gz` with `make start` and runs the ECO with `make eco-final`), `make views-checks` and `make integration-check` |
+| 1.1 | 0ebe098 | the 1.0 layout with the metal-only ECO | check out the commit with an empty build folder, then `make signoff` (which rebuilds the 1.0 layout from `release/1.0/hsp.v.gz` with `make start` and runs the ECO with `make eco-final`), `make views-checks` and `make integration-check` |
 
 `release/1.0/hsp.v.gz` is a generated file: `make release-1.0-netlist` writes it again from the RTL of commit eeb9e44, and needs the repository's history.
 
