@@ -36,7 +36,7 @@ The router's first pass left 5 markers (3 met1 spacing and 2 shorts, on met1 and
 Frozen figures
 ==============
 
-``frozen`` compared the ECO layout with the start's DEF and kept ports, placement, clock tree, base layers, pins, pin order, outline, met5 and via4. Cells added, removed, resized and moved: 0, 0, 0, 0. Nets rerouted: 53, which are the 46 touched nets, the six neighbours and the metal fill. A frozen-only run on the same build with every layer held (``build/layers/hsp.toml``, not committed) gave the nets changed on each layer:
+``frozen`` compared the ECO layout with the start's DEF and kept ports, placement, clock tree, base layers, pins, pin order, outline, met5 and via4. Cells added, removed, resized and moved: 0, 0, 0, 0. Nets rerouted: 53, which are the 46 touched nets, the six neighbours and the metal fill. A frozen-only run on the same build with every layer held gave the nets changed on each layer. Its configuration, not committed, was a copy of ``signoff/hsp.toml`` in ``build/layers/`` whose ``layers`` list names all eleven routing and cut layers, run with ``--only frozen``:
 
 ========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Layer     li1   mcon  met1  via   met2  via2  met3  via3  met4  via4  met5
