@@ -102,7 +102,7 @@ The project needs the installed PDK (`$PDK_ROOT` with sky130A and ihp-sg13g2), O
 | `make start` | the release 1.0 layout, from `release/1.0/hsp.v.gz`, in `build/start/` |
 | `make eco-final` | the metal-only ECO on the start, then fill, extraction and GDS: the 1.1 layout in `build/flow/` |
 | `make eco-trial` | the repair path of `make final`'s ECO stage on the start at a period 0.6 ns shorter (run 010) |
-| `make signoff` | a clean rebuild of the start, the ECO, the hand-off views, the full sign-off run, and the project's own checks with their self-tests (about 18 minutes) |
+| `make signoff` | a clean rebuild of the start, the ECO, the hand-off views, the full sign-off run, and the project's own checks with their self-tests (about 19 minutes on 8 threads) |
 | `make handoff` | GDS, LEF, netlist, DEF, SPEF and a timing model per corner, and an SDC per mode and corner, in `build/handoff/` |
 | `make views`, `make views-checks` | release the LEF and timing models into `views/`; compare the views with the block |
 | `make integration-check` | four copies of the views in a test top, routed and timed |
