@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12. F16 and F17 are RTL changes of release 1.2, each made for a figure of the power report. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,18 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - The gates' test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.1 carries the change in the RTL, and its layout is the 1.0 layout with the 100 ``SCE`` pins moved to the ``scan_en`` network by a metal-only ECO
      - bench ``registers``, which runs the capture sequence (also alone as ``+test=capture``); sign-off ``frozen``, ``equiv`` and ``rtl``
+   * - F12
+     - A gate on a macro's clock inside a wrapper that has no test-enable input cannot be opened in shift, so the macro's clock pin would follow a functional enable that the shifting flops drive
+     - serious
+     - Both kits' ``hsp_ram_1024x32`` take a ``test_en`` input, which ``hsp`` drives from ``scan_en``, and every gate in the wrapper takes it
+     - sign-off ``slack`` in ``shift``; scan shift check through all eight chains of the final netlist
+   * - F16
+     - Every macro's ``clk0`` runs in every cycle, and the macro's timing model charges 13.8 pJ on each edge whether or not the macro is selected: 17.8 mW of the 33.8 mW that the eight macros take over the line pairs (run 013), though a line-buffer macro is selected in about 3 cycles of 32 and a library macro only while a set is loaded
+     - serious
+     - Each macro's ``clk0`` goes through the kit's gating cell (``hsp_clock_gate``) whose enable is that macro's select. The macro takes its inputs on the rising edge and ends the access on the falling edge of the selected cycle, so a stopped clock loses nothing. The read register and the one-cycle read stay
+     - every bench run; sign-off ``gatesim``, ``equiv``, ``rtl`` and ``slack`` (gating checks); own SRAM hold check at ff in both modes; own clock check (macro clock pins within 0.5 ns of the flops' mean)
+   * - F17
+     - Each wrapper's 32-bit read register is clocked in every cycle but loads only in the cycle after a read: 128 flip-flops, 0.53 mW (run 013)
+     - minor
+     - The read register is clocked through a gate whose enable is the pending read
+     - every bench run; sign-off ``equiv`` and ``rtl``

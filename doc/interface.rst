@@ -307,6 +307,6 @@ Test mode
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` reach the registers directly. Samples are then taken from the first rising edge of ``clk`` after ``rst_n`` rises, and ring bytes from the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. ``test_mode`` may change only while both resets are asserted, and ``scan_en`` must be 0 whenever ``test_mode`` is 0.
 
-The clock gates take their test enable from ``scan_en``. They are open while ``scan_en`` is 1, and with ``scan_en`` at 0 each gate follows its own enable, in test mode as in functional mode. In test mode with ``scan_en`` at 0 (capture), the block therefore behaves in every cycle exactly as in functional mode. This covers every output, every register including ``HSTATE`` and ``FSTATE``, the ring, the access timing and ``STATUS``. Only the reset timing above differs, and the scan outputs, which show the last flip-flop of each chain in the layout and are 0 in the RTL.
+The clock gates take their test enable from ``scan_en``. These include the gates inside each memory wrapper (``hsp_ram_1024x32``), whose input ``test_en`` is driven from ``scan_en`` and opens the gates of the macros' clocks and of the read register. They are open while ``scan_en`` is 1, and with ``scan_en`` at 0 each gate follows its own enable, in test mode as in functional mode. In test mode with ``scan_en`` at 0 (capture), the block therefore behaves in every cycle exactly as in functional mode. This covers every output, every register including ``HSTATE`` and ``FSTATE``, the ring, the access timing and ``STATUS``. Only the reset timing above differs, and the scan outputs, which show the last flip-flop of each chain in the layout and are 0 in the RTL.
 
-With ``scan_en`` at 1 the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. The chains are inserted after synthesis, so in the RTL ``scan_out`` is 0.
+With ``scan_en`` at 1 the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``. The memories are then clocked in every cycle with selects and write enables that the shifting flip-flops drive, so the line buffer and the libraries must be written again after a scan test. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. The chains are inserted after synthesis, so in the RTL ``scan_out`` is 0.

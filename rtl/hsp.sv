@@ -127,21 +127,23 @@ module hsp #(
   );
 
   hsp_ram_1024x32 u_lbuf_ram0 (
-    .clk   (clk),
-    .en    (ram0_en),
-    .we    (ram0_we),
-    .addr  (ram0_addr),
-    .wdata (ram0_wdata),
-    .rdata (ram0_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .en      (ram0_en),
+    .we      (ram0_we),
+    .addr    (ram0_addr),
+    .wdata   (ram0_wdata),
+    .rdata   (ram0_rdata)
   );
 
   hsp_ram_1024x32 u_lbuf_ram1 (
-    .clk   (clk),
-    .en    (ram1_en),
-    .we    (ram1_we),
-    .addr  (ram1_addr),
-    .wdata (ram1_wdata),
-    .rdata (ram1_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .en      (ram1_en),
+    .we      (ram1_we),
+    .addr    (ram1_addr),
+    .wdata   (ram1_wdata),
+    .rdata   (ram1_rdata)
   );
 
   logic        cmb_valid;
@@ -438,12 +440,13 @@ module hsp #(
   );
 
   hsp_ram_1024x32 u_hlib_ram (
-    .clk   (clk),
-    .en    (hlib_ram_en),
-    .we    (hlib_ram_we),
-    .addr  (hlib_ram_addr),
-    .wdata (hlib_ram_wdata),
-    .rdata (hlib_ram_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .en      (hlib_ram_en),
+    .we      (hlib_ram_we),
+    .addr    (hlib_ram_addr),
+    .wdata   (hlib_ram_wdata),
+    .rdata   (hlib_ram_rdata)
   );
 
   // FUNDAMENTAL BAND
@@ -576,12 +579,13 @@ module hsp #(
   );
 
   hsp_ram_1024x32 u_flib_ram (
-    .clk   (clk),
-    .en    (flib_ram_en),
-    .we    (flib_ram_we),
-    .addr  (flib_ram_addr),
-    .wdata (flib_ram_wdata),
-    .rdata (flib_ram_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .en      (flib_ram_en),
+    .we      (flib_ram_we),
+    .addr    (flib_ram_addr),
+    .wdata   (flib_ram_wdata),
+    .rdata   (flib_ram_rdata)
   );
 
   // OUTPUT
