@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12. F16 and F17 are RTL changes of release 1.2, each made for a figure of the power report. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +153,23 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - minor
      - The read register is clocked through a gate whose enable is the pending read
      - every bench run; sign-off ``equiv`` and ``rtl``
+   * - F18
+     - The band filters' multiplier and adder stages (``part_low``, ``part_high``, ``product``, ``partial``, ``total``, ``res_data``, ``word_i``) are clocked in every cycle but take a sample's real and imaginary parts in two cycles of each sample's four: 1,646 flip-flops, 6.19 mW (run 013)
+     - serious
+     - Each stage is clocked through a gate whose enable covers the two cycles in which the stage ahead of it holds the sample (``stage_valid`` taps), and holds otherwise. The words and estimates are taken only in the cycles that the tags mark, which are unchanged
+     - every bench run (words and estimates compared with the model in every cycle); sign-off ``equiv`` and ``rtl``
+   * - F19
+     - The autocorrelator's stage-1 products and previous word are clocked in every cycle but used in two cycles of a word and loaded in one: 260 flip-flops, 1.07 mW (run 013)
+     - moderate
+     - Stage 1 is clocked while a word's I or Q is on its inputs (``res_valid`` or ``lead``), and the previous word in the cycle that loads it (``lead``)
+     - bench runs ``zones``, ``pairs`` and the workload (estimates compared with the model); sign-off ``equiv`` and ``rtl``
+   * - F20
+     - The libraries' port registers (address, write data, ring read data) are clocked in every cycle and load only when a burst or a ring access steps them: 148 flip-flops, 0.58 mW (run 013)
+     - minor
+     - Each group is clocked through a gate whose enable is its load condition
+     - bench runs ``ring``, ``registers`` and the workload; sign-off ``equiv`` and ``rtl``
+   * - F21
+     - The retune's zone and rotation registers are clocked in every cycle and load once a zone: 92 flip-flops, 0.36 mW (run 013)
+     - minor
+     - Each group is clocked through a gate whose enable is its load condition (``zone_end``, ``lead_valid``)
+     - bench runs ``zones``, ``latency`` and the workload (retune time unchanged); sign-off ``equiv`` and ``rtl``

@@ -5,7 +5,8 @@ module hsp_adder_tree #(
   parameter int SUM_WIDTH = 38,
   parameter int DROP = 16
 ) (
-  input  logic                             clk,
+  input  logic                             partial_clk,
+  input  logic                             total_clk,
   input  logic [COUNT*IN_WIDTH-1:0]        terms,
   output logic signed [SUM_WIDTH-DROP-1:0] total
 );
@@ -29,7 +30,7 @@ module hsp_adder_tree #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     partial <= group_sum;
   end
 
@@ -44,7 +45,7 @@ module hsp_adder_tree #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge total_clk) begin
     total <= grand_sum[SUM_WIDTH-1:DROP];
   end
 

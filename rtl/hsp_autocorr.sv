@@ -57,11 +57,18 @@ module hsp_autocorr (
   logic signed [15:0] prev_i;
   logic signed [15:0] prev_q;
 
-  always_ff @(posedge clk) begin
-    if (lead) begin
-      prev_i <= word_i;
-      prev_q <= res_data;
-    end
+  logic prev_clk;
+
+  hsp_clock_gate u_prev_gate (
+    .clk     (clk),
+    .en      (lead),
+    .test_en (scan_en),
+    .gclk    (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk) begin
+    prev_i <= word_i;
+    prev_q <= res_data;
   end
 
   // OPERANDS
@@ -91,8 +98,18 @@ module hsp_autocorr (
   assign b_low_next = left * $signed({1'b0, right_b[7:0]});
   assign b_high_next = left * $signed(right_b[15:8]);
 
+  // Stage 1 takes the products of I and then of Q, and holds between words.
+  logic multiply_clk;
+
+  hsp_clock_gate u_multiply_gate (
+    .clk     (clk),
+    .en      (res_valid || lead),
+    .test_en (scan_en),
+    .gclk    (multiply_clk)
+  );
+
   // The parts of I*Q' are stored inverted and stage 2 adds the two missing ones, which subtracts the product.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clk) begin
     a_low <= a_low_next;
     a_high <= a_high_next;
     b_low <= res_valid ? ~b_low_next : b_low_next;

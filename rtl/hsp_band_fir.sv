@@ -116,8 +116,16 @@ module hsp_band_fir #(
     end
   end
 
-  // SLICES
+  // PIPELINE CLOCKS
+  // Each multiplier and adder stage takes a sample's real part and then its imaginary part, in the
+  // two cycles after the stage ahead of it took them, and holds otherwise.
   logic                          preadd_clk;
+  logic                          multiply_clk;
+  logic                          product_clk;
+  logic                          partial_clk;
+  logic                          total_clk;
+  logic                          result_clk;
+  logic                          word_clk;
   logic [HALF*PRODUCT_WIDTH-1:0] products;
 
   hsp_clock_gate u_preadd_gate (
@@ -126,6 +134,50 @@ module hsp_band_fir #(
     .test_en (scan_en),
     .gclk    (preadd_clk)
   );
+
+  hsp_clock_gate u_multiply_gate (
+    .clk     (clk),
+    .en      (stage_valid[1] || stage_valid[2]),
+    .test_en (scan_en),
+    .gclk    (multiply_clk)
+  );
+
+  hsp_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (stage_valid[2] || stage_valid[3]),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  hsp_clock_gate u_partial_gate (
+    .clk     (clk),
+    .en      (stage_valid[3] || stage_valid[4]),
+    .test_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  hsp_clock_gate u_total_gate (
+    .clk     (clk),
+    .en      (stage_valid[4] || stage_valid[5]),
+    .test_en (scan_en),
+    .gclk    (total_clk)
+  );
+
+  hsp_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (stage_valid[5] || stage_valid[6]),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  hsp_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (stage_valid[6]),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  // SLICES
 
   for (genvar k = 0; k < HALF; k++) begin : g_slice
     logic        shadow_clk;
@@ -169,14 +221,15 @@ module hsp_band_fir #(
     end
 
     hsp_fir_slice u_slice (
-      .clk        (clk),
-      .preadd_clk (preadd_clk),
-      .tap_new    (taps[k]),
-      .tap_old    (taps[TAPS-1-k]),
-      .weight_re  (active_re),
-      .weight_im  (active_im),
-      .sel_re     (stage_valid[1]),
-      .product    (products[k*PRODUCT_WIDTH +: PRODUCT_WIDTH])
+      .preadd_clk   (preadd_clk),
+      .multiply_clk (multiply_clk),
+      .product_clk  (product_clk),
+      .tap_new      (taps[k]),
+      .tap_old      (taps[TAPS-1-k]),
+      .weight_re    (active_re),
+      .weight_im    (active_im),
+      .sel_re       (stage_valid[1]),
+      .product      (products[k*PRODUCT_WIDTH +: PRODUCT_WIDTH])
     );
   end
 
@@ -189,9 +242,10 @@ module hsp_band_fir #(
     .SUM_WIDTH (SUM_WIDTH),
     .DROP      (16)
   ) u_tree (
-    .clk   (clk),
-    .terms (products),
-    .total (rounded)
+    .partial_clk (partial_clk),
+    .total_clk   (total_clk),
+    .terms       (products),
+    .total       (rounded)
   );
 
   // SATURATE
@@ -203,14 +257,12 @@ module hsp_band_fir #(
 
   // RESULT
   // I leaves one cycle before Q and is held for the word.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     res_data <= limited;
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
-      word_i <= res_data;
-    end
+  always_ff @(posedge word_clk) begin
+    word_i <= res_data;
   end
 
   // WORD OUTPUTS

@@ -68,10 +68,17 @@ module hsp_coef_library #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_busy[2] && ring_read) begin
-      lib_rdata <= ram_rdata;
-    end
+  logic read_clk;
+
+  hsp_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (ring_busy[2] && ring_read),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    lib_rdata <= ram_rdata;
   end
 
   // MEMORY PORT
@@ -85,17 +92,36 @@ module hsp_coef_library #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address and the write data are clocked only when the port starts or steps an access.
+  logic addr_clk;
+  logic wdata_clk;
+
+  hsp_clock_gate u_addr_gate (
+    .clk     (clk),
+    .en      (burst_req || burst_more || ring_grant),
+    .test_en (scan_en),
+    .gclk    (addr_clk)
+  );
+
+  hsp_clock_gate u_wdata_gate (
+    .clk     (clk),
+    .en      (ring_grant),
+    .test_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
     if (burst_req) begin
       ram_addr <= {burst_set, 4'd0};
     end else if (burst_more) begin
       ram_addr[3:0] <= ram_addr[3:0] + 4'd1;
-    end else if (ring_grant) begin
+    end else begin
       ram_addr <= lib_addr;
     end
-    if (ring_grant) begin
-      ram_wdata <= lib_wdata;
-    end
+  end
+
+  always_ff @(posedge wdata_clk) begin
+    ram_wdata <= lib_wdata;
   end
 
   // SHADOW LOADING

@@ -1,7 +1,8 @@
 // One coefficient pair of a band filter: pre-add and a shared two-stage multiplier.
 module hsp_fir_slice (
-  input  logic               clk,
   input  logic               preadd_clk,
+  input  logic               multiply_clk,
+  input  logic               product_clk,
   input  logic signed [16:0] tap_new,
   input  logic signed [16:0] tap_old,
   input  logic signed [15:0] weight_re,
@@ -30,7 +31,7 @@ module hsp_fir_slice (
   logic signed [26:0] part_low;
   logic signed [25:0] part_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clk) begin
     part_low <= operand * $signed({1'b0, weight[7:0]});
     part_high <= operand * $signed(weight[15:8]);
   end
@@ -42,7 +43,7 @@ module hsp_fir_slice (
   assign high_wide = 34'(part_high) <<< 8;
   assign low_wide = 34'(part_low);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product <= high_wide + low_wide;
   end
 

@@ -85,12 +85,19 @@ module hsp_retune (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (zone_end) begin
-      top_bit <= top_next;
-      nonzero <= |mag_any;
-      first_zone <= zone_zero;
-    end
+  logic zone_clk;
+
+  hsp_clock_gate u_zone_gate (
+    .clk     (clk),
+    .en      (zone_end),
+    .test_en (scan_en),
+    .gclk    (zone_clk)
+  );
+
+  always_ff @(posedge zone_clk) begin
+    top_bit <= top_next;
+    nonzero <= |mag_any;
+    first_zone <= zone_zero;
   end
 
   // NORMALIZE
@@ -119,13 +126,20 @@ module hsp_retune (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lead_valid) begin
-      rotate_x <= turn ? -18'(norm_x) : 18'(norm_x);
-      rotate_y <= turn ? -18'(norm_y) : 18'(norm_y);
-      rotate_turn <= turn;
-      quiet <= !nonzero || (top_bit < 6'(cfg_floor));
-    end
+  logic rotate_clk;
+
+  hsp_clock_gate u_rotate_gate (
+    .clk     (clk),
+    .en      (lead_valid),
+    .test_en (scan_en),
+    .gclk    (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
+    rotate_x <= turn ? -18'(norm_x) : 18'(norm_x);
+    rotate_y <= turn ? -18'(norm_y) : 18'(norm_y);
+    rotate_turn <= turn;
+    quiet <= !nonzero || (top_bit < 6'(cfg_floor));
   end
 
   // ANGLE
