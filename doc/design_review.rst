@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 and F13. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,11 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - Both kits' ``hsp_ram_1024x32`` take a ``test_en`` input, which ``hsp`` drives from ``scan_en``, and every gate in the wrapper takes it
      - sign-off ``slack`` in ``shift``; scan shift check through all eight chains of the final netlist
+   * - F13
+     - ``power_mw`` averaged the whole workload run, about half of which is the library set-up over the ring before the first line, so it mixed the block at work with the block idle (release 1.1: 56.4 mW over the run, 61.8 mW over the line pairs)
+     - serious
+     - The power window of the sign-off configuration holds the line pairs alone, from the first sample of the first pair (474,206.2 ns) to the last word out (884,081.2 ns), read by ``make power-window``
+     - sign-off ``power`` (its note names the window); run 013
    * - F16
      - Every macro's ``clk0`` runs in every cycle, and the macro's timing model charges 13.8 pJ on each edge whether or not the macro is selected: 17.8 mW of the 33.8 mW that the eight macros take over the line pairs (run 013), though a line-buffer macro is selected in about 3 cycles of 32 and a library macro only while a set is loaded
      - serious

@@ -96,6 +96,12 @@ built = "build/handoff/hsp_*.lib"
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.
 [power]
+# The window holds the four lines of the workload run, from the first sample of its first line pair
+# to the last word out, and leaves out the library set-up over the ring before them. The bench prints
+# no figure at these points, so the times were read by make power-window, which runs the workload
+# with a probe beside the bench: first sample 474,206.2 ns, last word 884,081.2 ns.
+from_ns = 474200
+to_ns = 884100
 # Written by flow/power_sources.py from the layout's met5 straps. Do not edit by hand.
 sources.VPWR = [
     ["met5", 0.8, 29.54], ["met5", 2575.0, 29.54], ["met5", 0.8, 57.10], ["met5", 2575.0, 57.10],
