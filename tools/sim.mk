@@ -63,6 +63,21 @@ define run_bench
 	test $$failed -eq 0
 endef
 
+# POWER WINDOW
+# The workload runs with a probe beside the bench, which prints where its line pairs start and where
+# the last word leaves. The sign-off configuration's power window is set from these times.
+.PHONY: power-window
+
+power-window: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES) tests/power/window_probe.sv
+	@rm -rf build/sim/window
+	@mkdir -p build/sim/window
+	@printf '%s\n' $(SKY130_MODELS) $(HSP_FILES) $(BENCH_FILES) tests/power/window_probe.sv > build/sim/window/files.f
+	timeout $(BENCH_TIMEOUT_S) poppy sim -f build/sim/window/files.f --top $(BENCH_TOP) --top window_probe \
+	  --timescale $(BENCH_TIMESCALE) --seed $(BENCH_SEED) --threads $(THREADS) --cache build/sim/cache \
+	  $$($(workload_run)) +period_ns=$(BENCH_PERIOD_NS) > build/sim/window/workload.log 2>&1 < /dev/null
+	@grep -q "^BENCH PASS" build/sim/window/workload.log && ! grep -q "BENCH FAIL" build/sim/window/workload.log || { echo "power-window: the workload failed"; exit 1; }
+	@grep "^WINDOW" build/sim/window/workload.log || { echo "power-window: the probe printed nothing"; exit 1; }
+
 # IHP REFERENCE
 # Run one step after another, so that no two use the threads at once.
 .PHONY: ihp-ref
