@@ -5,7 +5,7 @@ include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/handoff.mk
 include flow/integration.mk
-include flow/eco.mk
+include flow/release.mk
 
 SIGNOFF_CONFIG := signoff/hsp.toml
 SIGNOFF_CORES ?= 8
@@ -14,15 +14,15 @@ SIGNOFF_FLAGS ?=
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-eco
+.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-frozen
 
 all: synth place
 
 # CONTINUOUS INTEGRATION
 # Function first, then the layout through global placement, its equivalence and early sign-off,
 # the floorplan targets, the IHP reference, the integration check of the released views, and the
-# metal-only ECO on the rebuilt release 1.0 layout.
-ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-eco
+# routed layout's pins and outline against those of release 1.1.
+ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-frozen
 	@echo "ci: 8 passed, 0 failed"
 
 ci-function: synth
@@ -52,9 +52,7 @@ ci-ihp:
 ci-integration:
 	$(MAKE) --no-print-directory integration-check integration-check-selftest INTEGRATION_VIEWS=views
 
-# The ECO must keep the start's cells, pins, outline and met5 as they are.
-ci-eco:
-	$(MAKE) --no-print-directory start
-	$(MAKE) --no-print-directory eco-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-eco --only frozen
-
+# The routed layout must keep the ports, pins, pin order and outline of release 1.1.
+ci-frozen: ci-layout
+	$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-frozen --only frozen

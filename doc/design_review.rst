@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 and F13. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,16 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - The power window of the sign-off configuration holds the line pairs alone, from the first sample of the first pair (474,206.2 ns) to the last word out (884,081.2 ns), read by ``make power-window``
      - sign-off ``power`` (its note names the window); run 013
+   * - F14
+     - The abstract's antenna lines follow the routing, so a new layout cannot give a LEF byte-identical to release 1.1's, and a comparison of whole files would fail or be dropped
+     - moderate
+     - The sign-off ``frozen`` check compares the layout with release 1.1's die, rows, macros and pins (``release/1.1/hsp_pins.def``, written by ``make release-1.1-pins``) and keeps ports, pins, pin order and outline. The integration notes ask the chip to run its antenna check again
+     - sign-off ``frozen`` and ``rebuilt``; ``make integration-check``
+   * - F15
+     - A spare flip-flop with ``dont_touch`` stops the tree builder (ODB-0370), and the 45 groups that the plan recommended need 47.3% at release 1.1's cell area, over the 47% bound at placement
+     - serious
+     - ``dont_touch`` goes on the spare gates and tie cells only. The count follows from the room that the power measures leave, spread evenly over the band
+     - floorplan check (utilization at placement, 43 to 47%); sign-off ``placement`` and ``clocks``
    * - F16
      - Every macro's ``clk0`` runs in every cycle, and the macro's timing model charges 13.8 pJ on each edge whether or not the macro is selected: 17.8 mW of the 33.8 mW that the eight macros take over the line pairs (run 013), though a line-buffer macro is selected in about 3 cycles of 32 and a library macro only while a set is loaded
      - serious
@@ -178,3 +188,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - minor
      - Each group is clocked through a gate whose enable is its load condition (``zone_end``, ``lead_valid``)
      - bench runs ``zones``, ``latency`` and the workload (retune time unchanged); sign-off ``equiv`` and ``rtl``
+   * - F22
+     - Each unused port-1 pin of a macro had a tie cell of its own, and on the flat macros these pins face the gaps, whose mouths the ring ports and the neighbours' port-0 pins already crowd: global routing of the first layouts of 1.2 ended 1 to 2 tracks over at the mouth of the gap between S3 and S4
+     - moderate
+     - The port-1 pins of one macro and one level share a single tie cell (``flow/macro_ties.tcl``), so two nets, not eleven, enter each gap
+     - global route of each trial (run 013) and of run 014

@@ -147,6 +147,7 @@ set strip [to_dbu [setting HSP_EDGE_STRIP]]
 set halo [to_dbu [setting HSP_MACRO_HALO]]
 set port_strip [to_dbu [setting HSP_PORT_STRIP 0]]
 set edge_keepout [to_dbu [setting HSP_EDGE_KEEPOUT 0]]
+set corner_keepout [to_dbu [setting HSP_CORNER_KEEPOUT 0]]
 
 # OUTLINE
 # The specification's die-area goal, and the 2:1 outline of the plan with the long axis west to east
@@ -435,22 +436,39 @@ foreach inst $turned {
 
 # BAND BLOCKAGES
 # A soft blockage in the band may only stand at a narrowed end, leaving the port strip at the die edge
-# open, or along a band edge, no deeper than the edge keep-out where the flat macros' pins enter.
+# open, along a band edge, no deeper than the edge keep-out where the flat macros' pins enter, or as
+# the corner square beyond a turned macro's halo on its gap side.
 set band_soft 0
+set corners_found 0
 foreach blockage $soft {
     if {[overlap $blockage $band] <= 0} continue
     incr band_soft
     lassign $blockage x0 y0 x1 y1
     set at_end 0
+    set at_corner 0
     foreach inst $turned {
         lassign [box $inst] tx0 ty0 tx1 ty1
         switch [end_of $inst] {
-            west { if {$x1 <= $tx1 + $halo} { set at_end 1 } }
-            east { if {$x0 >= $tx0 - $halo} { set at_end 1 } }
+            west {
+                if {$x1 <= $tx1 + $halo} { set at_end 1 }
+                set square [list [expr {$tx1 + $halo}] [expr {$ty1 + $halo - $corner_keepout}] [expr {$tx1 + $halo + $corner_keepout}] [expr {$ty1 + $halo}]]
+            }
+            east {
+                if {$x0 >= $tx0 - $halo} { set at_end 1 }
+                set square [list [expr {$tx0 - $halo - $corner_keepout}] [expr {$ty0 - $halo}] [expr {$tx0 - $halo}] [expr {$ty0 - $halo + $corner_keepout}]]
+            }
+        }
+        if {$corner_keepout > 0} {
+            set offsets {}
+            foreach a $blockage b $square { lappend offsets [expr {abs($a - $b)}] }
+            if {[tcl::mathfunc::max {*}$offsets] <= 10} { set at_corner 1 }
         }
     }
     set at_edge [expr {$edge_keepout > 0 && $y1 - $y0 <= $edge_keepout && ($y0 == $band_bottom || $y1 == $band_top)}]
-    if {$at_edge} {
+    if {$at_corner} {
+        incr corners_found
+        pass band-corners "soft blockage [where $blockage] beyond a turned macro's halo at its gap-side corner"
+    } elseif {$at_edge} {
         pass band-edges "soft blockage [where $blockage] along a band edge, at most [microns $edge_keepout] um deep"
     } elseif {!$at_end} {
         fail band-ends "soft blockage [where $blockage] lies neither at a narrowed band end nor along a band edge"
@@ -464,6 +482,9 @@ foreach blockage $soft {
 }
 if {!$band_soft} {
     pass band-ends "no soft blockage in the band"
+}
+if {$corner_keepout > 0 && $corners_found != [llength $turned]} {
+    fail band-corners "$corners_found corner squares of [microns $corner_keepout] um for [llength $turned] turned macros"
 }
 
 # UTILIZATION
@@ -754,19 +775,32 @@ proc reached {net} {
     list $loads $ports
 }
 
+# Spare flops stand outside the chains with every input on their group's tie net.
+proc is_spare_flop {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    set tie [[$inst findITerm CLK] getNet]
+    if {$tie eq "NULL"} { return 0 }
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && ![string match sky130_fd_sc_hd__conb_* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
 set all_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[is_scan_flop $inst]} {
         dict set all_flops [$inst getName] 0
     } elseif {[regexp {^sky130_fd_sc_hd__(df|edf)} $master_name]} {
-        incr plain_flops
+        if {[is_spare_flop $inst]} { incr spare_flops } else { incr plain_flops }
     }
 }
 if {$plain_flops} {
     fail scan "$plain_flops flops have no scan twin in the layout"
 }
+pass scan "$spare_flops spare flops stand outside the chains, clocked from their tie cells"
 
 set on_chains 0
 for {set chain 0} {$chain < 8} {incr chain} {

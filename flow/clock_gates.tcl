@@ -1,9 +1,10 @@
 # CLOCK GATE COPIES
 # A gate that clocks a few hundred registers across the band makes the tree go several levels deeper
 # behind it, and every other branch is padded to match. Such gates are copied before the tree is
-# built, each copy taking a strip of at most 32 registers next to it.
+# built, each copy taking a strip of at most HSP_GATE_GROUP registers next to it. Every copy's clock
+# pin toggles in every cycle, so the groups are made as large as the insertion delay allows.
 set block [ord::get_db_block]
-set largest_group 32
+set largest_group $::env(HSP_GATE_GROUP)
 
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue

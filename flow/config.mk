@@ -36,10 +36,12 @@ export HSP_EDGE_STRIP = 10
 export HSP_MACRO_HALO = 15
 export HSP_PORT_STRIP = 270
 export HSP_EDGE_KEEPOUT = 4
+export HSP_CORNER_KEEPOUT = 30
 export HSP_MET5_PITCH = 27.56
 # met3 is the layer that overflows, and each met4 strap's via stack takes a met3 track at every row.
 export HSP_MET4_PITCH = 40.71
 export MACRO_PLACEMENT_TCL = $(HSP_ROOT)/flow/floorplan.tcl
+export HSP_PINS_DEF = $(HSP_ROOT)/release/1.1/hsp_pins.def
 export POST_FLOORPLAN_TCL = $(HSP_ROOT)/flow/scan_swap.tcl
 export POST_TAPCELL_TCL = $(HSP_ROOT)/flow/short_rows.tcl
 export PDN_TCL = $(HSP_ROOT)/flow/pdn.tcl
@@ -51,26 +53,35 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACE
 # The narrowed band ends and the multiplier slices overflowed global routing at 0.55 in small
-# hotspots, so cells are spread closer to the band's mean utilization.
+# hotspots, so cells are spread closer to the band's mean utilization. Single gcell edges at 100 to
+# 103% of their capacity were left next to the macros' edges, so the placer's routability aim is 90%.
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(HSP_ROOT)/flow/scan_stitch.tcl
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# Global placement ends with the scan stitch, the shared port-1 ties and the spare groups.
+export POST_GLOBAL_PLACE_TCL = $(HSP_ROOT)/flow/post_global_place.tcl
+export HSP_SPARE_GROUPS = 45
 export PRE_DETAIL_PLACE_TCL = $(HSP_ROOT)/flow/detail_place.tcl
 
 # CTS
 # The tree takes clock buffers only, and the SDC is read again once the tree exists so that port
 # budgets follow the registers' mean clock arrival. The skew bound keeps the tree builder from
-# spending skew on data paths, which would move the port registers away from the mean.
+# spending skew on data paths, which would move the port registers away from the mean. Smaller
+# buffers and set cluster sizes gave more cells and no less clock power than the builder's own
+# clustering (plan, section Power recovery), so the list stays. A gate is copied only above 128
+# registers, so that most gated branches stop whole.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.2
 export PRE_CTS_TCL = $(HSP_ROOT)/flow/cts_start.tcl
+export HSP_GATE_GROUP = 128
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HSP_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTE
 # Antennas are repaired after global routing with a margin, because the SRAM pins' gate area is an
-# estimate and one diode a pin has fallen short.
-export PRE_GLOBAL_ROUTE_TCL = $(HSP_ROOT)/flow/tie_padding.tcl
+# estimate and one diode a pin has fallen short. The hook before global routing sets each layer's
+# reserve.
+export PRE_GLOBAL_ROUTE_TCL = $(HSP_ROOT)/flow/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HSP_ROOT)/flow/antennas.tcl
 

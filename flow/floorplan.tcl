@@ -185,6 +185,22 @@ if {$port_strip > 0} {
     }
 }
 
+# TURNED MACRO CORNERS
+# The traffic between a band end and the gap beside its turned macro turns round the macro's corner
+# on the gap side, where global routing ran 1 track over with logic right at the halo. A square there
+# beyond the halo holds repair buffers only.
+set corner [expr {[info exists ::env(HSP_CORNER_KEEPOUT)] ? $::env(HSP_CORNER_KEEPOUT) : 0}]
+if {$corner > 0} {
+    foreach box $turned_boxes {
+        lassign $box left bottom right top
+        if {$left <= $core_left + $strip} {
+            block_placement $block $right [expr {$top - $corner}] [expr {$right + $corner}] $top 1
+        } else {
+            block_placement $block [expr {$left - $corner}] $bottom $left [expr {$bottom + $corner}] 1
+        }
+    }
+}
+
 # MACRO EDGES
 # The flat macros' port-0 pins enter the band along its edges, so a strip there is kept for them.
 set edge_keepout [expr {[info exists ::env(HSP_EDGE_KEEPOUT)] ? $::env(HSP_EDGE_KEEPOUT) : 0}]
@@ -245,54 +261,39 @@ foreach keepout $turned_boxes {
 }
 
 # PINS
-# Data enters on the west edge and leaves on the east edge, each within the band's narrowed end.
-# Clock, reset, test and ring pins sit in the south row's gaps east of the turned macro, whose own
-# pins fill the gap beside it. clk is in the middle gap.
-set south_gaps {}
-set edges {}
-foreach inst $placed {
-    set box [$inst getBBox]
-    if {[$box yMax] / double($dbu) <= $band_bottom + 0.01 || ([turned [$inst getOrient]] && [$box yMin] / double($dbu) < $band_bottom)} {
-        lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-    }
-}
-set edges [lsort -real -index 0 $edges]
-for {set index 0} {$index < 3} {incr index} {
-    set left [lindex $edges $index 1]
-    set right [lindex $edges [expr {$index + 1}] 0]
-    lappend south_gaps [list [expr {$left + 2}] [expr {$right - 2}]]
-}
-
-proc port_names {block patterns} {
-    set names {}
-    foreach bterm [$block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
+# The pins are release 1.1's, so that the chip takes the block unchanged: data on the west and east
+# edges within the band's narrowed ends, clock, reset and test pins in the south row's middle gap,
+# ring pins and chain 7 in its eastern gap. They are read from that release's outline-and-pins DEF.
+set tech [[ord::get_db] getTech]
+set pin_name ""
+set pin_shape {}
+set placed_pins 0
+set pins_file [open $::env(HSP_PINS_DEF)]
+while {[gets $pins_file line] >= 0} {
+    if {[regexp {^\s*- (\S+) \+ NET \S+ .*\+ USE SIGNAL} $line -> name]} {
+        set pin_name $name
+        set pin_shape {}
+    } elseif {$pin_name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+        set pin_shape [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$pin_name ne "" && [regexp {\+ FIXED \( (-?\d+) (-?\d+) \) N ;} $line -> x y]} {
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm eq "NULL" || $pin_shape eq ""} {
+            error "pins: $pin_name of $::env(HSP_PINS_DEF) is no port of the block, or has no shape"
         }
+        lassign $pin_shape layer x1 y1 x2 y2
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        incr placed_pins
+        set pin_name ""
     }
-    return $names
 }
-
-proc gap_region {gaps index} {
-    lassign [lindex $gaps $index] left right
-    return "bottom:$left-$right"
+close $pins_file
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "pins: port [$bterm getName] has no pin in $::env(HSP_PINS_DEF)"
+    }
 }
-
-set west_bottom $band_bottom
-set east_top $band_top
-foreach box $turned_boxes {
-    lassign $box left bottom right top
-    if {$left <= $core_left + $strip} { set west_bottom [expr {max($west_bottom, $top)}] }
-    if {$right >= $core_right - $strip} { set east_top [expr {min($east_top, $bottom)}] }
-}
-set_io_pin_constraint -pin_names [port_names $block {rf_*}] -region "left:$west_bottom-$band_top"
-set_io_pin_constraint -pin_names [port_names $block {iq_* ds_*}] -region "right:$band_bottom-$east_top"
-set_io_pin_constraint -pin_names [port_names $block {clk rst_n scan_en test_mode {scan_in\[[0-6]\]} {scan_out\[[0-6]\]}}] -region [gap_region $south_gaps 1]
-set_io_pin_constraint -pin_names [port_names $block {ring_* {scan_in\[7\]} {scan_out\[7\]}}] -region [gap_region $south_gaps 2]
-place_pins -hor_layers met3 -ver_layers met2
+puts "pins: $placed_pins placed from $::env(HSP_PINS_DEF)"
 
 # The flow's pin step comes later and must not move these pins.
 foreach bterm [$block getBTerms] {

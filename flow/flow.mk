@@ -48,10 +48,10 @@ FLOW_INPUTS = $(FLOW_PLATFORM)/config.mk $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESU
 # STAGE SCRIPTS
 # The stock flow rebuilds a stage only for a newer database. A changed setting or hook script drops
 # the stage that reads it and every later one, so the next call starts there.
-FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/short_rows.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/detail_place.tcl flow/port_buffers.tcl flow/tie_padding.tcl
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/short_rows.tcl release/1.1/hsp_pins.def
+PLACE_SCRIPTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/macro_ties.tcl flow/spares.tcl flow/detail_place.tcl flow/port_buffers.tcl flow/tie_padding.tcl
 CTS_SCRIPTS = flow/cts_start.tcl flow/clock_gates.tcl flow/post_cts.tcl
-ROUTE_SCRIPTS = flow/antennas.tcl
+ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/antennas.tcl
 
 $(FLOW_RESULTS)/.floorplan_scripts: $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(FLOW_RESULTS)
@@ -136,8 +136,8 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	cd $(FLOW_WORK) && $(FLOORPLAN_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl
 
 # The check must fail on a turned macro in the wrong orientation, on a turned macro moved off the met5
-# step, on an open halo with stray blockage, pin, strap and scan faults, on an oversized outline and
-# on an overfilled band.
+# step, on an open halo with stray blockage, pin, strap and scan faults, on an oversized outline, on
+# an overfilled band and on open corner squares.
 check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(FLOW_LOGS)
 	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_selftest.log,slots faces buffer-gap keep-out,\
@@ -150,6 +150,8 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/outline_oversized.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
 	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_utilization_selftest.log,utilization,\
 		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/band_overfilled.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_corner_selftest.log,band-corners,\
+		$(FLOORPLAN_CHECK_ENV) HSP_CORNER_KEEPOUT=30 HSP_EDIT=$(CURDIR)/tests/cases/floorplan_corner_open.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
 
 # OWN SIGN-OFF CHECKS
 # Each reads the final layout or the sign-off report, and each has a bad input under tests/cases
@@ -191,7 +193,7 @@ check-sram-hold:
 	done; exit $$status
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-floorplan-start check-power-sources check-sram-hold xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-floorplan check-power-sources check-sram-hold xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
@@ -229,22 +231,20 @@ check-sram-hold-selftest:
 		HSP_EDIT=$(CURDIR)/tests/cases/sram_hold_dropped_check.tcl $(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl)
 	grep -q "has a hold check but no timed path" $(FLOW_LOGS)/check_sram_hold_dropped_selftest.log
 
-own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest
+own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # SIGN-OFF
-# The release 1.0 layout, the metal-only ECO on it and the hand-off views are rebuilt from the
-# committed files, then judged by the sign-off command and our own checks. A failing sign-off still
+# The layout and the hand-off views are rebuilt from the committed files, then judged by the sign-off
+# command and our own checks. A failing sign-off still
 # runs the own checks before make stops.
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLATFORM)
-	rm -rf $(START_WORK)
 
 signoff:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory start
-	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-selftest; checks=$$?; \

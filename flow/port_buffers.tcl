@@ -17,4 +17,7 @@ foreach bterm [$block getBTerms] {
     set name [string map {[ _ ] ""} [$bterm getName]]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_2 -location [list $x $y] \
         -buffer_name ${name}_buffer -net_name ${name}_buffered
+
+    # Later repair may take out a buffer that it did not put in, so this one is kept.
+    foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setDoNotTouch 1 }
 }

@@ -15,13 +15,14 @@ sdc = ["constraints/hsp_func.sdc"]
 name = "shift"
 sdc = ["constraints/hsp_shift.sdc"]
 
-# METAL-ONLY ECO
-# Release 1.1 is the routed layout of release 1.0 with the clock gates' test enables moved to the
-# scan_en network by wiring alone. The start is that layout, rebuilt from the release 1.0 netlist.
+# PINS AND OUTLINE
+# Release 1.2 is a new layout on the outline, macro places, pins and grid of release 1.1, so that the
+# chip takes it unchanged. The start holds release 1.1's die, rows, macros and pins; the command
+# needs a cell in it, and the macros are the only cells that both layouts share by name and place.
 [frozen]
-start = "build/start/results/sky130hd/hsp/base/6_final.def"
-keep = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["met5", "via4"]
+start = "release/1.1/hsp_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new base layer on the pins and outline of release 1.1"
 
 # DECKS
 # Metal fill is added by the flow, so the kit's density rules are run on it.
