@@ -65,12 +65,13 @@ export PRE_DETAIL_PLACE_TCL = $(HSP_ROOT)/flow/detail_place.tcl
 # CTS
 # The tree takes clock buffers only, and the SDC is read again once the tree exists so that port
 # budgets follow the registers' mean clock arrival. The skew bound keeps the tree builder from
-# spending skew on data paths, which would move the port registers away from the mean. Smaller
-# buffers and set cluster sizes gave more cells and no less clock power than the builder's own
-# clustering (plan, section Power recovery), so the list stays. A gate is copied only above 128
-# registers, so that most gated branches stop whole.
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.2
+# spending skew on data paths, which would move the port registers away from the mean. The sink
+# clusters are driven by clkbuf_4, which took 0.28 mW off the clock against the builder's own choice
+# of clkbuf_8 and clkbuf_16 there (plan, section Power recovery); the trunk keeps clkbuf_16 and
+# clkbuf_8. A gate is copied only above 128 registers, so that most gated branches stop whole.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 \
+	-sink_clustering_buffer sky130_fd_sc_hd__clkbuf_4 -max_skew 0.2
 export PRE_CTS_TCL = $(HSP_ROOT)/flow/cts_start.tcl
 export HSP_GATE_GROUP = 128
 export SKIP_CTS_REPAIR_TIMING = 1
