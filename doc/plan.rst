@@ -75,6 +75,7 @@ Four logical memories of 1024 x 32 sit behind ``hsp_ram_1024x32``, whose interfa
 
 - sky130: two ``sky130_sram_2kbyte_1rw1r_32x512_8`` per wrapper, selected by address bit 9. Port 0 reads and writes. Port 1 is tied inactive (``csb1`` high, ``clk1`` low, ``addr1`` zero), because the RTL never issues two accesses in one cycle.
 - IHP: one ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` per wrapper.
+- From release 1.2 each macro's clock goes through the kit's gating cell, whose enable is that macro's select, and the read register is clocked only in the cycle after a read (F16, F17). The gates take the wrapper's ``test_en``, which ``hsp`` drives from ``scan_en``.
 
 ============== ========================================== ==============
 Instance       Use                                        sky130 macros
@@ -148,8 +149,8 @@ Clock         Port       Period                           Holds
 - Each domain's side of the handshake is cleared by its own reset directly, and by the other domain's reset through a synchronizer and a synchronous clear. So a reset of one domain changes no register of the other on its asynchronous edge, and leaves no toggle out of step. Requests are masked while the other domain's reset flag is seen, and that flag outlasts the settling of the cleared toggle.
 - A synchronized core-in-reset flag makes ``hsp_ring`` refuse frames for this block while the core is in reset.
 - Minimum reset length. A reset must be seen by the other domain's two-stage synchronizer (up to 3 cycles of that clock) and must hold long enough for the cleared toggle to pass the synchronizer behind it (another 3). With ``ring_clk`` the slower clock, 6 ``ring_clk`` cycles suffice, and the specification asks for 8 (320 ns) to leave margin.
-- Clock gates (``hsp_clock_gate``: ``sky130_fd_sc_hd__sdlclkp_*``, IHP ``sg13g2_slgcp_1``) enable the delay lines, coefficient registers, accumulators and register file. Their test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.0 took it from ``test_mode``, which held every gate open in capture (finding F11).
-- Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells. The flow's platform is made by a script from the installed sky130hd platform that only removes cells (the low-power and delay clock cells). Beside that it maps the fill layers in the copied stream-out map, and makes run-time copies of the SRAM's Liberty without its 0.04 ns pin slew limit and of its LEF with an antenna gate area on each input. The kit's own files and decks are used unchanged.
+- Clock gates (``hsp_clock_gate``: ``sky130_fd_sc_hd__sdlclkp_*``, IHP ``sg13g2_slgcp_1``) enable the delay lines, coefficient registers, accumulators and register file, and from release 1.2 also the macros' clocks, the read registers, the filters' multiplier and adder stages, the autocorrelators' first stage and previous word, the libraries' port registers and the retune's zone and rotation registers (section Power recovery). Their test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.0 took it from ``test_mode``, which held every gate open in capture (finding F11).
+- Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells, planned as section Power recovery gives. The flow's platform is made by a script from the installed sky130hd platform that only removes cells (the low-power and delay clock cells). Beside that it maps the fill layers in the copied stream-out map, and makes run-time copies of the SRAM's Liberty without its 0.04 ns pin slew limit and of its LEF with an antenna gate area on each input. The kit's own files and decks are used unchanged.
 - Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, and the reset synchronizers are bypassed. Capture (``test_mode`` 1, ``scan_en`` 0) is timed as ``func``, since the two differ only in the reset bypass and the scan outputs.
 
 Scan
@@ -211,12 +212,12 @@ N4       ``u_hlib_ram.u_macro_hi``    MXR90 (turned)   band, on the macro's sout
 - On a turned macro the met4 long-edge pins lie on a vertical edge and the met3 side pins on a horizontal one, so each is reached by a via on the pin rather than along its own layer. The router's pin access is judged at the first detailed route of the new floorplan.
 - The line buffer is next to the input logic at the west end, so a line-buffer macro takes the turned south-west slot. Its read data leaves after the falling edge and is registered in the wrapper at the next rising edge. That path had 2.7 ns of slack at ss in the first layout. Both macros of the wrapper feed one read register, so on the new floorplan a bit's two pins (S1's east edge and S2's north edge) stand up to about 1 mm apart, and the register sits between them. That costs up to about 0.8 ns at ss, within the slack, and sign-off timing shows it.
 - The harmonic library takes N3 and N4 and the fundamental library S3 and S4, each next to its filter, and the output logic sits at the east end. A library's burst runs from the wrapper's read register to a distribution register and on to the shadow registers, all three inside the band, so the turned slot N4 changes only the wire from the macro to the read register.
-- Port 1 is tied inactive, and its pins face the die edge. The tie-offs are routed in the edge strips and the gaps.
+- Port 1 is tied inactive, and its pins face the die edge. The tie-offs are routed in the edge strips and the gaps. From release 1.2 the port-1 pins of one macro share one tie cell per level, kept from repair, so two tie nets enter each gap (F22).
 - Gaps are 30 um wide. The gap beside a turned macro carries its 27 long-edge pins, the middle gaps carry the side pins of two macros, and the outer gap those of one. Edge strips and the other gaps hold no rows.
 - The read data pins that face a gap would drive up to 260 um of wire before the band, more than the macro's 27.6 fF output limit. The gap beside each turned macro's port 0 therefore holds rows under a soft blockage, where the repair places buffers next to the pins and the placer puts no logic. The middle gap of the south row, where ``clk`` enters, holds such rows too, so that the tree's root stands at the pin and drives the 427 um up the gap (about 0.3 ns less insertion than with the port driving it).
 - The band keeps a 15 um placement halo around the turned macros, where their port-0 and side pins enter the band, and a 4 um strip along the flat macros' pin edges under a soft blockage.
-- The narrowed ends are necks for the traffic between their logic and the rest of the band, so past a 270 um port strip at the die edge they take repair buffers only.
-- Input pins (``rf_*``) are on the west edge within the band's narrowed west end, and output pins (``iq_*``, ``ds_*``) on the east edge within its narrowed east end, about 150 um each, on met3 at 0.68 um pitch. ``clk``, ``rst_n``, the test pins and scan chains 0 to 6 are in the south row's middle gap, and the ring pins with chain 7 in its eastern gap. The gap beside the turned south-west macro carries no pins, because its own pins fill it.
+- The narrowed ends are necks for the traffic between their logic and the rest of the band, so past a 270 um port strip at the die edge they take repair buffers only. The traffic between a band end and the gap beside its turned macro turns round that macro's corner on the gap side, so from release 1.2 a 30 um square beyond the halo there takes repair buffers only too.
+- Input pins (``rf_*``) are on the west edge within the band's narrowed west end, and output pins (``iq_*``, ``ds_*``) on the east edge within its narrowed east end, about 150 um each, on met3 at 0.68 um pitch. ``clk``, ``rst_n``, the test pins and scan chains 0 to 6 are in the south row's middle gap, and the ring pins with chain 7 in its eastern gap. The gap beside the turned south-west macro carries no pins, because its own pins fill it. From release 1.2 the pins are read from release 1.1's layout (``release/1.1/hsp_pins.def``), so they stay where the chip has them.
 
 Outline
 -------
@@ -263,18 +264,137 @@ The block is one flat level, so the sign-off command's timing of ``hsp`` is its 
 Metal-only changes
 ==================
 
-Release 1.1 is the routed layout of release 1.0 with a change in wiring alone. Every cell, filler and tap keeps its master and place, so the base layers and met5 with its vias stay as they were, and the change lies in met1 to met4, their vias, and the li1 pads and mcon cuts where the router reaches a moved pin. The ECO stage (``flow/eco_metal.tcl``) walks the ``test_mode`` network from the port through its buffers and inverters and moves each clock gate's ``SCE`` pin, or the input of a buffer that drives gates alone, to the nearest ``scan_en`` net of the same polarity. A ``scan_en`` net takes at most three such pins. Only the nets that lose or gain a pin are routed again, and the router may move a few neighbours to clear its own markers.
+Release 1.1 is the routed layout of release 1.0 with a change in wiring alone. Every cell, filler and tap keeps its master and place, so the base layers and met5 with its vias stay as they were, and the change lies in met1 to met4, their vias, and the li1 pads and mcon cuts where the router reaches a moved pin. The ECO stage (``flow/eco_metal.tcl`` at commit 0ebe098) walks the ``test_mode`` network from the port through its buffers and inverters and moves each clock gate's ``SCE`` pin, or the input of a buffer that drives gates alone, to the nearest ``scan_en`` net of the same polarity. A ``scan_en`` net takes at most three such pins. Only the nets that lose or gain a pin are routed again, and the router may move a few neighbours to clear its own markers.
 
 1.0 has no spare cells, so a change in wiring can only reconnect what is already there.
 
 - It can move a load to another existing net, join a pin to either polarity of a signal where the layout already has both (the buffer trees of ``scan_en``, ``test_mode`` and the resets contain inverters), tie an input to a constant from an existing tie cell, and reuse a cell that the change leaves idle, such as a buffer that drove only moved pins.
 - It cannot add a gate, a flip-flop or a buffer, so it cannot change a function that needs new logic, change a state machine, repair a setup or hold miss by buffering or sizing, or add an antenna diode. A new long wire must therefore meet its slew and antenna limits as drawn.
 
-The next base-layer revision should carry spare cells, so that a small logic change can be made in metal.
+Release 1.1 is the last layout of that kind at its commit (0ebe098). From release 1.2 the base layer carries spare cells, so that a small logic change can be made in metal.
 
-- Kinds, in each group: two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one ``mux2_2``, one ``xor2_1``, one ``buf_4`` and one ``dfrtp_2``. With the group's own tie cell, which holds every input low, that is 11 cells and 90 um2. The cells are kept from repair and resizing.
-- Spread: groups on a grid of about 150 um, in three rows where the band has its full 462 um height and in one row along the narrowed ends, about 45 groups in all. Each cell of the band is then within about 110 um of a group in a straight line. In this ECO (run 011) every moved pin found a net within 58.4 um, and the worst slew on the nets it touched was 0.750 ns at ss against the 1.5 ns limit.
-- Cost: about 500 cells and 4,050 um2, 1.0% of the 403,344 um2 placed in 1.0 (floorplan check of run 011 on the 1.0 placement). Utilization at placement then rises from 46.8% to 47.3%, so the band must be sized with the spares in it to stay within 43 to 47%.
+- Kinds, in each group: two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one ``mux2_2``, one ``xor2_1``, one ``buf_4`` and one ``dfrtp_2``, with the group's own tie cell, which holds every input low, the flip-flop's clock and reset included: 11 cells and 90 um2. The cells are named ``spare_NN_KIND_N`` and the tie net ``spare_NN_lo``, so that an ECO finds them.
+- The gates and tie cells have ``dont_touch``, which keeps them from repair and resizing. The flip-flop has none, because a ``dont_touch`` flip-flop can stop the tree builder (ODB-0370). Repair may therefore resize it (to ``dfrtp_1`` in run 014), and it stays a usable flip-flop.
+- Count and spread. 45 groups are made after global placement (``flow/spares.tcl``), on a grid of 15 x 3 over the open rows of the band (pitch about 121 x 152 um), with one grid row where the band narrows. Every point of the open rows is within 115.3 um of a group, and every point of the band within 168.7 um, because no group stands in the soft-blocked necks. The power measures took about 5,000 um2 off the cell area, so the 45 groups that the plan recommended fit: utilization at placement is 46.8% (run 014) with them, within 43 to 47%.
+- Use. An ECO reconnects a spare's inputs from its tie net to the signals it needs, takes its output to the loads, and routes the touched nets, as the metal-only ECO of release 1.1 did with moved pins. A flip-flop's clock is taken from the nearest leaf of the tree, which the insertion and hold checks must then pass again.
+
+Power recovery
+==============
+
+Release 1.2 lowers the block's power with no change of function, in a new base layer on the outline, macro places, pins and grid of release 1.1. The figure is the sign-off command's ``power`` at tt_025C_1v80 with extracted parasitics, averaged over the line pairs of the workload run, from the first sample of the first pair to the last word out (474,200 to 884,100 ns, 409.9 us, 32,792 cycles of ``clk``). Each macro counts the specification's fixed 2.0 mW, 16.0 mW in all, which no layout changes, and the target is that the power above it falls by at least 40%.
+
+Where the power went
+--------------------
+
+Release 1.1 over that window (run 013):
+
+=================== ========= ===================================================================
+Part                mW        Where
+=================== ========= ===================================================================
+total               61.85     45.85 above the macros' fixed 16.0
+macros              33.82     16.0 fixed, 17.82 from 13.8 pJ on every ``clk0`` edge of eight macros
+sequential          12.57     5,954 flip-flops; the 2,946 outside a gate take 11.09 (3.76 uW each)
+clock                7.89     533 tree buffers (205 ``clkbuf_16``, 328 ``clkbuf_8``) and 100 gates
+combinational        7.57     multipliers and adders, 5.55 of it in cells without a module name
+internal            34.71
+switching           11.00
+leakage              0.14
+=================== ========= ===================================================================
+
+By unit, after the macros: the two band filters 3.94 mW each, the autocorrelators 0.70 and 0.67, the input 0.68, each retune 0.39 and each library 0.38. The largest single consumers after the macros are the level-6 ``clkbuf_16`` of the tree (about 50 uW each).
+
+Measures and estimates
+----------------------
+
+Each estimate was made from the run 013 figures before the measure was built, and the measured saving is that of run 014 against run 013 for the same cells.
+
+========================== ======= ================================================ =========== ===========
+Measure                    Finding Estimate, before it was built                     Estimate    Measured
+========================== ======= ================================================ =========== ===========
+macro clocks               F16     17.82 mW of edges; a line-buffer macro selected  17.0 mW     16.50 mW
+                                   in 3 cycles of 32, a library macro almost never
+read registers             F17     128 flops, 0.53 mW, loading after a read only    0.45 mW     0.48 mW
+filter pipeline            F18     1,646 flops, 6.19 mW, each stage loading in 2    2.9 mW      3.98 mW
+                                   cycles of 4
+autocorrelator             F19     260 flops, 1.07 mW, stage 1 in 2 of 4 cycles,    0.55 mW     0.78 mW
+                                   previous word in 1 of 4
+library ports              F20     148 flops, 0.58 mW, loading on bursts only       0.55 mW     0.57 mW
+retune registers           F21     92 flops, 0.36 mW, loading once a zone           0.34 mW     0.35 mW
+clock tree                 -       not estimated; judged by the trials below         -           see below
+========================== ======= ================================================ =========== ===========
+
+The register measures are counted on the flip-flops alone, and the clock tree behind the new gates is counted in the clock part below. The estimates left out that a stopped flip-flop still draws about 0.1 to 0.5 uW from its data pins and that a gate draws about 3.4 uW from its clock.
+
+Before and after, over the same window (run 013 for release 1.1, run 014 for release 1.2):
+
+=================== ========== ========== ==========
+Part (mW)           1.1        1.2        Change
+=================== ========== ========== ==========
+total               61.848     35.969     -25.879
+above the fixed 16  45.848     19.969     -56.4%
+macros              33.820     17.319     -16.501
+sequential          12.572      6.298      -6.274
+clock                7.887      4.743      -3.144
+combinational        7.569      7.610      +0.041
+internal            34.711     10.823     -23.888
+switching           10.995      9.004      -1.991
+leakage              0.142      0.142       0.000
+=================== ========== ========== ==========
+
+The target, at least 40% off the power above the fixed 16.0 mW (at most 27.509 mW), is met with 19.969 mW. The macro gates gave 16.5 mW, the register gates 6.2 mW on the flip-flops, and the clock part fell by 3.1 mW, of which the gated branches give most and the tree settings below about 0.7 mW. The 45 spare groups draw no power (their inputs are tied).
+
+Register groups left free
+-------------------------
+
+Every group that loads in at most half the cycles and pays for a gate is gated. What is left outside a gate in release 1.2 is 976 flip-flops, 3.6 mW over the window (trial W), and none of it qualifies:
+
+- The input stage (148 flip-flops, 0.67 mW), the combiner (40, 0.20 mW), the filters' tag pipelines (46 a band) and the output registers (49, 0.22 mW) load in every cycle, because the specification asks for zeros and tags on every cycle (outputs are 0 while ``iq_valid`` and ``ds_valid`` are 0).
+- The ring and the handshake (193 flip-flops on ``ring_clk`` at 25 MHz, 0.36 mW in all) are idle in most of the window but carry the checked crossings, and their held registers are the crossings' qualified sources.
+- Groups with an asynchronous reset and a load condition (``smooth``, ``state_set``, the input's zone counters, 60 flip-flops) are small, and a gate on them would need the reset in its enable.
+
+Clock tree
+----------
+
+The tree of release 1.1 was built from ``clkbuf_16`` and ``clkbuf_8`` with the builder's own clustering. With the RTL of release 1.2, trials changed one setting at a time and were judged by the sign-off command's power over the window (runs 013). Total power moves by about 0.5 mW from trial to trial through the combinational part, so each choice rests on the clock part.
+
+===== ============================================================ ======= ========== ========= =========
+Trial Setting                                                      Buffers Latency    Clock     Total
+                                                                           (ns, tree) (mW)      (mW)
+===== ============================================================ ======= ========== ========= =========
+A     1.1's tree, gates copied at 32 registers                     706     2.80-2.99  6.52      38.94
+B     A with clkbuf_2 to 16, clusters of 24 within 80 um           1,236   2.82-2.95  6.33      39.39
+C     clkbuf_4 to 16, clusters of 32 within 100 um, leaves clkbuf_8 950     3.36-3.57  rejected  -
+D     clkbuf_8 trunk, clusters of 32 within 100 um                 1,161   3.80-4.03  rejected  -
+L     A with gates copied at 64                                    660     2.80-2.96  5.78      38.88
+F     A with gates copied at 128                                   634     2.93-3.09  5.43      37.83
+G     A with gates not copied                                      574     2.88-3.03  5.37      38.31
+H     F with clusters of 12 within 40 um                           1,775   3.62-3.83  rejected  -
+I     G with clkbuf_4 to 16                                        589     2.84-3.02  5.31      38.31
+J     G with clusters of 20 within 150 um                          564     2.97-3.10  5.17      38.26
+K     F with clkbuf_4 to 16                                        751     2.88-3.09  5.54      38.58
+W     F with the spares, ties and routing fixes of the layout      498     2.92-3.03  5.03      36.31
+X1    W with clkbuf_4 driving the sink clusters                    1,067   2.90-3.08  4.75      36.01
+X2    W with clkbuf_8 driving the sink clusters                    851     3.02-3.21  5.04      36.30
+===== ============================================================ ======= ========== ========= =========
+
+Trials M to W carry the further RTL gates (F19 to F21), so they compare with each other, not with A to L. Set cluster sizes and diameters gave longer trees (C, D, H) or more cells for little (B, J), so the builder keeps its own clustering. The choices are:
+
+- Trunk. ``clk`` enters in the south row's middle gap, where a ``clkbuf_16`` root stands at the pin in the gap's soft-blocked rows and drives the 427 um up the gap. The upper levels are ``clkbuf_16`` and ``clkbuf_8``, sized by load.
+- Gates. Each gate sits at the end of the trunk and drives its own branch, which stops whole while the gate is closed. A gate is copied only above 128 registers (F against A and L), because every copy's clock pin toggles in every cycle. Not copying at all (G) saved little clock power and made the branches deeper.
+- Leaves. The sink clusters are driven by ``clkbuf_4`` (X1 against W and X2), which took 0.28 mW off the clock for about 570 more cells. ``clkbuf_2`` drives too few sinks within the slew (B). The clock-pin slew bar of 150 ps at typical holds: the worst clock-pin slew at typical is 103.6 ps in run 014.
+- Insertion stays within 3.5 ns at the latest register at ss, with the macros' clock pins within 0.5 ns of the flops' mean and the port registers within 0.3 ns of it: in run 014 the latest register is at 3.380 ns, the mean 3.121 ns, the macros' clock pins within 0.5 ns of it (own check) and the port registers within 0.067 ns.
+
+The tree of run 014, traced from ``clk`` through buffers and gates (levels from the root):
+
+====== ============================================================================================
+Level  Cells
+====== ============================================================================================
+0 to 2 the ``clkbuf_16`` root and trunk (7 ``clkbuf_16``, 3 ``clkbuf_8``, 1 ``clkbuf_4``)
+3 to 5 trunk branches (``clkbuf_16`` and ``clkbuf_8`` by load, 24 ``clkbuf_4``) and the first gates
+6 to 9 the gates (103 in all, ``sdlclkp_1``, ``_2``, ``_4``) and behind them 792 ``clkbuf_4`` leaves and 60 larger buffers
+====== ============================================================================================
+
+Of the 5,800 clock sinks of ``clk`` (5,792 flip-flops and 8 macro clock pins), 5,282 are behind a gate and 518 are free. The clock network has 92 ``clkbuf_16``, 31 ``clkbuf_8``, 969 ``clkbuf_4`` and 103 gates (own clock-cell check, ``ring_clk`` included), against 205 ``clkbuf_16``, 328 ``clkbuf_8`` and 100 gates in release 1.1.
 
 Verification
 ============
