@@ -4,6 +4,11 @@ HSP integration notes
 
 The chip holds four copies of ``hsp``, one per receive line. Each copy is a hard block with RF entering on its west edge, the I/Q stream and estimates leaving on its east edge, and its clocks, resets, register ring and scan pins on its south edge. These notes give what the chip team needs to place the copies, feed them and time them. The ports, the ring's frames and the registers are specified in *HSP interface and behaviour*, and the floorplan is derived in *HSP design plan*.
 
+Release 1.2
+===========
+
+Release 1.2 is a new layout on the outline, macro places, pins and power grid of release 1.1, so the chip's floorplan does not change. Its abstract equals release 1.1's in its size, its pins with their shapes and layers, and its obstructions. The sign-off command's ``frozen`` check holds ports, pins, pin order and outline to those of release 1.1, and a comparison of the two LEF files finds them equal but for their antenna lines. The pins' antenna values follow the new routing (for example ``ANTENNAPARTIALMETALAREA`` on met4 of the first pin, 43.81 in 1.1 and 52.55 in 1.2), so the chip must run its antenna check again with the new abstract. The timing models are rebuilt and stay within 6.2 ps of the block's own timing at every corner. The block now draws 35.97 mW at tt over the workload's line pairs, against 61.85 mW for release 1.1 over the same window, and the static drop inside it is 0.176%.
+
 Views
 =====
 
@@ -48,7 +53,7 @@ CORNER is one of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 Timing models
 -------------
 
-The figures in this section are from the views of release 1.1 (run 011), the metal-only ECO of the 1.0 layout. Where a figure of the 1.0 views (run 008) differs, it follows in parentheses. The make targets named here give them again for a new layout, and ``make views-checks`` runs all of them.
+The figures in this section are from the views of release 1.1 (run 011), the metal-only ECO of the 1.0 layout, where not stated otherwise. Where a figure of the 1.0 views (run 008) differs, it follows in parentheses. For the views of release 1.2 (run 014), ``make views-checks`` passed, with the models within 6.2 ps of the block (largest at ss, ``ring_out_data[3]`` clock to output) and the reset recovery arcs again optimistic by 1.39 ns (``ring_rst_n``) and 2.91 ns (``rst_n``) at ss. The make targets named here give them again for a new layout, and ``make views-checks`` runs all of them.
 
 Constraints
 ~~~~~~~~~~~
@@ -329,7 +334,7 @@ Integration check
 
 It passes when every copy pin lies on its track, the router leaves no violation, every copy pin and every port is reached by its net, both supplies have met5 straps across the block, and every budgeted pin of every copy is timed and meets its setup and hold budget at both corners. ``make integration-check-selftest`` passes only when the check fails on an abstract with ``rf_valid`` moved 0.17 um off its track, and on a slow model whose ``rf_valid`` setup grew by 8 ns.
 
-The check passed on the released views of release 1.1 (run 011) and of release 1.0 (run 008, 2575.84 x 1317.92 um), and before them on those of run 007 and of the 2930.2 x 1156.0 um layout of run 005. The figures below are the same for the views of runs 008 and 011.
+The check passed on the released views of release 1.2 (run 014: 432 pins on track, 940 reached, no router violation, worst port-budget setup +3.347 ns at ss and hold +0.185 ns at ff, ring links at least +1.039 ns of hold at ff), of release 1.1 (run 011) and of release 1.0 (run 008, 2575.84 x 1317.92 um), and before them on those of run 007 and of the 2930.2 x 1156.0 um layout of run 005. The figures below are the same for the views of runs 008 and 011.
 
 .. list-table::
    :header-rows: 1

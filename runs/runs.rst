@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a layout that was signed off in full, except run 006, whose trials of the 2:1 floorplan were judged at global routing (its row gives the trial that went on), and run 010, a trial of the ECO stage's repair at a period of 11.9 ns, judged by the stage's own timing. Runs 011 and later are release 1.1, the metal-only ECO of the 1.0 layout. Slacks are sign-off's, the worst over both
+Each row is a layout that was signed off in full, except run 006, whose trials of the 2:1 floorplan were judged at global routing (its row gives the trial that went on), and run 010, a trial of the ECO stage's repair at a period of 11.9 ns, judged by the stage's own timing. Runs 011 and 012 are release 1.1, the metal-only ECO of the 1.0 layout, run 013 measures it over the line pairs and holds the trials of release 1.2, and runs 014 and later are release 1.2. Slacks are sign-off's, the worst over both
 modes and corners (setup at ss, hold at ff). Overflow is the router's final count of tracks over
 the adjusted capacity, and DRC counts the router's markers and the kit deck's markers.
 
@@ -22,6 +22,8 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 010   2026-12-23 d0be6d7*   ECO trial  +0.081    0     +0.133    n/a        0 / n/a   n/a
 011   2026-12-23 18ffde4    sign-off   +0.451    0     +0.120    1          0 / 0     414,555
 012   2026-12-23 0ebe098    release    +0.451    0     +0.120    1          0 / 0     414,555
+013   2026-12-23 7df5f82*   trials     +0.591    0     +0.051    0 to 3     n/a       n/a
+014   2026-12-23 226311f    sign-off   +0.679    0     +0.114    0          0 / 0     415,741
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
 \* The commit checked out, with changes of the run not yet committed. The run's record says what
