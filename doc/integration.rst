@@ -387,8 +387,8 @@ The RTL is shared between the kits, and only the wrappers in ``rtl/sky130/`` and
      - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``, one per wrapper (4), BIST tied off, ``A_DLY`` high
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``, two per wrapper selected by address bit 9 (8), port 1 held deselected
    * - Clock gate (``hsp_clock_gate``)
-     - ``sg13g2_slgcp_1`` (43)
-     - ``sky130_fd_sc_hd__sdlclkp_2`` in the wrapper. The layout copies and sizes the gates to ``sdlclkp_1`` (12), ``sdlclkp_2`` (19) and ``sdlclkp_4`` (69). In both kits the test enable is ``scan_en`` from release 1.1 on
+     - ``sg13g2_slgcp_1`` (43 in release 1.1, 77 in release 1.2, whose wrappers gate the macro and the read register)
+     - ``sky130_fd_sc_hd__sdlclkp_2`` in the wrapper. The layout of run 008 copies and sizes the gates to ``sdlclkp_1`` (12), ``sdlclkp_2`` (19) and ``sdlclkp_4`` (69), and that of release 1.2 (run 014) to ``sdlclkp_1`` (34), ``sdlclkp_2`` (22) and ``sdlclkp_4`` (47). In both kits the test enable is ``scan_en`` from release 1.1 on
    * - Synchronizer flops (``hsp_sync``, 4 instances, 8 flops)
      - ``sg13g2_dfrbpq_1``
      - ``sky130_fd_sc_hd__sdfrtp_1``, the scan flop swapped in after the floorplan
