@@ -24,6 +24,7 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 012   2026-12-23 0ebe098    release    +0.451    0     +0.120    1          0 / 0     414,555
 013   2026-12-23 7df5f82*   trials     +0.591    0     +0.051    0 to 3     n/a       n/a
 014   2026-12-23 226311f    sign-off   +0.679    0     +0.114    0          0 / 0     415,741
+015   2026-12-23 dd7500a    release    +0.679    0     +0.114    0          0 / 0     415,741
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
 \* The commit checked out, with changes of the run not yet committed. The run's record says what
