@@ -20,7 +20,7 @@ What changed, and why (findings F12 to F22 in `doc/design_review.rst`, measures 
 - Global routing ends with no overflow: the port-1 pins of each macro share one tie cell (F22), a 30 um square beyond each turned macro's halo takes repair buffers only, met3 and met4 keep a 0.1 reserve, and the placer aims at 90% of the routing capacity.
 - The pins are read from release 1.1's layout (`release/1.1/hsp_pins.def`, written by `make release-1.1-pins`), and the sign-off command's `frozen` check holds ports, pins, pin order and outline to it. `views/hsp.lef` equals release 1.1's LEF but for its antenna lines, so the chip must run its antenna check again (see the integration notes).
 
-The figures below are from run 014 (`make signoff` on commit 226311f, whose views were renewed from this build in the next commit), and `signoff/excerpts/run-014.txt` holds the report's verdict lines, main figures and own checks. Release 1.2 is the commit that names it in this file; its layout inputs are those of commit dd7500a. Its release run (run 015) rebuilt it with `make signoff` from a clean checkout and an empty build folder: the final DEF is byte-identical to run 014's, every own check and self-test passed, `signoff run --record` on that build gave SIGNOFF PASS (31 passed) with every figure equal to run 014's, and `signoff run --release` gave SIGNOFF PASS with nothing open (32 passed). `runs/015-release-1.2.rst` and `signoff/excerpts/run-015.txt` hold the excerpts. The command refuses `--release` and `--record` in one run, so they ran one after the other on the same build.
+The figures below are from run 014 (`make signoff` on commit 226311f, whose views were renewed from this build in the next commit), and `signoff/excerpts/run-014.txt` holds the report's verdict lines, main figures and own checks. Release 1.2 is commit 26145e0, whose layout inputs are those of commit dd7500a (later commits change documents only). Its release run (run 015) rebuilt it with `make signoff` from a clean checkout and an empty build folder: the final DEF is byte-identical to run 014's, every own check and self-test passed, `signoff run --record` on that build gave SIGNOFF PASS (31 passed) with every figure equal to run 014's, and `signoff run --release` gave SIGNOFF PASS with nothing open (32 passed). `runs/015-release-1.2.rst` and `signoff/excerpts/run-015.txt` hold the excerpts. The command refuses `--release` and `--record` in one run, so they ran one after the other on the same build.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -76,7 +76,7 @@ The figures below are from run 014 (`make signoff` on commit 226311f, whose view
 |---|---|---|---|
 | 1.0 | eeb9e44 | full flow from the 1.0 RTL | check out the commit with an empty build folder, then `make signoff`, `make handoff` and `make integration-check` |
 | 1.1 | 0ebe098 | the 1.0 layout with the metal-only ECO | check out the commit with an empty build folder, then `make signoff` (which rebuilds the 1.0 layout from that commit's `release/1.0/hsp.v.gz` with `make start` and runs the ECO with `make eco-final`), `make views-checks` and `make integration-check` |
-| 1.2 | the commit naming release 1.2 here (layout inputs of dd7500a) | full flow from the 1.2 RTL, on 1.1's pins and outline | check out the commit with an empty build folder, then `make signoff`, `make views-checks` and `make integration-check` |
+| 1.2 | 26145e0 | full flow from the 1.2 RTL, on 1.1's pins and outline | check out the commit with an empty build folder, then `make signoff`, `make views-checks` and `make integration-check` |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
