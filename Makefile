@@ -1,6 +1,18 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# GRADE
+# The core clock's period in ns that synthesis and the layout are built for (the SDCs' section GRADE).
+# A stage is rebuilt when the period changes, through a file that holds it.
+HSP_CLK_PERIOD ?= 12.5
+export HSP_CLK_PERIOD
+define clk_period_file
+	@mkdir -p $(@D)
+	@echo $(HSP_CLK_PERIOD) | cmp -s - $@ || echo $(HSP_CLK_PERIOD) > $@
+endef
+.PHONY: clk-period-changed
+clk-period-changed:
+
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/handoff.mk

@@ -1,5 +1,21 @@
 source /opt/signoff/sdc.tcl
 
+# GRADE
+# Shift mode clocks clk at 40 ns, but crossings and resets keep the bound of one functional core
+# period, which is the speed grade's: 12.5 ns for the 80 MHz block and 10.0 ns for the 100 MHz grade.
+# Each sign-off configuration gives it as a mode variable, and the build as a make variable. There is
+# no default, so that no run can take the wrong grade silently.
+if {[info exists ::HSP_CLK_PERIOD]} {
+    set hsp_period $::HSP_CLK_PERIOD
+} elseif {[info exists ::env(HSP_CLK_PERIOD)]} {
+    set hsp_period $::env(HSP_CLK_PERIOD)
+} else {
+    error "HSP_CLK_PERIOD is not set: give the core clock's period in ns (12.5 or 10.0)"
+}
+if {![string is double -strict $hsp_period] || $hsp_period <= 0} {
+    error "HSP_CLK_PERIOD is not a period in ns: $hsp_period"
+}
+
 # CLOCKS
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -86,9 +102,9 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
 # ring_clk and clk are asynchronous, and every crossing goes through a synchronizer or a held handshake word, so crossing paths are bounded to one core period
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $hsp_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # As above, from clk into the ring domain
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $hsp_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Crossings have no hold relation between the two clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # As above, from clk into the ring domain
@@ -98,6 +114,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n reach every flop directly while the synchronizers are bypassed. The tester holds them inactive during shift, so their paths are only bounded to one core period
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $hsp_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The resets do not change during shift, so the raw ports have no removal check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -38,10 +38,13 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	cp $(NETLIST) $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/hsp_layout.sdc constraints/hsp_func.sdc
+$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/hsp_layout.sdc constraints/hsp_func.sdc $(FLOW_RESULTS)/.clk_period
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	cp constraints/hsp_layout.sdc $@
+
+$(FLOW_RESULTS)/.clk_period: clk-period-changed
+	$(clk_period_file)
 
 FLOW_INPUTS = $(FLOW_PLATFORM)/config.mk $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 

@@ -7,13 +7,16 @@ synth = "build/synth/hsp.v"
 def = "build/flow/results/sky130hd/hsp/base/6_final.def"
 gds = "build/flow/results/sky130hd/hsp/base/6_final.gds"
 
+# Both modes take the core clock's period of the grade (the SDCs' section GRADE).
 [[mode]]
 name = "func"
 sdc = ["constraints/hsp_func.sdc"]
+vars = { HSP_CLK_PERIOD = "12.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hsp_shift.sdc"]
+vars = { HSP_CLK_PERIOD = "12.5" }
 
 # PINS AND OUTLINE
 # Release 1.2 is a new layout on the outline, macro places, pins and grid of release 1.1, so that the
