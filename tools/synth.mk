@@ -57,9 +57,12 @@ $(SYNTH_DIR)/hsp.v: export SYNTH_LIBS = $(SKY130_LIBS)
 $(SYNTH_DIR)/hsp.v: export SYNTH_LEFS = $(SKY130_LEFS)
 $(SYNTH_DIR)/hsp.v: export SYNTH_DONT_USE = $(SKY130_DONT_USE)
 $(SYNTH_DIR)/hsp.v: export SYNTH_CLOCK_GATES = sky130_fd_sc_hd__sdlclkp_*
-$(SYNTH_DIR)/hsp.v: $(DESIGN_JSON) $(HSP_FILES) $(HSP_SDC) tools/synth.tcl
+$(SYNTH_DIR)/hsp.v: $(DESIGN_JSON) $(HSP_FILES) $(HSP_SDC) tools/synth.tcl $(SYNTH_DIR)/clk_period
 	$(call run_synthesis,$(SYNTH_DIR))
 	$(call count_cells,$(SYNTH_DIR),sky130_fd_sc_hd__,build/synth/cells.txt)
+
+$(SYNTH_DIR)/clk_period: clk-period-changed
+	$(clk_period_file)
 
 $(SYNTH_DIR)/stages: $(SYNTH_DIR)/hsp.v ;
 
@@ -73,6 +76,9 @@ IHP_DIR := build/ihp$(TRIAL_DIR)
 synth-ihp: $(IHP_DIR)/hsp.v
 	@cat build/ihp/cells.txt
 
+$(IHP_DIR)/clk_period: clk-period-changed
+	$(clk_period_file)
+
 $(IHP_DIR)/stages: $(IHP_DIR)/hsp.v ;
 
 $(IHP_DIR)/hsp.v: export SYNTH_FILES = $(HSP_IHP_FILES)
@@ -80,7 +86,7 @@ $(IHP_DIR)/hsp.v: export SYNTH_LIBS = $(IHP_LIBS)
 $(IHP_DIR)/hsp.v: export SYNTH_LEFS = $(IHP_LEFS)
 $(IHP_DIR)/hsp.v: export SYNTH_DONT_USE = $(IHP_DONT_USE)
 $(IHP_DIR)/hsp.v: export SYNTH_CLOCK_GATES = sg13g2_slgcp_*
-$(IHP_DIR)/hsp.v: $(DESIGN_JSON) $(HSP_IHP_FILES) $(HSP_SDC) tools/synth.tcl
+$(IHP_DIR)/hsp.v: $(DESIGN_JSON) $(HSP_IHP_FILES) $(HSP_SDC) tools/synth.tcl $(IHP_DIR)/clk_period
 	$(call run_synthesis,$(IHP_DIR))
 	$(call count_cells,$(IHP_DIR),sg13g2_,build/ihp/cells.txt)
 
