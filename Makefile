@@ -20,6 +20,9 @@ include flow/integration.mk
 include flow/release.mk
 
 SIGNOFF_CONFIG := signoff/hsp.toml
+# The 100 MHz grade is judged on the same layout, with the core clock at 10.0 ns.
+GRADE_CONFIG := signoff/hsp_100.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(GRADE_CONFIG)
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -31,14 +34,15 @@ PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 all: synth place
 
 # CONTINUOUS INTEGRATION
-# Function first, then the layout through global placement, its equivalence and early sign-off,
-# the floorplan targets, the IHP reference, the integration check of the released views, and the
+# Function first (the bench at both grades' periods), then the layout through global placement, its
+# equivalence and early sign-off at both grades, the floorplan targets, the IHP reference, the integration check of the released views, and the
 # routed layout's pins and outline against those of release 1.1.
 ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-frozen
 	@echo "ci: 8 passed, 0 failed"
 
 ci-function: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function-100 --only lock,design,bench
 	$(MAKE) --no-print-directory xcheck xcheck-selftest bench-selftest
 
 ci-layout: synth
@@ -51,6 +55,7 @@ ci-equiv: ci-layout
 
 ci-early: ci-layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-early --early $(PLACED_DEF)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-early-100 --early $(PLACED_DEF)
 
 ci-floorplan: ci-layout
 	$(MAKE) --no-print-directory check-floorplan

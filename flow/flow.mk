@@ -169,12 +169,13 @@ check-clock:
 check-outline:
 	cd $(FLOW_WORK) && $(FINAL_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl
 
-# The drop analysis sources in the sign-off configuration are the final layout's met5 strap ends.
+# The drop analysis sources in both grades' sign-off configurations are the final layout's met5 strap ends.
 power-sources:
-	python3 flow/power_sources.py $(FLOW_RESULTS)/6_final.def $(SIGNOFF_CONFIG)
+	for config in $(SIGNOFF_CONFIGS); do python3 flow/power_sources.py $(FLOW_RESULTS)/6_final.def $$config || exit 1; done
 
 check-power-sources:
-	python3 flow/power_sources.py $(FLOW_RESULTS)/6_final.def $(SIGNOFF_CONFIG) --check
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+		python3 flow/power_sources.py $(FLOW_RESULTS)/6_final.def $$config --check || status=1; done; exit $$status
 
 check-power-sources-selftest:
 	mkdir -p $(FLOW_LOGS)
@@ -239,8 +240,8 @@ own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outli
 
 # SIGN-OFF
 # The layout and the hand-off views are rebuilt from the committed files, then judged by the sign-off
-# command and our own checks. A failing sign-off still
-# runs the own checks before make stops.
+# command in both grades' configurations, one after the other, and by our own checks. A failing
+# sign-off still runs the own checks before make stops.
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLATFORM)
 
@@ -249,6 +250,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
+	verdict=0; for config in $(SIGNOFF_CONFIGS); do \
+		signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || verdict=1; done; \
 	$(MAKE) --no-print-directory own-checks own-checks-selftest; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
