@@ -120,6 +120,7 @@ module hsp_band_fir #(
   // Each multiplier and adder stage takes a sample's real part and then its imaginary part, in the
   // two cycles after the stage ahead of it took them, and holds otherwise.
   logic                          preadd_clk;
+  logic                          operand_clk;
   logic                          multiply_clk;
   logic                          product_clk;
   logic                          partial_clk;
@@ -133,6 +134,14 @@ module hsp_band_fir #(
     .en      (stage_valid[0]),
     .test_en (scan_en),
     .gclk    (preadd_clk)
+  );
+
+  // The slices' operand registers take the sum of the taps and then their held difference.
+  hsp_clock_gate u_operand_gate (
+    .clk     (clk),
+    .en      (stage_valid[0] || stage_valid[1]),
+    .test_en (scan_en),
+    .gclk    (operand_clk)
   );
 
   hsp_clock_gate u_multiply_gate (
@@ -222,13 +231,14 @@ module hsp_band_fir #(
 
     hsp_fir_slice u_slice (
       .preadd_clk   (preadd_clk),
+      .operand_clk  (operand_clk),
       .multiply_clk (multiply_clk),
       .product_clk  (product_clk),
+      .load_sum     (stage_valid[0]),
       .tap_new      (taps[k]),
       .tap_old      (taps[TAPS-1-k]),
       .weight_re    (active_re),
       .weight_im    (active_im),
-      .sel_re       (stage_valid[1]),
       .product      (products[k*PRODUCT_WIDTH +: PRODUCT_WIDTH])
     );
   end
