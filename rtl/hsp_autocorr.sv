@@ -54,21 +54,30 @@ module hsp_autocorr (
   end
 
   // PREVIOUS WORD
-  logic signed [15:0] prev_i;
-  logic signed [15:0] prev_q;
+  // The right operands are read straight from two registers, which hold the previous word's I and Q
+  // in the cycle of I (res_valid) and swap them for the cycle of Q (lead). They load the word in its
+  // lead cycle. A band's words are at least four cycles apart, so res_valid and lead are never high
+  // together, and the registered lead alone tells the two cycles apart.
+  logic signed [15:0] right_a_held;
+  logic signed [15:0] right_b_held;
 
   logic prev_clk;
 
   hsp_clock_gate u_prev_gate (
     .clk     (clk),
-    .en      (lead),
+    .en      (res_valid || lead),
     .test_en (scan_en),
     .gclk    (prev_clk)
   );
 
   always_ff @(posedge prev_clk) begin
-    prev_i <= word_i;
-    prev_q <= res_data;
+    if (lead) begin
+      right_a_held <= word_i;
+      right_b_held <= res_data;
+    end else begin
+      right_a_held <= right_b_held;
+      right_b_held <= right_a_held;
+    end
   end
 
   // OPERANDS
@@ -77,9 +86,9 @@ module hsp_autocorr (
   logic signed [15:0] right_b;
 
   // The first word of a band in a line has no predecessor, so its products are zero.
-  assign blank = res_valid ? res_first : lead_first;
-  assign right_a = blank ? '0 : (res_valid ? prev_i : prev_q);
-  assign right_b = blank ? '0 : (res_valid ? prev_q : prev_i);
+  assign blank = lead ? lead_first : res_first;
+  assign right_a = blank ? '0 : right_a_held;
+  assign right_b = blank ? '0 : right_b_held;
 
   // MULTIPLY STAGE 1
   logic signed [15:0] left;
@@ -98,7 +107,8 @@ module hsp_autocorr (
   assign b_low_next = left * $signed({1'b0, right_b[7:0]});
   assign b_high_next = left * $signed(right_b[15:8]);
 
-  // Stage 1 takes the products of I and then of Q, and holds between words.
+  // Stage 1 takes the products of I and then of Q, and holds between words. Its selects are the
+  // registered lead, as above.
   logic multiply_clk;
 
   hsp_clock_gate u_multiply_gate (
@@ -112,8 +122,8 @@ module hsp_autocorr (
   always_ff @(posedge multiply_clk) begin
     a_low <= a_low_next;
     a_high <= a_high_next;
-    b_low <= res_valid ? ~b_low_next : b_low_next;
-    b_high <= res_valid ? ~b_high_next : b_high_next;
+    b_low <= lead ? b_low_next : ~b_low_next;
+    b_high <= lead ? b_high_next : ~b_high_next;
   end
 
   // MULTIPLY STAGE 2 AND ACCUMULATE
