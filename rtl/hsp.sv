@@ -310,6 +310,11 @@ module hsp #(
     .flib_rdata       (flib_rdata)
   );
 
+  // SHARED CORDIC OUTPUTS (the CORDIC stands after both bands)
+  logic        cordic_done;
+  logic        cordic_tag;
+  logic [11:0] cordic_angle;
+
   // HARMONIC BAND
   logic        h_coef_we;
   logic        h_coef_last;
@@ -333,6 +338,11 @@ module hsp #(
   logic        h_burst_req;
   logic        h_burst_cancel;
   logic [5:0]  h_burst_set;
+  logic        h_rotate_start;
+  logic [17:0] h_rotate_x;
+  logic [17:0] h_rotate_y;
+  logic        h_rotate_turn;
+  logic        h_angle_valid;
   logic        hlib_ram_en;
   logic        hlib_ram_we;
   logic [9:0]  hlib_ram_addr;
@@ -410,7 +420,13 @@ module hsp #(
     .est_data      (h_est_data),
     .burst_req     (h_burst_req),
     .burst_cancel  (h_burst_cancel),
-    .burst_set     (h_burst_set)
+    .burst_set     (h_burst_set),
+    .rotate_start  (h_rotate_start),
+    .rotate_x      (h_rotate_x),
+    .rotate_y      (h_rotate_y),
+    .rotate_turn   (h_rotate_turn),
+    .angle_valid   (h_angle_valid),
+    .angle         (cordic_angle)
   );
 
   hsp_coef_library #(
@@ -472,6 +488,11 @@ module hsp #(
   logic        f_burst_req;
   logic        f_burst_cancel;
   logic [5:0]  f_burst_set;
+  logic        f_rotate_start;
+  logic [17:0] f_rotate_x;
+  logic [17:0] f_rotate_y;
+  logic        f_rotate_turn;
+  logic        f_angle_valid;
   logic        flib_ram_en;
   logic        flib_ram_we;
   logic [9:0]  flib_ram_addr;
@@ -549,7 +570,13 @@ module hsp #(
     .est_data      (f_est_data),
     .burst_req     (f_burst_req),
     .burst_cancel  (f_burst_cancel),
-    .burst_set     (f_burst_set)
+    .burst_set     (f_burst_set),
+    .rotate_start  (f_rotate_start),
+    .rotate_x      (f_rotate_x),
+    .rotate_y      (f_rotate_y),
+    .rotate_turn   (f_rotate_turn),
+    .angle_valid   (f_angle_valid),
+    .angle         (cordic_angle)
   );
 
   hsp_coef_library #(
@@ -587,6 +614,28 @@ module hsp #(
     .wdata   (flib_ram_wdata),
     .rdata   (flib_ram_rdata)
   );
+
+  // SHARED CORDIC
+  // Both bands' zone ends come from samples of the one combined stream, which carries at most one
+  // sample a cycle, through equal pipelines, so the two retunes never start a rotation in the same
+  // cycle. One pipelined CORDIC serves both, and a tag that travels with each rotation routes its
+  // angle back to the band that started it.
+  hsp_cordic u_cordic (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .start     (h_rotate_start || f_rotate_start),
+    .x_in      (h_rotate_start ? h_rotate_x : f_rotate_x),
+    .y_in      (h_rotate_start ? h_rotate_y : f_rotate_y),
+    .half_turn (h_rotate_start ? h_rotate_turn : f_rotate_turn),
+    .tag_in    (h_rotate_start),
+    .done      (cordic_done),
+    .tag_out   (cordic_tag),
+    .angle     (cordic_angle)
+  );
+
+  assign h_angle_valid = cordic_done && cordic_tag;
+  assign f_angle_valid = cordic_done && !cordic_tag;
 
   // OUTPUT
   hsp_output u_output (

@@ -1,4 +1,5 @@
-// Vectoring CORDIC giving the angle of a zone's normalized autocorrelation.
+// Vectoring CORDIC giving the angle of a zone's normalized autocorrelation. It is pipelined, and a tag
+// bit travels with each rotation, so that one CORDIC serves both bands.
 module hsp_cordic (
   input  logic               clk,
   input  logic               rst_n,
@@ -7,7 +8,9 @@ module hsp_cordic (
   input  logic signed [17:0] x_in,
   input  logic signed [17:0] y_in,
   input  logic               half_turn,
+  input  logic               tag_in,
   output logic               done,
+  output logic               tag_out,
   output logic [11:0]        angle
 );
 
@@ -30,18 +33,22 @@ module hsp_cordic (
     endcase
   endfunction
 
-  // STAGE VALID
+  // STAGE VALID AND TAG
   logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      stage_tag <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], start};
+      stage_tag <= {stage_tag[STAGES-2:0], tag_in};
     end
   end
 
   assign done = stage_valid[STAGES-1];
+  assign tag_out = stage_tag[STAGES-1];
 
   // ROTATIONS
   logic               rotate_clk;

@@ -22,7 +22,14 @@ module hsp_retune (
   output logic [11:0] est_data,
   output logic        burst_req,
   output logic [5:0]  burst_set,
-  output logic        burst_cancel
+  output logic        burst_cancel,
+  // The CORDIC is shared by both bands' retunes and stands at the top level.
+  output logic               rotate_start,
+  output logic signed [17:0] rotate_x,
+  output logic signed [17:0] rotate_y,
+  output logic               rotate_turn,
+  input  logic               angle_valid,
+  input  logic [11:0]        angle
 );
 
   // PAIR START AGE
@@ -106,10 +113,6 @@ module hsp_retune (
   logic signed [15:0] norm_x;
   logic signed [15:0] norm_y;
   logic               turn;
-  logic               start_rotate;
-  logic signed [17:0] rotate_x;
-  logic signed [17:0] rotate_y;
-  logic               rotate_turn;
 
   // The accumulators keep R1 until edge c+16 at the earliest, so the shift reads them one cycle after the count.
   assign wide_re = {r1_re, 14'd0};
@@ -120,9 +123,9 @@ module hsp_retune (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_rotate <= 1'b0;
+      rotate_start <= 1'b0;
     end else begin
-      start_rotate <= lead_valid;
+      rotate_start <= lead_valid;
     end
   end
 
@@ -143,20 +146,7 @@ module hsp_retune (
   end
 
   // ANGLE
-  logic        angle_valid;
-  logic [11:0] angle;
-
-  hsp_cordic u_cordic (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .start     (start_rotate),
-    .x_in      (rotate_x),
-    .y_in      (rotate_y),
-    .half_turn (rotate_turn),
-    .done      (angle_valid),
-    .angle     (angle)
-  );
+  // The shared CORDIC returns this band's angle six cycles after rotate_start, with angle_valid.
 
   // ESTIMATE AND SMOOTHING
   logic [11:0]        raw_est;
