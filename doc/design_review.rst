@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016). The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,49 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - moderate
      - The port-1 pins of one macro and one level share a single tie cell (``flow/macro_ties.tcl``), so two nets, not eleven, enter each gap
      - global route of each trial (run 013) and of run 014
+   * - F23
+     - The locked bench fixes every cycle: it fails unless the output latency is exactly 15, places each zone end at ``c + 13`` and reads the retune flag only 14 to 28 cycles after it, so a grade that adds a pipeline stage anywhere on these paths fails the workload and latency runs
+     - serious
+     - The grade keeps every edge of the interface specification, and long paths are fixed within their stages: logic moved between existing registers, arithmetic restructured, logic duplicated or shared (F29 to F31). No register stage is added on a data path
+     - bench runs ``workload`` and ``latency`` at both periods (``FIGURE latency_cycles 15``, ``FIGURE retune_cycles 21``); sign-off ``bench`` in both configurations
+   * - F24
+     - The area has about 0.2 points of room: 46.8% at placement against the 47% bound is some 1,700 um2, while one register stage across the filter slices is about 14,000 um2 and synthesis at 10.0 ns maps larger cells (run 016: +18,592 um2 synthesized, 49.0% at placement)
+     - serious
+     - Synthesized area and placed utilization at 10.0 ns were measured first; each fix carries an area figure; fixes that add no registers came first, and the one that removes a unit (F31) pays for the others. The spare groups may fall to 20; they stay at 45, since the placement is at 45.6%
+     - floorplan check (utilization at placement, 43 to 47%); run 016
+   * - F25
+     - CI builds the routed layout (``ci-frozen``) and the ECO stage stops on a setup miss, so moving the flow to 10.0 ns in the first commit would fail every landing until the grade closed
+     - moderate
+     - The flow's period is a make variable (``HSP_CLK_PERIOD``), and trials at 10.0 ns ran outside CI until placed timing at ss, with the clock tree, scan and uncertainty in, was within 5% of the period (-0.284 ns before repair, run 016); only then did the build move to 10.0 ns
+     - CI (``ci-frozen`` with the ECO stage); run 016
+   * - F26
+     - The locked bench's ring-reset sweep steps by 14/45 of a ring period (12.44 ns), one core cycle at 12.5 ns; at 10.0 ns its 45 points reach 45 of the 55 to 56 core cycles of a transfer, so about ten cycles see no ring reset
+     - moderate
+     - The 80 MHz run keeps covering every cycle of a transfer; the grade's run lists the gap as a known weakness, with the count of cycles that it reaches (README, section Open)
+     - bench run ``resets`` at 12.5 ns (every cycle) and at 10.0 ns (45 of about 56)
+   * - F27
+     - The bench already has the twelve runs that the sign-off command allows, so adding 12.5 ns runs to the design file would fail the ``design`` check
+     - moderate
+     - The grade has its own configuration (``signoff/hsp_100.toml``) and design file (``design_100.json``), each running the twelve runs at its own period
+     - sign-off ``design`` and ``bench`` in both configurations; CI runs ``lock``, ``design`` and ``bench`` of the grade
+   * - F28
+     - A single configuration moved to 10.0 ns would leave the block without an 80 MHz sign-off for as long as the grade is open
+     - serious
+     - The 80 MHz configuration (``signoff/hsp.toml``) stays as it was, with the period given as a mode variable, and the grade is a second configuration on the same layout; ``make signoff`` runs both
+     - ``make signoff``; ``signoff run --release`` for both configurations
+   * - F29
+     - Each filter slice selected its multiplier's operand (pre-added sum or difference) and weight (real or imaginary) in front of the multipliers, by ``stage_valid[1]``, which drives 272 select pins a band through a buffer tree: release 1.2 timed at 10.0 ns missed by -1.799 ns on ``u_f_fir.stage_valid[1]`` to ``g_slice[7].u_slice.part_low[26]`` (31 cells deep), with 524 of its 1,357 failing endpoints in the slices' ``part_low``, ``part_high`` and pre-add registers, and synthesis at 10.0 ns saw the multipliers' inputs settle at 2.204 ns (run 016)
+     - serious
+     - The operand register takes the sum of the taps in the cycle of the taps and the held difference in the next cycle, so the multipliers read it straight (18 registers replace ``sum_taps``, none added); each slice's weight select is its own register, loaded with the operand (one register a slice, 16 in all). Measured: the multipliers' inputs settle at 1.619 ns in synthesis at 10.0 ns, and the slices' area there falls from 161,195 to 159,513 um2 (run 016)
+     - every bench run at both periods (words compared with the model in every cycle); sign-off ``equiv``, ``rtl`` and ``slack`` in both configurations
+   * - F30
+     - The autocorrelator chose its right operands (previous I or Q, or zero for a line's first word) and the sign of the I*Q' product by ``res_valid``, which is the filter's ``stage_valid[6]`` and ``stage_zero[6]`` combined and drives 81 select pins: release 1.2 timed at 10.0 ns missed by -1.770 ns on ``u_f_fir.stage_valid[6]`` to ``u_f_acorr.b_high[23]`` (27 cells deep), 154 failing endpoints in the two autocorrelators (run 016)
+     - moderate
+     - The two previous-word registers hold I and Q for the cycle of I and swap them for the cycle of Q, and every select is the registered ``lead``, since a band's words are four cycles apart and ``res_valid`` and ``lead`` are never high together. No register is added. Measured: the autocorrelators' worst path after the clock tree starts at ``res_data`` or ``lead``, with +0.492 ns at ss (run 016)
+     - bench runs ``zones``, ``pairs`` and the workload at both periods (estimates compared with the model); sign-off ``equiv``, ``rtl`` and ``slack``
+   * - F31
+     - Synthesis at 10.0 ns maps the arithmetic of the near-critical paths into larger cells: +18,592 um2 (2,624,348 to 2,642,939 um2 with the macros), 49.0% at placement against the 47% bound, and F29 and F30 take back only 3,779 um2 of it (run 016). Each band's retune had its own six-stage CORDIC, 22,433 um2 each at 10.0 ns with 312 registers, used for six cycles once a zone
+     - serious
+     - One pipelined CORDIC serves both bands, with a tag that travels with each rotation and routes its angle back. The two bands' zone ends come from different samples of the one combined stream, which carries at most one sample a cycle, through equal pipelines, so the two retunes never start a rotation in the same cycle (in the twelve bench runs the starts were at least 2 cycles apart). Measured: synthesized area at 10.0 ns 2,619,776 um2 (below release 1.2's at 12.5 ns), 5,708 registers (-262), 45.6% at placement with the 45 spare groups (run 016). The retune time and every edge of the interface are unchanged
+     - every bench run at both periods (each band's estimates and sets compared with the model, retune time 21 cycles); sign-off ``equiv``, ``rtl`` and ``gatesim``; floorplan check (utilization)
+
