@@ -30,7 +30,8 @@ line buffer         ``hsp_line_buffer``, ``u_lbuf_ram0``, ``u_lbuf_ram1``       
 combiner            ``hsp_combine``                                           sum and difference
 band filter (x2)    ``hsp_band_fir``, ``hsp_fir_slice``, ``hsp_adder_tree``   delay line, slices, tree, rounding, active and shadow sets
 autocorrelator (x2) ``hsp_autocorr``                                          two lag multipliers, zone accumulators
-retune (x2)         ``hsp_retune``, ``hsp_cordic``                            normalize, angle, estimate, smoothing, set index
+retune (x2)         ``hsp_retune``                                            normalize, estimate, smoothing, set index
+CORDIC              ``hsp_cordic``                                            angle, one pipeline shared by both bands (1.3)
 library (x2)        ``hsp_coef_library``, ``u_hlib_ram``, ``u_flib_ram``         arbiter between retune bursts and ring accesses
 output              ``hsp_output``                                            tagged I/Q stream and estimates
 ring                ``hsp_ring``, ``hsp_regs``, ``hsp_cdc_handshake``         frame decode and forwarding, register file, crossing
@@ -363,7 +364,7 @@ Trial Setting                                                      Buffers Laten
 ===== ============================================================ ======= ========== ========= =========
 A     1.1's tree, gates copied at 32 registers                     706     2.80-2.99  6.52      38.94
 B     A with clkbuf_2 to 16, clusters of 24 within 80 um           1,236   2.82-2.95  6.33      39.39
-C     clkbuf_4 to 16, clusters of 32 within 100 um, leaves clkbuf_8 950     3.36-3.57  rejected  -
+C     clkbuf_4 to 16, clusters of 32 in 100 um, clkbuf_8 leaves    950     3.36-3.57  rejected  -
 D     clkbuf_8 trunk, clusters of 32 within 100 um                 1,161   3.80-4.03  rejected  -
 L     A with gates copied at 64                                    660     2.80-2.96  5.78      38.88
 F     A with gates copied at 128                                   634     2.93-3.09  5.43      37.83
@@ -403,3 +404,55 @@ Verification
 - One run is the sustained workload: full 4096-sample line pairs at one sample every two cycles, with adaptive retune on. It prints ``FIGURE cycles_per_sample``, ``FIGURE latency_cycles`` and ``FIGURE retune_cycles``, and gives the activity for power.
 - The other runs cover the zone sizes that bound the loop, each reset alone in mid-traffic and at its minimum length, both resets together from a random start state, ring access in every cycle of a crossing, pairing errors and short lines, library rewrites, and the start of a pair. The registers run also runs a whole workload in capture (test mode with ``scan_en`` at 0) and compares every word, estimate and register with the model, as in functional mode.
 - IHP reference: every landing synthesizes the same commit for IHP, proves it equal to the RTL outside the macros, and runs the sustained workload on that netlist.
+
+100 MHz grade
+=============
+
+Release 1.3 signs the layout off a second time with the core clock at 10.0 ns (100 MHz), so that a chip that samples at 50 MS/s can carry it, while it stays signed off at 12.5 ns and a drop-in for the 80 MHz chip: the same outline, pins, pin order, function, ring, register map and cycle at every port and register field (every edge of the interface specification stays). The grade has its own configuration (``signoff/hsp_100.toml``) with its own limits and design file; both configurations judge one layout, which is built at 10.0 ns. The ring clock and the scan shift clock stay at 25 MHz, and the port budgets stay in ns (5.0 ns at the inputs and 6.25 ns at the outputs, from the registers' mean clock arrival).
+
+Area budget
+-----------
+
+The budget was set before any fix: at 12.5 ns, utilization at placement was 46.8% against the bound of 47%, which leaves about 1,700 um2, or some 65 scan flops. One register stage across the filter slices is about 14,000 um2, so no fix may add a stage, and the spare groups (45, 4,054 um2) may fall to 20 if the fixes need the room.
+
+Measurement (run 016)
+---------------------
+
+Release 1.2's routed layout timed at 10.0 ns misses by -1.822 ns at ss, with 1,357 failing endpoints and -1,234 ns in all; every unit with arithmetic fails, and in every worst path the cells take 99 to 100% of the delay (the layout was repaired only for 12.5 ns). Its RTL synthesized at 10.0 ns is met by the synthesis estimate, and placed with the 10.0 ns constraints on the 1.2 floorplan it closes after the clock tree's repair (+0.32 ns), but its cells take 18,592 um2 more (2,642,939 against 2,624,348 um2 with the macros), which puts utilization at placement at 49.0%. The binding limit of the grade is thus the area, and the fixes are judged by the area that synthesis at 10.0 ns needs once their paths are shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 24 14 20
+
+   * - Unit
+     - Worst path at 10.0 ns (release 1.2 routed) and cause
+     - Fix
+     - Area estimate, before the fix
+     - Measured (run 016)
+   * - filter slices (both bands)
+     - ``stage_valid[1]`` to ``part_low[26]``, -1.799 ns, 31 cells: the operand and weight selects (272 select pins a band) in front of the multipliers
+     - F29: the operand register takes the sum, then the held difference; a select register in each slice
+     - +400 um2 (16 select registers; the operand registers replace the sum registers)
+     - multipliers' inputs settle at 1.619 ns (2.204 before); slices -1,682 um2 at 10.0 ns
+   * - autocorrelators
+     - ``stage_valid[6]`` to ``b_high[23]``, -1.770 ns, 27 cells: ``res_valid`` selects the operands and the sign
+     - F30: the previous-word registers swap for the Q cycle; every select is the registered ``lead``
+     - 0 (no register)
+     - worst path +0.492 ns after the tree; F29 and F30 together -3,779 um2
+   * - CORDIC (both bands)
+     - ``y_reg[3]`` to ``y_reg[4]``, -1.822 ns, 26 cells: two dependent add-subtracts a stage; each band's CORDIC works six cycles a zone
+     - F31: one pipelined CORDIC serves both bands, with a tag for the band
+     - -21,000 um2 (one CORDIC, 312 registers)
+     - 2,619,776 um2 with the macros, 5,708 registers, 45.6% at placement
+   * - other units
+     - pre-adders, products, adder tree, retune, libraries, combine: -1.4 to -1.8 ns, 20 to 30 cells, adders built for 12.5 ns
+     - none: met by synthesis and repair at 10.0 ns
+     - 0
+     - +0.53 to +0.60 ns after the tree
+
+The first two fixes shorten the paths at their cause; they take back only a fifth of the area that synthesis spends at 10.0 ns. The third pays for the grade: the two bands' zone ends come from different samples of the one combined stream, which carries at most one sample a cycle, through equal pipelines, so their rotations never start in the same cycle, and one six-stage CORDIC does the work of two. No port, register field or cycle moves; the retune time stays at 21 cycles. The spare groups stay at 45.
+
+RTL freeze
+----------
+
+With F29 to F31, placed timing at ss with the clock tree, scan flops, clock gates, OCV and uncertainty in was -0.284 ns before the tree's repair (12 endpoints), within 5% of the period, and +0.492 ns after it; at global routing +0.178 ns. The RTL of the grade is frozen there (commit of F31), and the flow's constraints moved to 10.0 ns (``HSP_CLK_PERIOD`` in the Makefile). The routed trial then met 10.0 ns in the sign-off command's timing: setup +0.227 ns, hold +0.070 ns (run 016).
