@@ -7,6 +7,12 @@
 HANDOFF := build/handoff
 HANDOFF_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES := func shift
+# Each speed grade gets its own constraints, named after its sign-off configuration: the 80 MHz block
+# (hsp, 12.5 ns) and the 100 MHz grade (hsp_100, 10.0 ns). The timing views are written from the
+# grade that the layout is built for, and do not depend on the period.
+HANDOFF_GRADES := hsp:12.5 hsp_100:10.0
+HANDOFF_GRADE_NAMES := hsp hsp_100
+HANDOFF_VIEW_GRADE := $(if $(filter 12.5,$(HSP_CLK_PERIOD)),hsp,hsp_100)
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LAYOUT_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM)
@@ -15,7 +21,7 @@ HANDOFF_TIMING_ENV = HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_NETLIST=$(CURDI
 # Views released into views/, and compared between two builds
 VIEW_FILES = hsp.lef $(foreach corner,$(HANDOFF_CORNERS),hsp_$(corner).lib)
 REPEAT_FILES = $(VIEW_FILES) hsp.v hsp.def hsp.gds $(foreach corner,$(HANDOFF_CORNERS),hsp_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),hsp_$(mode)_$(corner).sdc))
+	$(foreach grade,$(HANDOFF_GRADE_NAMES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(mode)_$(corner).sdc)))
 
 handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF)
@@ -24,13 +30,14 @@ handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_OUT=$(CURDIR)/$(HANDOFF) \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/layout_$$corner.log $(CURDIR)/flow/handoff.tcl > /dev/null || exit 1; \
 	done
+	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-		$(HANDOFF_TIMING_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef HSP_MODE=$$mode \
-		HSP_SDC=$(CURDIR)/constraints/hsp_$$mode.sdc HSP_OUT=$(CURDIR)/$(HANDOFF)/hsp_$${mode}_$$corner.sdc \
-		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log $(CURDIR)/flow/handoff_sdc.tcl > /dev/null || exit 1; \
-	done; done
+		$(HANDOFF_TIMING_ENV) HSP_CLK_PERIOD=$$period HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef HSP_MODE=$$mode \
+		HSP_SDC=$(CURDIR)/constraints/hsp_$$mode.sdc HSP_OUT=$(CURDIR)/$(HANDOFF)/$${name}_$${mode}_$$corner.sdc \
+		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/sdc_$${name}_$${mode}_$$corner.log $(CURDIR)/flow/handoff_sdc.tcl > /dev/null || exit 1; \
+	done; done; done
 	for corner in $(HANDOFF_CORNERS); do \
-		grep -v set_driving_cell $(HANDOFF)/hsp_func_$$corner.sdc > $(HANDOFF_WORK)/hsp_view_$$corner.sdc; \
+		grep -v set_driving_cell $(HANDOFF)/$(HANDOFF_VIEW_GRADE)_func_$$corner.sdc > $(HANDOFF_WORK)/hsp_view_$$corner.sdc; \
 		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef \
 		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF)/hsp_$$corner.lib \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/view_$$corner.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
@@ -69,20 +76,25 @@ views-repeat-selftest:
 # CONSTRAINT COMPARISON
 # The hand-off SDCs must time the final netlist as the project SDCs do, mode by mode and corner by corner.
 # views_slacks NAME, MODE, CORNER, SDC: the slack table of one timing session of the netlist
+# NAME may hold a folder (GRADE/NAME), which must exist under the work and log folders.
 views_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=netlist HSP_CORNER=$(3) HSP_MODE=$(2) \
 	HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$(3).spef HSP_SDC=$(4) HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \
 	$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/$(1)_$(2)_$(3).log $(CURDIR)/flow/views_slacks.tcl > /dev/null
 
 views-sdc-check:
-	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-		$(call views_slacks,project,$${mode},$${corner},$(CURDIR)/constraints/hsp_$$mode.sdc) || exit 1; \
-		$(call views_slacks,handoff,$${mode},$${corner},$(CURDIR)/$(HANDOFF)/hsp_$${mode}_$$corner.sdc) || exit 1; \
-	done; done
-	python3 flow/views_compare.py sdc $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; export HSP_CLK_PERIOD=$${grade##*:}; \
+		mkdir -p $(HANDOFF_WORK)/$$name $(HANDOFF_LOGS)/$$name; \
+		for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+			$(call views_slacks,$$name/project,$${mode},$${corner},$(CURDIR)/constraints/hsp_$$mode.sdc) || exit 1; \
+			$(call views_slacks,$$name/handoff,$${mode},$${corner},$(CURDIR)/$(HANDOFF)/$${name}_$${mode}_$$corner.sdc) || exit 1; \
+		done; done; \
+		echo "grade $$name at $$HSP_CLK_PERIOD ns:"; \
+		python3 flow/views_compare.py sdc $(HANDOFF_WORK)/$$name --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) || exit 1; \
+	done
 
 # The comparison must fail on a hand-off SDC with one port delay moved.
 views-sdc-check-selftest:
-	sed -f tests/cases/handoff_sdc_port_moved.sed $(HANDOFF)/hsp_func_ss_100C_1v60.sdc > $(HANDOFF_WORK)/moved_func_ss_100C_1v60.sdc
+	sed -f tests/cases/handoff_sdc_port_moved.sed $(HANDOFF)/$(HANDOFF_VIEW_GRADE)_func_ss_100C_1v60.sdc > $(HANDOFF_WORK)/moved_func_ss_100C_1v60.sdc
 	$(call views_slacks,project,func,ss_100C_1v60,$(CURDIR)/constraints/hsp_func.sdc)
 	$(call views_slacks,moved,func,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/moved_func_ss_100C_1v60.sdc)
 	$(call expect_failure,$(HANDOFF_LOGS)/sdc_selftest.log,sdc,\

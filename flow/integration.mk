@@ -4,8 +4,10 @@
 # Four copies of the block are placed from its abstract, every pin is routed from outside, and the top
 # is timed with the block's models at the slow and fast corners.
 INTEGRATION_VIEWS ?= build/handoff
-# Clocks, drivers, loads and port budgets come from the block's own functional SDC.
+# Clocks, drivers, loads and port budgets come from the block's own functional SDC, at each speed
+# grade's core clock period: the 80 MHz block (12.5 ns) and the 100 MHz grade (10.0 ns).
 INTEGRATION_SDC ?= constraints/hsp_func.sdc
+INTEGRATION_GRADES := hsp:12.5 hsp_100:10.0
 INTEGRATION_WORK ?= build/integration
 INTEGRATION_THREADS ?= 4
 INTEGRATION_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -27,7 +29,10 @@ endef
 
 integration-check: PNR_THREADS = $(INTEGRATION_THREADS)
 integration-check:
-	@$(call run_integration,$(INTEGRATION_VIEWS),$(INTEGRATION_WORK))
+	@for grade in $(INTEGRATION_GRADES); do export HSP_CLK_PERIOD=$${grade##*:}; \
+		echo "integration-check: grade $${grade%%:*} at $$HSP_CLK_PERIOD ns"; \
+		($(call run_integration,$(INTEGRATION_VIEWS),$(INTEGRATION_WORK)/$${grade%%:*})) || exit 1; \
+	done
 
 # The check must fail on an abstract with one pin moved off its track, and on a model whose setup
 # at one input breaks its budget. Each bad view set is a copy of the views with one file edited.

@@ -55,7 +55,8 @@ def paired(topic, label, reference, candidate):
 # CONSTRAINTS
 # The design's worst slacks must agree. At a port the project SDC's reference register shares
 # part of the clock tree with the block's own registers, and the common-path credit that this
-# earns cannot be written as a number, so a port slack must agree once that credit is taken off.
+# earns cannot be written as a number, so a port slack must agree once that credit is taken off,
+# and so must the design's worst slack where a port path is the worst once it is taken off.
 def compare_sdc(args):
     print(f"Hand-off SDC against project SDC, tolerance {SDC_TOLERANCE_NS:.3f} ns")
     header = ("mode", "corner", "setup", "", "hold", "", "ports", "port diff", "credit", "SRAM diff")
@@ -77,6 +78,11 @@ def compare_sdc(args):
                 slack, crpr = reference[key]
                 found, found_crpr = candidate[key]
                 expected = slack
+                if kind == "design":
+                    # The worst path may be a port path, whose credit the hand-off cannot earn.
+                    port_slacks = [reference[other][0] - abs(reference[other][1]) for other in keys
+                                   if other[0] in ("input", "output") and other[2] == side]
+                    expected = min([slack] + port_slacks)
                 if kind in ("input", "output"):
                     if found_crpr != 0.0:
                         fail("sdc", f"{label} {kind} {name} {side} still earns a credit of {found_crpr:.4f} ns")
