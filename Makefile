@@ -4,7 +4,7 @@ SHELL := /bin/bash
 # GRADE
 # The core clock's period in ns that synthesis and the layout are built for (the SDCs' section GRADE).
 # A stage is rebuilt when the period changes, through a file that holds it.
-HSP_CLK_PERIOD ?= 12.5
+HSP_CLK_PERIOD ?= 10.0
 export HSP_CLK_PERIOD
 define clk_period_file
 	@mkdir -p $(@D)
