@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Group the failing endpoints that flow/unit_slack.tcl wrote by unit, and print one table row per unit:
-failing endpoints, total negative slack, worst slack, and the worst path with its logic depth and its
-share of cell and wire delay. Usage: unit_slack.py TSV [TITLE]"""
+"""Group the endpoints that flow/unit_slack.tcl wrote by unit, and print one table row per unit: the
+endpoints, their summed slack (the total negative slack where all fail), the worst slack, and the
+worst path with its logic depth and its share of cell and wire delay. Usage: unit_slack.py TSV [TITLE]"""
 import re
 import sys
 
@@ -72,7 +72,7 @@ def main():
     title = sys.argv[2] if len(sys.argv) > 2 else sys.argv[1]
     total = sum(entry['count'] for entry in rows.values())
     print(f'{title}: {total} endpoints, total slack {sum(e["tns"] for e in rows.values()):.1f} ns in all')
-    print(f'{"unit":44} {"ends":>5} {"TNS ns":>8} {"WNS ns":>7} {"depth":>5} {"bufs":>4} {"cell":>5} {"wire":>5}  worst path')
+    print(f'{"unit":44} {"ends":>5} {"sum ns":>8} {"WNS ns":>7} {"depth":>5} {"bufs":>4} {"cell":>5} {"wire":>5}  worst path')
     for unit, entry in sorted(rows.items(), key=lambda item: float(item[1]['worst']['slack_ns'])):
         worst = entry['worst']
         cell, wire = float(worst['cell_ns']), float(worst['wire_ns'])
