@@ -4,6 +4,11 @@ HSP integration notes
 
 The chip holds four copies of ``hsp``, one per receive line. Each copy is a hard block with RF entering on its west edge, the I/Q stream and estimates leaving on its east edge, and its clocks, resets, register ring and scan pins on its south edge. These notes give what the chip team needs to place the copies, feed them and time them. The ports, the ring's frames and the registers are specified in *HSP interface and behaviour*, and the floorplan is derived in *HSP design plan*.
 
+Release 1.3: two speed grades
+=============================
+
+Release 1.3 is one layout signed off at two speed grades: the 80 MHz block (``clk`` at 12.5 ns, configuration ``signoff/hsp.toml``) and the 100 MHz grade (``clk`` at 10.0 ns, ``signoff/hsp_100.toml``). It is a drop-in for release 1.2: the outline, pins, pin order, macro places and power grid are those of releases 1.1 and 1.2, held by the ``frozen`` check in both configurations, and the function, ring, register map and every cycle at the ports are unchanged. ``ring_clk`` and the scan shift clock stay at 25 MHz, and the port budgets stay in ns (5.0 ns at ``rf_*``, 6.25 ns at ``iq_*`` and ``ds_*``, 18 ns on the ring, from the registers' mean clock arrival), so at 100 MHz they take a larger share of the cycle. The layout is built at 10.0 ns, so a chip at 80 MHz gets the same block with more slack. The chip picks the grade by its own clock: the constraints of each grade are in the hand-off SDCs named after its configuration (``hsp_*`` at 12.5 ns, ``hsp_100_*`` at 10.0 ns), and the timing models serve both, because their arcs do not depend on the period (a model at ss written from the 12.5 ns constraints equalled the one from the 10.0 ns constraints but for its first line, run 016). The resets are bounded to one ``clk`` period of the grade. The integration check places the four copies and times them at both grades.
+
 Release 1.2
 ===========
 
@@ -33,7 +38,10 @@ Views
      - timing model, as above (released)
      - ff_n40C_1v95
    * - ``hsp_func_CORNER.sdc``, ``hsp_shift_CORNER.sdc``
-     - constraints of each mode, with the port delays resolved to numbers from the clock edge at the block's clock port
+     - constraints of each mode at the 80 MHz grade (``clk`` at 12.5 ns), with the port delays resolved to numbers from the clock edge at the block's clock port
+     - each
+   * - ``hsp_100_func_CORNER.sdc``, ``hsp_100_shift_CORNER.sdc``
+     - the same at the 100 MHz grade (``clk`` at 10.0 ns in the functional mode; crossings and resets bounded to 10.0 ns in both)
      - each
    * - ``hsp_CORNER.spef``
      - parasitics of the block's own nets, from the kit's extraction rules (max, nominal and min RC)
@@ -316,7 +324,7 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - 18 ns
      - 18 ns
 
-The resets are asserted asynchronously and released through the block's own synchronizers. The block's SDC bounds their paths to one ``clk`` period (12.5 ns).
+The resets are asserted asynchronously and released through the block's own synchronizers. The block's SDC bounds their paths to one ``clk`` period of the grade (12.5 ns, or 10.0 ns at 100 MHz).
 
 The ring passes every byte through each copy with one ``ring_clk`` cycle of latency, and each copy is addressed by its hop count. A copy's ``ring_out_*`` may drive the next copy's ``ring_in_*`` directly, and the link is then timed by the models on both sides.
 
