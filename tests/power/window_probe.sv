@@ -5,6 +5,7 @@ module window_probe;
   realtime pairs_start = -1.0;
   realtime last_out = -1.0;
   int      samples = 0;
+  int      pair_samples = 0;   // samples from the first sample of the pairs on
 
   // LINE PAIRS
   // The library set-up over the ring leaves a gap of several hundred microseconds without samples,
@@ -16,7 +17,9 @@ module window_probe;
       if (last_in >= 0.0 && $realtime - last_in > longest_gap) begin
         longest_gap = $realtime - last_in;
         pairs_start = $realtime;
+        pair_samples = 0;
       end
+      pair_samples++;
       last_in = $realtime;
       samples++;
     end
@@ -26,8 +29,8 @@ module window_probe;
   end
 
   final begin
-    $display("WINDOW first sample of the pairs %0.1f ns, last sample %0.1f ns, last word %0.1f ns, longest gap %0.1f ns, %0d samples",
-             pairs_start, last_in, last_out, longest_gap, samples);
+    $display("WINDOW first sample of the pairs %0.1f ns, last sample %0.1f ns, last word %0.1f ns, longest gap %0.1f ns, %0d samples, %0d of them in the pairs",
+             pairs_start, last_in, last_out, longest_gap, samples, pair_samples);
   end
 
 endmodule
