@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016). The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -238,4 +238,9 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - One pipelined CORDIC serves both bands, with a tag that travels with each rotation and routes its angle back. The two bands' zone ends come from different samples of the one combined stream, which carries at most one sample a cycle, through equal pipelines, so the two retunes never start a rotation in the same cycle (in the twelve bench runs the starts were at least 2 cycles apart). Measured: synthesized area at 10.0 ns 2,619,776 um2 (below release 1.2's at 12.5 ns), 5,708 registers (-262), 45.6% at placement with the 45 spare groups (run 016). The retune time and every edge of the interface are unchanged
      - every bench run at both periods (each band's estimates and sets compared with the model, retune time 21 cycles); sign-off ``equiv``, ``rtl`` and ``gatesim``; floorplan check (utilization)
+   * - F32
+     - The ring ports come up the gap between S3 and S4, and at its mouth their wires turn along the band across the fundamental library's buses, which run over both macros; with logic placed right at the mouth, global routing of the grade's layout ended 1 track over the adjusted capacity on one gcell edge there (1849 to 1856 um, 442 to 448 um). Squares over all three flat gaps' mouths cleared it but left two edges over beside S1 (run 016)
+     - moderate
+     - A soft square over the mouth of the ring ports' gap alone, the gap's width and 15 um on either side, 30 um deep (``HSP_MOUTH_KEEPOUT``, ``HSP_MOUTH_MARGIN``), takes repair buffers only. Global routing then ends with no overflow, at 45.7% at placement
+     - floorplan check (``band-mouth``, with a self-test that opens the square); global route of run 016's trial G and of run 017
 

@@ -148,6 +148,8 @@ set halo [to_dbu [setting HSP_MACRO_HALO]]
 set port_strip [to_dbu [setting HSP_PORT_STRIP 0]]
 set edge_keepout [to_dbu [setting HSP_EDGE_KEEPOUT 0]]
 set corner_keepout [to_dbu [setting HSP_CORNER_KEEPOUT 0]]
+set mouth_keepout [to_dbu [setting HSP_MOUTH_KEEPOUT 0]]
+set mouth_margin [to_dbu [setting HSP_MOUTH_MARGIN 0]]
 
 # OUTLINE
 # The specification's die-area goal, and the 2:1 outline of the plan with the long axis west to east
@@ -436,10 +438,35 @@ foreach inst $turned {
 
 # BAND BLOCKAGES
 # A soft blockage in the band may only stand at a narrowed end, leaving the port strip at the die edge
-# open, along a band edge, no deeper than the edge keep-out where the flat macros' pins enter, or as
-# the corner square beyond a turned macro's halo on its gap side.
+# open, along a band edge, no deeper than the edge keep-out where the flat macros' pins enter, as the
+# corner square beyond a turned macro's halo on its gap side, or as the square over the mouth of the
+# ring ports' gap.
+# The ring ports' gap between two flat macros of the south row has a square over its mouth, the gap's
+# width and a margin on either side, as deep as HSP_MOUTH_KEEPOUT.
+set mouth_square {}
+if {$mouth_keepout > 0} {
+    set ring_pin [lindex [[$block findBTerm ring_clk] getBPins] 0]
+    set ring_x [expr {([[$ring_pin getBBox] xMin] + [[$ring_pin getBBox] xMax]) / 2}]
+    set south_flat {}
+    foreach inst [dict get $macro_rows S] {
+        if {[$inst getOrient] ni $turned_orientations} { lappend south_flat [box $inst] }
+    }
+    set south_flat [lsort -integer -index 0 $south_flat]
+    for {set i 0} {$i < [llength $south_flat] - 1} {incr i} {
+        set gap_left [lindex $south_flat $i 2]
+        set gap_right [lindex $south_flat [expr {$i + 1}] 0]
+        if {$ring_x > $gap_left && $ring_x < $gap_right} {
+            set mouth_square [list [expr {$gap_left - $mouth_margin}] $band_bottom [expr {$gap_right + $mouth_margin}] \
+                [expr {$band_bottom + $mouth_keepout}]]
+        }
+    }
+    if {$mouth_square eq ""} {
+        fail band-mouth "ring_clk lies in no gap between flat macros of the south row"
+    }
+}
 set band_soft 0
 set corners_found 0
+set mouths_found 0
 foreach blockage $soft {
     if {[overlap $blockage $band] <= 0} continue
     incr band_soft
@@ -465,7 +492,16 @@ foreach blockage $soft {
         }
     }
     set at_edge [expr {$edge_keepout > 0 && $y1 - $y0 <= $edge_keepout && ($y0 == $band_bottom || $y1 == $band_top)}]
-    if {$at_corner} {
+    set at_mouth 0
+    if {$mouth_square ne ""} {
+        set offsets {}
+        foreach a $blockage b $mouth_square { lappend offsets [expr {abs($a - $b)}] }
+        if {[tcl::mathfunc::max {*}$offsets] <= 10} { set at_mouth 1 }
+    }
+    if {$at_mouth} {
+        incr mouths_found
+        pass band-mouth "soft blockage [where $blockage] over the mouth of the ring ports' gap"
+    } elseif {$at_corner} {
         incr corners_found
         pass band-corners "soft blockage [where $blockage] beyond a turned macro's halo at its gap-side corner"
     } elseif {$at_edge} {
@@ -485,6 +521,9 @@ if {!$band_soft} {
 }
 if {$corner_keepout > 0 && $corners_found != [llength $turned]} {
     fail band-corners "$corners_found corner squares of [microns $corner_keepout] um for [llength $turned] turned macros"
+}
+if {$mouth_keepout > 0 && $mouths_found != 1} {
+    fail band-mouth "$mouths_found squares of [microns $mouth_keepout] um over the mouth of the ring ports' gap, expected 1"
 }
 
 # UTILIZATION

@@ -37,6 +37,10 @@ export HSP_MACRO_HALO = 15
 export HSP_PORT_STRIP = 270
 export HSP_EDGE_KEEPOUT = 4
 export HSP_CORNER_KEEPOUT = 30
+# The ring ports come up the gap between S3 and S4; the band side of its mouth, 30 um deep and 15 um
+# past the gap on either side, takes repair buffers only.
+export HSP_MOUTH_KEEPOUT = 30
+export HSP_MOUTH_MARGIN = 15
 export HSP_MET5_PITCH = 27.56
 # met3 is the layer that overflows, and each met4 strap's via stack takes a met3 track at every row.
 export HSP_MET4_PITCH = 40.71

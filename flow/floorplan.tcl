@@ -299,3 +299,29 @@ puts "pins: $placed_pins placed from $::env(HSP_PINS_DEF)"
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] { $pin setPlacementStatus LOCKED }
 }
+
+# RING GAP MOUTH
+# The ring ports come up the gap between two flat macros of the south row, and at the gap's mouth
+# their wires turn along the band, across the library's buses that run over both macros. Global
+# routing ended 1 track over there with logic right at the mouth (run 016), so a square over the
+# mouth, the gap's width and a margin on either side, holds repair buffers only.
+set mouth [expr {[info exists ::env(HSP_MOUTH_KEEPOUT)] ? $::env(HSP_MOUTH_KEEPOUT) : 0}]
+set mouth_margin [expr {[info exists ::env(HSP_MOUTH_MARGIN)] ? $::env(HSP_MOUTH_MARGIN) : 0}]
+if {$mouth > 0} {
+    set ring_pin [lindex [[$block findBTerm ring_clk] getBPins] 0]
+    set ring_x [expr {([[$ring_pin getBBox] xMin] + [[$ring_pin getBBox] xMax]) / 2.0 / $dbu}]
+    set mouth_gap {}
+    for {set i 0} {$i < [llength $south_flat] - 1} {incr i} {
+        set gap_left [lindex $south_flat $i 1]
+        set gap_right [lindex $south_flat [expr {$i + 1}] 0]
+        if {$ring_x > $gap_left && $ring_x < $gap_right} { set mouth_gap [list $gap_left $gap_right] }
+    }
+    if {$mouth_gap eq ""} {
+        error "ring gap mouth: ring_clk at $ring_x um lies in no gap between flat macros of the south row"
+    }
+    lassign $mouth_gap gap_left gap_right
+    block_placement $block [expr {$gap_left - $mouth_margin}] $band_bottom [expr {$gap_right + $mouth_margin}] \
+        [expr {$band_bottom + $mouth}] 1
+    puts [format "ring gap mouth: soft square %.2f to %.2f um, %.2f to %.2f um" [expr {$gap_left - $mouth_margin}] \
+        [expr {$gap_right + $mouth_margin}] $band_bottom [expr {$band_bottom + $mouth}]]
+}

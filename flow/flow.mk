@@ -140,7 +140,7 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # The check must fail on a turned macro in the wrong orientation, on a turned macro moved off the met5
 # step, on an open halo with stray blockage, pin, strap and scan faults, on an oversized outline, on
-# an overfilled band and on open corner squares.
+# an overfilled band, on open corner squares and on an open mouth of the ring ports' gap.
 check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(FLOW_LOGS)
 	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_selftest.log,slots faces buffer-gap keep-out,\
@@ -155,6 +155,8 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/band_overfilled.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
 	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_corner_selftest.log,band-corners,\
 		$(FLOORPLAN_CHECK_ENV) HSP_CORNER_KEEPOUT=30 HSP_EDIT=$(CURDIR)/tests/cases/floorplan_corner_open.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_mouth_selftest.log,band-mouth,\
+		$(FLOORPLAN_CHECK_ENV) HSP_MOUTH_KEEPOUT=30 HSP_EDIT=$(CURDIR)/tests/cases/floorplan_mouth_open.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
 
 # OWN SIGN-OFF CHECKS
 # Each reads the final layout or the sign-off report, and each has a bad input under tests/cases
