@@ -141,7 +141,9 @@ Clocks, resets and modes
 ============= ========== ================================ ============================================
 Clock         Port       Period                           Holds
 ============= ========== ================================ ============================================
-``clk``       clk        12.5 ns in func, 40 ns in shift  all but the ring frame logic
+``clk``       clk        12.5 ns in func (10.0 ns at  all but the ring frame logic
+                         the 100 MHz grade), 40 ns in
+                         shift
 ``ring_clk``  ring_clk   40 ns in both modes              ring frame logic, asynchronous to ``clk``
 ============= ========== ================================ ============================================
 
@@ -217,7 +219,7 @@ N4       ``u_hlib_ram.u_macro_hi``    MXR90 (turned)   band, on the macro's sout
 - Gaps are 30 um wide. The gap beside a turned macro carries its 27 long-edge pins, the middle gaps carry the side pins of two macros, and the outer gap those of one. Edge strips and the other gaps hold no rows.
 - The read data pins that face a gap would drive up to 260 um of wire before the band, more than the macro's 27.6 fF output limit. The gap beside each turned macro's port 0 therefore holds rows under a soft blockage, where the repair places buffers next to the pins and the placer puts no logic. The middle gap of the south row, where ``clk`` enters, holds such rows too, so that the tree's root stands at the pin and drives the 427 um up the gap (about 0.3 ns less insertion than with the port driving it).
 - The band keeps a 15 um placement halo around the turned macros, where their port-0 and side pins enter the band, and a 4 um strip along the flat macros' pin edges under a soft blockage.
-- The narrowed ends are necks for the traffic between their logic and the rest of the band, so past a 270 um port strip at the die edge they take repair buffers only. The traffic between a band end and the gap beside its turned macro turns round that macro's corner on the gap side, so from release 1.2 a 30 um square beyond the halo there takes repair buffers only too.
+- The narrowed ends are necks for the traffic between their logic and the rest of the band, so past a 270 um port strip at the die edge they take repair buffers only. The traffic between a band end and the gap beside its turned macro turns round that macro's corner on the gap side, so from release 1.2 a 30 um square beyond the halo there takes repair buffers only too. The ring ports come up the gap between S3 and S4, whose mouth their wires cross along the band with the fundamental library's buses, so from release 1.3 a 59.9 x 30 um square over that mouth takes repair buffers only as well (F32).
 - Input pins (``rf_*``) are on the west edge within the band's narrowed west end, and output pins (``iq_*``, ``ds_*``) on the east edge within its narrowed east end, about 150 um each, on met3 at 0.68 um pitch. ``clk``, ``rst_n``, the test pins and scan chains 0 to 6 are in the south row's middle gap, and the ring pins with chain 7 in its eastern gap. The gap beside the turned south-west macro carries no pins, because its own pins fill it. From release 1.2 the pins are read from release 1.1's layout (``release/1.1/hsp_pins.def``), so they stay where the chip has them.
 
 Outline
@@ -456,3 +458,8 @@ RTL freeze
 ----------
 
 With F29 to F31, placed timing at ss with the clock tree, scan flops, clock gates, OCV and uncertainty in was -0.284 ns before the tree's repair (12 endpoints), within 5% of the period, and +0.492 ns after it; at global routing +0.178 ns. The RTL of the grade is frozen there (commit of F31), and the flow's constraints moved to 10.0 ns (``HSP_CLK_PERIOD`` in the Makefile). The routed trial then met 10.0 ns in the sign-off command's timing: setup +0.227 ns, hold +0.070 ns (run 016).
+
+Layout
+------
+
+Outline, pins, pin order, macro places and orientations and the power grid are release 1.2's, and no macro moved. The clock gates, the planned tree and the 45 spare groups stay. The first layouts of the grade ended global routing 1 track over at the mouth of the gap that the ring ports come up; a soft square over that mouth (F32) took it to no overflow at every stage of global routing, at 45.7% at placement (run 016).

@@ -103,7 +103,7 @@ Trial C through the whole flow at 10.0 ns (build folder t100c), then ``make fina
     combine                                          4      3.1   0.703    22    1  100%    0%  u_input.stage_short/Q -> u_combine.cmb_diff[15]/D
     harmonic filter, adder tree total                1      1.0   0.966    25    1  100%    0%  u_h_fir.u_tree.partial[1][4]/Q -> u_h_fir.u_tree.total[20]/D
 
-Global routing ended 1 track over the adjusted capacity on one gcell edge, at the mouth of the gap between S3 and S4 (1849 to 1856 um, 442 to 448 um, all with free tracks), where the ring ports come up the gap and the fundamental library's buses run across it. A trial with 60 x 30 um soft squares over the band side of the three flat gaps' mouths (trial F, 45.1% at placement) cleared that edge but ended 2 tracks over on two edges beside the turned macro S1, the area that the router calls tightest (108% of what detailed routing can fill, 0.1% of the die). The squares were not taken, and the overflow stays open (README).
+Global routing ended 1 track over the adjusted capacity on one gcell edge, at the mouth of the gap between S3 and S4 (1849 to 1856 um, 442 to 448 um, all with free tracks), where the ring ports come up the gap and the fundamental library's buses run across it. A trial with 60 x 30 um soft squares over the band side of the three flat gaps' mouths (trial F, 45.1% at placement) cleared that edge but ended 2 tracks over on two edges beside the turned macro S1, the area that the router calls tightest (108% of what detailed routing can fill, 0.1% of the die). Trial G then took the square over the ring ports' gap alone (59.9 x 30 um, the gap's width and 15 um on either side), since that gap is the only one that the ring ports come up: global routing ended with no overflow at every stage (its first pass 2 tracks, then 0 after the iterations), the tightest area at 106% of what detailed routing can fill, setup +0.229 ns at global routing with nothing left to repair, and 44.97% by the placer's count. That square is finding F32, in the committed floorplan from commit 3615fb5 on; the build of that commit gave the same global-routing counts, 45.7% at placement by the own check, setup +0.172 ns and hold +0.116 ns at the ECO stage, which changed nothing, and 0 router markers.
 
 The locked bench at 10.0 ns
 ===========================
