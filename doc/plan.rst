@@ -462,4 +462,4 @@ With F29 to F31, placed timing at ss with the clock tree, scan flops, clock gate
 Layout
 ------
 
-Outline, pins, pin order, macro places and orientations and the power grid are release 1.2's, and no macro moved. The clock gates, the planned tree and the 45 spare groups stay. The first layouts of the grade ended global routing 1 track over at the mouth of the gap that the ring ports come up; a soft square over that mouth (F32) took it to no overflow at every stage of global routing, at 45.7% at placement (run 016).
+Outline, pins, pin order, macro places and orientations and the power grid are release 1.2's, and no macro moved. The clock gates, the planned tree and the 45 spare groups stay. The first layouts of the grade ended global routing 1 track over at the mouth of the gap that the ring ports come up; a soft square over that mouth (F32) took it to no overflow at every stage of global routing, at 45.7% at placement (run 016). The tree of release 1.2, with ``clkbuf_4`` driving the sink clusters and gates copied above 128 registers, then put the latest register at 3.533 ns at ss, over the 3.5 ns limit: every branch sat 0.15 ns later than in 1.2. The builder's own sink clusters took the tree 0.13 ns earlier, and with gates copied above 96 registers the latest register is at 3.192 ns, with no global-route overflow and +0.327 ns of setup slack at the ECO stage (run 016, section Clock tree at the grade). This gives back the 0.28 mW of clock power that the ``clkbuf_4`` clusters had saved at 12.5 ns (section Power recovery); the tree described there is release 1.2's.

@@ -69,15 +69,17 @@ export PRE_DETAIL_PLACE_TCL = $(HSP_ROOT)/flow/detail_place.tcl
 # CTS
 # The tree takes clock buffers only, and the SDC is read again once the tree exists so that port
 # budgets follow the registers' mean clock arrival. The skew bound keeps the tree builder from
-# spending skew on data paths, which would move the port registers away from the mean. The sink
-# clusters are driven by clkbuf_4, which took 0.28 mW off the clock against the builder's own choice
-# of clkbuf_8 and clkbuf_16 there (plan, section Power recovery); the trunk keeps clkbuf_16 and
-# clkbuf_8. A gate is copied only above 128 registers, so that most gated branches stop whole.
+# spending skew on data paths, which would move the port registers away from the mean. The trunk
+# keeps clkbuf_16 and clkbuf_8, and the builder clusters the sinks itself: release 1.2 drove the
+# sink clusters with clkbuf_4 for 0.28 mW less clock power, but at the 100 MHz grade that tree put
+# the latest register at 3.533 ns, over the 3.5 ns insertion limit, and the builder's own clusters
+# took the tree 0.13 ns earlier (run 016). A gate is copied only above 96 registers: of the builder's
+# trees with gates copied above 96, 128 and 192 registers, it ended global routing with no overflow
+# and with the most setup slack (latest register 3.192 ns, +0.327 ns at the ECO stage, run 016).
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 \
-	-sink_clustering_buffer sky130_fd_sc_hd__clkbuf_4 -max_skew 0.2
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.2
 export PRE_CTS_TCL = $(HSP_ROOT)/flow/cts_start.tcl
-export HSP_GATE_GROUP = 128
+export HSP_GATE_GROUP = 96
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HSP_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15

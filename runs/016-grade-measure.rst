@@ -114,3 +114,27 @@ Timing models at both periods
 =============================
 
 On trial C's hand-off views, the timing model at ss written from the 12.5 ns hand-off SDC (``hsp_func_ss_100C_1v60.sdc`` without its driving cells) equalled the released one, written from the 10.0 ns SDC, in every line but the first (the generator's stamp), so one set of models serves both grades. The comparison of ``make views-sdc-check`` (with the port credit taken off the design's worst slack, see the hand-off commit) and ``make integration-check`` passed on those views at both grades.
+
+Clock tree at the grade
+=======================
+
+The build of commit 3615fb5 (the mouth square in) signed off in both configurations, but the own clock check failed: the latest register of ``clk`` at 3.533 ns at ss, late-derated (``u_f_fir.word_i[12]``), mean 3.277 ns, against the 3.5 ns limit (release 1.2: 3.380 and 3.142 ns). The late registers were spread over every branch, gated or not (3.34 to 3.53 ns behind each gate and on the free branch), so the whole tree was deep: the builder reported its latency as 3.120 to 3.247 ns, against 2.90 to 3.08 ns for release 1.2's tree. Trials from the same placement, each judged by the builder's latency, global routing, the ECO stage's setup slack and the own clock check:
+
+===== ========================================================= =============== ========= ========== ==========================
+Trial Tree                                                      Latency (ns)    Overflow  ECO setup  Latest register (own)
+===== ========================================================= =============== ========= ========== ==========================
+base  1.2's: clkbuf_4 sink clusters, gates copied above 128     3.120 - 3.247   0         +0.172     3.533 (fails)
+t1    base, gates copied above 64                               3.083 - 3.339   2         +0.572     not run
+t2    base, every gate sized to sdlclkp_4                       3.120 - 3.247   1         -0.092     not run
+t3    base, skew bound 0.15 ns                                  3.131 - 3.251   2         +0.216     not run
+t4    base, skew bound 0.1 ns                                   3.131 - 3.251   2         +0.216     not run
+t5    base, tree built without timing                           3.308 - 3.542   2         +0.587     not run
+t6    base, no useful skew                                      3.120 - 3.247   3         +0.020     not run
+t7    builder's own sink clusters, gates copied above 128       2.945 - 3.113   2         +0.091     3.335
+t8    clkbuf_8 sink clusters, gates copied above 128            3.069 - 3.298   4         +0.015     not run
+t9    builder's clusters, clkbuf_8 and clkbuf_16 only           3.083 - 3.247   2         +0.055     not run
+t10   builder's own sink clusters, gates copied above 96        2.825 - 2.955   0         +0.327     3.192
+t11   builder's own sink clusters, gates copied above 192       2.762 - 2.939   0         +0.210     3.162
+===== ========================================================= =============== ========= ========== ==========================
+
+The skew bound, the gates' size and useful skew did not move the tree (t2 to t6): its depth came from the ``clkbuf_4`` level that drives the sink clusters, which the builder's own clusters leave out (t7, 0.13 ns earlier). Gate copies then moved the balance between gated and free branches (t10, t11). Trial t10 is the committed tree: no overflow, the most setup slack, and the latest register 0.31 ns inside the limit. It costs clock power that release 1.2 had saved with the ``clkbuf_4`` clusters (about 0.28 mW at 12.5 ns in run 013); the power at both grades is in the sign-off record.
