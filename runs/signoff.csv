@@ -2,16 +2,32 @@ name,figure,value
 hsp,bench_cycles_per_sample,2
 hsp,bench_latency_cycles,15
 hsp,bench_retune_cycles,21
-hsp,cell_area_um2,415741
+hsp,cell_area_um2,417357
 hsp,core_area_um2,3.3346e+06
 hsp,die_area_um2,3.39475e+06
-hsp,excepted_endpoints,4248
+hsp,excepted_endpoints,4250
 hsp,exceptions,17
-hsp,hold_slack_ns,0.114365
+hsp,hold_slack_ns,0.130681
 hsp,max_delays_ns,12.5
 hsp,period_ns,12.5
-hsp,power_mw,35.9693
-hsp,setup_slack_ns,0.67891
-hsp,synth_cells,35985
-hsp,timed_endpoints,28042
-hsp,wire_length_um,1.78699e+06
+hsp,power_mw,37.0749
+hsp,setup_slack_ns,2.32818
+hsp,synth_cells,37128
+hsp,timed_endpoints,27074
+hsp,wire_length_um,1.84403e+06
+hsp_100,bench_cycles_per_sample,2
+hsp_100,bench_latency_cycles,15
+hsp_100,bench_retune_cycles,21
+hsp_100,cell_area_um2,417357
+hsp_100,core_area_um2,3.3346e+06
+hsp_100,die_area_um2,3.39475e+06
+hsp_100,excepted_endpoints,4250
+hsp_100,exceptions,17
+hsp_100,hold_slack_ns,0.130681
+hsp_100,max_delays_ns,10
+hsp_100,period_ns,10
+hsp_100,power_mw,42.2181
+hsp_100,setup_slack_ns,0.465525
+hsp_100,synth_cells,37128
+hsp_100,timed_endpoints,27074
+hsp_100,wire_length_um,1.84403e+06
