@@ -7,7 +7,7 @@ The chip holds four copies of ``hsp``, one per receive line. Each copy is a hard
 Release 1.3: two speed grades
 =============================
 
-Release 1.3 is one layout signed off at two speed grades: the 80 MHz block (``clk`` at 12.5 ns, configuration ``signoff/hsp.toml``) and the 100 MHz grade (``clk`` at 10.0 ns, ``signoff/hsp_100.toml``). It is a drop-in for release 1.2: the outline, pins, pin order, macro places and power grid are those of releases 1.1 and 1.2, held by the ``frozen`` check in both configurations, and the function, ring, register map and every cycle at the ports are unchanged. ``ring_clk`` and the scan shift clock stay at 25 MHz, and the port budgets stay in ns (5.0 ns at ``rf_*``, 6.25 ns at ``iq_*`` and ``ds_*``, 18 ns on the ring, from the registers' mean clock arrival), so at 100 MHz they take a larger share of the cycle. The layout is built at 10.0 ns, so a chip at 80 MHz gets the same block with more slack. The chip picks the grade by its own clock: the constraints of each grade are in the hand-off SDCs named after its configuration (``hsp_*`` at 12.5 ns, ``hsp_100_*`` at 10.0 ns), and the timing models serve both, because their arcs do not depend on the period (a model at ss written from the 12.5 ns constraints equalled the one from the 10.0 ns constraints but for its first line, run 016). The resets are bounded to one ``clk`` period of the grade. The integration check places the four copies and times them at both grades.
+Release 1.3 is one layout signed off at two speed grades: the 80 MHz block (``clk`` at 12.5 ns, configuration ``signoff/hsp.toml``) and the 100 MHz grade (``clk`` at 10.0 ns, ``signoff/hsp_100.toml``). It is a drop-in for release 1.2: the outline, pins, pin order, macro places and power grid are those of releases 1.1 and 1.2, held by the ``frozen`` check in both configurations, and the function, ring, register map and every cycle at the ports are unchanged. ``ring_clk`` and the scan shift clock stay at 25 MHz, and the port budgets stay in ns (5.0 ns at ``rf_*``, 6.25 ns at ``iq_*`` and ``ds_*``, 18 ns on the ring, from the registers' mean clock arrival), so at 100 MHz they take a larger share of the cycle. The layout is built at 10.0 ns, so a chip at 80 MHz gets the same block with more slack. The chip picks the grade by its own clock: the constraints of each grade are in the hand-off SDCs named after its configuration (``hsp_*`` at 12.5 ns, ``hsp_100_*`` at 10.0 ns), and the timing models serve both, because their arcs do not depend on the period (a model at ss written from the 12.5 ns constraints equalled the one from the 10.0 ns constraints but for its first line, run 016). The resets are bounded to one ``clk`` period of the grade. The integration check places the four copies and times them at both grades: on the views of release 1.3 the worst port-budget setup is +3.973 ns at 80 MHz and +1.473 ns at 100 MHz (``iq_data`` at ss), and the worst hold +0.113 ns at ff at both; the models stay within 7.4 ps of the block's own timing at every corner, and the reset recovery arcs are again optimistic, by 1.28 ns (``ring_rst_n``) and 2.98 ns (``rst_n``) at ss (``make views-checks`` and ``make integration-check`` on the views of commit ce77601).
 
 Release 1.2
 ===========

@@ -463,3 +463,22 @@ Layout
 ------
 
 Outline, pins, pin order, macro places and orientations and the power grid are release 1.2's, and no macro moved. The clock gates, the planned tree and the 45 spare groups stay. The first layouts of the grade ended global routing 1 track over at the mouth of the gap that the ring ports come up; a soft square over that mouth (F32) took it to no overflow at every stage of global routing, at 45.7% at placement (run 016). The tree of release 1.2, with ``clkbuf_4`` driving the sink clusters and gates copied above 128 registers, then put the latest register at 3.533 ns at ss, over the 3.5 ns limit: every branch sat 0.15 ns later than in 1.2. The builder's own sink clusters took the tree 0.13 ns earlier, and with gates copied above 96 registers the latest register is at 3.192 ns, with no global-route overflow and +0.327 ns of setup slack at the ECO stage (run 016, section Clock tree at the grade). This gives back the 0.28 mW of clock power that the ``clkbuf_4`` clusters had saved at 12.5 ns (section Power recovery); the tree described there is release 1.2's.
+
+Power at the grade
+------------------
+
+The sign-off command's power at tt over the line pairs, each window found by ``make power-window`` at its period (474,200 to 884,100 ns at 12.5 ns, 468,800 to 796,800 ns at 10.0 ns), both holding the same 16,384 samples (run 017):
+
+=================== ============= ============= =============
+Part (mW)           1.2, 80 MHz   1.3, 80 MHz   1.3, 100 MHz
+=================== ============= ============= =============
+total               35.969        37.075        42.218
+above the fixed 16  19.969        21.075        26.218
+macros              17.319        17.319        17.613
+sequential           6.298         6.882         8.552
+clock                4.743         4.953         6.166
+combinational        7.610         7.922         9.887
+energy per sample   899.9 pJ      927.5 pJ      845.2 pJ
+=================== ============= ============= =============
+
+At 80 MHz the power above the fixed 16.0 mW stays 54.0% below release 1.1's 45.848 mW (target: at least 40%). The netlist synthesized for 10.0 ns and the tree without ``clkbuf_4`` clusters cost 1.106 mW at 80 MHz against release 1.2. At 100 MHz the block draws 14% more power but 9% less energy per input sample than at 80 MHz.
