@@ -20,7 +20,7 @@ What changed, and why (findings F23 to F32 in `doc/design_review.rst`, the plan'
 - The clock tree lets the builder cluster the sinks itself and copies gates above 96 registers: release 1.2's tree with `clkbuf_4` clusters put the latest register at 3.533 ns at the grade, over the 3.5 ns limit; now 3.192 ns (run 016, eleven trees).
 - Hand-off constraints per mode, corner and grade (`hsp_*` at 12.5 ns, `hsp_100_*` at 10.0 ns); one set of timing models serves both. The integration check times the four copies at both grades. CI runs the grade's lock, design and bench and its early sign-off.
 
-The figures below are from run 017: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit ce77601 with an empty build folder, which built the layout once and gave SIGNOFF PASS in both configurations (31 passed each) with every own check and self-test passing, and renewed `runs/signoff.csv`. Run 018 is `signoff run --release` of both configurations on that build: SIGNOFF PASS with nothing open (32 passed each). Release 1.3 is the commit that adds this README's release text; its layout inputs are those of commit ce77601, and later commits change only documents and the record. `runs/017-signoff-1.3.rst`, `runs/018-release-1.3.rst` and `signoff/excerpts/run-017.txt`, `run-018-release.txt` hold the excerpts.
+The figures below are from run 017: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit ce77601 with an empty build folder, which built the layout once and gave SIGNOFF PASS in both configurations (31 passed each) with every own check and self-test passing, and renewed `runs/signoff.csv`. Run 018 is `signoff run --release` of both configurations on that build: SIGNOFF PASS with nothing open (32 passed each). Release 1.3 is commit 590d1e8; its layout inputs are those of commit ce77601, and later commits change only documents and the record. `runs/017-signoff-1.3.rst`, `runs/018-release-1.3.rst` and `signoff/excerpts/run-017.txt`, `run-018-release.txt` hold the excerpts.
 
 | Target | Specification | 80 MHz (`hsp`) | 100 MHz (`hsp_100`) | Source |
 |---|---|---|---|---|
@@ -77,7 +77,7 @@ The figures below are from run 017: `make signoff SIGNOFF_FLAGS=--record` on a c
 | 1.0 | eeb9e44 | full flow from the 1.0 RTL | check out the commit with an empty build folder, then `make signoff`, `make handoff` and `make integration-check` |
 | 1.1 | 0ebe098 | the 1.0 layout with the metal-only ECO | check out the commit with an empty build folder, then `make signoff` (which rebuilds the 1.0 layout from that commit's `release/1.0/hsp.v.gz` with `make start` and runs the ECO with `make eco-final`), `make views-checks` and `make integration-check` |
 | 1.2 | 26145e0 | full flow from the 1.2 RTL, on 1.1's pins and outline | check out the commit with an empty build folder, then `make signoff`, `make views-checks` and `make integration-check` |
-| 1.3 | see above | full flow from the 1.3 RTL at 10.0 ns, on 1.1's pins and outline, judged at 80 and 100 MHz | check out the commit with an empty build folder, then `make signoff` (both configurations), `make views-checks` and `make integration-check` |
+| 1.3 | 590d1e8 | full flow from the 1.3 RTL at 10.0 ns, on 1.1's pins and outline, judged at 80 and 100 MHz | check out the commit with an empty build folder, then `make signoff` (both configurations), `make views-checks` and `make integration-check` |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
