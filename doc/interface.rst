@@ -310,3 +310,15 @@ With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and `
 The clock gates take their test enable from ``scan_en``. These include the gates inside each memory wrapper (``hsp_ram_1024x32``), whose input ``test_en`` is driven from ``scan_en`` and opens the gates of the macros' clocks and of the read register. They are open while ``scan_en`` is 1, and with ``scan_en`` at 0 each gate follows its own enable, in test mode as in functional mode. In test mode with ``scan_en`` at 0 (capture), the block therefore behaves in every cycle exactly as in functional mode. This covers every output, every register including ``HSTATE`` and ``FSTATE``, the ring, the access timing and ``STATUS``. Only the reset timing above differs, and the scan outputs, which show the last flip-flop of each chain in the layout and are 0 in the RTL.
 
 With ``scan_en`` at 1 the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``. The memories are then clocked in every cycle with selects and write enables that the shifting flip-flops drive, so the line buffer and the libraries must be written again after a scan test. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. The chains are inserted after synthesis, so in the RTL ``scan_out`` is 0.
+
+Compact derivative
+==================
+
+The compact derivative (``hsp_compact``) is the same design built with the define ``HSP_COMPACT``, for a lower-cost chip. It has the ports, clocks, resets, modes, ring frames, register map and cycle timing of this note, with one difference in the libraries, and it is built at 16 taps only (``H = 8``).
+
+- Each library stores 8 words a set, ``k = 0..7`` of each set ``s`` (64 sets). Library words ``16 s + k`` with ``k >= 8`` (address bit 3 set) are not stored.
+- A write to an unstored word is accepted and performed like any other library write (same status byte, same access edge, same wait behind a running burst), and changes nothing: no stored word, register or output changes.
+- A read of an unstored word returns 0, with the same status byte and access timing as a read of a stored word.
+- Stored words behave as in the main block, at every edge. The retune bursts read only words ``k < H = 8``, so filtering, retune and every output are those of the main block with the same stored words.
+- The ``ID`` register is the main block's (``0x48530110``). Software tells the derivative from the main block only by writing a library word with ``k >= 8`` and reading it back as 0.
+- Test mode and scan are as above. The memory wrapper of each library is a single 512 x 32 macro with the clock gates of ``hsp_ram_1024x32`` (the macro's clock gated by its select, the read register by the pending read, both test enables from ``scan_en``). A read of an unstored word selects no macro and loads 0 into the read register.

@@ -338,11 +338,20 @@ package hsp_model_pkg;
 
     // REGISTER ACCESS
 
+    // The compact derivative stores library words k < 8 of each set. The others read 0 and ignore writes.
+    function bit library_stored(bit [15:0] address);
+`ifdef HSP_COMPACT
+      return !address[3];
+`else
+      return 1'b1;
+`endif
+    endfunction
+
     function void write_register(bit [15:0] address, bit [31:0] value);
       int band;
       register_loose.delete(address);
       if (address[15:12] == 4'h1 || address[15:12] == 4'h2) begin
-        if (address[11:10] == 2'b00) begin
+        if (address[11:10] == 2'b00 && library_stored(address)) begin
           band = (address[15:12] == 4'h1) ? 0 : 1;
           coefficients[band][address[9:0]] = value;
           coefficient_known[band][address[9:0]] = 1'b1;
@@ -377,7 +386,7 @@ package hsp_model_pkg;
       care = '1;
       if (register_loose.exists(address)) care = '0;
       if (address[15:12] == 4'h1 || address[15:12] == 4'h2) begin
-        if (address[11:10] == 2'b00) begin
+        if (address[11:10] == 2'b00 && library_stored(address)) begin
           band = (address[15:12] == 4'h1) ? 0 : 1;
           value = coefficients[band][address[9:0]];
           if (!coefficient_known[band][address[9:0]]) care = '0;
@@ -405,7 +414,7 @@ package hsp_model_pkg;
       int band;
       if (address[15:12] == 4'h1 || address[15:12] == 4'h2) begin
         band = (address[15:12] == 4'h1) ? 0 : 1;
-        if (address[11:10] == 2'b00) coefficient_known[band][address[9:0]] = 1'b0;
+        if (address[11:10] == 2'b00 && library_stored(address)) coefficient_known[band][address[9:0]] = 1'b0;
       end else begin
         register_loose[address] = 1'b1;
       end

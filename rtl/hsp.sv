@@ -30,6 +30,11 @@ module hsp #(
   // Scan chains are stitched into the netlist after synthesis.
   assign scan_out = 8'd0;
 
+`ifdef HSP_COMPACT
+  // The compact derivative's libraries hold 8 words a set, enough for 16 taps alone.
+  initial assert (TAPS == 16);
+`endif
+
   // RESETS
   logic core_rst_n;
   logic ring_core_rst_n;
@@ -455,7 +460,11 @@ module hsp #(
     .coef_data    (h_coef_data)
   );
 
+`ifdef HSP_COMPACT
+  hsp_ram_512x32 u_hlib_ram (
+`else
   hsp_ram_1024x32 u_hlib_ram (
+`endif
     .clk     (clk),
     .test_en (scan_en),
     .en      (hlib_ram_en),
@@ -605,7 +614,11 @@ module hsp #(
     .coef_data    (f_coef_data)
   );
 
+`ifdef HSP_COMPACT
+  hsp_ram_512x32 u_flib_ram (
+`else
   hsp_ram_1024x32 u_flib_ram (
+`endif
     .clk     (clk),
     .test_en (scan_en),
     .en      (flib_ram_en),
