@@ -10,14 +10,14 @@ GATE_MODELS = -DFUNCTIONAL -DUNIT_DELAY= \
               -v $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v \
               -v $(SKY130_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
               tb/sram/$(SKY130_SRAM).sv
-GATE_SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache build/ver/cache
+GATE_SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/ver/cache
 
 # SCAN SHIFT
 # The newer of the placed and the final netlist of the layout; both hold the stitched chains.
-SCAN_RESULTS ?= build/flow/results/sky130hd/hsp/base
+SCAN_RESULTS ?= $(BUILD)/flow/results/sky130hd/hsp/base
 SCAN_CANDIDATES = $(SCAN_RESULTS)/3_3_place_gp.v $(SCAN_RESULTS)/6_final.v
 SCAN_NETLIST ?= $(shell ls -t $(SCAN_CANDIDATES) 2> /dev/null | head -1)
-SCAN_DIR ?= build/ver/scan
+SCAN_DIR ?= $(BUILD)/ver/scan
 SCAN_EDIT ?=
 SCAN_TIMEOUT_S ?= 300
 
@@ -49,7 +49,7 @@ scan-check:
 	fi
 
 # A link of chain 7, the only ring_clk chain, is cut. The shift must fail on that chain alone.
-SCAN_SELFTEST_DIR = build/ver/scan-selftest
+SCAN_SELFTEST_DIR = $(BUILD)/ver/scan-selftest
 
 scan-check-selftest:
 	@mkdir -p $(SCAN_SELFTEST_DIR)

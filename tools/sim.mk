@@ -27,11 +27,11 @@ IHP_MODELS = -DFUNCTIONAL \
 .PHONY: bench bench-ihp
 
 bench: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
-	$(call run_bench,build/sim/rtl,$(SKY130_MODELS) $(HSP_FILES),$(bench_runs),)
+	$(call run_bench,$(BUILD)/sim/rtl,$(SKY130_MODELS) $(HSP_FILES),$(bench_runs),)
 
 # The netlist starts from X, with the cells' timing checks off.
 bench-ihp: $(DESIGN_JSON) $(IHP_DIR)/hsp.v $(BENCH_FILES)
-	$(call run_bench,build/sim/ihp,$(IHP_MODELS) $(IHP_DIR)/hsp.v,$(workload_run),-nospecify)
+	$(call run_bench,$(BUILD)/sim/ihp,$(IHP_MODELS) $(IHP_DIR)/hsp.v,$(workload_run),-nospecify)
 
 # A run passes when the simulator exits 0 in time, its last line is BENCH PASS and no line says BENCH FAIL.
 define run_bench
@@ -47,7 +47,7 @@ define run_bench
 	while read -r plusargs; do \
 	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
 	  timeout $(BENCH_TIMEOUT_S) poppy sim -f $(1)/files.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) $(4) \
-	    --seed $(BENCH_SEED) --threads $(THREADS) --cache build/sim/cache \
+	    --seed $(BENCH_SEED) --threads $(THREADS) --cache $(BUILD)/sim/cache \
 	    $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$name.log 2> $(1)/$$name.err < /dev/null; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(1)/$$name.log)" = "BENCH PASS" ] \
@@ -69,14 +69,15 @@ endef
 .PHONY: power-window
 
 power-window: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES) tests/power/window_probe.sv
-	@rm -rf build/sim/window
-	@mkdir -p build/sim/window
-	@printf '%s\n' $(SKY130_MODELS) $(HSP_FILES) $(BENCH_FILES) tests/power/window_probe.sv > build/sim/window/files.f
-	timeout $(BENCH_TIMEOUT_S) poppy sim -f build/sim/window/files.f --top $(BENCH_TOP) --top window_probe \
-	  --timescale $(BENCH_TIMESCALE) --seed $(BENCH_SEED) --threads $(THREADS) --cache build/sim/cache \
-	  $$($(workload_run)) +period_ns=$(BENCH_PERIOD_NS) > build/sim/window/workload.log 2>&1 < /dev/null
-	@grep -q "^BENCH PASS" build/sim/window/workload.log && ! grep -q "BENCH FAIL" build/sim/window/workload.log || { echo "power-window: the workload failed"; exit 1; }
-	@grep "^WINDOW" build/sim/window/workload.log || { echo "power-window: the probe printed nothing"; exit 1; }
+	@rm -rf $(BUILD)/sim/window
+	@mkdir -p $(BUILD)/sim/window
+	@printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -D,$(HSP_DEFINES) $(BENCH_DEFINES)) \
+	  $(SKY130_MODELS) $(HSP_FILES) $(BENCH_FILES) tests/power/window_probe.sv > $(BUILD)/sim/window/files.f
+	timeout $(BENCH_TIMEOUT_S) poppy sim -f $(BUILD)/sim/window/files.f --top $(BENCH_TOP) --top window_probe \
+	  --timescale $(BENCH_TIMESCALE) --seed $(BENCH_SEED) --threads $(THREADS) --cache $(BUILD)/sim/cache \
+	  $$($(workload_run)) +period_ns=$(BENCH_PERIOD_NS) > $(BUILD)/sim/window/workload.log 2>&1 < /dev/null
+	@grep -q "^BENCH PASS" $(BUILD)/sim/window/workload.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/window/workload.log || { echo "power-window: the workload failed"; exit 1; }
+	@grep "^WINDOW" $(BUILD)/sim/window/workload.log || { echo "power-window: the probe printed nothing"; exit 1; }
 
 # IHP REFERENCE
 # Run one step after another, so that no two use the threads at once.
@@ -96,31 +97,31 @@ BENCH_CASES := $(sort $(wildcard tests/cases/bench_*.args tests/cases/bench_*.se
 .PHONY: bench-selftest
 
 bench-selftest: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
-	@rm -rf build/sim/cases
-	@mkdir -p build/sim/cases
+	@rm -rf $(BUILD)/sim/cases
+	@mkdir -p $(BUILD)/sim/cases
 	@printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES) $(BENCH_INCLUDES)) \
-	  $(addprefix -D,$(HSP_DEFINES) $(BENCH_DEFINES)) $(SKY130_MODELS) $(HSP_FILES) $(BENCH_FILES) > build/sim/cases/files.f
+	  $(addprefix -D,$(HSP_DEFINES) $(BENCH_DEFINES)) $(SKY130_MODELS) $(HSP_FILES) $(BENCH_FILES) > $(BUILD)/sim/cases/files.f
 	@missed=0; \
 	for case in $(BENCH_CASES); do \
 	  name=$$(basename $${case%.*}); \
-	  cp build/sim/cases/files.f build/sim/cases/$$name.f; \
+	  cp $(BUILD)/sim/cases/files.f $(BUILD)/sim/cases/$$name.f; \
 	  case $$case in \
 	    *.args) plusargs=$$(sed -n 1p $$case); expect=$$(sed -n 2p $$case);; \
 	    *.sed) expect=$$(sed -n '1s/^# fails with: //p' $$case); \
 	      case $$name in *latency*) plusargs=+test=latency;; *) plusargs=+test=registers;; esac; \
 	      case $$name in bench_tb_*) target=tb/hsp_tb.sv;; *) target=model/hsp_model.sv;; esac; \
-	      sed -f $$case $$target > build/sim/cases/$$name.sv; \
-	      if cmp -s $$target build/sim/cases/$$name.sv; then echo "bench-selftest: $$name changed nothing"; missed=$$((missed + 1)); continue; fi; \
-	      sed -i "s|^$$target\$$|build/sim/cases/$$name.sv|" build/sim/cases/$$name.f;; \
+	      sed -f $$case $$target > $(BUILD)/sim/cases/$$name.sv; \
+	      if cmp -s $$target $(BUILD)/sim/cases/$$name.sv; then echo "bench-selftest: $$name changed nothing"; missed=$$((missed + 1)); continue; fi; \
+	      sed -i "s|^$$target\$$|$(BUILD)/sim/cases/$$name.sv|" $(BUILD)/sim/cases/$$name.f;; \
 	  esac; \
 	  test -n "$$expect" || { echo "bench-selftest: $$name names no expected line"; missed=$$((missed + 1)); continue; }; \
-	  timeout $(BENCH_TIMEOUT_S) poppy sim -f build/sim/cases/$$name.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
-	    --seed $(BENCH_SEED) --threads $(THREADS) --cache build/sim/cache $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
-	    > build/sim/cases/$$name.log 2>&1 < /dev/null; \
-	  if grep -q "BENCH FAIL" build/sim/cases/$$name.log && grep -q -E -- "$$expect" build/sim/cases/$$name.log; then \
+	  timeout $(BENCH_TIMEOUT_S) poppy sim -f $(BUILD)/sim/cases/$$name.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
+	    --seed $(BENCH_SEED) --threads $(THREADS) --cache $(BUILD)/sim/cache $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BUILD)/sim/cases/$$name.log 2>&1 < /dev/null; \
+	  if grep -q "BENCH FAIL" $(BUILD)/sim/cases/$$name.log && grep -q -E -- "$$expect" $(BUILD)/sim/cases/$$name.log; then \
 	    echo "bench-selftest: $$name failed as it should"; \
 	  else \
-	    echo "bench-selftest: $$name MISSED ($$plusargs), see build/sim/cases/$$name.log"; missed=$$((missed + 1)); \
+	    echo "bench-selftest: $$name MISSED ($$plusargs), see $(BUILD)/sim/cases/$$name.log"; missed=$$((missed + 1)); \
 	  fi; \
 	done; \
 	test -n "$(BENCH_CASES)" || { echo "bench-selftest: no cases"; exit 1; }; \

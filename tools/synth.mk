@@ -2,6 +2,7 @@ ifndef SYNTH_MK
 SYNTH_MK := 1
 
 # DESIGN
+BUILD ?= build
 DESIGN_JSON ?= design.json
 THREADS ?= 4
 
@@ -45,12 +46,12 @@ IHP_LEFS = $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 IHP_DONT_USE = sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_IOPad*
 
 # SKY130 SYNTHESIS
-SYNTH_DIR := build/synth$(TRIAL_DIR)
+SYNTH_DIR := $(BUILD)/synth$(TRIAL_DIR)
 
 .PHONY: synth synth-ihp
 
 synth: $(SYNTH_DIR)/hsp.v $(SYNTH_DIR)/hsp.sdc
-	@cat build/synth/cells.txt
+	@cat $(BUILD)/synth/cells.txt
 
 $(SYNTH_DIR)/hsp.v: export SYNTH_FILES = $(HSP_FILES)
 $(SYNTH_DIR)/hsp.v: export SYNTH_LIBS = $(SKY130_LIBS)
@@ -59,7 +60,7 @@ $(SYNTH_DIR)/hsp.v: export SYNTH_DONT_USE = $(SKY130_DONT_USE)
 $(SYNTH_DIR)/hsp.v: export SYNTH_CLOCK_GATES = sky130_fd_sc_hd__sdlclkp_*
 $(SYNTH_DIR)/hsp.v: $(DESIGN_JSON) $(HSP_FILES) $(HSP_SDC) tools/synth.tcl $(SYNTH_DIR)/clk_period
 	$(call run_synthesis,$(SYNTH_DIR))
-	$(call count_cells,$(SYNTH_DIR),sky130_fd_sc_hd__,build/synth/cells.txt)
+	$(call count_cells,$(SYNTH_DIR),sky130_fd_sc_hd__,$(BUILD)/synth/cells.txt)
 
 $(SYNTH_DIR)/clk_period: clk-period-changed
 	$(clk_period_file)
@@ -71,10 +72,10 @@ $(SYNTH_DIR)/hsp.sdc: $(HSP_SDC)
 	cp $< $@
 
 # IHP SYNTHESIS
-IHP_DIR := build/ihp$(TRIAL_DIR)
+IHP_DIR := $(BUILD)/ihp$(TRIAL_DIR)
 
 synth-ihp: $(IHP_DIR)/hsp.v
-	@cat build/ihp/cells.txt
+	@cat $(BUILD)/ihp/cells.txt
 
 $(IHP_DIR)/clk_period: clk-period-changed
 	$(clk_period_file)
@@ -88,7 +89,7 @@ $(IHP_DIR)/hsp.v: export SYNTH_DONT_USE = $(IHP_DONT_USE)
 $(IHP_DIR)/hsp.v: export SYNTH_CLOCK_GATES = sg13g2_slgcp_*
 $(IHP_DIR)/hsp.v: $(DESIGN_JSON) $(HSP_IHP_FILES) $(HSP_SDC) tools/synth.tcl $(IHP_DIR)/clk_period
 	$(call run_synthesis,$(IHP_DIR))
-	$(call count_cells,$(IHP_DIR),sg13g2_,build/ihp/cells.txt)
+	$(call count_cells,$(IHP_DIR),sg13g2_,$(BUILD)/ihp/cells.txt)
 
 # RECIPES
 # The SDC may source the sign-off procedures, so their folder is readable too.

@@ -6,8 +6,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))scan.mk
 
 # FOUR-STATE RESET CHECK
 # The synthesized netlist and the RTL start from X, and no output may stay unknown after the reset.
-XCHECK_NETLIST ?= build/synth/hsp.v
-XCHECK_DIR ?= build/ver/xcheck
+XCHECK_NETLIST ?= $(BUILD)/synth/hsp.v
+XCHECK_DIR ?= $(BUILD)/ver/xcheck
 XCHECK_EDIT ?=
 XCHECK_TIMEOUT_S ?= 120
 
@@ -44,7 +44,7 @@ xcheck:
 	test $$failed -eq 0
 
 # The output register of ds_valid loses its reset and holds its own value, so it stays X.
-XCHECK_SELFTEST_DIR = build/ver/xcheck-selftest
+XCHECK_SELFTEST_DIR = $(BUILD)/ver/xcheck-selftest
 
 xcheck-selftest:
 	@mkdir -p $(XCHECK_SELFTEST_DIR)
