@@ -1,6 +1,26 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# VARIANT
+# The main block (VARIANT empty) and the compact derivative (VARIANT=compact, make compact-TARGET)
+# build in their own folders from their own design files and layout settings.
+VARIANT ?=
+ifeq ($(VARIANT),compact)
+BUILD := build/compact
+DESIGN_JSON := design_compact.json
+FLOW_CONFIG := flow/config_compact.mk
+FLOORPLAN_FILES := flow/config.mk flow/floorplan_compact.tcl release/1.1/hsp_pins.def
+HSP_CLK_PERIOD := 12.5
+else ifeq ($(VARIANT),)
+BUILD := build
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
+FLOORPLAN_FILES := flow/floorplan.tcl release/1.1/hsp_pins.def
+else
+$(error VARIANT is empty or compact, not $(VARIANT))
+endif
+export BUILD
+
 # GRADE
 # The core clock's period in ns that synthesis and the layout are built for (the SDCs' section GRADE).
 # A stage is rebuilt when the period changes, through a file that holds it.
@@ -23,6 +43,10 @@ SIGNOFF_CONFIG := signoff/hsp.toml
 # The 100 MHz grade is judged on the same layout, with the core clock at 10.0 ns.
 GRADE_CONFIG := signoff/hsp_100.toml
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(GRADE_CONFIG)
+COMPACT_CONFIG := signoff/hsp_compact.toml
+ifeq ($(VARIANT),compact)
+SIGNOFF_CONFIGS := $(COMPACT_CONFIG)
+endif
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -73,3 +97,8 @@ ci-integration:
 ci-frozen: ci-layout
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-frozen --only frozen
+
+# COMPACT DERIVATIVE
+# make compact-TARGET runs TARGET on the compact derivative.
+compact-%:
+	$(MAKE) --no-print-directory VARIANT=compact $*

@@ -1,5 +1,5 @@
-NETLIST ?= build/synth/hsp.v
-FLOW_WORK = build/flow
+NETLIST ?= $(BUILD)/synth/hsp.v
+FLOW_WORK = $(BUILD)/flow
 FLOW_PLATFORM = $(FLOW_WORK)/platform/sky130hd
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/hsp/base
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/hsp/base
@@ -10,7 +10,7 @@ FLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.ma
 
 # The netlist and SDC are taken in by hand, so later make calls keep the stages that are up to date.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
@@ -51,7 +51,7 @@ FLOW_INPUTS = $(FLOW_PLATFORM)/config.mk $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESU
 # STAGE SCRIPTS
 # The stock flow rebuilds a stage only for a newer database. A changed setting or hook script drops
 # the stage that reads it and every later one, so the next call starts there.
-FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/short_rows.tcl release/1.1/hsp_pins.def
+FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) $(FLOORPLAN_FILES) flow/pdn.tcl flow/scan_swap.tcl flow/short_rows.tcl
 PLACE_SCRIPTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/macro_ties.tcl flow/spares.tcl flow/detail_place.tcl flow/port_buffers.tcl flow/tie_padding.tcl
 CTS_SCRIPTS = flow/cts_start.tcl flow/clock_gates.tcl flow/post_cts.tcl
 ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/antennas.tcl
@@ -133,7 +133,7 @@ check-place-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 		HSP_REPORT=$(CURDIR)/$(FLOW_LOGS)/check_place_selftest.rpt $(PNR_RUN) $(CURDIR)/flow/check_place.tcl)
 
 # FLOORPLAN AND SCAN TARGETS
-FLOORPLAN_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb HSP_CONFIG=$(CURDIR)/flow/config.mk
+FLOORPLAN_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb HSP_CONFIG=$(CURDIR)/$(FLOW_CONFIG)
 
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	cd $(FLOW_WORK) && $(FLOORPLAN_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl
@@ -161,7 +161,7 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 # OWN SIGN-OFF CHECKS
 # Each reads the final layout or the sign-off report, and each has a bad input under tests/cases
 # that it must fail on.
-FINAL_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_ROOT=$(CURDIR) HSP_CONFIG=$(CURDIR)/flow/config.mk
+FINAL_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_ROOT=$(CURDIR) HSP_CONFIG=$(CURDIR)/$(FLOW_CONFIG)
 CLOCK_CHECK_ENV = $(FINAL_CHECK_ENV) HSP_SDC=constraints/hsp_func.sdc HSP_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
 	HSP_LIBS="$(CURDIR)/$(FLOW_PLATFORM)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/$(FLOW_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 

@@ -30,11 +30,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[llength $ground_sides] == 0} {
-    error "no turned macro found to set the met5 straps by"
-}
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set met5_offset [expr {fmod([tcl::mathfunc::min {*}$ground_sides] - $core_bottom, $met5_pitch)}]
+if {[llength $ground_sides] > 0} {
+    set met5_offset [expr {fmod([tcl::mathfunc::min {*}$ground_sides] - $core_bottom, $met5_pitch)}]
+} elseif {[info exists ::env(HSP_MET5_OFFSET)]} {
+    # With flat macros alone every met4 ring side runs south to north, and any offset crosses it.
+    set met5_offset $::env(HSP_MET5_OFFSET)
+} else {
+    error "no turned macro found to set the met5 straps by, and no HSP_MET5_OFFSET"
+}
 puts "met5 straps at pitch $met5_pitch, ground offset $met5_offset, turned macro ground sides at [lsort -real $ground_sides]"
 
 # CORE GRID
