@@ -126,3 +126,57 @@ bench-selftest: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
 	done; \
 	test -n "$(BENCH_CASES)" || { echo "bench-selftest: no cases"; exit 1; }; \
 	test $$missed -eq 0
+
+# EXTRA BENCHES
+# The extra benches of a configuration run as own tests, because the sign-off command counts them for
+# coverage and mutants but not at a release. A .sed case under tests/cases/extra_bench_* edits the
+# file that its second line names and must make a run fail with the line that its first line names.
+EXTRA_BENCH_CONFIG ?= $(firstword $(SIGNOFF_CONFIGS))
+EXTRA_BENCH_CASES := $(sort $(wildcard tests/cases/extra_bench_*.sed))
+
+.PHONY: bench-extra bench-extra-selftest
+
+# run_extra_bench DIR, EDITED, REPLACEMENT: every run of every extra bench, with one file replaced
+define run_extra_bench
+	rm -rf $(1); mkdir -p $(1); \
+	python3 tests/extra_bench.py $(EXTRA_BENCH_CONFIG) > $(1)/runs.txt || exit 1; \
+	failed=0; \
+	while IFS='|' read -r top files defines plusargs; do \
+	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	  printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES)) $(addprefix -D,$(HSP_DEFINES)) $$defines $(SKY130_MODELS) \
+	    $(HSP_FILES) $$files | sed "s|^$(2)\$$|$(3)|" > $(1)/$$name.f; \
+	  timeout $(BENCH_TIMEOUT_S) poppy sim -f $(1)/$$name.f --top $$top --timescale $(BENCH_TIMESCALE) \
+	    --seed $(BENCH_SEED) --threads $(THREADS) --cache $(BUILD)/sim/cache \
+	    $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$name.log 2> $(1)/$$name.err < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(1)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)/$$name.log; then \
+	    echo "extra bench: $$top $$name passed"; \
+	  else \
+	    echo "extra bench: $$top $$name FAILED (exit $$status), see $(1)/$$name.log"; \
+	    grep -h -m 3 -E "BENCH FAIL|ERROR|Error" $(1)/$$name.log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(1)/runs.txt; \
+	test $$failed -eq 0
+endef
+
+bench-extra:
+	@$(call run_extra_bench,$(BUILD)/sim/extra,,)
+
+bench-extra-selftest:
+	@test -n "$(EXTRA_BENCH_CASES)" || { echo "bench-extra-selftest: no cases"; exit 1; }
+	@missed=0; \
+	for case in $(EXTRA_BENCH_CASES); do \
+	  name=$$(basename $${case%.sed}); dir=$(BUILD)/sim/cases-extra/$$name; \
+	  expect=$$(sed -n '1s/^# fails with: //p' $$case); target=$$(sed -n '2s/^# edits: //p' $$case); \
+	  test -n "$$expect" -a -f "$$target" || { echo "bench-extra-selftest: $$name names no expected line or no file to edit"; missed=$$((missed + 1)); continue; }; \
+	  mkdir -p $$dir; sed -f $$case $$target > $$dir/edited.sv; \
+	  if cmp -s $$target $$dir/edited.sv; then echo "bench-extra-selftest: $$name changed nothing"; missed=$$((missed + 1)); continue; fi; \
+	  if ($(call run_extra_bench,$$dir/runs,$$target,$$dir/edited.sv)) > $$dir/check.log 2>&1; then \
+	    echo "bench-extra-selftest: $$name MISSED, every run passed"; missed=$$((missed + 1)); \
+	  elif grep -q -E -- "$$expect" $$dir/runs/*.log; then \
+	    echo "bench-extra-selftest: $$name failed as it should"; \
+	  else \
+	    echo "bench-extra-selftest: $$name failed without its line, see $$dir"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	test $$missed -eq 0
