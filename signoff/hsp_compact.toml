@@ -79,6 +79,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
 
+# EXTRA BENCH
+# The locked bench's library checks use words that the derivative does not store, so its own bench
+# sweeps both resets over an access to a stored word and checks the stored words, and the bursts
+# that read them, after writes to the unstored ones. The sign-off command counts it for coverage and
+# mutants; make bench-extra also runs it as an own test.
+[[extra_bench]]
+top = "hsp_compact_tb"
+files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/compact/hsp_compact_tb.sv"]
+defines = { HSP_COMPACT = "1" }
+plusargs = ["+test=core_reset", "+test=ring_reset", "+test=unstored", "+test=map"]
+
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.
 [power]

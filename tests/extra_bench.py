@@ -1,0 +1,22 @@
+import sys
+import tomllib
+
+config_path = sys.argv[1]
+with open(config_path, "rb") as config_file:
+    config = tomllib.load(config_file)
+
+benches = config.get("extra_bench", [])
+if not benches:
+    sys.exit(f"extra_bench: {config_path} names no extra bench")
+
+for bench in benches:
+    for key in ("top", "files", "plusargs"):
+        if key not in bench:
+            sys.exit(f"extra_bench: an extra bench of {config_path} has no {key}")
+    files = " ".join(bench["files"])
+    defines = bench.get("defines", {})
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" for name, value in defines.items()]
+    define_args = " ".join(f"-D{define}" for define in defines)
+    for plusargs in bench["plusargs"]:
+        print(f"{bench['top']}|{files}|{define_args}|{plusargs}")
