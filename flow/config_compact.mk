@@ -12,6 +12,11 @@ export HSP_POCKET_ROWS ?= 0
 export HSP_CORNER_KEEPOUT = 30
 export HSP_PORT_STRIP = 0
 
+# PLACE
+# The band is 45% full on average, and single met1 gcell edges among the filter slices ended global
+# routing 1 track over with cells spread to 50% (run 019), so they are spread to 48%.
+export PLACE_DENSITY = 0.48
+
 # SPARES
 export HSP_SPARE_GROUPS = 45
 

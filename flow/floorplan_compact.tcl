@@ -238,7 +238,7 @@ foreach pin $main_pins {
         set new_x $x
         set new_y [expr {$y + [dict get $shift W]}]
     } elseif {$x > $main_width - 1000} {
-        set new_x [expr {$x - $main_width + round($core_right * $dbu)}]
+        set new_x [expr {$x - $main_width + [[$block getDieArea] xMax]}]
         set new_y [expr {$y + [dict get $shift E]}]
     } elseif {$y < 1000} {
         set found -1
