@@ -53,16 +53,18 @@ SIGNOFF_FLAGS ?=
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-frozen
+.PHONY: all ci ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-frozen \
+	ci-compact ci-compact-function ci-compact-layout
 
 all: synth place
 
 # CONTINUOUS INTEGRATION
 # Function first (the bench at both grades' periods), then the layout through global placement, its
-# equivalence and early sign-off at both grades, the floorplan targets, the IHP reference, the integration check of the released views, and the
-# routed layout's pins and outline against those of release 1.1.
-ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-frozen
-	@echo "ci: 8 passed, 0 failed"
+# equivalence and early sign-off at both grades, the floorplan targets, the IHP reference, the
+# integration check of the released views, the routed layout's pins and outline against those of
+# release 1.1, and the compact derivative's function and layout through global placement.
+ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-frozen ci-compact
+	@echo "ci: 9 passed, 0 failed"
 
 ci-function: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
@@ -97,6 +99,21 @@ ci-integration:
 ci-frozen: ci-layout
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-frozen --only frozen
+
+# The compact derivative: the locked bench and its own extra bench with coverage and mutants, the
+# extra bench's self-test, then its layout through global placement, the early sign-off and the
+# floorplan check.
+ci-compact:
+	$(MAKE) --no-print-directory VARIANT=compact ci-compact-function ci-compact-layout
+
+ci-compact-function: synth
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory bench-extra bench-extra-selftest
+
+ci-compact-layout: synth
+	$(MAKE) --no-print-directory place
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early --early $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
 
 # COMPACT DERIVATIVE
 # make compact-TARGET runs TARGET on the compact derivative.

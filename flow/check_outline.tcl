@@ -76,9 +76,20 @@ proc open_area {region covers} {
 }
 
 # LIMITS
-# The 2:1 outline of the plan, long axis west to east, within the specification's die-area goal
+# The 2:1 outline of the plan, long axis west to east, within the die-area goal of the design's
+# sign-off limits
 set aspect_range {1.9 2.1}
-set die_area_limit 3400000.0
+set goal_fault ""
+if {![info exists env(HSP_LIMITS)] || [catch {open $env(HSP_LIMITS) r} channel]} {
+    set goal_fault "no sign-off limits file (HSP_LIMITS) to read the die-area goal from"
+} else {
+    set limits [read $channel]
+    close $channel
+    if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> die_area_limit]} {
+        set goal_fault "$env(HSP_LIMITS) gives no die_area_um2 goal"
+    }
+}
+
 # The floorplan starts at 43 to 47%, and taps, repair buffers, hold cells and the tree were planned
 # to add up to 10 points. A fuller band no longer routes on four layers.
 set utilization_limit_pct 57.0
@@ -114,7 +125,9 @@ if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
 }
 
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
-if {$die_area > $die_area_limit} {
+if {$goal_fault ne ""} {
+    fail area [format "die %.0f um2, %s" $die_area $goal_fault]
+} elseif {$die_area > $die_area_limit} {
     fail area [format "die %.0f um2, over %.0f um2" $die_area $die_area_limit]
 } else {
     pass area [format "die %.0f um2, at most %.0f um2" $die_area $die_area_limit]

@@ -133,11 +133,44 @@ check-place-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 		HSP_REPORT=$(CURDIR)/$(FLOW_LOGS)/check_place_selftest.rpt $(PNR_RUN) $(CURDIR)/flow/check_place.tcl)
 
 # FLOORPLAN AND SCAN TARGETS
-FLOORPLAN_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb HSP_CONFIG=$(CURDIR)/$(FLOW_CONFIG)
+# Each variant has its own floorplan check, and the die-area goal is read from its sign-off limits.
+ifeq ($(VARIANT),compact)
+FLOORPLAN_CHECK = flow/check_floorplan_compact.tcl
+AREA_LIMITS = signoff/hsp_compact.limits.toml
+else
+FLOORPLAN_CHECK = flow/check_floorplan.tcl
+AREA_LIMITS = signoff/hsp.limits.toml
+endif
+FLOORPLAN_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb HSP_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	HSP_LIMITS=$(CURDIR)/$(AREA_LIMITS)
 
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
-	cd $(FLOW_WORK) && $(FLOORPLAN_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl
+	cd $(FLOW_WORK) && $(FLOORPLAN_CHECK_ENV) $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK)
 
+ifeq ($(VARIANT),compact)
+# The check must fail on swapped and turned macros, on an open macro row with a stray row and an open
+# clock gap, on an open pin-edge strip and ring gap mouth with stray band blockages, on pin, strap, via4
+# and scan faults, on too few spare groups, on an oversized outline, on an overfilled band and on
+# pockets with rows but no corner squares.
+check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(FLOW_LOGS)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_slots_selftest.log,slots:.S3 slots:.N1 faces:.S3,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/floorplan_compact_swapped_macros.tcl $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK))
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_keepout_selftest.log,keep-out:.south.macro.row.holds.1.rows clock-gap,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/floorplan_compact_open_rows.tcl $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK))
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_band_selftest.log,band-edges:.south band-mouth band-blockages:.soft band-blockages:.hard,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/floorplan_compact_open_band.tcl $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK))
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_pins_selftest.log,pins:.clk.at pins:.edge.W layers:.met5 met5:.S3.VGND scan:.chain.7,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/floorplan_compact_pins.tcl $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK))
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_spares_selftest.log,spares:.group.00 spares:.*complete.groups.in.the.band..at.least spares:.every,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/floorplan_compact_spares.tcl $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK))
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_outline_selftest.log,aspect area,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/outline_oversized.tcl $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK))
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_utilization_selftest.log,utilization,\
+		$(FLOORPLAN_CHECK_ENV) HSP_EDIT=$(CURDIR)/tests/cases/band_overfilled.tcl $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK))
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_pockets_selftest.log,pocket-corners,\
+		$(FLOORPLAN_CHECK_ENV) HSP_POCKET_ROWS=1 HSP_EDIT=$(CURDIR)/tests/cases/floorplan_compact_pocket_corners.tcl $(PNR_RUN) $(CURDIR)/$(FLOORPLAN_CHECK))
+else
 # The check must fail on a turned macro in the wrong orientation, on a turned macro moved off the met5
 # step, on an open halo with stray blockage, pin, strap and scan faults, on an oversized outline, on
 # an overfilled band, on open corner squares and on an open mouth of the ring ports' gap.
@@ -157,11 +190,13 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 		$(FLOORPLAN_CHECK_ENV) HSP_CORNER_KEEPOUT=30 HSP_EDIT=$(CURDIR)/tests/cases/floorplan_corner_open.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
 	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_floorplan_mouth_selftest.log,band-mouth,\
 		$(FLOORPLAN_CHECK_ENV) HSP_MOUTH_KEEPOUT=30 HSP_EDIT=$(CURDIR)/tests/cases/floorplan_mouth_open.tcl $(PNR_RUN) $(CURDIR)/flow/check_floorplan.tcl)
+endif
 
 # OWN SIGN-OFF CHECKS
 # Each reads the final layout or the sign-off report, and each has a bad input under tests/cases
 # that it must fail on.
-FINAL_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_ROOT=$(CURDIR) HSP_CONFIG=$(CURDIR)/$(FLOW_CONFIG)
+FINAL_CHECK_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_ROOT=$(CURDIR) HSP_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	HSP_LIMITS=$(CURDIR)/$(AREA_LIMITS)
 CLOCK_CHECK_ENV = $(FINAL_CHECK_ENV) HSP_SDC=constraints/hsp_func.sdc HSP_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
 	HSP_LIBS="$(CURDIR)/$(FLOW_PLATFORM)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/$(FLOW_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 
@@ -171,7 +206,8 @@ check-clock:
 check-outline:
 	cd $(FLOW_WORK) && $(FINAL_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl
 
-# The drop analysis sources in both grades' sign-off configurations are the final layout's met5 strap ends.
+# The drop analysis sources in the variant's sign-off configurations (both grades of the main block) are
+# the final layout's met5 strap ends.
 power-sources:
 	for config in $(SIGNOFF_CONFIGS); do python3 flow/power_sources.py $(FLOW_RESULTS)/6_final.def $$config || exit 1; done
 
@@ -241,18 +277,20 @@ own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outli
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # SIGN-OFF
-# The layout and the hand-off views are rebuilt from the committed files, then judged by the sign-off
-# command in both grades' configurations, one after the other, and by our own checks. A failing
-# sign-off still runs the own checks before make stops.
+# Both layouts and their hand-off views are rebuilt from the committed files, then judged by the sign-off
+# command in the three configurations, one after the other (the main block at both grades and the
+# compact derivative), and by our own checks on both layouts, the derivative's extra bench included.
+# A failing sign-off still runs the own checks before make stops.
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLATFORM)
 
 signoff:
-	$(MAKE) --no-print-directory flow-clean
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory handoff
-	verdict=0; for config in $(SIGNOFF_CONFIGS); do \
+	test -z "$(VARIANT)" || { echo "signoff: run make signoff, which builds and judges both variants"; exit 1; }
+	for variant in "" compact; do \
+		$(MAKE) --no-print-directory VARIANT=$$variant flow-clean synth final handoff || exit 1; done
+	verdict=0; for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do \
 		signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || verdict=1; done; \
-	$(MAKE) --no-print-directory own-checks own-checks-selftest; checks=$$?; \
+	checks=0; \
+	$(MAKE) --no-print-directory own-checks own-checks-selftest || checks=1; \
+	$(MAKE) --no-print-directory VARIANT=compact own-checks own-checks-selftest bench-extra bench-extra-selftest || checks=1; \
 	test $$verdict -eq 0 -a $$checks -eq 0
