@@ -4,24 +4,48 @@
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics, constraints for each mode and corner, and a timing view for
 # each corner, from the final layout.
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES := func shift
+ifeq ($(VARIANT),compact)
+# The compact derivative's layout keeps the top hsp, which the bench instantiates. Its views name the
+# cell hsp_compact, so that a chip cannot bind the main block's views to it without an error. It is
+# signed off at the 80 MHz grade alone.
+HANDOFF_CELL := hsp_compact
+HANDOFF_GRADES := hsp_compact:12.5
+HANDOFF_GRADE_NAMES := hsp_compact
+HANDOFF_VIEW_GRADE := hsp_compact
+HANDOFF_NOTE := Written by make compact-handoff from the final layout of the compact derivative, renamed hsp_compact
+else
 # Each speed grade gets its own constraints, named after its sign-off configuration: the 80 MHz block
 # (hsp, 12.5 ns) and the 100 MHz grade (hsp_100, 10.0 ns). The timing views are written from the
 # grade that the layout is built for, and do not depend on the period.
+HANDOFF_CELL := hsp
 HANDOFF_GRADES := hsp:12.5 hsp_100:10.0
 HANDOFF_GRADE_NAMES := hsp hsp_100
 HANDOFF_VIEW_GRADE := $(if $(filter 12.5,$(HSP_CLK_PERIOD)),hsp,hsp_100)
+HANDOFF_NOTE := Written by make handoff from the final layout of hsp
+endif
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_LAYOUT_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM)
-HANDOFF_TIMING_ENV = HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_NETLIST=$(CURDIR)/$(HANDOFF)/hsp.v
+# The layout's top, which every session of the hand-off times
+HANDOFF_TOP := hsp
+HANDOFF_LAYOUT_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_CELL=$(HANDOFF_CELL)
+HANDOFF_NETLIST_ENV = HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_NETLIST=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL).v
+HANDOFF_TIMING_ENV = $(HANDOFF_NETLIST_ENV) HSP_CELL=$(HANDOFF_CELL)
 
 # Views released into views/, and compared between two builds
-VIEW_FILES = hsp.lef $(foreach corner,$(HANDOFF_CORNERS),hsp_$(corner).lib)
-REPEAT_FILES = $(VIEW_FILES) hsp.v hsp.def hsp.gds $(foreach corner,$(HANDOFF_CORNERS),hsp_$(corner).spef) \
+VIEW_FILES = $(HANDOFF_CELL).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL)_$(corner).lib)
+REPEAT_FILES = $(VIEW_FILES) $(addprefix $(HANDOFF_CELL),.v .def .gds) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL)_$(corner).spef) \
 	$(foreach grade,$(HANDOFF_GRADE_NAMES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(mode)_$(corner).sdc)))
+
+# RENAME
+# Every file is written under the layout's top, and the top is renamed once all are written, where
+# the views' cell differs from it. The timing views get the cell name from their writer. The view
+# constraints in the work folder are renamed too, because the view checks read them with the
+# renamed netlist.
+HANDOFF_RENAMED = $(addprefix $(HANDOFF)/,$(filter-out %.lib,$(REPEAT_FILES))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/hsp_view_$(corner).sdc)
 
 handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF)
@@ -32,19 +56,20 @@ handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	done
 	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-		$(HANDOFF_TIMING_ENV) HSP_CLK_PERIOD=$$period HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef HSP_MODE=$$mode \
+		$(HANDOFF_NETLIST_ENV) HSP_CELL=$(HANDOFF_TOP) HSP_CLK_PERIOD=$$period HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef HSP_MODE=$$mode \
 		HSP_SDC=$(CURDIR)/constraints/hsp_$$mode.sdc HSP_OUT=$(CURDIR)/$(HANDOFF)/$${name}_$${mode}_$$corner.sdc \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/sdc_$${name}_$${mode}_$$corner.log $(CURDIR)/flow/handoff_sdc.tcl > /dev/null || exit 1; \
 	done; done; done
 	for corner in $(HANDOFF_CORNERS); do \
 		grep -v set_driving_cell $(HANDOFF)/$(HANDOFF_VIEW_GRADE)_func_$$corner.sdc > $(HANDOFF_WORK)/hsp_view_$$corner.sdc; \
-		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef \
-		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF)/hsp_$$corner.lib \
+		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef \
+		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.lib \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/view_$$corner.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
 	done
-	sed -i '1s|^# generated-by:.*|# Written by make handoff from the final layout of hsp|' $(HANDOFF)/hsp.lef
-	sed -i '1s|^/\* generated-by:.*|/* Written by make handoff from the final layout of hsp */|' $(HANDOFF)/hsp_*.lib
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/hsp.gds
+	sed -i '1s|^# generated-by:.*|# $(HANDOFF_NOTE)|' $(HANDOFF)/$(HANDOFF_CELL).lef
+	sed -i '1s|^/\* generated-by:.*|/* $(HANDOFF_NOTE) */|' $(addprefix $(HANDOFF)/,$(filter %.lib,$(VIEW_FILES)))
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/$(HANDOFF_CELL).gds
+	$(if $(filter-out $(HANDOFF_TOP),$(HANDOFF_CELL)),python3 flow/handoff_rename.py $(HANDOFF_TOP) $(HANDOFF_CELL) $(HANDOFF_RENAMED))
 	ls -l $(HANDOFF)
 
 # RELEASE
@@ -69,7 +94,7 @@ views-repeat-selftest:
 	rm -rf $(HANDOFF_WORK)/repeat_selftest
 	mkdir -p $(HANDOFF_WORK)/repeat_selftest
 	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(HANDOFF_WORK)/repeat_selftest/
-	sed -i -f tests/cases/views_view_changed.sed $(HANDOFF_WORK)/repeat_selftest/hsp_ss_100C_1v60.lib
+	sed -i -f tests/cases/views_view_changed.sed $(HANDOFF_WORK)/repeat_selftest/$(HANDOFF_CELL)_ss_100C_1v60.lib
 	$(call expect_failure,$(HANDOFF_LOGS)/repeat_selftest.log,repeat,\
 		python3 flow/views_compare.py repeat $(HANDOFF) $(HANDOFF_WORK)/repeat_selftest $(VIEW_FILES))
 
@@ -78,7 +103,7 @@ views-repeat-selftest:
 # views_slacks NAME, MODE, CORNER, SDC: the slack table of one timing session of the netlist
 # NAME may hold a folder (GRADE/NAME), which must exist under the work and log folders.
 views_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=netlist HSP_CORNER=$(3) HSP_MODE=$(2) \
-	HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$(3).spef HSP_SDC=$(4) HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \
+	HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$(3).spef HSP_SDC=$(4) HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \
 	$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/$(1)_$(2)_$(3).log $(CURDIR)/flow/views_slacks.tcl > /dev/null
 
 views-sdc-check:
@@ -111,13 +136,13 @@ view_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=view HSP_CORNER=$(2) HSP_VIEW=$(3) 
 views-model-check:
 	for corner in $(HANDOFF_CORNERS); do \
 		$(call views_slacks,block,func,$${corner},$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$$corner.sdc) || exit 1; \
-		$(call view_slacks,view,$${corner},$(CURDIR)/$(HANDOFF)/hsp_$$corner.lib) || exit 1; \
+		$(call view_slacks,view,$${corner},$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.lib) || exit 1; \
 	done
 	python3 flow/views_compare.py model $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS)
 
 # The comparison must fail on a view whose clock-to-output at iq_valid is 10 ns late.
 views-model-check-selftest:
-	sed -f tests/cases/view_late_output.sed $(HANDOFF)/hsp_ss_100C_1v60.lib > $(HANDOFF_WORK)/late_ss_100C_1v60.lib
+	sed -f tests/cases/view_late_output.sed $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60.lib > $(HANDOFF_WORK)/late_ss_100C_1v60.lib
 	$(call views_slacks,block,func,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/hsp_view_ss_100C_1v60.sdc)
 	$(call view_slacks,late,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/late_ss_100C_1v60.lib)
 	$(call expect_failure,$(HANDOFF_LOGS)/model_selftest.log,model,\
@@ -126,22 +151,25 @@ views-model-check-selftest:
 # SRAM ESTIMATE
 # The slow and fast views are written again with the SRAM at its typical derates. Every figure
 # that then changes rests on the derated typical view of the SRAM, and is an estimate.
+# The compact derivative's renamed parasitics are read onto the layout's database, whose top is still
+# hsp. The timer warns of the other design name and reads them all the same, and a view written so
+# was found equal to one written from the parasitics before the rename.
 ESTIMATE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 
 views-sram-estimate:
 	for corner in $(ESTIMATE_CORNERS); do \
-		$(HANDOFF_TIMING_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef HSP_MODE=func \
+		$(HANDOFF_TIMING_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef HSP_MODE=func \
 		HSP_ROLE=typical HSP_SDC=$(CURDIR)/constraints/hsp_func.sdc HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.sdc \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/typical_sram_sdc_$$corner.log $(CURDIR)/flow/handoff_sdc.tcl > /dev/null || exit 1; \
 		sed -i /set_driving_cell/d $(HANDOFF_WORK)/typical_sram_$$corner.sdc; \
-		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/hsp_$$corner.spef \
+		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef \
 		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.lib \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/typical_sram_view_$$corner.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
-		python3 flow/views_compare.py estimate $(HANDOFF)/hsp_$$corner.lib $(HANDOFF_WORK)/typical_sram_$$corner.lib || exit 1; \
+		python3 flow/views_compare.py estimate $(HANDOFF)/$(HANDOFF_CELL)_$$corner.lib $(HANDOFF_WORK)/typical_sram_$$corner.lib || exit 1; \
 	done
 
 # The comparison must fail on two views that are not written alike.
 views-sram-estimate-selftest:
-	sed -f tests/cases/views_view_line_dropped.sed $(HANDOFF)/hsp_ss_100C_1v60.lib > $(HANDOFF_WORK)/dropped_ss_100C_1v60.lib
+	sed -f tests/cases/views_view_line_dropped.sed $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60.lib > $(HANDOFF_WORK)/dropped_ss_100C_1v60.lib
 	$(call expect_failure,$(HANDOFF_LOGS)/estimate_selftest.log,estimate,\
-		python3 flow/views_compare.py estimate $(HANDOFF)/hsp_ss_100C_1v60.lib $(HANDOFF_WORK)/dropped_ss_100C_1v60.lib)
+		python3 flow/views_compare.py estimate $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60.lib $(HANDOFF_WORK)/dropped_ss_100C_1v60.lib)

@@ -9,7 +9,7 @@ read_lef $platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_liberty $platform/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 read_verilog $env(HSP_NETLIST)
-link_design hsp
+link_design $env(HSP_CELL)
 read_spef $env(HSP_SPEF)
 
 # SIGN-OFF ROLE

@@ -30,7 +30,7 @@ file delete $written
 set delay_line {^(set_input_delay|set_output_delay) ([-0-9.e]+) -clock \[get_clocks \{([^\}]+)\}\]( -min| -max)? -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$}
 set resolved 0
 set out [open $env(HSP_OUT) w]
-puts $out "# Hand-off constraints of hsp in mode $mode at $corner, written by make handoff from"
+puts $out "# Hand-off constraints of $env(HSP_CELL) in mode $mode at $corner, written by make handoff from"
 puts $out "# [file tail $env(HSP_SDC)] on the final netlist and parasitics. Port delays are plain numbers from"
 puts $out "# the clock edge. Times in ns, loads in pF."
 foreach line $lines {

@@ -1,6 +1,7 @@
 # INPUTS
 set platform $env(HSP_PLATFORM)
 set corner $env(HSP_CORNER)
+set cell $env(HSP_CELL)
 
 read_db $env(HSP_DB)
 read_liberty $platform/lib/sky130_fd_sc_hd__$corner.lib
@@ -12,4 +13,4 @@ read_spef $env(HSP_SPEF)
 # hand-off ones of the functional mode without their driving cells, because the view would
 # otherwise add the port driver's delay to every arc.
 read_sdc $env(HSP_SDC)
-write_timing_model -library_name hsp_$corner -cell_name hsp $env(HSP_VIEW)
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $env(HSP_VIEW)

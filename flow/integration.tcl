@@ -1,5 +1,6 @@
 set views $env(HSP_VIEWS)
 set work $env(HSP_WORK)
+set block_name $env(HSP_CELL)
 set platform $env(FLOW_HOME)/platforms/sky130hd
 set copies 4
 # Routing room around each copy: a strip on the west and east, a channel under the south edge
@@ -13,7 +14,7 @@ set feed_gap_um 5.0
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $views/hsp.lef
+read_lef $views/$block_name.lef
 source [file dirname [info script]]/integration_sdc.tcl
 
 set failures 0
@@ -43,7 +44,10 @@ proc round_down {value step} {
 # BLOCK PINS
 # Sizes, pins and sides come from the abstract alone.
 set tech [ord::get_db_tech]
-set master [[ord::get_db] findMaster hsp]
+set master [[ord::get_db] findMaster $block_name]
+if {$master eq "NULL"} {
+    error "$views/$block_name.lef holds no macro $block_name"
+}
 set width [$master getWidth]
 set height [$master getHeight]
 set pins {}
@@ -170,7 +174,7 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 
 set netlist $work/hsp_quad.v
 set channel [open $netlist w]
-puts $channel "// Written by the integration check from the abstract of hsp"
+puts $channel "// Written by the integration check from the abstract of $block_name"
 puts $channel "module hsp_quad ([join [dict keys $ports] {, }]);"
 puts $channel [join [dict values $ports] "\n"]
 puts $channel [join [dict values $wires] "\n"]
@@ -182,7 +186,7 @@ for {set copy 0} {$copy < $copies} {incr copy} {
         if {[is_fed [bit $base [expr {$size ? 0 : ""}]] $copy]} { set net ${net}_near }
         lappend connections "    .$base\($net\)"
     }
-    puts $channel "  hsp u_hsp$copy (\n[join $connections ",\n"]\n  );"
+    puts $channel "  $block_name u_hsp$copy (\n[join $connections ",\n"]\n  );"
 }
 puts $channel "endmodule"
 close $channel

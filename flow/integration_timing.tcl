@@ -1,6 +1,7 @@
 set views $env(HSP_VIEWS)
 set work $env(HSP_WORK)
 set corner $env(HSP_CORNER)
+set block_name $env(HSP_CELL)
 set platform $env(FLOW_HOME)/platforms/sky130hd
 array set rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
@@ -20,10 +21,13 @@ proc pass {topic text} {
 # One corner a session, as the models were written.
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $views/hsp.lef
+read_lef $views/$block_name.lef
 read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-set env(HSP_MODEL) $views/hsp_$corner.lib
+set env(HSP_MODEL) $views/${block_name}_$corner.lib
 read_liberty $env(HSP_MODEL)
+if {![llength [get_lib_cells -quiet */$block_name]]} {
+    error "$env(HSP_MODEL) holds no cell $block_name"
+}
 read_def $work/hsp_quad.def
 
 # PARASITICS

@@ -8,6 +8,7 @@ if {$side eq "netlist"} {
     read_sdc $env(HSP_SDC)
 } else {
     set corner $env(HSP_CORNER)
+    set cell $env(HSP_CELL)
 
     # Ports of the wrapper, from the netlist's declarations
     set source [open $env(HSP_NETLIST)]
@@ -23,17 +24,18 @@ if {$side eq "netlist"} {
     if {![llength $ports]} { error "no ports read from $env(HSP_NETLIST)" }
     set wrapper [file rootname $env(HSP_OUT)].v
     set out [open $wrapper w]
-    puts $out "module hsp_wrap ([join $ports {, }]);"
+    puts $out "module ${cell}_wrap ([join $ports {, }]);"
     puts $out [join $declarations \n]
-    puts $out "  hsp u_hsp ([join [lmap port $ports { format {.%s(%s)} $port $port }] {, }]);"
+    puts $out "  $cell u_$cell ([join [lmap port $ports { format {.%s(%s)} $port $port }] {, }]);"
     puts $out "endmodule"
     close $out
 
     read_liberty $env(HSP_PLATFORM)/lib/sky130_fd_sc_hd__$corner.lib
     read_liberty $env(HSP_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
     read_liberty $env(HSP_VIEW)
+    if {![llength [get_lib_cells -quiet */$cell]]} { error "$env(HSP_VIEW) holds no cell $cell" }
     read_verilog $wrapper
-    link_design hsp_wrap
+    link_design ${cell}_wrap
     read_sdc $env(HSP_SDC)
 }
 
