@@ -91,9 +91,10 @@ ci-floorplan: ci-layout
 ci-ihp:
 	$(MAKE) --no-print-directory ihp-ref
 
-# The released views are placed four times in a test top, routed to and timed.
+# The released views of both blocks are placed four times in a test top, routed to and timed.
 ci-integration:
 	$(MAKE) --no-print-directory integration-check integration-check-selftest INTEGRATION_VIEWS=views
+	$(MAKE) --no-print-directory VARIANT=compact integration-check integration-check-selftest INTEGRATION_VIEWS=views
 
 # The routed layout must keep the ports, pins, pin order and outline of release 1.1.
 ci-frozen: ci-layout

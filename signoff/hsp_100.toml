@@ -97,9 +97,10 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 committed = "views/hsp.lef"
 built = "build/handoff/hsp.lef"
 
+# The two-letter corner keeps the compact derivative's views (hsp_compact_*) out of the match.
 [[rebuilt]]
-committed = "views/hsp_*.lib"
-built = "build/handoff/hsp_*.lib"
+committed = "views/hsp_??_*.lib"
+built = "build/handoff/hsp_??_*.lib"
 
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.

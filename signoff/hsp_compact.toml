@@ -79,6 +79,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
 
+# VIEWS
+# The released abstract and timing views of the derivative, renamed hsp_compact, must equal the ones
+# that make compact-handoff built from this layout.
+[[rebuilt]]
+committed = "views/hsp_compact.lef"
+built = "build/compact/handoff/hsp_compact.lef"
+
+[[rebuilt]]
+committed = "views/hsp_compact_*.lib"
+built = "build/compact/handoff/hsp_compact_*.lib"
+
 # EXTRA BENCH
 # The locked bench's library checks use words that the derivative does not store, so its own bench
 # sweeps both resets over an access to a stored word and checks the stored words, and the bursts
