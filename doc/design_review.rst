@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -243,4 +243,28 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - moderate
      - A soft square over the mouth of the ring ports' gap alone, the gap's width and 15 um on either side, 30 um deep (``HSP_MOUTH_KEEPOUT``, ``HSP_MOUTH_MARGIN``), takes repair buffers only. Global routing then ends with no overflow, at 45.7% at placement
      - floorplan check (``band-mouth``, with a self-test that opens the square); global route of run 016's trial G and of run 017
-
+   * - F33
+     - The locked bench loses its power on the derivative: its core-reset and ring-reset sweeps aim every odd step at word 14 of set 15, and its library access checks use words 13 and 15, all unstored there, so they only ever read 0. A one-macro wrapper that writes stale data when a reset cuts the access passes it, and so does one whose unstored writes land on word ``k - 8`` (the random library batches catch that in about 6% of batches)
+     - serious
+     - The derivative has its own testbench (``tests/compact/hsp_compact_tb.sv``), written from the specification: it repeats both sweeps on stored words in every cycle of a transfer and checks words 0 to 7 of a set in use, and the bursts that read them, after writes to its words 8 to 15. It is an extra bench of ``signoff/hsp_compact.toml``, so coverage and mutants count it, and it runs as an own test in CI and in ``make signoff``, because the sign-off command does not count an extra bench at a release
+     - ``make compact-bench-extra`` and its self-test on a derivative whose unstored writes land on word ``k - 8``; sign-off ``coverage`` and ``mutants`` of ``hsp_compact``
+   * - F34
+     - A first outline of 2,330 x 1,165 um reached 45% only by counting the pockets at the rows' ends as open area, while the floorplan keeps the macro rows free of cells and its check fails on open rows there; over its band alone it is at 55.5%, and the narrowed band ends of such a floorplan overflowed global routing by 34 tracks
+     - serious
+     - The outline is derived from the band alone (section Compact derivative of the plan: 2,420 x 1,210 um at 2:1 and 45.2%), the die area goal is 3,000,000 um2, and the pockets take logic only after a global-routing trial with them ends with no overflow. Two such trials ended 1 track over (run 019), so they hold no rows
+     - floorplan check of the derivative (``utilization``, ``keep-out``); global routing of run 019's trials
+   * - F35
+     - A guard that stops elaboration for other ``TAPS`` needs ``$error`` or ``$fatal``, which the sign-off command's ``design`` check refuses in the RTL
+     - minor
+     - An assertion states the 16 taps under the define (``initial assert (TAPS == 16)``)
+     - sign-off ``design`` of ``hsp_compact``
+   * - F36
+     - The locked bench instantiates ``hsp``, so both blocks' netlists, GDS, LEF and Liberty would carry the cell name ``hsp``, and a chip could bind the main block's views to the derivative without an error. The ID register is shared as well
+     - serious
+     - The hand-off step renames the derivative's cell to ``hsp_compact`` in its netlist, GDS, LEF and Liberty, the view checks compare the renamed views with the block under that name, and the integration notes say how software tells the blocks apart (an unstored library word reads 0)
+     - ``make compact-views-checks``; ``make compact-integration-check``
+   * - F37
+     - ``make power-window`` did not pass the design's defines to the simulator, so with the derivative's design file it would have run the main block's libraries and model
+     - moderate
+     - It passes the RTL's and the bench's defines as the bench targets do
+     - ``make compact-power-window`` (its file list carries ``-DHSP_COMPACT``)

@@ -380,6 +380,153 @@ The check leaves out the following.
 - The scan budgets belong to shift mode, and the models are written for the functional mode only, so scan timing at the copies' pins is not checked.
 - The chip's clock tree, power grid and drop are not built. The clocks reach the copies through the feed cells alone.
 
+Compact derivative
+==================
+
+The compact derivative is the same design built with the define ``HSP_COMPACT`` for a lower-cost chip, with six SRAM macros on a smaller outline (*HSP design plan*, section Compact derivative). It is signed off at the 80 MHz grade alone, with ``clk`` at 12.5 ns (configuration ``signoff/hsp_compact.toml``), and has no 100 MHz grade. Its ports, clocks, resets, modes, ring frames, drivers, loads and port budgets are those of ``hsp``, so the sections above hold for it except where this section says otherwise.
+
+Cell name and views
+-------------------
+
+The chip places the derivative as the cell ``hsp_compact``. Its layout keeps the top ``hsp``, because the testbench and the sign-off runs instantiate that name, and ``make compact-handoff`` renames the top in every view that it writes into ``build/compact/handoff/``. A chip that binds the main block's views to an ``hsp_compact`` instance, or the derivative's views to an ``hsp`` instance, therefore finds no cell of that name when it links, instead of being built or timed with the wrong block. ``make compact-views`` copies the abstract and the three timing models into ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Where the name ``hsp_compact`` stands
+   * - ``hsp_compact.lef``
+     - abstract, made as ``hsp.lef``
+     - ``MACRO`` and ``FOREIGN``
+   * - ``hsp_compact_CORNER.lib``
+     - timing model of the functional mode, made as ``hsp_CORNER.lib``
+     - cell name, and library name ``hsp_compact_CORNER``
+   * - ``hsp_compact_func_CORNER.sdc``, ``hsp_compact_shift_CORNER.sdc``
+     - constraints of each mode at 80 MHz, with the port delays resolved to numbers
+     - ``current_design``
+   * - ``hsp_compact_CORNER.spef``
+     - parasitics of the block's own nets
+     - ``*DESIGN``
+   * - ``hsp_compact.gds``
+     - layout, macros included
+     - top cell, and its fill cell ``hsp_compact_DEF_FILL``
+   * - ``hsp_compact.v``
+     - final netlist with the stitched scan chains
+     - module name
+   * - ``hsp_compact.def``
+     - final placement and routing
+     - ``DESIGN``
+
+Instance, net and pin names inside the views are those of the layout. ``make compact-views-checks`` runs the checks of section Timing models on the renamed files (the repeated build, the hand-off SDCs against the project SDCs on the renamed netlist, the models in a wrapper that instantiates ``hsp_compact``, and the SRAM estimate), and ``make compact-views-checks-selftest`` fails on the same bad inputs as for ``hsp``. The figures are in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Worst setup slack of the functional mode at ss_100C_1v60, project and hand-off SDC
+     - +1.218 under both SDCs
+   * - Largest difference between a model and the block, over the corners
+     - +0.0016 (setup) and -0.0052 (clock-to-output), within 5.2 ps
+   * - Reset recovery arcs at ss_100C_1v60, optimistic by (``rst_n``, ``ring_rst_n``)
+     - 2.97 and 1.43
+   * - Figures that change with the SRAM at its typical derates
+     - none
+
+Register map
+------------
+
+The register map is that of ``hsp`` with one difference in the libraries (*HSP interface and behaviour*, section Compact derivative). Each library stores 8 words a set, ``k = 0..7`` of each set ``s``. The words ``16 s + k`` with ``k >= 8`` are not stored. Their addresses have bit 3 set (0x1008 to 0x100F, 0x1018 to 0x101F and so on in ``HLIB``, and the same in ``FLIB``). A write to such a word is accepted with the usual status byte and timing and changes nothing, and a read returns 0. The derivative is built at 16 taps, whose bursts read only words ``k < 8``, so its filtering and retune are those of ``hsp`` with the same stored words.
+
+The ``ID`` register is shared, and reads 0x48530110 in both blocks. Software can therefore tell the blocks apart only by writing a nonzero value to a library word with ``k >= 8`` and reading it back. The derivative returns 0, and ``hsp`` returns the value written. The write is harmless in both, because at 16 taps no burst reads that word.
+
+Placing the derivative
+----------------------
+
+The outline is 2,420 x 1,210 um. The pins keep the main block's edges, layers and order along each edge, but stand at other places. The west and east groups are in the middle of the band between the macro rows, and the south groups come up the two gaps of the south macro row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+   * - west
+     - ``rf_*``
+     - met3
+     - y 561.34 to 645.66 um (pin centres)
+   * - east
+     - ``iq_*``, ``ds_*``
+     - met3
+     - y 571.54 to 636.82 um
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan chains 0 to 6
+     - met2
+     - x 694.83 to 720.59 um
+   * - south
+     - ``ring_*``, scan chain 7
+     - met2
+     - x 1,407.83 to 1,433.59 um
+
+The exact positions are those of ``hsp_compact.lef``. Every pin touches the outline on its track, so the copies' origins follow the same rule as those of ``hsp`` (0.46 um in x, 0.68 um in y), and each copy needs the same strips and channel.
+
+The supply straps run on met5 from the west edge to the east edge at the main block's width and pitch, and the chip's grid must join each of them at both ends with the same share of the drop (1% for the block and 1% for the chip's grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Straps
+     - First strap centre
+     - Last strap centre
+   * - ``VGND``
+     - 44
+     - 13.78 um
+     - 1,198.86 um
+   * - ``VPWR``
+     - 43
+     - 27.56 um
+     - 1,185.08 um
+
+The models give the earliest and the latest arrival of ``clk`` at the registers at the slow corner as 2.868 and 3.068 ns, with a ``clkbuf_4`` at the pin. The resets are bounded to 12.5 ns.
+
+Integration check of the derivative
+-----------------------------------
+
+``make compact-integration-check`` builds the test top of section Integration check from the derivative's views (``build/compact/handoff/`` by default, or ``INTEGRATION_VIEWS=views``) and times it at 80 MHz alone. The copies, strips, channel, drivers, loads and budgets are those of ``hsp``, and the outline and pins are read from ``hsp_compact.lef``. ``make compact-integration-check-selftest`` passes only when the check fails on the same two bad inputs as for ``hsp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Worst setup at a budget
+     - +3.747
+     - +5.149
+   * - Worst hold at a budget
+     - +0.412
+     - +0.026 (``rf_data[4]``)
+   * - Ring link setup, worst
+     - +28.372
+     - +36.191
+   * - Ring link hold, worst
+     - +3.813
+     - +1.235
+   * - Pins on track
+     - 432 of 432
+     -
+   * - Router violations
+     - 0
+     -
+   * - Pins and ports reached by their nets
+     - 940 of 940
+     -
+
+The figures are those of the views of commit 342a768 (``make compact-views-checks`` and ``make compact-integration-check``, run 020). The worst hold at ff, +0.026 ns at ``rf_data[4]`` of a copy, is thinner than the main block's +0.113 ns, and its cause inside the block was not traced. A chip that adds hold margin at the block's inputs should count on the derivative's figure.
+
 Port note from IHP SG13G2
 =========================
 

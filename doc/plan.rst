@@ -482,3 +482,68 @@ energy per sample   899.9 pJ      927.5 pJ      845.2 pJ
 =================== ============= ============= =============
 
 At 80 MHz the power above the fixed 16.0 mW stays 54.0% below release 1.1's 45.848 mW (target: at least 40%). The netlist synthesized for 10.0 ns and the tree without ``clkbuf_4`` clusters cost 1.106 mW at 80 MHz against release 1.2. At 100 MHz the block draws 14% more power but 9% less energy per input sample than at 80 MHz.
+
+Compact derivative
+==================
+
+The compact derivative (``hsp_compact``) is the same block for a lower-cost chip, in six macros and on a smaller outline. The main block and its 100 MHz grade stay as released in 1.3, and the derivative is built from the same RTL with the define ``HSP_COMPACT`` (design file ``design_compact.json``, configuration ``signoff/hsp_compact.toml``, ``make compact-TARGET`` for every target). It is signed off at 80 MHz alone.
+
+Memories
+--------
+
+At 16 taps each band's bursts read words ``16 s + k`` with ``k < 8`` of each set, and the words ``k >= 8`` that a library stores for up to 32 taps are never read. A 512 x 32 macro holds 64 sets of 8 words, so each library takes one macro (``hsp_ram_512x32``, with the clock gates of ``hsp_ram_1024x32``). The wrapper keeps the library's 10-bit address: word ``16 s + k`` is macro word ``8 s + k``, and a word with ``k >= 8`` selects no macro, so a write to it changes nothing and a read loads 0 into the read register (interface specification, section Compact derivative). The line buffer keeps its two ``hsp_ram_1024x32``. The RTL asserts ``TAPS == 16`` under the define, because 8 words a set serve no more.
+
+============== ========================================== ==============
+Instance       Use                                        sky130 macros
+============== ========================================== ==============
+u_lbuf_ram0    line buffer, samples 0 to 2047             2
+u_lbuf_ram1    line buffer, samples 2048 to 4095          2
+u_hlib_ram     harmonic library, words k < 8              1
+u_flib_ram     fundamental library, words k < 8           1
+============== ========================================== ==============
+
+Two macros take 569,081 um2 and, at the specification's 2.0 mW a macro, 4.0 mW of fixed power per copy, 2.28 mm2 and 16 mW on a chip of four copies.
+
+Sizing
+------
+
+The derivative is built at 12.5 ns, its only clock. Synthesis gives 32,629 cells and 325,644 um2, against 37,128 cells and 343,468 um2 for the main block built at 10.0 ns, with the same 5,708 registers. The difference is the period: at 12.5 ns synthesis keeps the smaller arithmetic cells that release 1.2 had, and the wrappers lose one clock gate and 32 read multiplexers each. Placement adds the scan flops, port buffers, spare groups and repair, about 14% as in the main block, so about 374,000 um2 is placed.
+
+Outline
+-------
+
+The macros stand in two rows of three along the north and south edges, flat, with port 0 facing a band that runs west to east, as the main block's flat macros do. No macro is turned, so the band is full height from end to end. A row is 10 + 3 x 683.1 + 2 x 30 = 2,119.3 um long to the library macro's east edge, and the band is the die height less two macro rows and their strips, on the row grid (2.72 um). The macro rows are kept free of cells, as in the main block, so the band must hold the placed cells at about 45%, about 830,000 um2 of open rows.
+
+======================= ===========================================================
+Figure                  Value
+======================= ===========================================================
+Six macros              6 x 683.1 x 416.54 um = 1,707,243 um2
+Placed cells            about 374,000 um2 (374,482 um2 in run 019)
+Open rows at 45%        about 830,000 um2
+Band at 2:1             2,420 um wide, 131 rows (356.32 um), 348.32 um less the 4 um pin-edge strips
+Die                     2,420 x 1,210 um, 2.00:1, 2,928,200 um2 (13.7% below 3,394,751 um2)
+Utilization             44.9% at placement (own floorplan check, run 019), within 43 to 47%
+======================= ===========================================================
+
+At this width each row leaves a pocket about 270 um wide and 416 um deep east of its library macro. Pockets with rows would add about 225,000 um2 of open area, so at 45% and 2:1 the die could shrink to about 2,320 x 1,160 um, but the band would thin from 356 um to about 305 um. Two global-routing trials with logic in the pockets (2,320 x 1,160 um and 2,340 x 1,170 um, run 019) ended 1 track over on one met1 gcell edge in the band's middle, where the filter slices' wires cross it, while both band-only outlines that were tried (2,400 x 1,200 and 2,420 x 1,210 um) ended with no overflow. A pocket that joins the band only at its east end takes logic that the band does not need there, and a 2:1 outline with pockets has the thinner band. The pockets therefore hold no rows and no cells; they take the macros' port-1 tie-offs and the met4 and met5 straps, and the outline is that of the band alone. Of the two band-only outlines, the larger is taken: 2,400 x 1,200 um placed at 46.6%, close to the 47% bound, and 2,420 x 1,210 um at 45.2% by the same count (44.9% by the floorplan check), the specification's starting figure.
+
+Floorplan
+---------
+
+======== ============================ ================ =========================================
+Slot     Macro                        Orientation      Side pins face
+======== ============================ ================ =========================================
+S1       ``u_lbuf_ram1.u_macro_lo``   R180             gap S1-S2
+S2       ``u_lbuf_ram1.u_macro_hi``   R180             gap S2-S3
+S3       ``u_flib_ram.u_macro``       MX               gap S2-S3
+N1       ``u_lbuf_ram0.u_macro_lo``   MY               gap N1-N2
+N2       ``u_lbuf_ram0.u_macro_hi``   MY               gap N2-N3
+N3       ``u_hlib_ram.u_macro``       R0               gap N2-N3
+======== ============================ ================ =========================================
+
+- The line buffer takes the western four slots, next to the input logic and the ``rf_*`` pins, and each library takes the eastern slot of its band's row, next to its filter and the output logic, as in the main block.
+- ``clk``, ``rst_n``, the test pins and scan chains 0 to 6 come up gap S1-S2, whose rows hold the clock tree's root under a soft blockage. The ring pins and chain 7 come up gap S2-S3, whose mouth has the soft square of F32. The west and east pin groups stand in the middle of the band. Every pin keeps the main block's order along its edge: the floorplan reads the main block's pin file and moves the west and east groups to the band's middle and each south group with its gap.
+- The 4 um strips along the macros' pin edges, the 30 um gaps and the 10 um edge strips are kept from the main block. Halos, necks and the corner squares of the turned macros have no counterpart.
+- The grid keeps the main block's straps: met4 at 40.71 um, met5 at 27.56 um from a half-pitch offset, because every macro's met4 ring runs south to north and each strap crosses it.
+- 45 spare groups stand in the band, placed by the main block's grid rule. The cover rule is restated for this band: at least 20 groups, every point of the open rows within 115.3 um of a group and every point of the band within 168.7 um, the main block's figures. The 45 groups give 102.9 and 104.2 um (run 019).
+- Cells are spread to 48% (``PLACE_DENSITY``) against the band's mean of 45%, because at 50% one met1 gcell edge among the filter slices ended global routing 1 track over (run 019).
