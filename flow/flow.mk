@@ -120,9 +120,11 @@ final: $(FLOW_INPUTS) $(FLOW_RESULTS)/.eco_scripts
 	klayout -b -r flow/gds_pins.py -rd source=$(FLOW_RESULTS)/6_1_merged.gds -rd gds=$(FLOW_RESULTS)/6_final.gds
 
 # The picture for the documents is kept under 300 KB.
+LAYOUT_IMAGE = doc/layout$(if $(VARIANT),_$(VARIANT)).png
+
 layout-image: $(FLOW_RESULTS)/6_final.def
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen HSP_DEF=$(CURDIR)/$< HSP_RESOLUTION=4 \
-		HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_IMAGE=$(CURDIR)/doc/layout.png \
+		HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_IMAGE=$(CURDIR)/$(LAYOUT_IMAGE) \
 		openroad -no_init -no_splash -exit $(CURDIR)/flow/image.tcl
 
 # The placement checks must fail on constraints that name a port the block does not have.
