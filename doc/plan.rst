@@ -547,3 +547,8 @@ N3       ``u_hlib_ram.u_macro``       R0               gap N2-N3
 - The grid keeps the main block's straps: met4 at 40.71 um, met5 at 27.56 um from a half-pitch offset, because every macro's met4 ring runs south to north and each strap crosses it.
 - 45 spare groups stand in the band, placed by the main block's grid rule. The cover rule is restated for this band: at least 20 groups, every point of the open rows within 115.3 um of a group and every point of the band within 168.7 um, the main block's figures. The 45 groups give 102.9 and 104.2 um (run 019).
 - Cells are spread to 48% (``PLACE_DENSITY``) against the band's mean of 45%, because at 50% one met1 gcell edge among the filter slices ended global routing 1 track over (run 019).
+
+Freeze
+------
+
+The outline (2,420 x 1,210 um) and the derivative's RTL were frozen at commit cd200ba, once its first layout had been routed and signed off, with only the record failing for want of a row (run 019). Two layout changes came after it, each from a failing check: the east pins moved onto the die's edge, where the derivative's floorplan check found them 0.4 um inside it, and the cells were spread to 48% after global routing of that layout ended 1 track over (run 019).

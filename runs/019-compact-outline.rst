@@ -17,6 +17,8 @@ Synthesis at 12.5 ns with ``HSP_COMPACT``: 32,629 cells, 5,708 registers, 325,64
 Outline trials
 ==============
 
+The plan's section Compact derivative, which derives the outline, was written after trial A0 had been placed and was committed (f6fa7b3) after all the trials below, not before the first placement as intended. A0's outline came from the same band-alone sizing that the section gives, and the section records the trials.
+
 ===== ================== ======= ============ ========== ============ ========== ==============================
 Trial Die (um)           Pockets Utilization  First pass Final        Setup, GRT Tightest gcells (of DRT's fill)
 ===== ================== ======= ============ ========== ============ ========== ==============================

@@ -31,3 +31,19 @@ hsp_100,setup_slack_ns,0.465525
 hsp_100,synth_cells,37128
 hsp_100,timed_endpoints,27074
 hsp_100,wire_length_um,1.84403e+06
+hsp_compact,bench_cycles_per_sample,2
+hsp_compact,bench_latency_cycles,15
+hsp_compact,bench_retune_cycles,21
+hsp_compact,cell_area_um2,399630
+hsp_compact,core_area_um2,1.86251e+06
+hsp_compact,die_area_um2,2.9282e+06
+hsp_compact,excepted_endpoints,4254
+hsp_compact,exceptions,17
+hsp_compact,hold_slack_ns,0.122021
+hsp_compact,max_delays_ns,12.5
+hsp_compact,period_ns,12.5
+hsp_compact,power_mw,31.9459
+hsp_compact,setup_slack_ns,1.34125
+hsp_compact,synth_cells,32629
+hsp_compact,timed_endpoints,26900
+hsp_compact,wire_length_um,1.54961e+06
