@@ -9,7 +9,7 @@ Release 1.4 holds two blocks built from the same RTL:
 
 ![Layout of hsp](doc/layout.png)
 
-The main block's macro rows hold three flat macros and one turned by 90 degrees around a logic band that runs west to east (plan, section Floorplan); the picture is its layout of release 1.3 (run 017). The derivative's rows hold three flat macros each around a full-height band (plan, section Compact derivative), in [doc/layout_compact.png](doc/layout_compact.png) (run 020, whose layout run 021 built again to the same DEF figures).
+The main block's macro rows hold three flat macros and one turned by 90 degrees around a logic band that runs west to east (plan, section Floorplan); the picture is its layout of release 1.3 (run 017). The derivative's rows hold three flat macros each around a full-height band (plan, section Compact derivative), in [doc/layout_compact.png](doc/layout_compact.png) (run 020; run 021 built the same layout again, with the same figures).
 
 ## Release 1.4
 
@@ -23,7 +23,7 @@ The compact derivative `hsp_compact` (findings F33 to F37 in `doc/design_review.
 - Hand-off. The views rename the cell to `hsp_compact` (netlist, GDS, LEF, Liberty, and the DEF, SPEF and SDCs), so a chip cannot bind one block's views to the other; the integration notes say how software tells the blocks apart (an unstored library word reads 0).
 - Build. `make compact-TARGET` runs any target on the derivative in `build/compact/`; `make signoff` builds both layouts and judges all three configurations; CI adds the derivative's function checks, extra bench and layout through global placement.
 
-The figures below are from run 021: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit f6fa7b3 with an empty build folder, which built both layouts and gave SIGNOFF PASS in all three configurations with every own check and self-test passing (make exit 0), and renewed `runs/signoff.csv`: the main block's rows came out equal to release 1.3's, and the derivative's are new. Run 022 is `signoff run --release` of the three configurations on that build: SIGNOFF PASS with nothing open (32, 32 and 31 passed), and the hand-off checks of both layouts pass on the same build. The main block's figures equal run 017's. Release 1.4 is the commit that first carries this section; its layout inputs are those of commit f6fa7b3, and later commits change only documents, the derivative's picture and its make target, and the record. `runs/019-compact-outline.rst` to `runs/022-release-1.4.rst` and `signoff/excerpts/run-021.txt`, `run-022-release.txt` hold the excerpts.
+The figures below are from run 021: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit f6fa7b3 with an empty build folder, which built both layouts and gave SIGNOFF PASS in all three configurations with every own check and self-test passing (make exit 0), and renewed `runs/signoff.csv`: the main block's rows came out equal to release 1.3's, and the derivative's are new. Run 022 is `signoff run --release` of the three configurations on that build: SIGNOFF PASS with nothing open (32, 32 and 31 passed), and the hand-off checks of both layouts pass on the same build. The main block's figures equal run 017's. Release 1.4 is commit 7e49b02; its layout inputs are those of commit f6fa7b3, and later commits change only documents, the derivative's picture and its make target, and the record. `runs/019-compact-outline.rst` to `runs/022-release-1.4.rst` and `signoff/excerpts/run-021.txt`, `run-022-release.txt` hold the excerpts.
 
 | Target | Specification | 80 MHz (`hsp`) | 100 MHz (`hsp_100`) | Compact, 80 MHz (`hsp_compact`) | Source |
 |---|---|---|---|---|---|
@@ -84,7 +84,7 @@ The figures below are from run 021: `make signoff SIGNOFF_FLAGS=--record` on a c
 | 1.1 | 0ebe098 | the 1.0 layout with the metal-only ECO | check out the commit with an empty build folder, then `make signoff` (which rebuilds the 1.0 layout from that commit's `release/1.0/hsp.v.gz` with `make start` and runs the ECO with `make eco-final`), `make views-checks` and `make integration-check` |
 | 1.2 | 26145e0 | full flow from the 1.2 RTL, on 1.1's pins and outline | check out the commit with an empty build folder, then `make signoff`, `make views-checks` and `make integration-check` |
 | 1.3 | 590d1e8 | full flow from the 1.3 RTL at 10.0 ns, on 1.1's pins and outline, judged at 80 and 100 MHz | check out the commit with an empty build folder, then `make signoff` (both configurations), `make views-checks` and `make integration-check` |
-| 1.4 | the commit that first carries the section Release 1.4 | the main block as in 1.3, and the compact derivative from the same RTL with `HSP_COMPACT` at 12.5 ns on its own outline | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
+| 1.4 | 7e49b02 | the main block as in 1.3, and the compact derivative from the same RTL with `HSP_COMPACT` at 12.5 ns on its own outline | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
