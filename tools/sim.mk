@@ -91,7 +91,9 @@ ihp-ref:
 # BENCH SELF-TESTS
 # Each bad input under tests/cases must make the bench fail with its own line. An .args case holds
 # the plusargs on its first line and the expected line on its second; a .sed case edits a copy of
-# the bench (bench_tb_*) or of the model and names its line in a first comment.
+# the bench (bench_tb_*), of the RTL file that its second comment names (bench_rtl_*) or of the model,
+# and names its line in a first comment. An RTL case fails by an assertion, which ends the run with an
+# error whether or not the bench still prints its verdict.
 BENCH_CASES := $(sort $(wildcard tests/cases/bench_*.args tests/cases/bench_*.sed))
 
 .PHONY: bench-selftest
@@ -109,7 +111,8 @@ bench-selftest: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
 	    *.args) plusargs=$$(sed -n 1p $$case); expect=$$(sed -n 2p $$case);; \
 	    *.sed) expect=$$(sed -n '1s/^# fails with: //p' $$case); \
 	      case $$name in *latency*) plusargs=+test=latency;; *) plusargs=+test=registers;; esac; \
-	      case $$name in bench_tb_*) target=tb/hsp_tb.sv;; *) target=model/hsp_model.sv;; esac; \
+	      case $$name in bench_tb_*) target=tb/hsp_tb.sv;; bench_rtl_*) target=$$(sed -n '2s/^# edits: //p' $$case);; *) target=model/hsp_model.sv;; esac; \
+	      test -f "$$target" || { echo "bench-selftest: $$name names no file to edit"; missed=$$((missed + 1)); continue; }; \
 	      sed -f $$case $$target > $(BUILD)/sim/cases/$$name.sv; \
 	      if cmp -s $$target $(BUILD)/sim/cases/$$name.sv; then echo "bench-selftest: $$name changed nothing"; missed=$$((missed + 1)); continue; fi; \
 	      sed -i "s|^$$target\$$|$(BUILD)/sim/cases/$$name.sv|" $(BUILD)/sim/cases/$$name.f;; \
@@ -118,7 +121,9 @@ bench-selftest: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
 	  timeout $(BENCH_TIMEOUT_S) poppy sim -f $(BUILD)/sim/cases/$$name.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
 	    --seed $(BENCH_SEED) --threads $(THREADS) --cache $(BUILD)/sim/cache $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BUILD)/sim/cases/$$name.log 2>&1 < /dev/null; \
-	  if grep -q "BENCH FAIL" $(BUILD)/sim/cases/$$name.log && grep -q -E -- "$$expect" $(BUILD)/sim/cases/$$name.log; then \
+	  status=$$?; \
+	  case $$name in bench_rtl_*) failed_run=$$([ $$status -ne 0 ] && echo yes);; *) failed_run=$$(grep -q "BENCH FAIL" $(BUILD)/sim/cases/$$name.log && echo yes);; esac; \
+	  if [ "$$failed_run" = yes ] && grep -q -E -- "$$expect" $(BUILD)/sim/cases/$$name.log; then \
 	    echo "bench-selftest: $$name failed as it should"; \
 	  else \
 	    echo "bench-selftest: $$name MISSED ($$plusargs), see $(BUILD)/sim/cases/$$name.log"; missed=$$((missed + 1)); \
