@@ -647,6 +647,9 @@ module hsp #(
     .angle     (cordic_angle)
   );
 
+  // The condition above, checked in every RTL simulation
+  cordic_starts_apart: assert property (@(posedge clk) disable iff (!core_rst_n) !(h_rotate_start && f_rotate_start));
+
   assign h_angle_valid = cordic_done && cordic_tag;
   assign f_angle_valid = cordic_done && !cordic_tag;
 
