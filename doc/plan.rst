@@ -502,7 +502,7 @@ u_hlib_ram     harmonic library, words k < 8              1
 u_flib_ram     fundamental library, words k < 8           1
 ============== ========================================== ==============
 
-Two macros take 569,081 um2 and, at the specification's 2.0 mW a macro, 4.0 mW of fixed power per copy, 2.28 mm2 and 16 mW on a chip of four copies.
+The two macros that the derivative saves, one in each library, take 569,081 um2 and, at the specification's 2.0 mW a macro, 4.0 mW of fixed power per copy. On a chip of four copies that is 2.28 mm2 and 16 mW.
 
 Sizing
 ------
