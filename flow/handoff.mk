@@ -2,8 +2,8 @@
 	views-model-check views-model-check-selftest views-sram-estimate views-sram-estimate-selftest
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics, constraints for each mode and corner, and a timing view for
-# each corner, from the final layout.
+# GDS, abstract, netlist, parasitics, constraints for each mode and corner, a functional timing view
+# for each corner and a shift view at the slow and fast corners, from the final layout.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES := func shift
@@ -34,8 +34,20 @@ HANDOFF_LAYOUT_ENV = HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_PLATFORM=$
 HANDOFF_NETLIST_ENV = HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_NETLIST=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL).v
 HANDOFF_TIMING_ENV = $(HANDOFF_NETLIST_ENV) HSP_CELL=$(HANDOFF_CELL)
 
+# TIMING VIEWS
+# A view is MODE:CORNER. The shift views serve a chip that times its copies in shift mode with the
+# chains joined from copy to copy, at the slow and fast corners. Their files and libraries take the
+# mode after the corner, and the functional ones keep the plain corner name.
+SHIFT_VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_VIEWS := $(addprefix func:,$(HANDOFF_CORNERS)) $(addprefix shift:,$(SHIFT_VIEW_CORNERS))
+view_mode = $(firstword $(subst :, ,$(1)))
+view_corner = $(lastword $(subst :, ,$(1)))
+view_file = $(HANDOFF_CELL)_$(call view_corner,$(1))$(if $(filter-out func,$(call view_mode,$(1))),_$(call view_mode,$(1))).lib
+# MODE:CORNER:FILE, for the recipes' loops
+HANDOFF_VIEW_LIST = $(foreach view,$(HANDOFF_VIEWS),$(view):$(call view_file,$(view)))
+
 # Views released into views/, and compared between two builds
-VIEW_FILES = $(HANDOFF_CELL).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL)_$(corner).lib)
+VIEW_FILES = $(HANDOFF_CELL).lef $(foreach view,$(HANDOFF_VIEWS),$(call view_file,$(view)))
 REPEAT_FILES = $(VIEW_FILES) $(addprefix $(HANDOFF_CELL),.v .def .gds) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL)_$(corner).spef) \
 	$(foreach grade,$(HANDOFF_GRADE_NAMES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(mode)_$(corner).sdc)))
 
@@ -45,7 +57,7 @@ REPEAT_FILES = $(VIEW_FILES) $(addprefix $(HANDOFF_CELL),.v .def .gds) $(foreach
 # constraints in the work folder are renamed too, because the view checks read them with the
 # renamed netlist.
 HANDOFF_RENAMED = $(addprefix $(HANDOFF)/,$(filter-out %.lib,$(REPEAT_FILES))) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/hsp_view_$(corner).sdc)
+	$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/hsp_view_$(call view_mode,$(view))_$(call view_corner,$(view)).sdc)
 
 handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF)
@@ -60,11 +72,11 @@ handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 		HSP_SDC=$(CURDIR)/constraints/hsp_$$mode.sdc HSP_OUT=$(CURDIR)/$(HANDOFF)/$${name}_$${mode}_$$corner.sdc \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/sdc_$${name}_$${mode}_$$corner.log $(CURDIR)/flow/handoff_sdc.tcl > /dev/null || exit 1; \
 	done; done; done
-	for corner in $(HANDOFF_CORNERS); do \
-		grep -v set_driving_cell $(HANDOFF)/$(HANDOFF_VIEW_GRADE)_func_$$corner.sdc > $(HANDOFF_WORK)/hsp_view_$$corner.sdc; \
+	for view in $(HANDOFF_VIEW_LIST); do IFS=: read -r mode corner file <<< "$$view"; \
+		grep -v set_driving_cell $(HANDOFF)/$(HANDOFF_VIEW_GRADE)_$${mode}_$$corner.sdc > $(HANDOFF_WORK)/hsp_view_$${mode}_$$corner.sdc; \
 		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef \
-		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.lib \
-		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/view_$$corner.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
+		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$${mode}_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF)/$$file HSP_LIBRARY=$${file%.lib} \
+		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/view_$${file%.lib}.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
 	done
 	sed -i '1s|^# generated-by:.*|# $(HANDOFF_NOTE)|' $(HANDOFF)/$(HANDOFF_CELL).lef
 	sed -i '1s|^/\* generated-by:.*|/* $(HANDOFF_NOTE) */|' $(addprefix $(HANDOFF)/,$(filter %.lib,$(VIEW_FILES)))
@@ -128,25 +140,37 @@ views-sdc-check-selftest:
 # VIEW COMPARISON
 # Each timing view must give the setup and hold at every input, and the clock-to-output at every
 # output, that the block's own timing gives under the constraints that wrote it.
-# view_slacks NAME, CORNER, VIEW: the slack table of the view in a wrapper
-view_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=view HSP_CORNER=$(2) HSP_VIEW=$(3) \
-	HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$(2).sdc HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_func_$(2).tsv \
-	$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/$(1)_func_$(2).log $(CURDIR)/flow/views_slacks.tcl > /dev/null
+# view_slacks NAME, MODE, CORNER, VIEW: the slack table of the view in a wrapper
+view_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=view HSP_CORNER=$(3) HSP_VIEW=$(4) \
+	HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$(2)_$(3).sdc HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \
+	$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/$(1)_$(2)_$(3).log $(CURDIR)/flow/views_slacks.tcl > /dev/null
 
 views-model-check:
-	for corner in $(HANDOFF_CORNERS); do \
-		$(call views_slacks,block,func,$${corner},$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$$corner.sdc) || exit 1; \
-		$(call view_slacks,view,$${corner},$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.lib) || exit 1; \
+	for view in $(HANDOFF_VIEW_LIST); do IFS=: read -r mode corner file <<< "$$view"; \
+		$(call views_slacks,block,$${mode},$${corner},$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$${mode}_$$corner.sdc) || exit 1; \
+		$(call view_slacks,view,$${mode},$${corner},$(CURDIR)/$(HANDOFF)/$$file) || exit 1; \
 	done
-	python3 flow/views_compare.py model $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS)
+	python3 flow/views_compare.py model $(HANDOFF_WORK) --views $(foreach view,$(HANDOFF_VIEWS),$(view):$(HANDOFF)/$(call view_file,$(view)))
 
-# The comparison must fail on a view whose clock-to-output at iq_valid is 10 ns late.
+# The comparison must fail on a view whose clock-to-output at iq_valid is 10 ns late, on a shift
+# view without the setup arc of scan_in[3], and on one without the clock-to-output of scan_out[7].
 views-model-check-selftest:
 	sed -f tests/cases/view_late_output.sed $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60.lib > $(HANDOFF_WORK)/late_ss_100C_1v60.lib
-	$(call views_slacks,block,func,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/hsp_view_ss_100C_1v60.sdc)
-	$(call view_slacks,late,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/late_ss_100C_1v60.lib)
+	$(call views_slacks,block,func,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/hsp_view_func_ss_100C_1v60.sdc)
+	$(call view_slacks,late,func,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/late_ss_100C_1v60.lib)
 	$(call expect_failure,$(HANDOFF_LOGS)/model_selftest.log,model,\
-		python3 flow/views_compare.py model $(HANDOFF_WORK) --candidate late --corners ss_100C_1v60)
+		python3 flow/views_compare.py model $(HANDOFF_WORK) --candidate late --views func:ss_100C_1v60:$(HANDOFF_WORK)/late_ss_100C_1v60.lib)
+	$(call views_slacks,block,shift,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/hsp_view_shift_ss_100C_1v60.sdc)
+	tclsh tests/cases/view_scan_arc_removed.tcl $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60_shift.lib \
+		$(HANDOFF_WORK)/no_scan_in_ss_100C_1v60_shift.lib 'scan_in[3]' setup_rising
+	$(call view_slacks,no_scan_in,shift,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/no_scan_in_ss_100C_1v60_shift.lib)
+	$(call expect_failure,$(HANDOFF_LOGS)/model_scan_in_selftest.log,model:.shift.ss_100C_1v60.input.scan_in.3..setup arcs:.shift.ss_100C_1v60.scan_in.3..has.no.setup,\
+		python3 flow/views_compare.py model $(HANDOFF_WORK) --candidate no_scan_in --views shift:ss_100C_1v60:$(HANDOFF_WORK)/no_scan_in_ss_100C_1v60_shift.lib)
+	tclsh tests/cases/view_scan_arc_removed.tcl $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60_shift.lib \
+		$(HANDOFF_WORK)/no_scan_out_ss_100C_1v60_shift.lib 'scan_out[7]' rising_edge
+	$(call view_slacks,no_scan_out,shift,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/no_scan_out_ss_100C_1v60_shift.lib)
+	$(call expect_failure,$(HANDOFF_LOGS)/model_scan_out_selftest.log,model:.shift.ss_100C_1v60.output.scan_out.7. arcs:.shift.ss_100C_1v60.scan_out.7..has.no.late.clock-to-output arcs:.shift.ss_100C_1v60.scan_out.7..has.no.early.clock-to-output,\
+		python3 flow/views_compare.py model $(HANDOFF_WORK) --candidate no_scan_out --views shift:ss_100C_1v60:$(HANDOFF_WORK)/no_scan_out_ss_100C_1v60_shift.lib)
 
 # SRAM ESTIMATE
 # The slow and fast views are written again with the SRAM at its typical derates. Every figure
@@ -163,7 +187,7 @@ views-sram-estimate:
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/typical_sram_sdc_$$corner.log $(CURDIR)/flow/handoff_sdc.tcl > /dev/null || exit 1; \
 		sed -i /set_driving_cell/d $(HANDOFF_WORK)/typical_sram_$$corner.sdc; \
 		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef \
-		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.lib \
+		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF_WORK)/typical_sram_$$corner.lib HSP_LIBRARY=$(HANDOFF_CELL)_$$corner \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/typical_sram_view_$$corner.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
 		python3 flow/views_compare.py estimate $(HANDOFF)/$(HANDOFF_CELL)_$$corner.lib $(HANDOFF_WORK)/typical_sram_$$corner.lib || exit 1; \
 	done

@@ -10,7 +10,7 @@ read_spef $env(HSP_SPEF)
 
 # TIMING VIEW
 # One corner a session, so that each view keeps its own clock-to-output. The constraints are the
-# hand-off ones of the functional mode without their driving cells, because the view would
-# otherwise add the port driver's delay to every arc.
+# hand-off ones of the view's mode without their driving cells, because the view would otherwise
+# add the port driver's delay to every arc.
 read_sdc $env(HSP_SDC)
-write_timing_model -library_name ${cell}_$corner -cell_name $cell $env(HSP_VIEW)
+write_timing_model -library_name $env(HSP_LIBRARY) -cell_name $cell $env(HSP_VIEW)

@@ -16,6 +16,10 @@ MODEL_TOLERANCE_NS = 0.010
 # the two differ by about that delay. These rows are printed but not held to the tolerance.
 RESET_PORTS = {"rst_n", "ring_rst_n"}
 
+# Scan chains and the clock that shifts each, as the shift SDC clocks them
+SCAN_CHAIN_CLOCKS = {chain: "clk" for chain in range(7)} | {7: "ring_clk"}
+SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]$")
+
 NUMBER = r"-?\d+\.?\d*(?:e[-+]?\d+)?"
 
 failures = []
@@ -118,38 +122,124 @@ MODEL_KINDS = [
 
 def compare_model(args):
     print(f"Timing views against the block's own timing, tolerance {MODEL_TOLERANCE_NS:.3f} ns")
-    print("{:<13} {:<24} {:>6} {:>10}  {}".format("corner", "figure", "ports", "largest", "at"))
-    for corner in args.corners:
-        reference = read_slacks(args.folder, "block", "func", corner)
-        candidate = read_slacks(args.folder, args.candidate, "func", corner)
+    print("{:<6} {:<13} {:<30} {:>6} {:>10}  {}".format("mode", "corner", "figure", "ports", "largest", "at"))
+    shift_views = []
+    for view in args.views:
+        try:
+            mode, corner, library = view.split(":", 2)
+        except ValueError:
+            fail("model", f"unread view {view}, expected MODE:CORNER:FILE")
+            continue
+        if mode == "shift":
+            shift_views.append((corner, library))
+        reference = read_slacks(args.folder, "block", mode, corner)
+        candidate = read_slacks(args.folder, args.candidate, mode, corner)
         if reference is None or candidate is None:
             continue
         reference = {key: value for key, value in reference.items() if key[0] in ("input", "output")}
         candidate = {key: value for key, value in candidate.items() if key[0] in ("input", "output")}
-        keys = paired("model", corner, reference, candidate)
+        keys = paired("model", f"{mode} {corner}", reference, candidate)
+        groups = [("", lambda name: True)]
+        if mode == "shift":
+            groups.append((", scan", lambda name: SCAN_PORT.match(name)))
         for (kind, side), figure, sign in MODEL_KINDS:
-            largest = None
-            resets = []
-            count = 0
-            for key in keys:
-                if key[0] != kind or key[2] != side:
+            for suffix, member in groups:
+                largest = None
+                resets = []
+                count = 0
+                for key in keys:
+                    if key[0] != kind or key[2] != side or not member(key[1]):
+                        continue
+                    difference = sign * (reference[key][0] - candidate[key][0])
+                    if key[1] in RESET_PORTS:
+                        resets.append(f"{key[1]} {difference:+.4f}")
+                        continue
+                    count += 1
+                    if largest is None or abs(difference) > abs(largest[0]):
+                        largest = (difference, key[1])
+                    if abs(difference) > MODEL_TOLERANCE_NS and not suffix:
+                        fail("model", f"{mode} {corner} {figure} at {key[1]}: the view differs by {difference:+.4f} ns")
+                if largest is None:
+                    fail("model", f"{mode} {corner} {figure}{suffix}: no port is timed")
                     continue
-                difference = sign * (reference[key][0] - candidate[key][0])
-                if key[1] in RESET_PORTS:
-                    resets.append(f"{key[1]} {difference:+.4f}")
-                    continue
-                count += 1
-                if largest is None or abs(difference) > abs(largest[0]):
-                    largest = (difference, key[1])
-                if abs(difference) > MODEL_TOLERANCE_NS:
-                    fail("model", f"{corner} {figure} at {key[1]}: the view differs by {difference:+.4f} ns")
-            if largest is None:
-                fail("model", f"{corner} {figure}: no port is timed")
+                print("{:<6} {:<13} {:<30} {:>6} {:>+10.4f}  {}".format(mode, corner, figure + suffix, count, *largest))
+                if resets:
+                    print("{:<6} {:<13} {:<30} {:>6} {:>10}  {} (not held, see RESET_PORTS)".format(
+                        "", "", "reset recovery", len(resets), "", ", ".join(resets)))
+    for corner, library in shift_views:
+        check_scan_arcs(corner, library)
+
+
+# SCAN ARCS
+# Every chain must have its setup, hold and both clock-to-output arcs in a shift view, on its own
+# clock. The writer puts the early clock-to-output in the group with an sdf_cond.
+def read_arcs(path):
+    arcs = {}
+    pin = None
+    depth = 0
+    timing = None
+    with open(path) as view:
+        for line in view:
+            found = re.match(r'\s*pin\("([^"]+)"\)', line)
+            if found:
+                pin = found.group(1)
+                arcs.setdefault(pin, [])
+            if re.match(r"\s*timing\s*\(\s*\)", line):
+                timing = {"depth": depth, "related": None, "type": "combinational", "early": False}
+            if timing is not None:
+                found = re.search(r'related_pin\s*:\s*"([^"]+)"', line)
+                if found:
+                    timing["related"] = found.group(1)
+                found = re.search(r"timing_type\s*:\s*(\w+)", line)
+                if found:
+                    timing["type"] = found.group(1)
+                if re.search(r"\bsdf_cond\s*:", line):
+                    timing["early"] = True
+            depth += line.count("{") - line.count("}")
+            if timing is not None and depth == timing["depth"]:
+                arcs[pin].append(timing)
+                timing = None
+    return arcs
+
+
+def arc_label(arc):
+    if arc["type"] == "setup_rising":
+        return "setup"
+    if arc["type"] == "hold_rising":
+        return "hold"
+    if arc["type"] == "rising_edge":
+        return "early" if arc["early"] else "late"
+    return arc["type"]
+
+
+def check_scan_arcs(corner, library):
+    try:
+        arcs = read_arcs(library)
+    except OSError as error:
+        fail("arcs", str(error))
+        return
+    print(f"Scan arcs of {os.path.basename(library)} (late and early clock to output)")
+    print("  {:<12} {:<9} {}".format("pin", "clock", "arcs"))
+    needed = {"in": ["setup", "hold"], "out": ["late", "early"]}
+    for chain, clock in sorted(SCAN_CHAIN_CLOCKS.items()):
+        for direction in ("in", "out"):
+            name = f"scan_{direction}[{chain}]"
+            found = arcs.get(name)
+            if found is None:
+                fail("arcs", f"shift {corner} {name} is not a pin of {library}")
                 continue
-            print("{:<13} {:<24} {:>6} {:>+10.4f}  {}".format(corner, figure, count, *largest))
-            if resets:
-                print("{:<13} {:<24} {:>6} {:>10}  {} (not held, see RESET_PORTS)".format(
-                    "", "reset recovery", len(resets), "", ", ".join(resets)))
+            clocks = sorted({str(arc["related"]) for arc in found})
+            for related in clocks or ["none"]:
+                labels = sorted(arc_label(arc) for arc in found if str(arc["related"]) == related)
+                print("  {:<12} {:<9} {}".format(name, related, " ".join(labels) if labels else "no arc"))
+            for related in clocks:
+                if related != clock:
+                    fail("arcs", f"shift {corner} {name} has an arc on {related}, expected {clock}")
+            labels = [arc_label(arc) for arc in found if arc["related"] == clock]
+            for label in needed[direction]:
+                if label not in labels:
+                    kind = label if direction == "in" else f"{label} clock-to-output"
+                    fail("arcs", f"shift {corner} {name} has no {kind} arc on {clock}")
 
 
 # SRAM ESTIMATE
@@ -208,7 +298,7 @@ sdc.add_argument("--corners", nargs="+", required=True)
 model = commands.add_parser("model")
 model.add_argument("folder")
 model.add_argument("--candidate", default="view")
-model.add_argument("--corners", nargs="+", required=True)
+model.add_argument("--views", nargs="+", required=True, metavar="MODE:CORNER:FILE")
 estimate = commands.add_parser("estimate")
 estimate.add_argument("view")
 estimate.add_argument("typical")
