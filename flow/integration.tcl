@@ -4,7 +4,7 @@ set block_name $env(HSP_CELL)
 set platform $env(FLOW_HOME)/platforms/sky130hd
 set copies 4
 # Routing room around each copy: a strip on the west and east, a channel under the south edge
-set strip_um 40.0
+set strip_um 80.0
 set channel_um 50.0
 # Channel ports stand two tracks apart, starting this far above the channel's floor
 set port_step 2
@@ -96,10 +96,14 @@ foreach entry [read_block_sdc $env(HSP_BLOCK_SDC)] {
 }
 
 # TOP NETLIST
-# Copy k's pin NAME[i] is joined to the top port NAME_k[i]. The ring runs from copy 0 to the last
-# copy, so each ring output but the last drives the ring input of the next copy. Every other input on
-# the south edge is driven by a cell in the channel right under it, of the type that the block's SDC
-# gives as its driver, so that the copy sees the slew that it was timed with.
+# Copy k's pin NAME[i] is joined to the top port NAME_k[i]. The ring and the eight scan chains run
+# from copy 0 to the last copy, so each ring or scan output but the last drives the matching input of
+# the next copy. Every input on the south edge, linked or fed from a port, is driven by a cell in the
+# channel right under it, of the type that the block's SDC gives as its driver, so that the copy sees
+# the slew that it was timed with. On a link this cell is the repeater that ends the long wire. A cell
+# under the sending pin starts the link, and two more take it into the strip and out of it.
+# The router does not search a detour of a millimetre around a copy, and left such links across the
+# copies, so the turn is given to it.
 proc split_name {name} {
     if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
         return [list $base $index]
@@ -113,22 +117,40 @@ proc bit {base index} {
 
 proc is_link {pin copy} {
     upvar #0 copies copies
-    expr {([string match ring_in_* $pin] && $copy > 0) || ([string match ring_out_* $pin] && $copy < $copies - 1)}
+    expr {([string match ring_in_* $pin] || [string match scan_in* $pin]) && $copy > 0
+        || ([string match ring_out_* $pin] || [string match scan_out* $pin]) && $copy < $copies - 1}
 }
 
 proc copy_net {base copy} {
     upvar #0 copies copies
-    if {[string match ring_out_* $base] && $copy < $copies - 1} {
-        return [string map {ring_out_ ring_in_} $base]_[expr {$copy + 1}]
+    if {([string match ring_out_* $base] || [string match scan_out* $base]) && $copy < $copies - 1} {
+        return [string map {ring_out_ ring_in_ scan_out scan_in} $base]_[expr {$copy + 1}]
     }
     return ${base}_$copy
 }
 
+# HSP_BARE_LINK names one linked input (u_hspK/PIN) that is joined straight, without its repeater.
+# It serves the self-test alone.
+set bare_link {}
+if {[info exists env(HSP_BARE_LINK)] && $env(HSP_BARE_LINK) ne ""} {
+    if {![regexp {^u_hsp([0-9]+)/(\S+)$} $env(HSP_BARE_LINK) -> bare_copy bare_base]} {
+        error "HSP_BARE_LINK is not u_hspK/PIN: $env(HSP_BARE_LINK)"
+    }
+    set bare_link [list $bare_base $bare_copy]
+}
+
 proc is_fed {pin copy} {
-    upvar #0 pins pins drivers drivers
+    upvar #0 pins pins drivers drivers bare_link bare_link
     set facts [dict get $pins $pin]
-    expr {[dict get $facts side] eq "south" && [dict get $facts direction] eq "input"
-        && ![is_link $pin $copy] && [dict exists $drivers $pin]}
+    if {[lindex [split_name $pin] 0] eq [lindex $bare_link 0] && $copy == [lindex $bare_link 1]} { return 0 }
+    expr {[dict get $facts side] eq "south" && [dict get $facts direction] eq "input" && [dict exists $drivers $pin]}
+}
+
+# Every output on the south edge, linked or to a port, leaves through a cell under its pin.
+proc is_sent {pin} {
+    upvar #0 pins pins
+    set facts [dict get $pins $pin]
+    expr {[dict get $facts side] eq "south" && [dict get $facts direction] eq "output"}
 }
 
 proc signal_input {cell} {
@@ -137,6 +159,20 @@ proc signal_input {cell} {
     }
     error "$cell has no signal input"
 }
+
+proc signal_output {cell} {
+    foreach mterm [[[ord::get_db] findMaster $cell] getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} { return [$mterm getName] }
+    }
+    error "$cell has no signal output"
+}
+
+# LINK CELLS
+# An output on the south edge leaves the copy through a cell under its pin, because the copy's output
+# could not carry the wire as far as the strip or the die's edge. A link turns in and out of the strip
+# through two more.
+set send_cell sky130_fd_sc_hd__buf_4
+set turn_cell sky130_fd_sc_hd__buf_4
 
 set widths [dict create]
 dict for {pin facts} $pins {
@@ -150,6 +186,7 @@ dict for {pin facts} $pins {
 set ports {}
 set wires {}
 set feeds {}
+set turns {}
 for {set copy 0} {$copy < $copies} {incr copy} {
     dict for {base size} $widths {
         set first [bit $base [expr {$size ? 0 : ""}]]
@@ -157,16 +194,37 @@ for {set copy 0} {$copy < $copies} {incr copy} {
         set net [copy_net $base $copy]
         if {[is_link $first $copy]} {
             dict set wires $net "  wire ${range}$net;"
-            continue
+            if {[dict get $pins $first direction] eq "output"} {
+                dict set wires ${net}_turn "  wire ${range}${net}_turn;"
+                dict set wires ${net}_back "  wire ${range}${net}_back;"
+                foreach index [expr {$size ? [lsearch -all [lrepeat $size x] x] : [list ""]}] {
+                    set name [expr {$index eq "" ? "u_${net}_turn" : "u_${net}_turn_$index"}]
+                    dict set turns $name [dict create copy $copy pin [bit $base $index] order 0 text \
+                        "  $turn_cell $name (.[signal_input $turn_cell]\([bit ${net}_turn $index]\), .[signal_output $turn_cell]\([bit ${net}_back $index]\));"]
+                    set name [expr {$index eq "" ? "u_${net}_back" : "u_${net}_back_$index"}]
+                    dict set turns $name [dict create copy [expr {$copy + 1}] pin [bit $base $index] order 1 text \
+                        "  $turn_cell $name (.[signal_input $turn_cell]\([bit ${net}_back $index]\), .[signal_output $turn_cell]\([bit $net $index]\));"]
+                }
+            }
+        } else {
+            dict set ports $net "  [dict get $pins $first direction] ${range}$net;"
         }
-        dict set ports $net "  [dict get $pins $first direction] ${range}$net;"
+        if {[is_sent $first]} {
+            set target [expr {[is_link $first $copy] ? "${net}_turn" : $net}]
+            dict set wires ${net}_send "  wire ${range}${net}_send;"
+            foreach index [expr {$size ? [lsearch -all [lrepeat $size x] x] : [list ""]}] {
+                set name [expr {$index eq "" ? "u_${net}_send" : "u_${net}_send_$index"}]
+                dict set feeds $name [dict create copy $copy pin [bit $base $index] cell $send_cell link 0 send 1 text \
+                    "  $send_cell $name (.[signal_input $send_cell]\([bit ${net}_send $index]\), .[signal_output $send_cell]\([bit $target $index]\));"]
+            }
+        }
         if {![is_fed $first $copy]} continue
         dict set wires ${net}_near "  wire ${range}${net}_near;"
         set indices [expr {$size ? [lsearch -all [lrepeat $size x] x] : [list ""]}]
         foreach index $indices {
             lassign [dict get $drivers [bit $base $index]] cell output
             set name [expr {$index eq "" ? "u_${net}_near" : "u_${net}_near_$index"}]
-            dict set feeds $name [dict create copy $copy pin [bit $base $index] cell $cell text \
+            dict set feeds $name [dict create copy $copy pin [bit $base $index] cell $cell link [is_link $first $copy] send 0 text \
                 "  $cell $name (.[signal_input $cell]\([bit $net $index]\), .$output\([bit ${net}_near $index]\));"]
         }
     }
@@ -178,12 +236,14 @@ puts $channel "// Written by the integration check from the abstract of $block_n
 puts $channel "module hsp_quad ([join [dict keys $ports] {, }]);"
 puts $channel [join [dict values $ports] "\n"]
 puts $channel [join [dict values $wires] "\n"]
-dict for {name facts} $feeds { puts $channel [dict get $facts text] }
+dict for {name facts} [dict merge $feeds $turns] { puts $channel [dict get $facts text] }
 for {set copy 0} {$copy < $copies} {incr copy} {
     set connections {}
     dict for {base size} $widths {
+        set first [bit $base [expr {$size ? 0 : ""}]]
         set net [copy_net $base $copy]
-        if {[is_fed [bit $base [expr {$size ? 0 : ""}]] $copy]} { set net ${net}_near }
+        if {[is_fed $first $copy]} { set net ${net}_near }
+        if {[is_sent $first]} { set net ${net}_send }
         lappend connections "    .$base\($net\)"
     }
     puts $channel "  $block_name u_hsp$copy (\n[join $connections ",\n"]\n  );"
@@ -253,10 +313,44 @@ for {set copy 0} {$copy < $copies} {incr copy} {
     $inst setPlacementStatus FIRM
 }
 
-# FEED CELLS
-# One row under each copy, each cell as near under its pin as the cells beside it allow
+# FEED ROWS
+# One row across the die under each copy holds the feed cells, the repeaters and any diodes.
 set feed_gap [expr {round($feed_gap_um * 1000)}]
+set site [[[$block findInst [lindex [dict keys $feeds] 0]] getMaster] getSite]
 set feed_rows {}
+for {set copy 0} {$copy < $copies} {incr copy} {
+    set origin_y [lindex $origins $copy 1]
+    set y [round_down [expr {$origin_y - $feed_gap - [$site getHeight]}] [$site getHeight]]
+    odb::dbRow_create $block feed_row_$copy $site 0 $y R0 HORIZONTAL [expr {$die_width / [$site getWidth]}] [$site getWidth]
+    dict set feed_rows $copy $y
+}
+
+# STRIP ROWS
+# Rows in the west strip beside the RF pins take the diodes of inputs that have no cell of the top
+# near them. The block's own wire at rf_data[4] is already at the side-area limit, so any wire of the
+# top there needs one.
+set strip_rows 0
+set strip_start [expr {10 * [$site getWidth]}]
+set strip_sites [expr {([lindex $origins 0 0] - 2 * $strip_start) / [$site getWidth]}]
+for {set copy 0} {$copy < $copies} {incr copy} {
+    set origin_y [lindex $origins $copy 1]
+    set low $height
+    set high 0
+    dict for {pin facts} $pins {
+        if {[dict get $facts side] ne "west" || [dict get $facts direction] ne "input"} continue
+        lassign [dict get $facts box] x1 y1 x2 y2
+        set low [expr {min($low, $y1)}]
+        set high [expr {max($high, $y2)}]
+    }
+    if {$high <= $low} continue
+    for {set y [round_down [expr {$origin_y + $low}] [$site getHeight]]} {$y < $origin_y + $high} {incr y [$site getHeight]} {
+        set orient [expr {($y / [$site getHeight]) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block strip_row_[incr strip_rows] $site $strip_start $y $orient HORIZONTAL $strip_sites [$site getWidth]
+    }
+}
+
+# FEED CELLS
+# Each cell as near under its pin as the cells beside it allow
 for {set copy 0} {$copy < $copies} {incr copy} {
     lassign [lindex $origins $copy] origin_x origin_y
     set row {}
@@ -270,18 +364,102 @@ for {set copy 0} {$copy < $copies} {incr copy} {
         lassign $entry pin_x name
         set inst [$block findInst $name]
         set cell [$inst getMaster]
-        set site [$cell getSite]
         set x [round_down [expr {max($pin_x - [$cell getWidth] / 2, $next_x)}] [$site getWidth]]
         if {$x < $next_x} { incr x [$site getWidth] }
-        set y [round_down [expr {$origin_y - $feed_gap - [$cell getHeight]}] [$site getHeight]]
         $inst setOrient R0
-        $inst setLocation $x $y
+        $inst setLocation $x [dict get $feed_rows $copy]
         $inst setPlacementStatus FIRM
         set next_x [expr {$x + [$cell getWidth] + [$site getWidth]}]
-        dict set feed_rows $copy $y
     }
 }
-puts "[dict size $feeds] feed cells under the south edges"
+set repeaters [llength [lsearch -all [lmap facts [dict values $feeds] { dict get $facts link }] 1]]
+set senders [llength [lsearch -all [lmap facts [dict values $feeds] { dict get $facts send }] 1]]
+puts "[expr {[dict size $feeds] - $repeaters - $senders}] feed cells, $repeaters link repeaters and $senders output cells under the south edges"
+
+# TURN CELLS
+# Each link's wire leaves the sending copy's channel for the nearer strip through a cell at the end of
+# the feed row, and enters the receiving copy's channel through another at the end of its own. A leg
+# that ran the whole way on thin metal would bring more than the 1.5 ns slew limit to the repeater.
+# Each row packs its cells outwards from the copy's edge in the order of the pins, the leaving ones
+# first.
+set turn_gap [expr {10 * [$site getWidth]}]
+for {set copy 0} {$copy < $copies} {incr copy} {
+    lassign [lindex $origins $copy] origin_x origin_y
+    set west {}
+    set east {}
+    dict for {name facts} $turns {
+        if {[dict get $facts copy] != $copy} continue
+        lassign [dict get $pins [dict get $facts pin] box] x1 y1 x2 y2
+        set pin_x [expr {($x1 + $x2) / 2}]
+        set order [dict get $facts order]
+        if {$pin_x < $width / 2} {
+            lappend west [list $order $pin_x $name]
+        } else {
+            lappend east [list $order [expr {-$pin_x}] $name]
+        }
+    }
+    set next_x [round_down [expr {$origin_x - $turn_gap}] [$site getWidth]]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $west]] {
+        set inst [$block findInst [lindex $entry 2]]
+        incr next_x [expr {-[[$inst getMaster] getWidth] - [$site getWidth]}]
+        $inst setOrient R0
+        $inst setLocation $next_x [dict get $feed_rows $copy]
+        $inst setPlacementStatus FIRM
+    }
+    if {$next_x < 0} {
+        fail channel "the turn cells of copy $copy reach past the west edge of the die"
+    }
+    set next_x [round_up [expr {$origin_x + $width + $turn_gap}] [$site getWidth]]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $east]] {
+        set inst [$block findInst [lindex $entry 2]]
+        $inst setOrient R0
+        $inst setLocation $next_x [dict get $feed_rows $copy]
+        $inst setPlacementStatus FIRM
+        incr next_x [expr {[[$inst getMaster] getWidth] + [$site getWidth]}]
+    }
+    if {$next_x > $die_width} {
+        fail channel "the turn cells of copy $copy reach past the east edge of the die"
+    }
+}
+puts "[dict size $turns] turn cells in the strips"
+
+# LINK REPEATERS
+# Every linked input must be driven by a cell of its SDC driver type in the feed row under it. Diodes
+# beside the pin would pass the antenna check on a bare link too, so this is checked on its own.
+set link_inputs 0
+set farthest 0
+for {set copy 0} {$copy < $copies} {incr copy} {
+    set inst [$block findInst u_hsp$copy]
+    dict for {pin facts} $pins {
+        if {![is_link $pin $copy] || [dict get $facts direction] ne "input"} continue
+        incr link_inputs
+        set iterm [$inst findITerm $pin]
+        set box [$iterm getBBox]
+        set drivers_found {}
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getIoType] eq "OUTPUT"} { lappend drivers_found $other }
+        }
+        if {![llength $drivers_found]} {
+            fail link "u_hsp$copy/$pin has no driver"
+            continue
+        }
+        set driver [lindex $drivers_found 0]
+        set cell [[$driver getInst] getMaster]
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x + [$cell getWidth] / 2 - ([$box xMin] + [$box xMax]) / 2) + abs($y - [$box yMin])}]
+        if {[llength $drivers_found] != 1 || [$cell getName] ne [lindex [dict get $drivers $pin] 0]
+                || $y != [dict get $feed_rows $copy] || $distance > $channel_height} {
+            fail link [format "u_hsp%d/%s is driven by %s (%s) %s um away, not by a repeater in the feed row under it" \
+                $copy $pin [[$driver getInst] getName] [$cell getName] [microns $distance]]
+        }
+        set farthest [expr {max($farthest, $distance)}]
+    }
+}
+if {!$link_inputs} {
+    fail link "no copy input is linked to the copy before it"
+} elseif {$farthest <= $channel_height} {
+    pass link "$link_inputs linked inputs each behind a repeater at most [microns $farthest] um away"
+}
 
 # TOP PORTS
 # West and east pins face a port on the same track at the die's edge. The rest go to ports on the
@@ -360,8 +538,10 @@ if {!$off_track} {
 }
 
 # ROUTE
+# Diodes go into the feed rows on the global routes, and the routed top is judged afterwards.
 set_routing_layers -signal met1-met4
 global_route
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 20
 set drc_report $work/route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4
@@ -378,6 +558,34 @@ if {![file exists $drc_report]} {
         fail violations "$violations left by the router, listed in $drc_report"
     } else {
         pass violations "none left by the router"
+    }
+}
+
+# ANTENNAS
+set antenna_report $work/antennas.rpt
+file delete $antenna_report
+set antenna_nets [check_antennas -report_file $antenna_report]
+set diodes [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] *__diode_*]]
+if {![file exists $antenna_report]} {
+    fail antenna "the antenna check wrote no report"
+} else {
+    set channel [open $antenna_report r]
+    set net ""
+    set pin ""
+    set violated {}
+    foreach line [split [read $channel] "\n"] {
+        regexp {^Net:\s+(\S+)} $line -> net
+        regexp {^\s+Pin:\s+(\S+)} $line -> pin
+        if {[string match *VIOLATED* $line]} { dict set violated $net $pin 1 }
+    }
+    close $channel
+    dict for {net pins} $violated {
+        fail antenna "net $net breaks the antenna rule at [join [dict keys $pins] {, }]"
+    }
+    if {![string is integer -strict $antenna_nets] || [dict size $violated] != $antenna_nets} {
+        fail antenna "the antenna check counts $antenna_nets nets over the ratio, and $antenna_report names [dict size $violated]"
+    } elseif {![dict size $violated]} {
+        pass antenna "no net over the ratio, $diodes diodes in the feed and strip rows"
     }
 }
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/integration_sdc.tcl
 
 # BLOCK CONSTRAINTS
-# Clocks, test pins, drivers, loads and port budgets of the block's functional SDC are moved onto the
+# Clocks, test pins, drivers, loads and port budgets of the block's SDC of the mode are moved onto the
 # copies. Budgets stand at the copies' pins, so the top's wires are not charged against them.
 set block_constraints [read_block_sdc $env(HSP_BLOCK_SDC)]
 set copies [llength [get_cells u_hsp*]]

@@ -51,8 +51,9 @@ proc names_pin {object pin direction} {
     lassign $object kind patterns
     switch $kind {
         ports {
+            # Brackets name a bus bit here, as in the SDC, not a set of characters
             foreach pattern $patterns {
-                if {[string match $pattern $pin]} { return 1 }
+                if {[string match [string map {[ \\[ ] \\]} $pattern] $pin]} { return 1 }
             }
             return 0
         }

@@ -2,6 +2,10 @@ set views $env(HSP_VIEWS)
 set work $env(HSP_WORK)
 set corner $env(HSP_CORNER)
 set block_name $env(HSP_CELL)
+set mode $env(HSP_MODE)
+if {$mode ni {func shift}} {
+    error "HSP_MODE is func or shift, not $mode"
+}
 set platform $env(FLOW_HOME)/platforms/sky130hd
 array set rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
@@ -18,12 +22,16 @@ proc pass {topic text} {
 }
 
 # VIEWS AND TOP
-# One corner a session, as the models were written.
+# One corner and one mode a session, as the models were written.
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $views/$block_name.lef
 read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-set env(HSP_MODEL) $views/${block_name}_$corner.lib
+if {$mode eq "shift"} {
+    set env(HSP_MODEL) $env(HSP_SHIFT_VIEWS)/${block_name}_${corner}_shift.lib
+} else {
+    set env(HSP_MODEL) $views/${block_name}_$corner.lib
+}
 read_liberty $env(HSP_MODEL)
 if {![llength [get_lib_cells -quiet */$block_name]]} {
     error "$env(HSP_MODEL) holds no cell $block_name"
@@ -44,7 +52,36 @@ foreach clock [dict keys $clock_pins] {
     for {set copy 0} {$copy < $copies} {incr copy} {
         lappend times [format "%.3f to %.3f" [inner_arrival $copy $clock min] [inner_arrival $copy $clock max]]
     }
-    puts "$corner $clock inside the copies: [join [lsort -unique $times] {, }] ns after the pin"
+    puts "$corner $mode $clock inside the copies: [join [lsort -unique $times] {, }] ns after the pin"
+}
+
+proc pin_slack {pin side} {
+    set slack [get_property [get_pins $pin] slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} { return "" }
+    return $slack
+}
+
+# SHIFT MODE
+if {$mode eq "shift"} {
+    source [file dirname [info script]]/integration_shift.tcl
+    if {$failures} {
+        puts "integration timing $corner shift: $failures failures"
+        exit 1
+    }
+    puts "integration timing $corner shift: passed"
+    exit 0
+}
+
+# SLEW AND LOAD
+# The top's cells and the copies' pins must stay within their limits, the long legs of the links most
+# of all.
+set slew_violations [sta::max_slew_violation_count]
+set load_violations [sta::max_capacitance_violation_count]
+if {$slew_violations || $load_violations} {
+    fail electrical "$corner $slew_violations slew and $load_violations load violations on the top's nets"
+    report_check_types -max_slew -max_capacitance -violators
+} else {
+    pass electrical "$corner no slew or load violation on the top's nets"
 }
 
 # BUDGETS AT THE COPIES' PINS
@@ -55,8 +92,8 @@ dict for {pin sides} $budget_pins {
     dict for {side facts} $sides {
         lassign $facts clock budget
         set check [expr {$side eq "max" ? "setup" : "hold"}]
-        set slack [get_property [get_pins $pin] slack_$side]
-        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        set slack [pin_slack $pin $side]
+        if {$slack eq ""} {
             fail untimed "$corner $check at $pin ($clock, budget $budget ns) is not timed"
             continue
         }
