@@ -134,10 +134,13 @@ bench-selftest: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
 
 # EXTRA BENCHES
 # The extra benches of a configuration run as own tests, because the sign-off command counts them for
-# coverage and mutants but not at a release. A .sed case under tests/cases/extra_bench_* edits the
-# file that its second line names and must make a run fail with the line that its first line names.
+# coverage and mutants but not at a release. Each run takes the period of the configuration's design
+# file, as at sign-off. A .sed case under tests/cases/extra_bench_* edits the file that its second
+# line names and must make a run fail with the line that its first line names. Its third line names
+# the block (hsp or hsp_compact), and the self-test runs only the cases of the variant's block.
 EXTRA_BENCH_CONFIG ?= $(firstword $(SIGNOFF_CONFIGS))
 EXTRA_BENCH_CASES := $(sort $(wildcard tests/cases/extra_bench_*.sed))
+EXTRA_BENCH_BLOCK := hsp$(if $(VARIANT),_$(VARIANT))
 
 .PHONY: bench-extra bench-extra-selftest
 
@@ -146,16 +149,17 @@ define run_extra_bench
 	rm -rf $(1); mkdir -p $(1); \
 	python3 tests/extra_bench.py $(EXTRA_BENCH_CONFIG) > $(1)/runs.txt || exit 1; \
 	failed=0; \
-	while IFS='|' read -r top files defines plusargs; do \
+	while IFS='|' read -r top files defines plusargs period; do \
 	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	  test -n "$$period" || { echo "extra bench: $$top $$name has no period"; failed=$$((failed + 1)); continue; }; \
 	  printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES)) $(addprefix -D,$(HSP_DEFINES)) $$defines $(SKY130_MODELS) \
 	    $(HSP_FILES) $$files | sed "s|^$(2)\$$|$(3)|" > $(1)/$$name.f; \
 	  timeout $(BENCH_TIMEOUT_S) poppy sim -f $(1)/$$name.f --top $$top --timescale $(BENCH_TIMESCALE) \
 	    --seed $(BENCH_SEED) --threads $(THREADS) --cache $(BUILD)/sim/cache \
-	    $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$name.log 2> $(1)/$$name.err < /dev/null; \
+	    $$plusargs +period_ns=$$period > $(1)/$$name.log 2> $(1)/$$name.err < /dev/null; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(1)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)/$$name.log; then \
-	    echo "extra bench: $$top $$name passed"; \
+	    echo "extra bench: $$top $$name passed at $$period ns"; \
 	  else \
 	    echo "extra bench: $$top $$name FAILED (exit $$status), see $(1)/$$name.log"; \
 	    grep -h -m 3 -E "BENCH FAIL|ERROR|Error" $(1)/$$name.log; failed=$$((failed + 1)); \
@@ -169,10 +173,14 @@ bench-extra:
 
 bench-extra-selftest:
 	@test -n "$(EXTRA_BENCH_CASES)" || { echo "bench-extra-selftest: no cases"; exit 1; }
-	@missed=0; \
+	@missed=0; ran=0; \
 	for case in $(EXTRA_BENCH_CASES); do \
 	  name=$$(basename $${case%.sed}); dir=$(BUILD)/sim/cases-extra/$$name; \
 	  expect=$$(sed -n '1s/^# fails with: //p' $$case); target=$$(sed -n '2s/^# edits: //p' $$case); \
+	  block=$$(sed -n '3s/^# block: //p' $$case); \
+	  case "$$block" in hsp|hsp_compact) ;; *) echo "bench-extra-selftest: $$name names no block (hsp or hsp_compact)"; missed=$$((missed + 1)); continue;; esac; \
+	  test "$$block" = $(EXTRA_BENCH_BLOCK) || continue; \
+	  ran=$$((ran + 1)); \
 	  test -n "$$expect" -a -f "$$target" || { echo "bench-extra-selftest: $$name names no expected line or no file to edit"; missed=$$((missed + 1)); continue; }; \
 	  mkdir -p $$dir; sed -f $$case $$target > $$dir/edited.sv; \
 	  if cmp -s $$target $$dir/edited.sv; then echo "bench-extra-selftest: $$name changed nothing"; missed=$$((missed + 1)); continue; fi; \
@@ -184,4 +192,5 @@ bench-extra-selftest:
 	    echo "bench-extra-selftest: $$name failed without its line, see $$dir"; missed=$$((missed + 1)); \
 	  fi; \
 	done; \
+	test $$ran -gt 0 || { echo "bench-extra-selftest: no cases for $(EXTRA_BENCH_BLOCK)"; exit 1; }; \
 	test $$missed -eq 0
