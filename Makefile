@@ -59,10 +59,11 @@ PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 all: synth place
 
 # CONTINUOUS INTEGRATION
-# Function first (the bench at both grades' periods), then the layout through global placement, its
-# equivalence and early sign-off at both grades, the floorplan targets, the IHP reference, the
-# integration check of the released views, the routed layout's pins and outline against those of
-# release 1.1, and the compact derivative's function and layout through global placement.
+# Function first (the bench and the main block's extra bench at both grades' periods), then the layout
+# through global placement, its equivalence and early sign-off at both grades, the floorplan targets,
+# the IHP reference, the integration check of the released views, the routed layout's pins and outline
+# against those of release 1.1, and the compact derivative's function and layout through global
+# placement.
 ci: ci-function ci-layout ci-equiv ci-early ci-floorplan ci-ihp ci-integration ci-frozen ci-compact
 	@echo "ci: 9 passed, 0 failed"
 
@@ -70,6 +71,8 @@ ci-function: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function-100 --only lock,design,bench
 	$(MAKE) --no-print-directory xcheck xcheck-selftest bench-selftest
+	$(MAKE) --no-print-directory bench-extra bench-extra-selftest
+	$(MAKE) --no-print-directory bench-extra EXTRA_BENCH_CONFIG=$(GRADE_CONFIG)
 
 ci-layout: synth
 	$(MAKE) --no-print-directory place

@@ -281,7 +281,8 @@ own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outli
 # SIGN-OFF
 # Both layouts and their hand-off views are rebuilt from the committed files, then judged by the sign-off
 # command in the three configurations, one after the other (the main block at both grades and the
-# compact derivative), and by our own checks on both layouts, the derivative's extra bench included.
+# compact derivative), and by our own checks on both layouts, the extra benches of both blocks included
+# (the main block's at both grades' periods).
 # A failing sign-off still runs the own checks before make stops.
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLATFORM)
@@ -293,6 +294,7 @@ signoff:
 	verdict=0; for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do \
 		signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || verdict=1; done; \
 	checks=0; \
-	$(MAKE) --no-print-directory own-checks own-checks-selftest || checks=1; \
+	$(MAKE) --no-print-directory own-checks own-checks-selftest bench-extra bench-extra-selftest || checks=1; \
+	$(MAKE) --no-print-directory bench-extra EXTRA_BENCH_CONFIG=$(GRADE_CONFIG) || checks=1; \
 	$(MAKE) --no-print-directory VARIANT=compact own-checks own-checks-selftest bench-extra bench-extra-selftest || checks=1; \
 	test $$verdict -eq 0 -a $$checks -eq 0

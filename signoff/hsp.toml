@@ -98,6 +98,16 @@ built = "build/handoff/hsp.lef"
 committed = "views/hsp_??_*.lib"
 built = "build/handoff/hsp_??_*.lib"
 
+# EXTRA BENCH
+# The main block's own bench sweeps each reset over every core cycle of a ring transfer, checks the
+# library words k and k - 8 of the sets in use, and cuts lines with core resets around their starts
+# and zone ends. The sign-off command counts it for coverage and mutants; make bench-extra also runs
+# it as an own test at the configuration's period.
+[[extra_bench]]
+top = "hsp_main_tb"
+files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/main/hsp_main_tb.sv"]
+plusargs = ["+test=ring_sweep", "+test=core_sweep", "+test=both_sweep", "+test=library_alias", "+test=midline"]
+
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.
 [power]

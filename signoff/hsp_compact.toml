@@ -99,7 +99,7 @@ built = "build/compact/handoff/hsp_compact_*.lib"
 top = "hsp_compact_tb"
 files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/compact/hsp_compact_tb.sv"]
 defines = { HSP_COMPACT = "1" }
-plusargs = ["+test=core_reset", "+test=ring_reset", "+test=unstored", "+test=map"]
+plusargs = ["+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=unstored", "+test=map", "+test=midline"]
 
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.

@@ -1,3 +1,4 @@
+import json
 import sys
 import tomllib
 
@@ -9,6 +10,18 @@ benches = config.get("extra_bench", [])
 if not benches:
     sys.exit(f"extra_bench: {config_path} names no extra bench")
 
+# The runs take the first clock's period of the configuration's own design file, as at sign-off.
+if "design" not in config:
+    sys.exit(f"extra_bench: {config_path} names no design file")
+with open(config["design"]) as design_file:
+    design = json.load(design_file)
+try:
+    period = design["clocks"][0]["period_ns"]
+except (KeyError, IndexError, TypeError):
+    sys.exit(f"extra_bench: {config['design']} gives no period for its first clock")
+if not isinstance(period, (int, float)) or period <= 0:
+    sys.exit(f"extra_bench: {config['design']} gives no period for its first clock")
+
 for bench in benches:
     for key in ("top", "files", "plusargs"):
         if key not in bench:
@@ -19,4 +32,4 @@ for bench in benches:
         defines = [f"{name}={value}" for name, value in defines.items()]
     define_args = " ".join(f"-D{define}" for define in defines)
     for plusargs in bench["plusargs"]:
-        print(f"{bench['top']}|{files}|{define_args}|{plusargs}")
+        print(f"{bench['top']}|{files}|{define_args}|{plusargs}|{period}")

@@ -30,6 +30,7 @@ module hsp_compact_tb;
   real clk_period  = 12.5;
   real ring_period = 40.0;
   real ring_phase  = 3.125;         // ring edges stay at least 0.625 ns away from clk edges
+  real frame_residue = 0.0;         // where an aligned frame's first byte lies in the clk period
 
   // core side
   logic        clk = 1'b0, rst_n = 1'b0;
@@ -159,6 +160,7 @@ module hsp_compact_tb;
   } sample_t;
 
   sample_t samples[$];
+  sample_t release_samples[$];         // driven from the cycle in which rst_n rises
   int      reset_length = 26;          // clk cycles of the shortest legal reset
   int      core_reset_cycle = -1;
   int      core_release_cycle = -1;
@@ -171,6 +173,7 @@ module hsp_compact_tb;
   int      estimates_checked = 0;
   int      late_from = 1 << 30;
   int      late_words[2] = '{0, 0};
+  int      configured_zone = -1;       // the midline set-up in the registers, -1 after a core reset
 
   // Inputs are driven and outputs sampled at the falling edge, both for the cycle that the next
   // rising edge ends, as the model counts cycles.
@@ -184,10 +187,14 @@ module hsp_compact_tb;
       rst_n = 1'b0;
       core_falls.push_back($realtime);
       core_release_cycle = cycle + reset_length;
+      samples.delete();
+      configured_zone = -1;
       core_reset_cut();
     end else if (!rst_n && cycle >= core_release_cycle) begin
       rst_n = 1'b1;
       core_rises.push_back($realtime);
+      if (release_samples.size() > 0) samples = release_samples;
+      release_samples.delete();
     end
     if (ring_rst_n && cycle == ring_reset_cycle) ring_reset_cut();
 
@@ -242,12 +249,14 @@ module hsp_compact_tb;
     return cycle + 1 + samples.size();
   endfunction
 
+  function automatic sample_t line_sample(bit polarity, int n);
+    return '{1'b1, n == 0, (n == 0) ? polarity : random32() % 2 == 0, 16'(random_range(-8000, 8000))};
+  endfunction
+
   task automatic queue_line(input bit polarity, input int length);
-    sample_t idle;
-    idle = '{1'b0, 1'b0, 1'b0, 16'h0000};
     for (int n = 0; n < length; n++) begin
-      samples.push_back('{1'b1, n == 0, (n == 0) ? polarity : random32() % 2 == 0, 16'(random_range(-8000, 8000))});
-      samples.push_back(idle);
+      samples.push_back(line_sample(polarity, n));
+      samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
     end
   endtask
 
@@ -262,8 +271,24 @@ module hsp_compact_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // After a core reset: a second-line start on the second rising edge, which must not be taken, and
+  // a pair from the third.
+  function automatic void plan_release_pair(int first_length, int second_length);
+    release_samples.delete();
+    release_samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
+    release_samples.push_back(line_sample(1'b1, 0));
+    for (int n = 0; n < first_length; n++) begin
+      release_samples.push_back(line_sample(1'b0, n));
+      release_samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
+    end
+    for (int n = 0; n < second_length; n++) begin
+      release_samples.push_back(line_sample(1'b1, n));
+      release_samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
+    end
+  endfunction
+
   task automatic wait_quiet();
-    while (samples.size() > 0 || !model.idle()) @(negedge clk);
+    while (samples.size() > 0 || release_samples.size() > 0 || !rst_n || !model.idle()) @(negedge clk);
     wait_cycles(40);
   endtask
 
@@ -507,6 +532,10 @@ module hsp_compact_tb;
     return id;
   endfunction
 
+  function automatic void queue_idle(int count);
+    for (int i = 0; i < count; i++) ring_queue.push_back('{1'b0, 8'h00, -1, 0});
+  endfunction
+
   task automatic wait_frame(input int id, output frame_t frame);
     while (!frames[id].done) @(frame_done);
     frame = frames[id];
@@ -625,17 +654,137 @@ module hsp_compact_tb;
   endtask
 
   // TEST: RESET SWEEPS
-  // One library access per point, with rst_n or ring_rst_n falling at the clk edge `offset` cycles
-  // after the rising ring_clk edge that takes the frame's status byte. Counting from that edge keeps
-  // the step against the core's access edge at exactly one cycle. The guard word beside the target
-  // must never change, the block must serve clean accesses afterwards, and every stored word of
-  // both libraries is read back at the end of the sweep.
+  // One library access per point, with rst_n, ring_rst_n or both falling at the clk edge `offset`
+  // cycles after the first cycle of the access's transfer. Every frame of a sweep takes its first
+  // byte at a ring_clk edge that lies at the same place in the clk period (every fifth edge at
+  // 12.5 ns), so that the step against the core's access edge is exactly one cycle and each offset
+  // is the same core cycle of the transfer at every point. The guard word beside the target must
+  // never change, the block must serve clean accesses afterwards, and every stored word of both
+  // libraries is read back at the end of the sweep.
+
+  localparam int MODE_RING = 0;
+  localparam int MODE_CORE = 1;
+  localparam int MODE_BOTH = 2;
+  localparam int KINDS     = 4;     // HLIB write, HLIB read, FLIB write, FLIB read
 
   int sweep_points = 0;
   int sweep_new = 0;
   int sweep_old = 0;
+  int sweep_step = 1;
+  bit reached[KINDS][int];
 
-  task automatic sweep_point(input bit ring_cut, input int band, input bit is_read, input int offset);
+  function automatic string mode_name(int mode);
+    if (mode == MODE_RING) return "ring";
+    if (mode == MODE_CORE) return "core";
+    return "both";
+  endfunction
+
+  function automatic string kind_name(int kind);
+    string band;
+    band = "HLIB";
+    if (kind / 2) band = "FLIB";
+    if (kind % 2) return {band, " read"};
+    return {band, " write"};
+  endfunction
+
+  // Cycle k is driven from the falling clk edge at k * clk_period and ends with the rising edge half
+  // a period later, so a reset driven in cycle k falls in it.
+  function automatic int cycle_of(real at);
+    return int'($ceil(at / clk_period - 0.5));
+  endfunction
+
+  function automatic bit in_phase(real at);
+    real difference;
+    difference = at - clk_period * $floor(at / clk_period) - frame_residue;
+    return difference < 0.01 && difference > -0.01;
+  endfunction
+
+  // Returns the frame and the rising edge planned for its byte 0, no earlier than `earliest`. The
+  // frame leaves no gap behind it, so that a probe can follow at once.
+  task automatic launch_aligned(input bit [1:0] op, input bit [15:0] address, input bit [31:0] data,
+                                input real earliest, output int id, output real first_edge);
+    int lead;
+    int gap;
+    wait_ring_ready();
+    while (ring_queue.size() > 0) @(negedge ring_clk);
+    @(negedge ring_clk);
+    #0.1;
+    lead = 1;
+    first_edge = $realtime - 0.1 + 2.5 * ring_period;
+    while (first_edge < earliest || !in_phase(first_edge)) begin
+      lead++;
+      first_edge += ring_period;
+      if (lead > 400) begin
+        fail("bench: no ring_clk edge in phase with the frames");
+        return;
+      end
+    end
+    gap = ring_gap;
+    ring_gap = 0;
+    id = queue_frame(op, address, data, lead);
+    ring_gap = gap;
+  endtask
+
+  function automatic void check_first_edge(frame_t frame, real first_edge);
+    if (frame.taken_at[0] >= 0.0 && (frame.taken_at[0] < first_edge - 0.01 || frame.taken_at[0] > first_edge + 0.01))
+      fail($sformatf("bench: first byte taken at %0.2f ns, planned at %0.2f ns", frame.taken_at[0], first_edge));
+  endfunction
+
+  // TRANSFER LENGTH
+  // A transfer starts in the core cycle of the ring_clk edge that takes the frame's byte 0, and ends
+  // in the core cycle of the first ring_clk edge at which the access is no longer in progress. Status
+  // 2 tells that an access was still in progress at byte 3 or byte 7 of a later frame, so the bench
+  // sends a probe after an undisturbed access, with the probe's byte 3 at ring edge d after the
+  // status byte, and takes the first d that the probe finds free. The probe's byte 7 comes later
+  // than its byte 3, so a refused probe at d - 1 shows the access in progress at that edge.
+
+  int transfer_last[KINDS];         // last core cycle of the transfer, counted from its first
+
+  task automatic measure_transfer(input int kind);
+    bit [15:0] target;
+    bit [31:0] value;
+    bit [31:0] ignored;
+    frame_t    first;
+    frame_t    probe;
+    int        first_id;
+    int        probe_id;
+    real       first_edge;
+    step_name = $sformatf("transfer length of a %s", kind_name(kind));
+    transfer_last[kind] = -1;
+    target = library_address(kind / 2, SWEEP_SET, SWEEP_WORD);
+    for (int d = 4; d <= 40 && !ended; d++) begin
+      value = fresh_value(library_value[kind / 2][target[9:0]], hold_value, 32'h0);
+      launch_aligned(kind % 2 ? OP_READ : OP_WRITE, target, value, 0.0, first_id, first_edge);
+      probe_id = queue_frame(OP_READ, ADDRESS_ID, random32(), d - 4);
+      wait_frame(first_id, first);
+      wait_frame(probe_id, probe);
+      check_first_edge(first, first_edge);
+      if (first.status != STATUS_ACCEPTED) fail($sformatf("bench: undisturbed %s refused (status %0d)", kind_name(kind), first.status));
+      if (kind % 2 == 0) begin
+        library_value[kind / 2][target[9:0]] = value;
+        library_known[kind / 2][target[9:0]] = 1'b1;
+        model.write_register(target, value);
+      end
+      wait_cycles(int'($ceil(access_limit(1'b1) / clk_period)) + 4);
+      if (probe.status == STATUS_ACCEPTED) begin
+        transfer_last[kind] = cycle_of(first_edge + real'(7 + d) * ring_period) - cycle_of(first_edge);
+        break;
+      end
+      if (probe.status != STATUS_BUSY) fail($sformatf("bench: probe %0d ring cycles after the status byte got status %0d", d, probe.status));
+    end
+    if (transfer_last[kind] < 0) fail("bench: no probe found the access over");
+    ring_access(OP_READ, ADDRESS_ID, random32(), ignored);
+  endtask
+
+  task automatic measure_transfers();
+    frame_residue = ring_phase + ring_period / 2.0;
+    frame_residue = frame_residue - clk_period * $floor(frame_residue / clk_period);
+    for (int kind = 0; kind < KINDS; kind++) measure_transfer(kind);
+    $display("transfer at %0.1f ns: %0d/%0d/%0d/%0d core cycles", clk_period, transfer_last[0] + 1, transfer_last[1] + 1,
+             transfer_last[2] + 1, transfer_last[3] + 1);
+  endtask
+
+  task automatic sweep_point(input int mode, input int band, input bit is_read, input int offset);
     bit [15:0] target;
     bit [15:0] guard;
     bit [31:0] old_value;
@@ -646,39 +795,39 @@ module hsp_compact_tb;
     int        id;
     int        reset_cycle;
     real       origin;
-    real       status_edge;
     real       fall;
+    bit        ring_cut;
+    bit        core_cut;
     bit        must_old;
     bit        must_new;
+    ring_cut = mode != MODE_CORE;
+    core_cut = mode != MODE_RING;
     target = library_address(band, SWEEP_SET, SWEEP_WORD);
     guard = library_address(band, SWEEP_SET, GUARD_WORD);
-    step_name = $sformatf("%s reset %0d clk cycles from the status byte of a %s of %s", ring_cut ? "ring" : "core",
+    step_name = $sformatf("%s reset %0d clk cycles into the transfer of a %s of %s", mode_name(mode),
                           offset, op_name(is_read ? OP_READ : OP_WRITE), describe(target));
     old_value = library_value[band][target[9:0]];
     guard_value = fresh_value(old_value, hold_value, 32'h0);
     write_word(guard, guard_value);
     if (is_read) read_word(guard, value);
-    if (!ring_cut && sweep_points % 5 == 0) write_word(ADDRESS_CTRL, 32'd2);
+    if (core_cut && sweep_points % 5 == 0) write_word(ADDRESS_CTRL, 32'd2);
     new_value = fresh_value(old_value, guard_value, hold_value);
 
-    // the frame's first byte is taken at the second rising edge from here
-    wait_ring_ready();
-    while (ring_queue.size() > 0) @(negedge ring_clk);
-    @(negedge ring_clk);
-    #0.1;
-    origin = $realtime - 0.1 + 2.5 * ring_period;
-    status_edge = origin + 7.0 * ring_period;
-    id = queue_frame(is_read ? OP_READ : OP_WRITE, target, is_read ? random32() : new_value, 1);
-    reset_cycle = int'($ceil(status_edge / clk_period)) + offset;
+    launch_aligned(is_read ? OP_READ : OP_WRITE, target, is_read ? random32() : new_value,
+                   $realtime + real'(8 - offset) * clk_period + ring_period, id, origin);
+    queue_idle(ring_gap);
+    reset_cycle = cycle_of(origin) + offset;
+    if (reset_cycle <= cycle + 1) fail("bench: reset point already passed");
     if (ring_cut) ring_reset_cycle = reset_cycle;
-    else core_reset_cycle = reset_cycle;
+    if (core_cut) core_reset_cycle = reset_cycle;
     wait_frame(id, frame);
-    if (frame.taken_at[0] >= 0.0 && (frame.taken_at[0] < origin - 0.01 || frame.taken_at[0] > origin + 0.01))
-      fail($sformatf("bench: first byte taken at %0.2f ns, planned at %0.2f ns", frame.taken_at[0], origin));
+    check_first_edge(frame, origin);
     while (cycle <= reset_cycle) @(negedge clk);
     fall = ring_cut ? ring_falls[ring_falls.size() - 1] : core_falls[core_falls.size() - 1];
+    if (cycle_of(fall) != reset_cycle) fail($sformatf("bench: reset fell in cycle %0d, planned for %0d", cycle_of(fall), reset_cycle));
+    reached[band * 2 + is_read][cycle_of(fall) - cycle_of(origin)] = 1'b1;
     if (ring_cut) wait_ring_ready();
-    else wait_core_ready();
+    if (core_cut) wait_core_ready();
 
     // A refused or partial write changes nothing, and one whose access was over before the reset stays.
     if (!is_read) begin
@@ -704,7 +853,7 @@ module hsp_compact_tb;
     end else begin
       read_word(target, value);
     end
-    if (!ring_cut && sweep_points % 5 == 0) begin
+    if (core_cut && sweep_points % 5 == 0) begin
       step_name = {step_name, ", CTRL back at reset"};
       check_registers();
     end
@@ -716,18 +865,34 @@ module hsp_compact_tb;
     sweep_points++;
   endtask
 
-  // From a few cycles before the first byte to a few after the access is surely over
-  task automatic sweep(input bit ring_cut);
+  // From a few cycles before the first byte to a few after the access is surely over, then a check
+  // that the resets fell in every core cycle of each kind's measured transfer
+  task automatic sweep(input int mode);
     int first_offset;
     int last_offset;
-    first_offset = -int'($ceil(7.0 * ring_period / clk_period)) - 3;
-    last_offset = int'($ceil(access_limit(1'b1) / clk_period)) + 6;
-    for (int offset = first_offset; offset <= last_offset && !ended; offset++) begin
-      sweep_point(ring_cut, 0, 1'b0, offset);
-      sweep_point(ring_cut, 1, 1'b1, offset);
-      sweep_point(ring_cut, 0, 1'b1, offset);
-      sweep_point(ring_cut, 1, 1'b0, offset);
+    int count;
+    string summary;
+    first_offset = -3;
+    last_offset = int'($ceil(7.0 * ring_period / clk_period)) + int'($ceil(access_limit(1'b1) / clk_period)) + 6;
+    for (int offset = first_offset; offset <= last_offset && !ended; offset += sweep_step) begin
+      sweep_point(mode, 0, 1'b0, offset);
+      sweep_point(mode, 1, 1'b1, offset);
+      sweep_point(mode, 0, 1'b1, offset);
+      sweep_point(mode, 1, 1'b0, offset);
     end
+    step_name = $sformatf("%s reset sweep", mode_name(mode));
+    summary = "";
+    for (int kind = 0; kind < KINDS; kind++) begin
+      count = 0;
+      for (int offset = 0; offset <= transfer_last[kind]; offset++)
+        if (reached[kind].exists(offset)) count++;
+        else fail($sformatf("not every cycle of the transfer reached: %s, core cycle %0d of %0d", kind_name(kind),
+                            offset, transfer_last[kind] + 1));
+      if (kind > 0) summary = {summary, ", "};
+      summary = {summary, $sformatf("%s %0d of %0d", kind_name(kind), count, transfer_last[kind] + 1)};
+    end
+    $display("%s reset sweep at %0.1f ns: transfer cycles reached: %s; offsets %0d to %0d", mode_name(mode), clk_period,
+             summary, first_offset, last_offset);
   endtask
 
   // Words that a test has not set yet get a value of their own.
@@ -749,9 +914,19 @@ module hsp_compact_tb;
 
   task automatic test_core_reset();
     fill_libraries();
-    sweep(1'b0);
+    measure_transfers();
+    sweep(MODE_CORE);
     check_libraries("libraries after the core reset sweep");
     step_name = "registers after the core reset sweep";
+    check_registers();
+  endtask
+
+  task automatic test_both_reset();
+    fill_libraries();
+    measure_transfers();
+    sweep(MODE_BOTH);
+    check_libraries("libraries after the sweep of both resets");
+    step_name = "registers after the sweep of both resets";
     check_registers();
   endtask
 
@@ -762,6 +937,7 @@ module hsp_compact_tb;
   task automatic test_ring_reset();
     configure_filter();
     fill_libraries();
+    measure_transfers();
     feeding = 1'b1;
     fork
       while (feeding) begin
@@ -770,7 +946,7 @@ module hsp_compact_tb;
       end
     join_none
     wait_cycles(200);
-    sweep(1'b1);
+    sweep(MODE_RING);
     feeding = 1'b0;
     wait_quiet();
     step_name = "after the ring reset sweep";
@@ -869,9 +1045,93 @@ module hsp_compact_tb;
     check_registers();
   endtask
 
+  // TEST: MID-LINE RESETS
+  // A core reset at each cycle around a first line's start, a second line's start (16-sample zones,
+  // so that zone 0's ends fall among the cuts) and the ends of zone 1 (37-sample zones), up to the
+  // last burst of a zone end. The reset is followed either at once by a pair on the registers' reset
+  // values, or by a pair on the full set-up after writing it again. Sets 0 to 15 are filled, and
+  // SET_SHIFT 7 keeps every index among them.
+
+  localparam int ANCHOR_FIRST  = 0;
+  localparam int ANCHOR_SECOND = 1;
+  localparam int ANCHOR_ZONE   = 2;
+
+  int midline_points = 0;
+
+  // Lines start only after the last write's access edge, which the bench does not see.
+  task automatic settle();
+    wait_cycles(int'($ceil(access_limit(1'b1) / clk_period)));
+  endtask
+
+  task automatic midline_setup(input int zone_length);
+    if (configured_zone == zone_length) return;
+    write_word(ADDRESS_ZONE, 32'(zone_length));
+    write_word(ADDRESS_SMOOTH, {19'd0, 5'(random_range(0, 12)), 5'd0, 3'(random_range(0, 4))});
+    write_word(16'h0010, 32'(random_range(0, 4095)));
+    write_word(16'h0020, 32'(random_range(0, 4095)));
+    write_word(16'h0012, 32'h0007_0000 | 32'(random_range(0, 255)));
+    write_word(16'h0022, 32'h0007_0000 | 32'(random_range(0, 255)));
+    write_word(16'h0011, (32'(random_range(0, 15)) << 16) | 32'(random_range(0, 4095)));
+    write_word(16'h0021, (32'(random_range(0, 15)) << 16) | 32'(random_range(0, 4095)));
+    write_word(ADDRESS_CTRL, 32'd3);
+    settle();
+    configured_zone = zone_length;
+  endtask
+
+  task automatic midline_point(input int anchor, input int zone_length, input int offset, input bit prompt);
+    int first_start;
+    int second_start;
+    int anchor_cycle;
+    int cut;
+    string anchor_text;
+    anchor_text = "first line's start";
+    if (anchor == ANCHOR_SECOND) anchor_text = "second line's start";
+    else if (anchor == ANCHOR_ZONE) anchor_text = "end of zone 1";
+    step_name = $sformatf("core reset %0d cycles from the %s (zone %0d), then a pair on the full set-up", offset,
+                          anchor_text, zone_length);
+    if (prompt) step_name = $sformatf("core reset %0d cycles from the %s (zone %0d), then a pair at once", offset,
+                                      anchor_text, zone_length);
+    midline_setup(zone_length);
+    while (samples.size() > 0) @(negedge clk);
+    for (int i = 0; i < 8; i++) samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
+    first_start = next_slot();
+    queue_pair(16, 110, second_start);
+    anchor_cycle = first_start;
+    if (anchor == ANCHOR_SECOND) anchor_cycle = second_start;
+    else if (anchor == ANCHOR_ZONE) anchor_cycle = second_start + 2 * (2 * zone_length - 2);
+    cut = anchor_cycle + offset;
+    core_reset_cycle = cut;
+    if (prompt) plan_release_pair(20, 70);
+    else release_samples.delete();
+    while (cycle <= cut) @(negedge clk);
+    if (rst_n) fail("bench: the core reset did not fall");
+    wait_quiet();
+    midline_setup(zone_length);
+    queue_pair(24, 80, second_start);
+    wait_quiet();
+    midline_points++;
+  endtask
+
+  task automatic test_midline();
+    step_name = "library fill";
+    for (int set = 0; set < 16; set++)
+      for (int band = 0; band < 2; band++)
+        for (int k = 0; k < 8; k++) write_word(library_address(band, set, k), coefficient());
+    for (int offset = -3; offset <= 16 && !ended; offset++)
+      for (int prompt = 0; prompt < 2; prompt++) midline_point(ANCHOR_FIRST, 16, offset, prompt[0]);
+    for (int offset = -3; offset <= 44 && !ended; offset++)
+      for (int prompt = 0; prompt < 2; prompt++) midline_point(ANCHOR_SECOND, 16, offset, prompt[0]);
+    for (int offset = -4; offset <= 40 && !ended; offset++)
+      for (int prompt = 0; prompt < 2; prompt++) midline_point(ANCHOR_ZONE, 37, offset, prompt[0]);
+    step_name = "midline counts";
+    if (estimates_checked < 8 * midline_points || words_checked[0] + words_checked[1] < 120 * midline_points)
+      fail($sformatf("bench: only %0d words and %0d estimates over %0d points", words_checked[0] + words_checked[1],
+                     estimates_checked, midline_points));
+  endtask
+
   // MAIN
 
-  real watchdog_us = 6000.0;
+  real watchdog_us = 12000.0;
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "unstored";
@@ -892,13 +1152,15 @@ module hsp_compact_tb;
       "ring_reset": test_ring_reset();
       "unstored":   test_unstored();
       "map":        test_map();
+      "both_reset": test_both_reset();
+      "midline":    test_midline();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
     if (!ended) begin
-      $display("%s: %0d frames (%0d busy, %0d reset refusals, %0d lost), %0d sweep points (%0d new, %0d old), %0d and %0d words, %0d estimates in %0.1f us",
+      $display("%s: %0d frames (%0d busy, %0d reset refusals, %0d lost), %0d sweep points (%0d new, %0d old), %0d midline points, %0d and %0d words, %0d estimates in %0.1f us",
                test_name, frame_count, status_count[STATUS_BUSY], status_count[STATUS_RESET], lost_frames, sweep_points,
-               sweep_new, sweep_old, words_checked[0], words_checked[1], estimates_checked, $realtime / 1000.0);
+               sweep_new, sweep_old, midline_points, words_checked[0], words_checked[1], estimates_checked, $realtime / 1000.0);
       $display("BENCH PASS");
       ended = 1'b1;
     end
