@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +268,53 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - moderate
      - It passes the RTL's and the bench's defines as the bench targets do
      - ``make compact-power-window`` (its file list carries ``-DHSP_COMPACT``)
+   * - F38
+     - The 10.0 ns reset sweep was checked nowhere that could fail: ``make bench-extra`` ran at the design file's 12.5 ns, CI's ``bench`` check and a release run no extra bench, and a printed count is not read
+     - serious
+     - The main block's own bench (``tests/main/hsp_main_tb.sv``) measures the transfer's length in core cycles in the same run and prints BENCH FAIL unless each sweep (ring reset, core reset, both) reached every cycle of it. Each extra-bench run takes the period of its configuration's design file, and CI and ``make signoff`` run the bench with ``signoff/hsp_100.toml`` (``design_100.json``, 10.0 ns) as well as at 12.5 ns
+     - ``make bench-extra`` at both periods (library access 46 of 46 cycles at 12.5 ns, 57 of 57 at 10.0 ns, run 023); self-test case ``extra_bench_sweep_step_two`` (step of 2 cycles) fails with "not every cycle of the transfer reached"
+   * - F39
+     - Extra-bench self-test cases ignored the block: the derivative's case edits a wrapper that the main block does not compile, so run on the main block it would report a miss, and the derivative's configuration would never see tests written for the shared survivors
+     - moderate
+     - Each case names its block on its third line (``# block: hsp`` or ``hsp_compact``) and runs only for that block, and the self-test fails on a case without it or when no case is left for the block. The runs aimed at the shared survivors (``midline``, ``both_reset``) also go into the derivative's bench
+     - ``make bench-extra-selftest`` (two cases) and ``make compact-bench-extra-selftest`` (two cases), run 023
+   * - F40
+     - Shift timing at the copies' pins had nothing to time, because the released models hold the scan pins constant
+     - serious
+     - Shift-mode models at ss and ff (``views/*_shift.lib``), written from the hand-off shift SDC and held by the ``rebuilt`` checks; the model check compares them with the block in shift mode and fails unless every scan pin has its arcs. The integration notes give the chains' joining rule (copy to copy in ring order), and the integration check joins them so and times shift mode at 25 MHz at ss and ff, failing on any scan pin of a copy without a timed check
+     - ``make views-checks`` and ``make compact-views-checks`` with their self-tests (``scan_in[3]`` setup and ``scan_out[7]`` clock-to-output removed); ``make integration-check`` (128 of 128 scan checks timed at each corner) and its self-test with a shift model lacking ``scan_in[3]``'s setup arc, run 023
+   * - F41
+     - An antenna check on the test top of release 1.4 would fail on the good design: it had no rows, and the router left ring links over the antenna ratio (six ring-link nets of each block, and the four ``rf_data[4]`` nets of the main block, whose pin is at the side-area limit in the abstract)
+     - serious
+     - The test top does what the notes ask of a chip: a repeater of the SDC's driver type under each receiving pin of every ring and scan link, rows in each channel and in the west strip, and diode repair after global routing. The check judges antenna ratios after routing, and a separate rule that every linked input has its repeater, because diodes alone also cure a bare link
+     - ``make integration-check`` (``antenna``, ``link``) and its self-test with a bare link into ``ring_in_valid`` of copy 3 and with an ``rf_data[4]`` gate area cut a thousandfold, run 023
+   * - F42
+     - The CORDIC assertion cannot reach mutants or netlists: mutants are made without assertions, and synthesis drops them
+     - minor
+     - A plain RTL assertion (``cordic_starts_apart`` beside ``u_cordic`` in ``rtl/hsp.sv``), with the claims limited to the RTL runs
+     - every RTL run of the locked bench at both periods, of the workload and of the extra benches of both blocks; self-test case ``bench_rtl_cordic_starts_meet``
+   * - F43
+     - F31's condition, that the two bands never start a rotation in the same cycle, rested on the structure of the input stream alone and was held by no check that names it
+     - moderate
+     - The assertion of F42. Synthesis ignores it: the main block's netlist at 10.0 ns, the derivative's at 12.5 ns and the IHP reference are byte-identical to release 1.4's. It never fired in a run of the real design. On a copy of the RTL whose fundamental retune takes the harmonic band's zone ends, the sign-off command's bench fails in every run with "Assertion failed in hsp_tb.dut.cordic_starts_apart", and the project's simulator fails the same way
+     - sign-off ``design`` and ``bench`` in the three configurations; ``make bench-selftest`` (``bench_rtl_cordic_starts_meet``), run 023
+   * - F44
+     - Four mutants survived the locked bench on the main block and three on the derivative: ``u_h_lib.ram_addr[3]`` stuck at 0 (main block), lost resets of ``u_combine.cmb_zone_last`` and ``u_f_acorr.trail``, and an inverted valid in the fundamental band's term of ``iq_line_start``
+     - moderate
+     - The main block's bench writes different data to words ``k`` and ``k - 8`` of the sets in use and compares the read-backs and the bursts' output with the model (``library_alias``), which catches ``ram_addr[3]``. The other three change no port in any sequence that the specification allows, so no test is written for them and they are listed as equivalent (README, section Mutants). ``cmb_zone_last``: without its reset it takes the reset ``stage_zone_last`` at the first ``clk`` edge of the reset, and the one stale bit that it can pass on enters the filter's flag pipeline beside a valid bit that the reset has cleared, so no zone end can come of it. ``trail``: it takes the reset ``lead`` at that edge, and the one extra accumulate that it may open changes ``r1``, which the retune reads only at a zone end and which the first word of the next zone, the first word of every line, loads from zero. ``iq_line_start``: a line's first word is always the harmonic band's (sample 0, phase 0), and both bands' unreset line-start pipelines carry the same bits, so the mutant's term can differ only where the flag runs in a slot whose valid the reset has cleared; the pipeline is 8 cycles deep and a reset lasts at least 8 ``ring_clk`` cycles (more than 25 ``clk`` cycles at 12.5 ns) with the clocks running, so the flag has left before the reset ends
+     - sign-off ``mutants`` of the three configurations: ``ram_addr[3]`` caught by ``library_alias``; the three survive ``midline`` (226 core resets cut into lines around their starts and zone ends, every word, estimate and valid cycle compared with the model) and the three reset sweeps, run 023
+   * - F45
+     - The derivative's worst hold at the copies' pins, +0.026 ns at ff on ``rf_data[4]`` against +0.113 ns for the main block, had no traced cause
+     - minor
+     - Traced: the top's driver, wire and inner arrival are nearly equal for both blocks, and the models' hold arc at the pin differs (0.944 against 0.723 ns at ff). The derivative's ``rf_*`` port buffers stand about 600 um inside, beyond the line buffer's macros, and none is a delay cell, where the main block's hold repair made 16 of its port buffers ``dlygate4sd3_1`` beside the pins. No fault of the block: every budget is met in sign-off and in the test top, and the integration notes tell the chip to count on the derivative's figure
+     - ``make compact-integration-check`` (+0.024 ns at ff with the repeaters), run 023
+   * - F46
+     - With a repeater under the receiving pin alone, the long leg of a link (2.4 to 3.5 mm around a copy) driven by one ``buf_2`` broke the slew limit at ss (up to 2.87 ns against 1.5 ns), and a copy's south output driving the wire to the strip broke its 0.20 pF load limit; the check judged neither
+     - moderate
+     - Each south output leaves through a ``buf_4`` under its pin, and each link turns into and out of the strip through a ``buf_4`` at the ends of the channel rows; the check now fails on any slew or load violation of the top's nets and copy pins at either corner
+     - ``make integration-check`` (``electrical``) and its self-test with a slow model whose ``ring_out_valid`` may drive only 1 fF, run 023
+   * - F47
+     - The plan's section Compact derivative said "Two macros take 569,081 um2 and 4.0 mW" without saying which two
+     - minor
+     - It names them: the two macros that the derivative saves, one in each library
+     - reading of the section

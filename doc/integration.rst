@@ -4,6 +4,11 @@ HSP integration notes
 
 The chip holds four copies of ``hsp``, one per receive line. Each copy is a hard block with RF entering on its west edge, the I/Q stream and estimates leaving on its east edge, and its clocks, resets, register ring and scan pins on its south edge. These notes give what the chip team needs to place the copies, feed them and time them. The ports, the ring's frames and the registers are specified in *HSP interface and behaviour*, and the floorplan is derived in *HSP design plan*.
 
+Release 1.5: scan shift and links at the chip
+=============================================
+
+Release 1.5 keeps both blocks' layouts, netlists, abstracts and functional timing models of release 1.4. It adds timing models of scan shift at ss and ff for both blocks (section Scan shift), the rule by which a chip joins the copies' ring and scan chains and buffers the links (section Links between copies), and an integration check that builds such a top and times it in both modes (section Integration check). The RTL gains an assertion that synthesis ignores, so the netlists are unchanged.
+
 Release 1.3: two speed grades
 =============================
 
@@ -17,7 +22,7 @@ Release 1.2 is a new layout on the outline, macro places, pins and power grid of
 Views
 =====
 
-``make handoff`` writes every view of ``hsp`` from the final layout into ``build/handoff/``, and ``make views`` copies the abstract and the three timing models into ``views/``, where they are committed. The abstract and the models are what the chip reads, and the rest is for timing and sign-off at the chip level. Each sign-off run proves the committed files equal to the ones just built, and two builds from the same layout give the same bytes in every file (``make views-repeat``).
+``make handoff`` writes every view of ``hsp`` from the final layout into ``build/handoff/``, and ``make views`` copies the abstract, the three timing models of the functional mode and the two of scan shift into ``views/``, where they are committed. The abstract and the models are what the chip reads, and the rest is for timing and sign-off at the chip level. Each sign-off run proves the committed files equal to the ones just built, and two builds from the same layout give the same bytes in every file (``make views-repeat``).
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +42,9 @@ Views
    * - ``hsp_ff_n40C_1v95.lib``
      - timing model, as above (released)
      - ff_n40C_1v95
+   * - ``hsp_ss_100C_1v60_shift.lib``, ``hsp_ff_n40C_1v95_shift.lib``
+     - timing models of scan shift, library names with the suffix ``_shift`` (released, section Scan shift)
+     - ss_100C_1v60, ff_n40C_1v95
    * - ``hsp_func_CORNER.sdc``, ``hsp_shift_CORNER.sdc``
      - constraints of each mode at the 80 MHz grade (``clk`` at 12.5 ns), with the port delays resolved to numbers from the clock edge at the block's clock port
      - each
@@ -192,8 +200,17 @@ The models cannot carry the following:
 - The mean clock arrival. A model's clock tree arcs give the earliest and the latest insertion delay from an ideal clock pin (2.67 and 2.81 ns for a rising ``clk`` at ss), not the mean against which the port budgets count. The budgets stand only in the hand-off SDCs.
 - Derates on their delays. The clock-to-output and clock tree arcs are nominal, so the top must apply the block's 5% derates to the model's arcs, as the comparison does. The setup and hold arcs already hold the block's derates.
 - The reset bound. The block bounds ``rst_n`` and ``ring_rst_n`` by ``set_max_delay -ignore_clock_latency``. A model gives each reset a recovery arc against its clock instead, which credits the clock's insertion delay. The model is therefore optimistic by about that delay (2.82 ns for ``rst_n`` and 1.43 ns for ``ring_rst_n`` at ss, 1.03 and 0.49 ns at ff). These two rows are printed and not held to the tolerance, and the top must bound both resets itself.
-- Scan shift. In the functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is constant, so these ports have no arcs. Shift is timed on the netlist with the shift SDCs.
+- Scan shift. In the functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is constant, so these ports have no arcs in the functional models. The shift models below carry them.
 - Exceptions between ``clk`` and ``ring_clk``. The writer leaves them out, which touches no port path here, because every crossing lies inside the block.
+
+Scan shift
+~~~~~~~~~~
+
+Each block has timing models of scan shift at the slow and fast corners beside its functional models, named with the suffix ``_shift``. They are written from the hand-off constraints of shift mode, in which ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 25 MHz, without the port drivers and one corner at a time, as the functional models are. They give the setup and hold of every ``scan_in`` and the late and early clock-to-output of every ``scan_out``, chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``. They also hold the data ports' arcs in shift and recovery arcs for both resets, which are optimistic by about the clock insertion delay as in the functional models.
+
+``scan_en`` and ``test_mode`` have no arcs, because shift holds them at 1. The chip holds them static while it shifts and times the change of ``scan_en`` between shift and capture itself, which neither the block's constraints nor the models time.
+
+``make views-model-check`` compares each shift model with the block's own timing in shift mode at its corner, at every port, as for the functional models. It also fails unless every chain has setup and hold at its ``scan_in`` and late and early clock-to-output at its ``scan_out``, on its own clock. On the views of this release the shift models of ``hsp`` are within 8.2 ps of the block and those of ``hsp_compact`` within 6.3 ps. The late clock-to-output of a ``scan_out`` is early by up to 6.0 ps (``hsp``, ``scan_out[1]`` at ss) and 6.3 ps (``hsp_compact``, ``scan_out[7]`` at ss), which is optimistic. The self-test removes the setup arc of ``scan_in[3]`` and, in a second case, the clock-to-output arcs of ``scan_out[7]``, and the check must fail on both.
 
 SRAM estimates
 ~~~~~~~~~~~~~~
@@ -326,7 +343,16 @@ Every port budget counts from the mean clock arrival at the block's registers, n
 
 The resets are asserted asynchronously and released through the block's own synchronizers. The block's SDC bounds their paths to one ``clk`` period of the grade (12.5 ns, or 10.0 ns at 100 MHz).
 
-The ring passes every byte through each copy with one ``ring_clk`` cycle of latency, and each copy is addressed by its hop count. A copy's ``ring_out_*`` may drive the next copy's ``ring_in_*`` directly, and the link is then timed by the models on both sides.
+The ring passes every byte through each copy with one ``ring_clk`` cycle of latency, and each copy is addressed by its hop count.
+
+Links between copies
+--------------------
+
+The chip joins the copies' ring and scan chains in the same order. Copy k's ``ring_out_*`` drives copy k+1's ``ring_in_*``. The chip's ``scan_in[i]`` drives copy 0's ``scan_in[i]``, each copy's ``scan_out[i]`` drives the next copy's ``scan_in[i]``, and the last copy's ``scan_out[i]`` leaves the chip. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, both at 25 MHz, with ``test_mode`` and ``scan_en`` at 1.
+
+Each link must end in a repeater of the type that the block was closed with as its input driver (``sky130_fd_sc_hd__buf_2``), placed in the channel right under the receiving pin, so that the copy sees the slew that it was timed with. A direct link from one copy's pin to the next brings about 1.5 ns of slew to the receiving pin at ff, and its long wire needs diodes. The sending side needs a buffer near the pin as well, because a copy's south output may drive 0.20 pF at ss, which is about a millimetre of channel wire. A link runs for 2.5 to 4 mm around a copy, so it needs a buffer about every 1.5 mm to keep its slew below the 1.5 ns limit at ss.
+
+The block's own wire at ``rf_data[4]`` is at the antenna side-area limit of met3 (``ANTENNAMAXSIDEAREACAR`` 400.004 in ``hsp.lef``), so any top wire on that net needs a diode or a driver close to the pin.
 
 Figures at the slow and fast corners that involve the SRAM macros, such as the arrival at their clock pins inside the insertion delay, rest on the derate of their typical-only view and are estimates.
 
@@ -335,14 +361,23 @@ Integration check
 
 ``make integration-check`` builds a test top from the views and checks that a chip can reach and time the block. The views' folder is ``INTEGRATION_VIEWS`` (default ``build/handoff``). Every size and pin is read from the abstract, so the check follows a new outline without edits.
 
-- Four copies stand in one column, unturned, with a 40 um strip on the west and east and a 50 um channel under each copy.
-- Each west and east pin faces a top port at the die's edge on the same track. Each south input is driven by a cell right under it in the channel, of the type that the block's SDC names as its driver, and that cell is fed from a port. The ring runs from copy 0 to copy 3, each copy's ring output driving the next copy's ring input.
-- The router routes every net on met1 to met4.
+- Four copies stand in one column, unturned, with an 80 um strip on the west and east and a 50 um channel under each copy. A row of cells runs across the die in each channel, and short rows in the west strip beside the RF pins.
+- Each west and east pin faces a top port at the die's edge on the same track. Each south input is driven by a cell right under it in the channel, of the type that the block's SDC names as its driver, and that cell is fed from a port or ends a link. Each south output leaves through a ``buf_4`` under its pin.
+- The ring and the eight scan chains run from copy 0 to copy 3 as section Links between copies gives. Each link turns into the nearer strip through a ``buf_4`` at the end of the sending copy's channel row and out of it through another at the end of the receiving copy's row. The router does not search a detour of a millimetre around a copy by itself, and would otherwise run such links across the copies.
+- The router routes every net on met1 to met4. Antennas are repaired with diodes in the rows after global routing.
 - The top is timed with the models at ss_100C_1v60 and ff_n40C_1v95, with parasitics extracted from the routed top. Clocks, test pins, drivers, loads and the port budgets are read from the block's functional SDC and set at each copy's pins. Each budget is counted from the earliest or the latest inner arrival, whichever makes its check harder, because the models do not give the mean.
+- Shift mode is timed in sessions of its own at both corners, with the shift models and the block's shift SDC, both clocks at 40 ns and the scan budgets of 18 ns at the copies' scan pins.
 
-It passes when every copy pin lies on its track, the router leaves no violation, every copy pin and every port is reached by its net, both supplies have met5 straps across the block, and every budgeted pin of every copy is timed and meets its setup and hold budget at both corners. ``make integration-check-selftest`` passes only when the check fails on an abstract with ``rf_valid`` moved 0.17 um off its track, and on a slow model whose ``rf_valid`` setup grew by 8 ns.
+It passes when every copy pin lies on its track, the router leaves no violation, every copy pin and every port is reached by its net, every linked input is driven by its repeater within 50 um, no net is over the antenna ratio after routing, both supplies have met5 straps across the block, no top net or copy pin breaks a slew or load limit, every budgeted pin of every copy is timed and meets its setup and hold budget at both corners, and in shift mode all 128 scan pins of the four copies have a timed setup and hold check that meets its budget and every scan link meets setup and hold. ``make integration-check-selftest`` passes only when the check fails on each of these bad inputs:
 
-The check passed on the released views of release 1.2 (run 014: 432 pins on track, 940 reached, no router violation, worst port-budget setup +3.347 ns at ss and hold +0.185 ns at ff, ring links at least +1.039 ns of hold at ff), of release 1.1 (run 011) and of release 1.0 (run 008, 2575.84 x 1317.92 um), and before them on those of run 007 and of the 2930.2 x 1156.0 um layout of run 005. The figures below are the same for the views of runs 008 and 011.
+- an abstract with ``rf_valid`` moved 0.17 um off its track
+- a slow model whose ``rf_valid`` setup grew by 8 ns
+- the ring link into ``ring_in_valid`` of copy 3 joined without its repeater. It fails the link rule, not the antenna rule, because diodes placed beside the receiving pin repair such a link too.
+- an abstract whose ``rf_data[4]`` gate area is a thousandth of its own, which the diodes cannot repair
+- a slow model whose ``ring_out_valid`` may drive only 1 fF
+- a slow shift model without the setup arc of ``scan_in[3]``, which must fail naming that pin of every copy
+
+Before release 1.5 the links were direct and the top had no rows. On such tops the check passed on the released views of release 1.2 (run 014: 432 pins on track, 940 reached, no router violation, worst port-budget setup +3.347 ns at ss and hold +0.185 ns at ff, ring links at least +1.039 ns of hold at ff), of release 1.1 (run 011) and of release 1.0 (run 008, 2575.84 x 1317.92 um), and before them on those of run 007 and of the 2930.2 x 1156.0 um layout of run 005. The figures below are the same for the views of runs 008 and 011.
 
 .. list-table::
    :header-rows: 1
@@ -372,13 +407,57 @@ The check passed on the released views of release 1.2 (run 014: 432 pins on trac
      - 940 of 940
      -
 
-The thinnest hold is at ``ring_in_data[0]`` of copy 3 at the fast corner. Its wire from copy 2 is over 2 mm long and brings a slow slew (1.29 ns on the views of run 007), at which the model asks for a longer hold. The earliest inner arrival can be that of an SRAM clock pin, so the margins at both corners rest on the SRAM derate too and are estimates.
+On those views the thinnest hold was at ``ring_in_data[0]`` of copy 3 at the fast corner, whose direct wire from copy 2 was over 2 mm long and brought a slow slew (1.29 ns on the views of run 007), at which the model asks for a longer hold. With a repeater under the pin the ring links' slew is about 0.25 ns, and on the views of release 1.4 the thinnest hold at ff rises from +0.113 ns (direct links) to +0.202 ns (``ring_in_valid`` of copy 2). The earliest inner arrival can be that of an SRAM clock pin, so the margins at both corners rest on the SRAM derate too and are estimates.
+
+On the views of release 1.5, with the links and rows above, the check gives these figures (run 023):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, views of release 1.5
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Worst setup at a budget, 80 MHz
+     - +3.973 ns (``iq_data``)
+     - +5.245 ns (``iq_data``)
+   * - Worst setup at a budget, 100 MHz
+     - +1.473 ns (``iq_data``)
+     - +2.745 ns (``iq_data``)
+   * - Worst hold at a budget
+     - +0.872 ns (``rf_data``)
+     - +0.202 ns (``ring_in_valid``)
+   * - Ring link setup and hold, worst
+     - +29.361 and +4.384 ns
+     - +36.558 and +1.401 ns
+   * - Scan pins with a timed setup and hold check (shift)
+     - 128 of 128
+     - 128 of 128
+   * - Worst scan budget setup and hold (shift)
+     - +18.364 ns (``scan_out``) and +0.477 ns (``scan_in``)
+     - +20.544 ns (``scan_out``) and +0.108 ns (``scan_in[3]``)
+   * - Scan link setup and hold, worst (shift)
+     - +30.677 and +4.115 ns
+     - +36.796 and +1.381 ns
+   * - Slew and load violations of the top
+     - 0
+     - 0
+   * - Nets over the antenna ratio after routing
+     - 0, with 28 diodes
+     -
+   * - Linked inputs behind their repeater
+     - 51 of 51, at most 39.9 um away
+     -
+   * - Pins on track, router violations, pins and ports reached
+     - 432 of 432, 0, 1,314 of 1,314
+     -
+
+The shift figures are the same at both grades. The thinnest scan hold is at the copies' ``scan_in[3]`` at ff, whose model asks for the longest hold of the chains' inputs.
 
 The check leaves out the following.
 
-- Antenna ratios of the top's nets are not judged. In the test top the router left three of the long ring links over the antenna ratio, since there are no rows beside them for diodes. A chip that chains the copies directly should put a repeater on each ring link, which also shortens the slew above.
-- The scan budgets belong to shift mode, and the models are written for the functional mode only, so scan timing at the copies' pins is not checked.
 - The chip's clock tree, power grid and drop are not built. The clocks reach the copies through the feed cells alone.
+- The change of ``scan_en`` between shift and capture is not timed (section Scan shift).
+- The diodes depend on the router's repair, which also adds some of its own during detailed routing, so their count changes with the top.
 
 Compact derivative
 ==================
@@ -388,7 +467,7 @@ The compact derivative is the same design built with the define ``HSP_COMPACT`` 
 Cell name and views
 -------------------
 
-The chip places the derivative as the cell ``hsp_compact``. Its layout keeps the top ``hsp``, because the testbench and the sign-off runs instantiate that name, and ``make compact-handoff`` renames the top in every view that it writes into ``build/compact/handoff/``. A chip that binds the main block's views to an ``hsp_compact`` instance, or the derivative's views to an ``hsp`` instance, therefore finds no cell of that name when it links, instead of being built or timed with the wrong block. ``make compact-views`` copies the abstract and the three timing models into ``views/``.
+The chip places the derivative as the cell ``hsp_compact``. Its layout keeps the top ``hsp``, because the testbench and the sign-off runs instantiate that name, and ``make compact-handoff`` renames the top in every view that it writes into ``build/compact/handoff/``. A chip that binds the main block's views to an ``hsp_compact`` instance, or the derivative's views to an ``hsp`` instance, therefore finds no cell of that name when it links, instead of being built or timed with the wrong block. ``make compact-views`` copies the abstract, the three timing models and the two shift models into ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +481,9 @@ The chip places the derivative as the cell ``hsp_compact``. Its layout keeps the
    * - ``hsp_compact_CORNER.lib``
      - timing model of the functional mode, made as ``hsp_CORNER.lib``
      - cell name, and library name ``hsp_compact_CORNER``
+   * - ``hsp_compact_CORNER_shift.lib``
+     - timing model of scan shift at ss and ff, made as ``hsp_CORNER_shift.lib``
+     - cell name, and library name ``hsp_compact_CORNER_shift``
    * - ``hsp_compact_func_CORNER.sdc``, ``hsp_compact_shift_CORNER.sdc``
      - constraints of each mode at 80 MHz, with the port delays resolved to numbers
      - ``current_design``
@@ -495,37 +577,53 @@ The models give the earliest and the latest arrival of ``clk`` at the registers 
 Integration check of the derivative
 -----------------------------------
 
-``make compact-integration-check`` builds the test top of section Integration check from the derivative's views (``build/compact/handoff/`` by default, or ``INTEGRATION_VIEWS=views``) and times it at 80 MHz alone. The copies, strips, channel, drivers, loads and budgets are those of ``hsp``, and the outline and pins are read from ``hsp_compact.lef``. ``make compact-integration-check-selftest`` passes only when the check fails on the same two bad inputs as for ``hsp``.
+``make compact-integration-check`` builds the test top of section Integration check from the derivative's views (``build/compact/handoff/`` by default, or ``INTEGRATION_VIEWS=views``) and times it at 80 MHz alone. The copies, strips, channel, drivers, loads and budgets are those of ``hsp``, and the outline and pins are read from ``hsp_compact.lef``. ``make compact-integration-check-selftest`` passes only when the check fails on the same bad inputs as for ``hsp``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Check, views of release 1.5
      - ss_100C_1v60
      - ff_n40C_1v95
    * - Worst setup at a budget
-     - +3.747
-     - +5.149
+     - +3.746 ns (``ds_data``)
+     - +5.149 ns (``ds_data``)
    * - Worst hold at a budget
-     - +0.412
-     - +0.026 (``rf_data[4]``)
-   * - Ring link setup, worst
-     - +28.372
-     - +36.191
-   * - Ring link hold, worst
-     - +3.813
-     - +1.235
-   * - Pins on track
-     - 432 of 432
-     -
-   * - Router violations
+     - +0.424 ns (``rf_data[4]``)
+     - +0.024 ns (``rf_data[4]``)
+   * - Ring link setup and hold, worst
+     - +28.021 and +4.751 ns
+     - +36.076 and +1.521 ns
+   * - Scan pins with a timed setup and hold check (shift)
+     - 128 of 128
+     - 128 of 128
+   * - Worst scan budget setup and hold (shift)
+     - +18.225 ns (``scan_out``) and +0.490 ns (``scan_in``)
+     - +20.530 ns (``scan_out``) and +0.098 ns (``scan_in[2]``)
+   * - Scan link setup and hold, worst (shift)
+     - +31.694 and +3.892 ns
+     - +37.100 and +1.305 ns
+   * - Slew and load violations of the top
      - 0
+     - 0
+   * - Nets over the antenna ratio after routing
+     - 0, with 25 diodes
      -
-   * - Pins and ports reached by their nets
-     - 940 of 940
+   * - Linked inputs behind their repeater
+     - 51 of 51, at most 39.2 um away
+     -
+   * - Pins on track, router violations, pins and ports reached
+     - 432 of 432, 0, 1,311 of 1,311
      -
 
-The figures are those of the views of commit 342a768 (``make compact-views-checks`` and ``make compact-integration-check``, run 020). The worst hold at ff, +0.026 ns at ``rf_data[4]`` of a copy, is thinner than the main block's +0.113 ns, and its cause inside the block was not traced. A chip that adds hold margin at the block's inputs should count on the derivative's figure.
+On the views of release 1.4, with direct links and no rows in the top (run 020), the worst setup was +3.747 and +5.149 ns, worst hold +0.412 and +0.026 ns (``rf_data[4]``), ring links +28.372 and +36.191 ns of setup and +3.813 and +1.235 ns of hold, at ss and ff.
+
+The worst hold at ff is at ``rf_data[4]`` of a copy, +0.024 ns against +0.202 ns for the main block's worst pin, and its cause lies in the derivative's floorplan. The top's driver, wire, slew and inner arrival are nearly the same for both blocks (inner early arrival 1.028 against 1.023 ns at ff), and the difference is the models' hold arc at the pin, 0.944 ns for the derivative against 0.723 ns for the main block at ff.
+
+- The derivative's west edge faces the line buffer's macros, so the port buffers of ``rf_*`` stand at the west end of the band, about 600 um inside (``rf_data[4]``'s ``buf_1`` at x = 601.7 um). The pin drives that wire itself, and its load is 92 fF against the main block's 5.6 fF.
+- In the main block the port buffers stand beside the pins, and the layout's hold repair made 16 of them delay cells (``dlygate4sd3_1``). The derivative's layout has none, so its data reaches the first registers about a delay cell's time earlier, and the model asks for that much more hold.
+
+The derivative meets its own hold budget at every input in sign-off and the test top's at every pin, so this is no fault of the block and the layout stays as released. A chip that adds hold margin at the blocks' inputs should count on the derivative's figure.
 
 Port note from IHP SG13G2
 =========================
