@@ -135,7 +135,7 @@ bench-selftest: $(DESIGN_JSON) $(HSP_FILES) $(BENCH_FILES)
 # EXTRA BENCHES
 # The extra benches of a configuration run as own tests, because the sign-off command counts them for
 # coverage and mutants but not at a release. Each run takes the period of the configuration's design
-# file, as at sign-off. A .sed case under tests/cases/extra_bench_* edits the file that its second
+# file and its bench's include folders (inc), as at sign-off. A .sed case under tests/cases/extra_bench_* edits the file that its second
 # line names and must make a run fail with the line that its first line names. Its third line names
 # the block (hsp or hsp_compact), and the self-test runs only the cases of the variant's block.
 EXTRA_BENCH_CONFIG ?= $(firstword $(SIGNOFF_CONFIGS))
@@ -149,10 +149,10 @@ define run_extra_bench
 	rm -rf $(1); mkdir -p $(1); \
 	python3 tests/extra_bench.py $(EXTRA_BENCH_CONFIG) > $(1)/runs.txt || exit 1; \
 	failed=0; \
-	while IFS='|' read -r top files defines plusargs period; do \
+	while IFS='|' read -r top files defines includes plusargs period; do \
 	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
 	  test -n "$$period" || { echo "extra bench: $$top $$name has no period"; failed=$$((failed + 1)); continue; }; \
-	  printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES)) $(addprefix -D,$(HSP_DEFINES)) $$defines $(SKY130_MODELS) \
+	  printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES)) $$includes $(addprefix -D,$(HSP_DEFINES)) $$defines $(SKY130_MODELS) \
 	    $(HSP_FILES) $$files | sed "s|^$(2)\$$|$(3)|" > $(1)/$$name.f; \
 	  timeout $(BENCH_TIMEOUT_S) poppy sim -f $(1)/$$name.f --top $$top --timescale $(BENCH_TIMESCALE) \
 	    --seed $(BENCH_SEED) --threads $(THREADS) --cache $(BUILD)/sim/cache \
