@@ -110,6 +110,7 @@ built = "build/handoff/hsp_??_*.lib"
 [[extra_bench]]
 top = "hsp_main_tb"
 files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/main/hsp_main_tb.sv"]
+inc = ["tests/common"]
 plusargs = ["+test=ring_sweep", "+test=core_sweep", "+test=both_sweep", "+test=library_alias", "+test=midline"]
 
 # POWER

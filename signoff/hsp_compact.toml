@@ -98,6 +98,7 @@ built = "build/compact/handoff/hsp_compact_*.lib"
 [[extra_bench]]
 top = "hsp_compact_tb"
 files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/compact/hsp_compact_tb.sv"]
+inc = ["tests/common"]
 defines = { HSP_COMPACT = "1" }
 plusargs = ["+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=unstored", "+test=map", "+test=midline"]
 

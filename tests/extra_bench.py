@@ -1,4 +1,5 @@
 import json
+import os
 import sys
 import tomllib
 
@@ -31,5 +32,12 @@ for bench in benches:
     if isinstance(defines, dict):
         defines = [f"{name}={value}" for name, value in defines.items()]
     define_args = " ".join(f"-D{define}" for define in defines)
+    folders = bench.get("inc", [])
+    if not isinstance(folders, list):
+        sys.exit(f"extra_bench: the inc of {bench['top']} in {config_path} is not a list of folders")
+    for folder in folders:
+        if not os.path.isdir(folder):
+            sys.exit(f"extra_bench: include folder {folder} of {bench['top']} in {config_path} does not exist")
+    include_args = " ".join(f"-I {folder}" for folder in folders)
     for plusargs in bench["plusargs"]:
-        print(f"{bench['top']}|{files}|{define_args}|{plusargs}|{period}")
+        print(f"{bench['top']}|{files}|{define_args}|{include_args}|{plusargs}|{period}")

@@ -3,167 +3,19 @@
 module hsp_main_tb;
   import hsp_model_pkg::*;
 
-  // REGISTER MAP
-  localparam bit [15:0] ADDRESS_ID      = 16'h0000;
-  localparam bit [15:0] ADDRESS_CTRL    = 16'h0001;
-  localparam bit [15:0] ADDRESS_ZONE    = 16'h0002;
-  localparam bit [15:0] ADDRESS_SMOOTH  = 16'h0003;
-  localparam bit [15:0] ADDRESS_STATUS  = 16'h0004;
-  localparam bit [15:0] ADDRESS_HCENTER = 16'h0010;
-  localparam bit [15:0] ADDRESS_HSTART  = 16'h0011;
-  localparam bit [15:0] ADDRESS_HMAP    = 16'h0012;
-  localparam bit [15:0] ADDRESS_FCENTER = 16'h0020;
-  localparam bit [15:0] ADDRESS_FSTART  = 16'h0021;
-  localparam bit [15:0] ADDRESS_FMAP    = 16'h0022;
-  localparam bit [31:0] EXPECTED_ID     = 32'h4853_0110;
-  localparam bit [31:0] ZONE_AT_RESET   = 32'h0000_0040;
+  // BENCH SETTINGS
+  localparam int  KINDS                = 6;        // both libraries and ZONE, each written and read
+  localparam bit  UPPER_WORDS_STORED   = 1'b1;
+  localparam int  RING_WAIT_EDGES      = 2;        // the third rising edge takes the first byte
+  localparam bit  RING_RELEASE_ON_EDGE = 1'b0;
+  localparam bit  GAP_BEHIND_FRAME     = 1'b0;
+  localparam real WATCHDOG_US          = 30000.0;
 
-  localparam bit [1:0] OP_WRITE = 2'b01;
-  localparam bit [1:0] OP_READ  = 2'b10;
-
-  localparam int STATUS_ACCEPTED = 1;
-  localparam int STATUS_BUSY     = 2;
-  localparam int STATUS_RESET    = 3;
-  localparam int STATUS_LOST     = -1;
-
-  // SWEEP MODES AND ACCESS KINDS
-  localparam int MODE_RING = 0;
-  localparam int MODE_CORE = 1;
-  localparam int MODE_BOTH = 2;
-  localparam int KINDS     = 6;     // HLIB write, HLIB read, FLIB write, FLIB read, ZONE write, ZONE read
+  `include "hsp_bench_common.svh"
 
   // LIBRARY SETS OF THE TESTS
-  localparam int ZONE_SET = 0;      // SET_BASE 0x7FF pins every zone end's index here
   int first_set = 37;               // START_SET, drawn per run
   int sweep_set = 15;               // read by no burst, drawn per run
-
-  // CLOCKS AND PORTS
-  real clk_period  = 12.5;
-  real ring_period = 40.0;
-  real ring_phase  = 3.125;
-  real frame_residue = 0.0;         // where an aligned frame's first byte lies in the clk period
-
-  // core side
-  logic        clk = 1'b0, rst_n = 1'b0;
-  logic        rf_valid = 1'b0, rf_line_start = 1'b0, rf_polarity = 1'b0;
-  logic [15:0] rf_data = '0;
-  wire         iq_valid, iq_band, iq_line_start, ds_valid, ds_band;
-  wire  [31:0] iq_data;
-  wire  [11:0] ds_data;
-
-  // ring side
-  logic        ring_clk = 1'b0, ring_rst_n = 1'b0, ring_in_valid = 1'b0;
-  logic [7:0]  ring_in_data = '0;
-  wire         ring_out_valid;
-  wire  [7:0]  ring_out_data;
-
-  // scan, held off
-  logic        scan_en = 1'b0, test_mode = 1'b0;
-  logic [7:0]  scan_in = '0;
-  wire  [7:0]  scan_out;
-
-  hsp dut (.*);
-
-  hsp_model model;
-
-  string test_name = "";
-  string step_name = "start-up";
-  int    seed = 1;
-  int    cycle = 0;
-  int    half = 8;
-  bit    ended = 1'b0;
-
-  // The first failure ends the run, so that its line is the one that counts.
-  function automatic void fail(string reason);
-    if (ended) return;
-    ended = 1'b1;
-    $display("BENCH FAIL %s: %s: %s (at %0.1f ns, cycle %0d)", test_name, step_name, reason, $realtime, cycle);
-    $finish;
-  endfunction
-
-  // RANDOM NUMBERS
-  int unsigned prng = 32'h2545_F491;
-
-  function automatic int unsigned random32();
-    int unsigned next;
-    next = prng;
-    next ^= next << 13;
-    next ^= next >> 17;
-    next ^= next << 5;
-    prng = next;
-    return next;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    int unsigned span;
-    span = high - low + 1;
-    return low + int'(random32() % span);
-  endfunction
-
-  function automatic bit [31:0] fresh_value(bit [31:0] avoid_a, bit [31:0] avoid_b, bit [31:0] avoid_c);
-    bit [31:0] value;
-    value = random32();
-    while (value == 0 || value == avoid_a || value == avoid_b || value == avoid_c) value = random32();
-    return value;
-  endfunction
-
-  // LIBRARY MIRROR
-  // The memories start with unknown contents, so a word is known only once written.
-  bit [31:0] library_value[2][1024];
-  bit        library_known[2][1024];
-
-  function automatic bit [15:0] library_address(int band, int set, int k);
-    return (band == 0 ? 16'h1000 : 16'h2000) + 16'(16 * set + k);
-  endfunction
-
-  function automatic bit is_library(bit [15:0] address);
-    return (address[15:12] == 4'h1 || address[15:12] == 4'h2) && address[11:10] == 2'b00;
-  endfunction
-
-  function automatic int library_band(bit [15:0] address);
-    return (address[15:12] == 4'h1) ? 0 : 1;
-  endfunction
-
-  function automatic string describe(bit [15:0] address);
-    if (!is_library(address)) return $sformatf("register %h", address);
-    return $sformatf("%s %h (set %0d word %0d)", library_band(address) ? "FLIB" : "HLIB", address,
-                     address[9:4], address[3:0]);
-  endfunction
-
-  function automatic string op_name(bit [1:0] op);
-    if (op == OP_WRITE) return "write";
-    return "read";
-  endfunction
-
-  function automatic void clear_mirror();
-    for (int band = 0; band < 2; band++)
-      for (int word = 0; word < 1024; word++) begin
-        library_value[band][word] = '0;
-        library_known[band][word] = 1'b0;
-      end
-  endfunction
-
-  // What a read of the address returns now, if the bench knows it
-  function automatic bit expected_read(bit [15:0] address, output bit [31:0] value);
-    bit [31:0] care;
-    if (is_library(address)) begin
-      value = library_value[library_band(address)][address[9:0]];
-      return library_known[library_band(address)][address[9:0]];
-    end
-    model.read_register(address, value, care);
-    return care == '1;
-  endfunction
-
-  // CLOCK CYCLES
-  // Cycle k is driven from the falling clk edge at k * clk_period and ends with the rising edge half
-  // a period later, so a reset driven in cycle k falls in it.
-  function automatic int cycle_of(real at);
-    return int'($ceil(at / clk_period - 0.5));
-  endfunction
-
-  function automatic real clk_residue(real at);
-    return at - clk_period * $floor(at / clk_period);
-  endfunction
 
   // Ring edges keep 0.3 ns from every clk edge, so that no two edges race.
   function automatic bit phase_clear(real phase);
@@ -177,638 +29,20 @@ module hsp_main_tb;
     return 1'b1;
   endfunction
 
-  // CORE CLOCK DOMAIN
-
-  typedef struct {
-    bit        valid, line_start, polarity;
-    bit [15:0] data;
-  } sample_t;
-
-  sample_t samples[$];
-  sample_t release_samples[$];          // driven from the cycle in which rst_n rises
-  int      reset_length = 26;           // clk cycles of the shortest legal reset
-  int      core_reset_cycle = -1;
-  int      core_release_cycle = -1;
-  int      ring_reset_cycle = -1;
-  real     core_falls[$];
-  real     core_rises[$];
-  real     ring_falls[$];
-  bit      outputs_checked = 1'b0;
-  int      words_checked[2] = '{0, 0};
-  int      estimates_checked = 0;
-  int      late_from = 1 << 30;
-  int      late_words[2] = '{0, 0};
-  int      configured_zone = -1;        // the midline set-up in the registers, -1 after a core reset
-
-  // Inputs are driven and outputs sampled at the falling edge, both for the cycle that the next
-  // rising edge ends, as the model counts cycles.
-  always @(negedge clk) begin : core_side
-    sample_t sample;
-    cycle++;
-    if (outputs_checked) check_core_outputs();
-
-    // resets
-    if (rst_n && cycle == core_reset_cycle) begin
-      rst_n = 1'b0;
-      core_falls.push_back($realtime);
-      core_release_cycle = cycle + reset_length;
-      samples.delete();
-      configured_zone = -1;
-      core_reset_cut();
-    end else if (!rst_n && cycle >= core_release_cycle) begin
-      rst_n = 1'b1;
-      core_rises.push_back($realtime);
-      samples = release_samples;
-      release_samples.delete();
-    end
-    if (ring_rst_n && cycle == ring_reset_cycle) ring_reset_cut();
-
-    // samples
-    sample = '{1'b0, 1'b0, 1'b0, 16'h0000};
-    if (samples.size() > 0) sample = samples.pop_front();
-    if (!sample.valid) begin
-      sample.line_start = random32() % 3 == 0;
-      sample.polarity = random32() % 2 == 0;
-      sample.data = 16'(random32());
-    end
-    rf_valid = sample.valid;
-    rf_line_start = sample.line_start;
-    rf_polarity = sample.polarity;
-    rf_data = sample.data;
-    model.step(cycle, !rst_n, sample.valid, sample.line_start, sample.polarity, sample.data);
-  end
-
-  function automatic void check_core_outputs();
-    iq_expect_t word;
-    ds_expect_t estimate;
-    if (model.iq_expect.exists(cycle)) begin
-      word = model.iq_expect[cycle];
-      model.iq_expect.delete(cycle);
-      if ({iq_valid, iq_band, iq_line_start} !== {1'b1, word.band, word.line_start} || (word.known && iq_data !== word.data))
-        fail($sformatf("band %0d word of depth %0d: expected %h (line start %0d), seen valid %b band %b start %b data %h",
-                       word.band, word.depth, word.data, word.line_start, iq_valid, iq_band, iq_line_start, iq_data));
-      words_checked[word.band]++;
-      if (cycle > late_from) late_words[word.band]++;
-    end else if (iq_valid !== 1'b0 || iq_band !== 1'b0 || iq_line_start !== 1'b0 || iq_data !== '0) begin
-      fail($sformatf("no word expected, seen valid %b band %b start %b data %h", iq_valid, iq_band, iq_line_start, iq_data));
-    end
-    if (model.ds_expect.exists(cycle)) begin
-      estimate = model.ds_expect[cycle];
-      model.ds_expect.delete(cycle);
-      if (ds_valid !== 1'b1 || ds_band !== estimate.band || ds_data !== estimate.data)
-        fail($sformatf("band %0d estimate of zone %0d: expected %h, seen valid %b band %b data %h",
-                       estimate.band, estimate.zone, estimate.data, ds_valid, ds_band, ds_data));
-      estimates_checked++;
-    end else if (ds_valid !== 1'b0 || ds_band !== 1'b0 || ds_data !== '0) begin
-      fail($sformatf("no estimate expected, seen valid %b band %b data %h", ds_valid, ds_band, ds_data));
-    end
-    if (scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
-    if (model.faults.size() > 0) fail({"model: ", model.faults[0]});
-  endfunction
-
-  function automatic int next_slot();
-    return cycle + 1 + samples.size();
-  endfunction
-
-  function automatic sample_t line_sample(bit polarity, int n);
-    return '{1'b1, n == 0, (n == 0) ? polarity : random32() % 2 == 0, 16'(random_range(-8000, 8000))};
-  endfunction
-
-  task automatic queue_line(input bit polarity, input int length);
-    for (int n = 0; n < length; n++) begin
-      samples.push_back(line_sample(polarity, n));
-      samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
-    end
-  endtask
-
-  // Returns the cycle of the second line's first sample.
-  task automatic queue_pair(input int first_length, input int second_length, output int second_start);
-    queue_line(1'b0, first_length);
-    second_start = next_slot();
-    queue_line(1'b1, second_length);
-  endtask
-
-  // After a core reset: a second-line start on the second rising edge, which must not be taken, and
-  // a pair from the third.
-  function automatic void plan_release_pair(int first_length, int second_length);
-    release_samples.delete();
-    release_samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
-    release_samples.push_back(line_sample(1'b1, 0));
-    for (int n = 0; n < first_length; n++) begin
-      release_samples.push_back(line_sample(1'b0, n));
-      release_samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
-    end
-    for (int n = 0; n < second_length; n++) begin
-      release_samples.push_back(line_sample(1'b1, n));
-      release_samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
-    end
-  endfunction
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(negedge clk);
-  endtask
-
-  task automatic wait_quiet();
-    while (samples.size() > 0 || release_samples.size() > 0 || !rst_n || !model.idle()) @(negedge clk);
-    wait_cycles(40);
-  endtask
-
-  task automatic wait_core_ready();
-    while (!rst_n) @(negedge clk);
-    wait_cycles(3);
-  endtask
-
-  // RING CLOCK DOMAIN
-
-  typedef struct {
-    bit       valid;
-    bit [7:0] data;
-    int       frame;
-    int       position;
-  } ring_slot_t;
-
-  typedef struct {
-    bit [1:0]  op;
-    bit [3:0]  hop;
-    bit [15:0] address;
-    bit [7:0]  sent[8];
-    bit [7:0]  seen[8];
-    real       taken_at[8];    // rising edge that took the byte, -1 if none did
-    int        status;
-    bit        done;
-  } frame_t;
-
-  ring_slot_t ring_queue[$];
-  ring_slot_t driven;
-  ring_slot_t captured;
-  bit         captured_live = 1'b0;
-  int         ring_edges = 0;               // rising edges since the ring reset was released
-  real        third_edge = -1.0;            // the first of them that takes a byte
-  event       ring_fell;
-  frame_t     frames[int];
-  int         frame_count = 0;
-  event       frame_done;
-  int         status_count[4] = '{0, 0, 0, 0};
-  int         lost_frames = 0;
-  int         foreign_frames = 0;
-
-  // access in progress and read-hold register as the host knows them
-  real        last_accept_time = -1.0e9;
-  bit         last_accept_library = 1'b0;
-  bit [1:0]   last_accept_op = 2'b00;
-  bit [31:0]  hold_value = '0;
-  bit         hold_known = 1'b1;
-  string      hold_source = "the ring reset";
-  bit [31:0]  hold_other = '0;              // the value before the last read
-  bit         hold_other_known = 1'b0;
-  real        hold_other_until = -1.0;      // refused frames may show it until then
-  bit         hold_either = 1'b0;           // a core reset may have dropped the last read
-
-  // An access is over this long after its status byte, including a burst that it waits for.
-  function automatic real access_limit(bit to_library);
-    return 5.0 * ring_period + (to_library ? real'(2 * half + 10) : 6.0) * clk_period;
-  endfunction
-
-  always @(posedge ring_clk) begin : ring_take
-    if (ring_rst_n) ring_edges++;
-    if (ring_rst_n && ring_edges == 3) third_edge = $realtime;
-    captured_live = ring_rst_n && ring_edges >= 3;
-    captured = driven;
-    if (captured_live && driven.valid && frames.exists(driven.frame))
-      frames[driven.frame].taken_at[driven.position] = $realtime;
-  end
-
-  // Bytes go out from the falling edge before the third rising edge after the release.
-  always @(negedge ring_clk) begin : ring_side
-    ring_slot_t next;
-    check_ring_output();
-    next = '{1'b0, 8'h00, -1, 0};
-    if (ring_rst_n && ring_edges >= 2 && ring_queue.size() > 0) next = ring_queue.pop_front();
-    if (!next.valid) next.data = 8'(random32());
-    driven = next;
-    ring_in_valid = next.valid;
-    ring_in_data = next.data;
-  end
-
-  // A ring reset is released exactly 8 ring_clk periods after it falls.
-  always @(ring_fell) begin : ring_release
-    #(8.0 * ring_period);
-    ring_rst_n = 1'b1;
-    ring_edges = 0;
-  end
-
-  // The byte taken at the last rising edge comes out one cycle later.
-  function automatic void check_ring_output();
-    if (!ring_rst_n) begin
-      if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
-        fail($sformatf("ring output %b/%h in ring reset", ring_out_valid, ring_out_data));
-      return;
-    end
-    if (!captured_live || !captured.valid || !frames.exists(captured.frame)) begin
-      if (ring_out_valid !== 1'b0) fail("ring_out_valid 1 after a cycle without a byte");
-      return;
-    end
-    if (ring_out_valid !== 1'b1) begin
-      fail($sformatf("ring_out_valid 0 for byte %0d of a frame", captured.position));
-      return;
-    end
-    frames[captured.frame].seen[captured.position] = ring_out_data;
-    if (captured.position == 7) finish_frame(captured.frame);
-  endfunction
-
-  function automatic void finish_frame(int id);
-    frame_t frame;
-    int status;
-    real fall;
-    frame = frames[id];
-    status = frame.seen[7];
-
-    // another block's frame passes with its hop count one lower
-    if (frame.hop != 0) begin
-      if (frame.seen[0] !== frame.sent[0] - 8'd1)
-        fail($sformatf("frame for another block: header %h came back as %h", frame.sent[0], frame.seen[0]));
-      for (int position = 1; position < 8; position++)
-        if (frame.seen[position] !== frame.sent[position])
-          fail($sformatf("frame for another block: byte %0d came back as %h, sent %h", position,
-                         frame.seen[position], frame.sent[position]));
-      foreign_frames++;
-      frames[id].done = 1'b1;
-      ->frame_done;
-      return;
-    end
-
-    if (frame.seen[0] !== (frame.sent[0] | 8'h20) || frame.seen[1] !== frame.sent[1] || frame.seen[2] !== frame.sent[2])
-      fail($sformatf("frame for %s: header and address came back as %h %h %h", describe(frame.address),
-                     frame.seen[0], frame.seen[1], frame.seen[2]));
-    if (frame.op == OP_WRITE) begin
-      for (int position = 3; position <= 6; position++)
-        if (frame.seen[position] !== frame.sent[position])
-          fail($sformatf("write frame for %s (status %0d): data byte %0d came back as %h, sent %h",
-                         describe(frame.address), status, position, frame.seen[position], frame.sent[position]));
-    end else begin
-      check_hold_bytes(frame, status);
-    end
-    judge_status(frame, status);
-    if (status >= 1 && status <= 3) status_count[status]++;
-    if (status == STATUS_ACCEPTED) begin
-      last_accept_time = frame.taken_at[7];
-      last_accept_library = is_library(frame.address);
-      last_accept_op = frame.op;
-      if (frame.op == OP_READ) begin
-        hold_other = hold_value;
-        hold_other_known = hold_known && !hold_either;
-        hold_other_until = frame.taken_at[7] + access_limit(is_library(frame.address));
-        hold_known = expected_read(frame.address, hold_value);
-        hold_source = describe(frame.address);
-        hold_either = 1'b0;
-
-        // a core reset that fell around this frame may have abandoned its read
-        foreach (core_falls[i]) begin
-          fall = core_falls[i];
-          if (fall > frame.taken_at[3] - 4.0 * ring_period) hold_either = 1'b1;
-        end
-      end
-    end
-    frames[id].status = status;
-    frames[id].done = 1'b1;
-    ->frame_done;
-  endfunction
-
-  // Every read frame carries the read-hold register, byte by byte as it stands when the byte passes.
-  // An accepted frame found the last read complete at byte 3, so only a refused one may still show
-  // the value from before it.
-  function automatic void check_hold_bytes(frame_t frame, int status);
-    bit [7:0] expected;
-    bit [7:0] other;
-    bit       other_allowed;
-    if (!hold_known) return;
-    for (int position = 3; position <= 6; position++) begin
-      expected = 8'(hold_value >> (8 * (6 - position)));
-      other = 8'(hold_other >> (8 * (6 - position)));
-      other_allowed = hold_either || (status != STATUS_ACCEPTED && frame.taken_at[position] < hold_other_until);
-      if (frame.seen[position] === expected) continue;
-      if (other_allowed && (!hold_other_known || frame.seen[position] === other)) continue;
-      fail($sformatf("the read of %s returned %h, expected %h%s (data byte %0d of the next read frame, for %s, status %0d)",
-                     hold_source, frame_data(frame), hold_value, hold_either ? $sformatf(" or the earlier %h", hold_other) : "",
-                     position, describe(frame.address), status));
-    end
-  endfunction
-
-  // Status 3 needs a core reset around byte 3 or byte 7, and is certain from three ring cycles after
-  // the fall until the release. Status 2 needs an access that may still be in progress.
-  function automatic void judge_status(frame_t frame, int status);
-    real fall;
-    real rise;
-    real byte3;
-    real byte7;
-    bit  must_refuse;
-    bit  may_refuse;
-    bit  may_busy;
-    byte3 = frame.taken_at[3];
-    byte7 = frame.taken_at[7];
-    must_refuse = 1'b0;
-    may_refuse = 1'b0;
-    foreach (core_falls[i]) begin
-      fall = core_falls[i];
-      rise = (i < core_rises.size()) ? core_rises[i] : 1.0e18;
-      if (byte3 >= fall + 3.0 * ring_period && byte7 <= rise) must_refuse = 1'b1;
-      if (byte7 >= fall && byte3 <= rise + 3.0 * clk_period + 4.0 * ring_period) may_refuse = 1'b1;
-    end
-    may_busy = byte3 < last_accept_time + access_limit(last_accept_library);
-    if (!((status == STATUS_ACCEPTED && !must_refuse) || (status == STATUS_BUSY && may_busy) ||
-          (status == STATUS_RESET && may_refuse)))
-      fail($sformatf("%s frame for %s: status %0d (core reset certain %0d, possible %0d; earlier access possible %0d)",
-                     op_name(frame.op), describe(frame.address), status,
-                     must_refuse, may_refuse, may_busy));
-  endfunction
-
-  // A core reset abandons the access in progress on the ring side, so a read may never land.
-  function automatic void core_reset_cut();
-    if (last_accept_op == OP_READ && $realtime < last_accept_time + access_limit(last_accept_library))
-      hold_either = 1'b1;
-  endfunction
-
-  // A ring reset loses the frames in flight and clears the read-hold register.
-  function automatic void ring_reset_cut();
-    ring_rst_n = 1'b0;
-    ring_falls.push_back($realtime);
-    ->ring_fell;
-    foreach (frames[id])
-      if (!frames[id].done) begin
-        frames[id].status = STATUS_LOST;
-        frames[id].done = 1'b1;
-        lost_frames++;
-      end
-    ring_queue.delete();
-    captured_live = 1'b0;
-    third_edge = -1.0;
-    hold_value = '0;
-    hold_known = 1'b1;
-    hold_source = "the ring reset";
-    hold_other_known = 1'b0;
-    hold_other_until = -1.0;
-    hold_either = 1'b0;
-    last_accept_time = -1.0e9;
-    ->frame_done;
-  endfunction
-
-  // RING HOST
-
-  int ring_gap = 4;
-
-  function automatic int queue_frame(bit [1:0] op, bit [15:0] address, bit [31:0] data, int lead, bit [3:0] hop);
-    frame_t frame;
-    int id;
-    frame.op = op;
-    frame.hop = hop;
-    frame.address = address;
-    frame.sent = '{{op, 2'b00, hop}, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0], 8'h00};
-    for (int position = 0; position < 8; position++) begin
-      frame.seen[position] = 8'h00;
-      frame.taken_at[position] = -1.0;
-    end
-    frame.status = 0;
-    frame.done = 1'b0;
-    id = frame_count++;
-    frames[id] = frame;
-    for (int i = 0; i < lead; i++) ring_queue.push_back('{1'b0, 8'h00, -1, 0});
-    for (int position = 0; position < 8; position++) ring_queue.push_back('{1'b1, frame.sent[position], id, position});
-    return id;
-  endfunction
-
-  function automatic void queue_idle(int count);
-    for (int i = 0; i < count; i++) ring_queue.push_back('{1'b0, 8'h00, -1, 0});
-  endfunction
-
-  task automatic wait_frame(input int id, output frame_t frame);
-    while (!frames[id].done) @(frame_done);
-    frame = frames[id];
-    frames.delete(id);
-  endtask
-
-  task automatic wait_ring_ready();
-    while (!ring_rst_n || ring_edges < 2) @(negedge ring_clk);
-  endtask
-
-  function automatic bit [31:0] frame_data(frame_t frame);
-    return {frame.seen[3], frame.seen[4], frame.seen[5], frame.seen[6]};
-  endfunction
-
-  // Refused frames go again.
-  task automatic ring_access(input bit [1:0] op, input bit [15:0] address, input bit [31:0] data,
-                             output bit [31:0] returned);
-    frame_t frame;
-    int tries;
-    tries = 0;
-    frame.status = 0;
-    while (frame.status != STATUS_ACCEPTED && !ended) begin
-      if (tries == 64) begin
-        fail($sformatf("%s never accepted (last status %0d)", describe(address), frame.status));
-        return;
-      end
-      tries++;
-      wait_ring_ready();
-      wait_frame(queue_frame(op, address, data, 0, 4'd0), frame);
-      queue_idle(ring_gap);
-    end
-    returned = frame_data(frame);
-  endtask
-
-  function automatic void note_write(bit [15:0] address, bit [31:0] value);
-    if (is_library(address)) begin
-      library_value[library_band(address)][address[9:0]] = value;
-      library_known[library_band(address)][address[9:0]] = 1'b1;
-    end
-    model.write_register(address, value);
-  endfunction
-
-  task automatic write_word(input bit [15:0] address, input bit [31:0] value);
-    bit [31:0] ignored;
-    ring_access(OP_WRITE, address, value, ignored);
-    note_write(address, value);
-  endtask
-
-  // The second frame brings back the first one's read. The hold checks compare both.
-  task automatic read_word(input bit [15:0] address, output bit [31:0] value);
-    bit [31:0] ignored;
-    ring_access(OP_READ, address, random32(), ignored);
-    ring_access(OP_READ, address, random32(), value);
-  endtask
-
-  // Each frame brings back the read of the one before.
-  task automatic read_words(input bit [15:0] addresses[$]);
-    bit [31:0] ignored;
-    foreach (addresses[i]) ring_access(OP_READ, addresses[i], random32(), ignored);
-    ring_access(OP_READ, ADDRESS_ID, random32(), ignored);
-  endtask
-
-  // A value the host has just read is what the register holds from now on.
-  function automatic void learn_hold(bit [31:0] value, string source);
-    hold_value = value;
-    hold_known = 1'b1;
-    hold_other = value;
-    hold_other_known = 1'b1;
-    hold_either = 1'b0;
-    hold_source = source;
-  endfunction
-
-  task automatic read_sets(input int sets[$]);
-    bit [15:0] addresses[$];
-    for (int band = 0; band < 2; band++)
-      foreach (sets[i])
-        for (int k = 0; k < 16; k++) addresses.push_back(library_address(band, sets[i], k));
-    read_words(addresses);
-  endtask
-
-  task automatic check_registers();
-    bit [15:0] addresses[$];
-    addresses = '{ADDRESS_ID, ADDRESS_CTRL, ADDRESS_ZONE, ADDRESS_SMOOTH, ADDRESS_STATUS, 16'h0010, 16'h0011,
-                  16'h0012, 16'h0013, 16'h0020, 16'h0021, 16'h0022, 16'h0023};
-    read_words(addresses);
-  endtask
-
-  // START-UP
-  // Both resets are held from time 0 past the shortest legal length.
-
-  task automatic start_up();
-    bit [31:0] id;
-    reset_length = int'($ceil(8.0 * ring_period / clk_period));
-    core_falls.push_back(0.0);
-    ring_falls.push_back(0.0);
-    core_release_cycle = reset_length + 4;
-    #1;
-    ->ring_fell;
-    wait_cycles(2);
-    outputs_checked = 1'b1;
-    wait_core_ready();
-    wait_ring_ready();
-    read_word(ADDRESS_ID, id);
-    if (id != EXPECTED_ID) fail($sformatf("ID reads %h, expected %h", id, EXPECTED_ID));
-  endtask
-
-  // Lines start only after the last write's access edge, which the bench does not see.
-  task automatic settle();
-    wait_cycles(int'($ceil(access_limit(1'b1) / clk_period)));
-  endtask
-
-  function automatic bit [31:0] coefficient();
-    return {16'(random_range(-6000, 6000)), 16'(random_range(-6000, 6000))};
-  endfunction
-
-  task automatic fill_set(input int set, input int first_word, input int last_word);
-    for (int band = 0; band < 2; band++)
-      for (int k = first_word; k <= last_word; k++) write_word(library_address(band, set, k), coefficient());
-  endtask
-
-  // ALIGNED FRAMES
-  // Every frame of the measurement and of the sweeps takes its first byte at a ring_clk edge that
-  // lies at the same place in the clk period (frame_residue), so that each reset point falls in the
-  // same core cycle of its transfer as in the measurement. At 12.5 ns that is every fifth ring edge.
-
-  function automatic bit in_phase(real at);
-    real difference;
-    difference = clk_residue(at) - frame_residue;
-    return difference < 0.01 && difference > -0.01;
-  endfunction
-
-  // Returns the frame and the rising edge planned for its byte 0, no earlier than `earliest`.
-  task automatic launch_aligned(input bit [1:0] op, input bit [15:0] address, input bit [31:0] data,
-                                input real earliest, output int id, output real first_edge);
-    real now;
-    int lead;
-    wait_ring_ready();
-    while (ring_queue.size() > 0) @(negedge ring_clk);
-    @(negedge ring_clk);
-    #0.1;
-    now = $realtime - 0.1;
-    lead = 1;
-    first_edge = now + 2.5 * ring_period;
-    while (first_edge < earliest || !in_phase(first_edge)) begin
-      lead++;
-      first_edge += ring_period;
-      if (lead > 400) begin
-        fail("bench: no ring_clk edge in phase with the frames");
-        return;
-      end
-    end
-    id = queue_frame(op, address, data, lead, 4'd0);
-  endtask
-
-  function automatic void check_first_edge(frame_t frame, real first_edge);
-    if (frame.taken_at[0] >= 0.0 && (frame.taken_at[0] < first_edge - 0.01 || frame.taken_at[0] > first_edge + 0.01))
-      fail($sformatf("bench: first byte taken at %0.3f ns, planned at %0.3f ns", frame.taken_at[0], first_edge));
-  endfunction
-
   // ACCESS KINDS
-
-  function automatic bit kind_library(int kind);
-    return kind < 4;
-  endfunction
-
-  function automatic bit kind_read(int kind);
-    return kind % 2 == 1;
-  endfunction
-
-  function automatic string kind_name(int kind);
-    string band;
-    band = "ZONE";
-    if (kind < 2) band = "HLIB";
-    else if (kind < 4) band = "FLIB";
-    if (kind_read(kind)) return {band, " read"};
-    return {band, " write"};
-  endfunction
 
   function automatic bit [15:0] kind_address(int kind, int k);
     if (!kind_library(kind)) return ADDRESS_ZONE;
     return library_address(kind / 2, sweep_set, k);
   endfunction
 
-  // TRANSFER LENGTH
-  // A transfer starts in the core cycle of the ring_clk edge that takes the frame's byte 0, and ends
-  // in the core cycle of the first ring_clk edge at which the access is no longer in progress. Status
-  // 2 tells that an access was still in progress at byte 3 or byte 7 of a later frame, so the bench
-  // sends a probe after an undisturbed access, with the probe's byte 3 at ring edge d after the
-  // status byte, and takes the first d that the probe finds free. The probe's byte 7 comes later
-  // than its byte 3, so a refused probe at d - 1 shows the access in progress at that edge.
+  function automatic bit [15:0] transfer_target(int kind);
+    return kind_address(kind, random_range(0, 15));
+  endfunction
 
-  int transfer_last[KINDS];         // last core cycle of the transfer, counted from its first
-  int transfer_edges[KINDS];        // ring edges from the status byte to the end
-
-  task automatic measure_transfer(input int kind);
-    bit [15:0] target;
-    bit [31:0] value;
-    bit [31:0] ignored;
-    frame_t    first;
-    frame_t    probe;
-    int        first_id;
-    int        probe_id;
-    real       first_edge;
-    real       end_edge;
-    step_name = $sformatf("transfer length of a %s", kind_name(kind));
-    transfer_last[kind] = -1;
-    for (int d = 4; d <= 40 && !ended; d++) begin
-      target = kind_address(kind, random_range(0, 15));
-      value = kind_library(kind) ? fresh_value(0, 0, 0) : 32'(random_range(16, 128));
-      launch_aligned(kind_read(kind) ? OP_READ : OP_WRITE, target, value, 0.0, first_id, first_edge);
-      probe_id = queue_frame(OP_READ, ADDRESS_ID, random32(), d - 4, 4'd0);
-      queue_idle(ring_gap);
-      wait_frame(first_id, first);
-      wait_frame(probe_id, probe);
-      check_first_edge(first, first_edge);
-      if (first.status != STATUS_ACCEPTED) fail($sformatf("bench: undisturbed %s refused (status %0d)", kind_name(kind), first.status));
-      if (!kind_read(kind)) note_write(target, value);
-      wait_cycles(int'($ceil(access_limit(1'b1) / clk_period)) + 4);
-      if (probe.status == STATUS_ACCEPTED) begin
-        end_edge = first_edge + real'(7 + d) * ring_period;
-        transfer_edges[kind] = d;
-        transfer_last[kind] = cycle_of(end_edge) - cycle_of(first_edge);
-        break;
-      end
-      if (probe.status != STATUS_BUSY) fail($sformatf("bench: probe %0d ring cycles after the status byte got status %0d", d, probe.status));
-    end
-    if (transfer_last[kind] < 0) fail("bench: no probe found the access over");
-    ring_access(OP_READ, ADDRESS_ID, random32(), ignored);
-  endtask
+  function automatic bit [31:0] transfer_value(int kind, bit [15:0] target);
+    return kind_library(kind) ? fresh_value(0, 0, 0) : 32'(random_range(16, 128));
+  endfunction
 
   // TEST: RESET SWEEPS
   // Each point launches one access of a kind, with the reset falling `offset` core cycles after the
@@ -817,19 +51,8 @@ module hsp_main_tb;
   // after it, past a burst's wait in the ring sweep.
 
   int  sweep_step = 1;
-  bit  reached[KINDS][int];
-  int  sweep_points = 0;
-  int  sweep_new = 0;
-  int  sweep_old = 0;
   int  scramble_index = 0;
-  bit  feeding = 1'b0;
   int  zone_window = 1600;          // cycles without a second-line start around a ZONE access
-
-  function automatic string mode_name(int mode);
-    if (mode == MODE_RING) return "ring";
-    if (mode == MODE_CORE) return "core";
-    return "both";
-  endfunction
 
   // Random values in two registers, and ORPHAN, before each core reset
   bit [15:0] scrambled[$];
@@ -889,8 +112,6 @@ module hsp_main_tb;
     real       first_edge;
     real       fall;
     bit        is_read;
-    bit        must_old;
-    bit        must_new;
     is_read = kind_read(kind);
     k = random_range(0, 15);
     target = kind_address(kind, k);
@@ -946,29 +167,10 @@ module hsp_main_tb;
     end
     while (!rst_n) @(negedge clk);
 
-    // A refused or partial write changes nothing, and one whose access was over before the reset stays.
-    if (!is_read) begin
-      must_old = frame.status == STATUS_RESET || (frame.status == STATUS_LOST && frame.taken_at[7] < 0.0);
-      must_new = frame.status == STATUS_ACCEPTED && fall > frame.taken_at[7] + access_limit(kind_library(kind));
-      read_word(target, value);
-      if (kind_library(kind) || mode == MODE_RING) begin
-        if (must_old && value != old_value)
-          fail($sformatf("%s reads %h after a write that never started (status %0d), expected the old %h",
-                         describe(target), value, frame.status, old_value));
-        if (must_new && value != new_value)
-          fail($sformatf("%s reads %h after a write that was over before the reset, expected the new %h",
-                         describe(target), value, new_value));
-        if (value != old_value && value != new_value)
-          fail($sformatf("%s reads %h after a cut write, neither the old %h nor the new %h",
-                         describe(target), value, old_value, new_value));
-        if (value == new_value) sweep_new++;
-        else sweep_old++;
-        note_write(target, value);
-        learn_hold(value, describe(target));
-      end
-    end else begin
-      read_word(target, value);
-    end
+    // read-back, judged after a cut write unless a core reset restores ZONE
+    read_word(target, value);
+    if (!is_read && (kind_library(kind) || mode == MODE_RING))
+      check_cut_write(frame, fall, target, value, old_value, new_value);
 
     // guard words, registers and a clean access
     read_words(guards);
@@ -989,7 +191,6 @@ module hsp_main_tb;
     int first_offset;
     int last_offset;
     int longest;
-    int count;
     string summary;
     longest = 0;
     for (int kind = 0; kind < KINDS; kind++) if (transfer_last[kind] > longest) longest = transfer_last[kind];
@@ -998,18 +199,7 @@ module hsp_main_tb;
     for (int offset = first_offset; offset <= last_offset && !ended; offset += sweep_step)
       for (int kind = 0; kind < KINDS && !ended; kind++) sweep_point(mode, kind, offset);
 
-    // every core cycle of every kind's transfer
-    step_name = $sformatf("%s reset sweep", mode_name(mode));
-    summary = "";
-    for (int kind = 0; kind < KINDS; kind++) begin
-      count = 0;
-      for (int offset = 0; offset <= transfer_last[kind]; offset++)
-        if (reached[kind].exists(offset)) count++;
-        else fail($sformatf("not every cycle of the transfer reached: %s, core cycle %0d of %0d", kind_name(kind),
-                            offset, transfer_last[kind] + 1));
-      if (kind > 0) summary = {summary, ", "};
-      summary = {summary, $sformatf("%s %0d of %0d", kind_name(kind), count, transfer_last[kind] + 1)};
-    end
+    summary = reached_summary(mode);
     $display("%s_sweep at %0.1f ns: transfer cycles reached: %s; %0d points from offset %0d to %0d", mode_name(mode),
              clk_period, summary, sweep_points, first_offset, last_offset);
   endtask
@@ -1042,20 +232,9 @@ module hsp_main_tb;
              transfer_edges[3], transfer_edges[4], transfer_edges[5]);
   endtask
 
-  int fed_start;
-
   task automatic test_sweep(input int mode);
     sweep_start_state(mode);
-    if (mode == MODE_RING) begin
-      feeding = 1'b1;
-      fork
-        while (feeding) begin
-          if (samples.size() < 3 * zone_window) queue_pair(64, 2000, fed_start);
-          @(negedge clk);
-        end
-      join_none
-      wait_cycles(200);
-    end
+    if (mode == MODE_RING) feed_lines(3 * zone_window);
     sweep(mode);
     feeding = 1'b0;
     wait_quiet();
@@ -1082,35 +261,17 @@ module hsp_main_tb;
       end
   endtask
 
-  function automatic int bursts_after(int from);
-    int count;
-    int burst_ends[int];
-    count = 0;
-    for (int band = 0; band < 2; band++) begin
-      burst_ends = model.burst_end[band];
-      foreach (burst_ends[zone_end]) if (zone_end > from) count++;
-    end
-    return count;
-  endfunction
-
   task automatic test_library_alias();
     int second_start;
     int writes_done;
+    int bursts;
     int sets[$];
     sets = '{ZONE_SET, first_set};
     step_name = "set-up";
     write_word(ADDRESS_CTRL, 32'd0);
     fill_set(ZONE_SET, 0, 7);
     fill_set(first_set, 0, 7);
-    write_word(ADDRESS_HCENTER, 32'd1024);
-    write_word(ADDRESS_FCENTER, 32'd512);
-    write_word(ADDRESS_HMAP, 32'h0000_07FF);
-    write_word(ADDRESS_FMAP, 32'h0000_07FF);
-    write_word(ADDRESS_HSTART, 32'(first_set) << 16);
-    write_word(ADDRESS_FSTART, 32'(first_set) << 16);
-    write_word(ADDRESS_SMOOTH, 32'h0000_0001);
-    write_word(ADDRESS_ZONE, 32'd16);
-    write_word(ADDRESS_CTRL, 32'd3);
+    write_filter_registers(first_set);
     settle();
 
     // upper words while the bursts read the sets
@@ -1129,11 +290,12 @@ module hsp_main_tb;
     step_name = "pair after the upper writes";
     queue_pair(64, 400, second_start);
     wait_quiet();
-    if (late_words[0] < 600 || late_words[1] < 600 || bursts_after(writes_done) < 40)
+    bursts = bursts_after(0, writes_done) + bursts_after(1, writes_done);
+    if (late_words[0] < 600 || late_words[1] < 600 || bursts < 40)
       fail($sformatf("bench: after the upper writes only %0d/%0d words and %0d zone bursts were checked",
-                     late_words[0], late_words[1], bursts_after(writes_done)));
+                     late_words[0], late_words[1], bursts));
     $display("library_alias: upper words, then %0d and %0d words and %0d zone bursts", late_words[0], late_words[1],
-             bursts_after(writes_done));
+             bursts);
 
     // lower words after the upper ones, with the retune off
     step_name = "words 0 to 7 after words 8 to 15";
@@ -1149,109 +311,31 @@ module hsp_main_tb;
     step_name = "pair after the lower writes";
     queue_pair(64, 600, second_start);
     wait_quiet();
-    if (late_words[0] < 300 || late_words[1] < 300 || bursts_after(writes_done) < 30)
+    bursts = bursts_after(0, writes_done) + bursts_after(1, writes_done);
+    if (late_words[0] < 300 || late_words[1] < 300 || bursts < 30)
       fail($sformatf("bench: after the lower writes only %0d/%0d words and %0d zone bursts were checked",
-                     late_words[0], late_words[1], bursts_after(writes_done)));
+                     late_words[0], late_words[1], bursts));
     $display("library_alias: lower words, then %0d and %0d words and %0d zone bursts", late_words[0], late_words[1],
-             bursts_after(writes_done));
+             bursts);
     step_name = "read-back at the end";
     read_sets(sets);
     check_registers();
   endtask
 
   // TEST: MID-LINE RESETS
-  // A core reset at each cycle around a first line's start, a second line's start (16-sample zones,
-  // so that zone 0's ends fall among the cuts) and the ends of zone 1 (37-sample zones), up to the
-  // last burst of a zone end. The reset is followed either at once by a pair on the registers' reset
-  // values, or by a pair on the full set-up after writing it again. Sets 0 to 15 are filled, and
-  // SET_SHIFT 7 keeps every index among them.
-
-  localparam int ANCHOR_FIRST  = 0;
-  localparam int ANCHOR_SECOND = 1;
-  localparam int ANCHOR_ZONE   = 2;
-
-  int midline_points = 0;
-
-  task automatic midline_setup(input int zone_length);
-    if (configured_zone == zone_length) return;
-    write_word(ADDRESS_ZONE, 32'(zone_length));
-    write_word(ADDRESS_SMOOTH, {19'd0, 5'(random_range(0, 12)), 5'd0, 3'(random_range(0, 4))});
-    write_word(ADDRESS_HCENTER, 32'(random_range(0, 4095)));
-    write_word(ADDRESS_FCENTER, 32'(random_range(0, 4095)));
-    write_word(ADDRESS_HMAP, 32'h0007_0000 | 32'(random_range(0, 255)));
-    write_word(ADDRESS_FMAP, 32'h0007_0000 | 32'(random_range(0, 255)));
-    write_word(ADDRESS_HSTART, (32'(random_range(0, 15)) << 16) | 32'(random_range(0, 4095)));
-    write_word(ADDRESS_FSTART, (32'(random_range(0, 15)) << 16) | 32'(random_range(0, 4095)));
-    write_word(ADDRESS_CTRL, 32'd3);
-    settle();
-    configured_zone = zone_length;
-  endtask
-
-  task automatic midline_point(input int anchor, input int zone_length, input int offset, input bit prompt);
-    int first_start;
-    int second_start;
-    int anchor_cycle;
-    int cut;
-    string anchor_text;
-    anchor_text = "first line's start";
-    if (anchor == ANCHOR_SECOND) anchor_text = "second line's start";
-    else if (anchor == ANCHOR_ZONE) anchor_text = "end of zone 1";
-    step_name = $sformatf("core reset %0d cycles from the %s (zone %0d), then a pair on the full set-up", offset,
-                          anchor_text, zone_length);
-    if (prompt) step_name = $sformatf("core reset %0d cycles from the %s (zone %0d), then a pair at once", offset,
-                                      anchor_text, zone_length);
-    midline_setup(zone_length);
-    while (samples.size() > 0) @(negedge clk);
-    for (int i = 0; i < 8; i++) samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
-    first_start = next_slot();
-    queue_pair(16, 110, second_start);
-    anchor_cycle = first_start;
-    if (anchor == ANCHOR_SECOND) anchor_cycle = second_start;
-    else if (anchor == ANCHOR_ZONE) anchor_cycle = second_start + 2 * (2 * zone_length - 2);
-    cut = anchor_cycle + offset;
-    core_reset_cycle = cut;
-    if (prompt) plan_release_pair(20, 70);
-    else release_samples.delete();
-    while (cycle <= cut) @(negedge clk);
-    if (rst_n) fail("bench: the core reset did not fall");
-    wait_quiet();
-    midline_setup(zone_length);
-    queue_pair(24, 80, second_start);
-    wait_quiet();
-    midline_points++;
-  endtask
 
   task automatic test_midline();
     step_name = "library fill";
     write_word(ADDRESS_CTRL, 32'd0);
     for (int set = 0; set < 16; set++) fill_set(set, 0, 7);
-    for (int offset = -3; offset <= 16 && !ended; offset++)
-      for (int prompt = 0; prompt < 2; prompt++) midline_point(ANCHOR_FIRST, 16, offset, prompt[0]);
-    for (int offset = -3; offset <= 44 && !ended; offset++)
-      for (int prompt = 0; prompt < 2; prompt++) midline_point(ANCHOR_SECOND, 16, offset, prompt[0]);
-    for (int offset = -4; offset <= 40 && !ended; offset++)
-      for (int prompt = 0; prompt < 2; prompt++) midline_point(ANCHOR_ZONE, 37, offset, prompt[0]);
-    step_name = "midline counts";
-    if (estimates_checked < 8 * midline_points || words_checked[0] + words_checked[1] < 120 * midline_points)
-      fail($sformatf("bench: only %0d words and %0d estimates over %0d points", words_checked[0] + words_checked[1],
-                     estimates_checked, midline_points));
+    midline_sweep();
   endtask
 
   // MAIN
 
-  real watchdog_us = 30000.0;
-
   initial begin : main
     real phase;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "midline";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 12.5;
-    prng = prng ^ (32'(seed) * 32'h9E37_79B9);
-    for (int i = 0; i < test_name.len(); i++) prng = prng * 32'd31 + 32'(test_name[i]);
-    if (prng == 0) prng = 1;
-    clear_mirror();
-    model = new();
-    model.set_taps(16);
+    open_run("midline", 1'b1);
 
     // a random ring_clk phase, the sets of the run
     phase = real'(random_range(0, 39999)) / 1000.0;
@@ -1262,10 +346,7 @@ module hsp_main_tb;
     sweep_set = random_range(1, 63);
     while (sweep_set == first_set) sweep_set = random_range(1, 63);
 
-    fork
-      forever #(clk_period / 2.0) clk = ~clk;
-      #(ring_phase) forever #(ring_period / 2.0) ring_clk = ~ring_clk;
-    join_none
+    start_clocks();
     start_up();
     case (test_name)
       "ring_sweep":    test_sweep(MODE_RING);
@@ -1276,20 +357,10 @@ module hsp_main_tb;
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
-    if (!ended) begin
-      $display("%s: %0d frames (%0d busy, %0d reset refusals, %0d lost, %0d for other blocks), %0d sweep points (%0d new, %0d old), %0d midline points, %0d and %0d words, %0d estimates in %0.1f us",
-               test_name, frame_count, status_count[STATUS_BUSY], status_count[STATUS_RESET], lost_frames, foreign_frames,
-               sweep_points, sweep_new, sweep_old, midline_points, words_checked[0], words_checked[1], estimates_checked,
-               $realtime / 1000.0);
-      $display("BENCH PASS");
-      ended = 1'b1;
-    end
-    $finish;
-  end
-
-  initial begin : watchdog
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: still running after %0.0f us", watchdog_us));
+    close_run($sformatf("%s: %0d frames (%0d busy, %0d reset refusals, %0d lost, %0d for other blocks), %0d sweep points (%0d new, %0d old), %0d midline points, %0d and %0d words, %0d estimates in %0.1f us",
+                        test_name, frame_count, status_count[STATUS_BUSY], status_count[STATUS_RESET], lost_frames,
+                        foreign_frames, sweep_points, sweep_new, sweep_old, midline_points, words_checked[0],
+                        words_checked[1], estimates_checked, $realtime / 1000.0));
   end
 
 endmodule
