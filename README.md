@@ -22,7 +22,7 @@ Release 1.5 closes verification and integration gaps of release 1.4 on the same 
 - Links and antennas. The test top puts a repeater of the SDC's driver type under each receiving pin of every ring and scan link, a cell under each south output and turn cells in the strips, and repairs antennas with diodes in its new rows. The check now fails on any net over the antenna ratio, any link without its repeater and any slew or load violation of the top.
 - Derivative's input hold. Its worst hold at the copies' pins (+0.024 ns at ff, `rf_data[4]`) comes from the model's hold arc: the `rf_*` port buffers stand about 600 um inside, beyond the line buffer's macros, and none is a delay cell, where the main block's hold repair made 16 of its port buffers delay cells. Every budget is met, so the layout stays as released.
 
-The figures below are from run 024: `make signoff` on a clean clone of commit 2f487ac with an empty build folder, beside the specification's lock, which built both layouts and gave SIGNOFF PASS in all three configurations with every own check and self-test passing, the extra benches of both blocks included (make exit 0). Both final DEFs are byte-identical to release 1.4's, and the `record` check found every figure equal to `runs/signoff.csv`, which stays as run 021 wrote it. Run 025 is `signoff run --release` of the three configurations on that build: SIGNOFF PASS with nothing open. The view checks and the integration checks of both blocks passed on the same build. Release 1.5 is the commit that adds this paragraph, named in the Releases table below; its build inputs are those of commit 2f487ac, and later commits change only documents and records. `runs/023-verification-integration.rst`, `runs/024-release-1.5.rst` and `signoff/excerpts/run-024.txt`, `run-025-release.txt` hold the excerpts.
+The figures below are from run 024: `make signoff` on a clean clone of commit 2f487ac with an empty build folder, beside the specification's lock, which built both layouts and gave SIGNOFF PASS in all three configurations with every own check and self-test passing, the extra benches of both blocks included (make exit 0). Both final DEFs are byte-identical to release 1.4's, and the `record` check found every figure equal to `runs/signoff.csv`, which stays as run 021 wrote it. Run 025 is `signoff run --release` of the three configurations on that build: SIGNOFF PASS with nothing open. The view checks and the integration checks of both blocks passed on the same build. Release 1.5 is commit 3a84a4b; its build inputs are those of commit 2f487ac, and later commits change only documents and records. `runs/023-verification-integration.rst`, `runs/024-release-1.5.rst` and `signoff/excerpts/run-024.txt`, `run-025-release.txt` hold the excerpts.
 
 | Target | Specification | 80 MHz (`hsp`) | 100 MHz (`hsp_100`) | Compact, 80 MHz (`hsp_compact`) | Source |
 |---|---|---|---|---|---|
@@ -96,7 +96,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 | 1.2 | 26145e0 | full flow from the 1.2 RTL, on 1.1's pins and outline | check out the commit with an empty build folder, then `make signoff`, `make views-checks` and `make integration-check` |
 | 1.3 | 590d1e8 | full flow from the 1.3 RTL at 10.0 ns, on 1.1's pins and outline, judged at 80 and 100 MHz | check out the commit with an empty build folder, then `make signoff` (both configurations), `make views-checks` and `make integration-check` |
 | 1.4 | 7e49b02 | the main block as in 1.3, and the compact derivative from the same RTL with `HSP_COMPACT` at 12.5 ns on its own outline | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
-| 1.5 | this README's commit | the layouts of 1.4, rebuilt from the same netlists; shift models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, both blocks' extra benches), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
+| 1.5 | 3a84a4b | the layouts of 1.4, rebuilt from the same netlists; shift models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, both blocks' extra benches), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
