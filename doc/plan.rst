@@ -405,6 +405,8 @@ Verification
 - The interface specification, a bit-exact reference model in SystemVerilog and the self-checking testbench come before the RTL. The testbench and the model are written from the specification, apart from the RTL, and are not changed to suit it.
 - One run is the sustained workload: full 4096-sample line pairs at one sample every two cycles, with adaptive retune on. It prints ``FIGURE cycles_per_sample``, ``FIGURE latency_cycles`` and ``FIGURE retune_cycles``, and gives the activity for power.
 - The other runs cover the zone sizes that bound the loop, each reset alone in mid-traffic and at its minimum length, both resets together from a random start state, ring access in every cycle of a crossing, pairing errors and short lines, library rewrites, and the start of a pair. The registers run also runs a whole workload in capture (test mode with ``scan_en`` at 0) and compares every word, estimate and register with the model, as in functional mode.
+- The locked bench cannot change, so each block has its own extra bench beside it, counted by the sign-off command for coverage and mutants and run as an own test at each grade's period. The main block's sweeps the ring reset, the core reset and both together over every core cycle of a ring transfer, which it measures in the same run, checks library words ``k`` and ``k - 8`` of the sets in use, and cuts lines with core resets around their starts and zone ends. The derivative's checks its stored words after writes to the unstored ones. The code that the two share stands in one include.
+- An assertion beside the shared CORDIC checks in every RTL simulation that the two bands never start a rotation in the same cycle.
 - IHP reference: every landing synthesizes the same commit for IHP, proves it equal to the RTL outside the macros, and runs the sustained workload on that netlist.
 
 100 MHz grade
