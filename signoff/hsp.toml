@@ -18,6 +18,107 @@ name = "shift"
 sdc = ["constraints/hsp_shift.sdc"]
 vars = { HSP_CLK_PERIOD = "12.5" }
 
+# Capture runs both clocks at the tester's 25 MHz with scan_en free, and keeps the grade's period for
+# the bound on crossings.
+[[mode]]
+name = "capture"
+sdc = ["constraints/hsp_capture.sdc"]
+vars = { HSP_CLK_PERIOD = "12.5" }
+
+# CAPTURE BUDGETS
+# The limits name only func and shift. These rows are the interface specification's for capture
+# (section Test), where the data ports keep their functional budgets, the scan ports their shift
+# budgets, and scan_en and the resets get the scan ports' budget from the clock of the registers that
+# they reach.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.port]]
+name = "rf_*"
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "iq_*"
+modes = ["capture"]
+output_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ds_*"
+modes = ["capture"]
+output_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["capture"]
+input_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["capture"]
+output_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["capture"]
+input_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "clk"
+modes = ["capture"]
+driver = "sky130_fd_sc_hd__clkbuf_4"
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["capture"]
+driver = "sky130_fd_sc_hd__clkbuf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
 # PINS AND OUTLINE
 # Release 1.2 is a new layout on the outline, macro places, pins and grid of release 1.1, so that the
 # chip takes it unchanged. The start holds release 1.1's die, rows, macros and pins; the command
@@ -57,6 +158,14 @@ from = ["ring_rst_n"]
 to = ["u_ring_rst_sync.sync_stage1", "u_ring_rst_sync.sync_stage2"]
 modes = ["func"]
 reason = "ring reset, asserted asynchronously and released through its two-stage synchronizer"
+
+# Capture holds test_mode high, so each reset reaches its domain's flops directly, and is timed as a
+# test input from the clock of the flops that it reaches.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in capture the resets bypass their synchronizers and are timed at every flop from the clock of its domain with the tester's budget; each reaches the other domain only through the in-reset flag's synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
