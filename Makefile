@@ -35,6 +35,7 @@ clk-period-changed:
 
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
+include flow/em.mk
 include flow/handoff.mk
 include flow/integration.mk
 include flow/release.mk
