@@ -3,7 +3,7 @@
 # net, against the technology LEF's limits carried to 100 C. The power and drop analysis runs in a copy
 # of the variant's sign-off configuration that differs only in its [power] corner. The main block is
 # judged at its faster grade.
-.PHONY: em-power
+.PHONY: check-em em-power
 
 ifeq ($(VARIANT),compact)
 EM_SOURCE_CONFIG = signoff/hsp_compact.toml
@@ -14,6 +14,7 @@ EM_WORK = $(BUILD)/em
 EM_CONFIG = $(EM_WORK)/$(notdir $(EM_SOURCE_CONFIG))
 EM_RUN = $(BUILD)/signoff/em-ff
 EM_SPEF = $(EM_RUN)/parasitics/ff_n40C_1v95.spef
+EM_NETS = $(EM_WORK)/nets.tsv
 
 $(EM_CONFIG): $(EM_SOURCE_CONFIG) flow/em_config.py
 	mkdir -p $(@D)
@@ -25,3 +26,18 @@ $(EM_RUN)/finished: $(EM_CONFIG) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_f
 	touch $@
 
 em-power: $(EM_RUN)/finished
+
+$(EM_NETS): $(EM_RUN)/finished flow/em_nets.tcl constraints/hsp_func.sdc
+	mkdir -p $(@D)
+	cd $(FLOW_WORK) && HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) \
+		HSP_SPEF=$(CURDIR)/$(EM_SPEF) HSP_ROOT=$(CURDIR) HSP_NETS=$(CURDIR)/$@.part \
+		$(PNR_RUN) -log $(CURDIR)/$(EM_WORK)/nets.log $(CURDIR)/flow/em_nets.tcl
+	grep -q "signal nets written" $(EM_WORK)/nets.log
+	mv $@.part $@
+
+EM_CHECK = python3 flow/em_check.py --config $(EM_CONFIG) --lef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	--def $(FLOW_RESULTS)/6_final.def --macro-lef $(FLOW_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	--spef $(EM_SPEF)
+
+check-em: $(EM_NETS)
+	$(EM_CHECK) --ir $(EM_RUN)/ir --nets $(EM_NETS) --report $(EM_WORK)/em.rpt

@@ -237,7 +237,7 @@ check-sram-hold:
 	done; exit $$status
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-floorplan check-power-sources check-sram-hold xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-floorplan check-power-sources check-sram-hold check-em xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
