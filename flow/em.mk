@@ -3,7 +3,7 @@
 # net, against the technology LEF's limits carried to 100 C. The power and drop analysis runs in a copy
 # of the variant's sign-off configuration that differs only in its [power] corner. The main block is
 # judged at its faster grade.
-.PHONY: check-em em-power
+.PHONY: check-em check-em-selftest em-power
 
 ifeq ($(VARIANT),compact)
 EM_SOURCE_CONFIG = signoff/hsp_compact.toml
@@ -41,3 +41,23 @@ EM_CHECK = python3 flow/em_check.py --config $(EM_CONFIG) --lef $(FLOW_PLATFORM)
 
 check-em: $(EM_NETS)
 	$(EM_CHECK) --ir $(EM_RUN)/ir --nets $(EM_NETS) --report $(EM_WORK)/em.rpt
+
+# The check must fail on one supply segment carrying 50 mA, on the clock root net with 2 pF more, and
+# on a run whose ground currents are missing.
+EM_CASES = $(EM_WORK)/selftest
+
+check-em-selftest: $(EM_NETS)
+	rm -rf $(EM_CASES)
+	mkdir -p $(EM_CASES)/grid $(EM_CASES)/missing
+	sed -f tests/cases/em_grid_overload.sed $(EM_RUN)/ir/VPWR.current.csv > $(EM_CASES)/grid/VPWR.current.csv
+	cp $(EM_RUN)/ir/VGND.current.csv $(EM_CASES)/grid/
+	! cmp -s $(EM_RUN)/ir/VPWR.current.csv $(EM_CASES)/grid/VPWR.current.csv
+	$(call expect_failure,$(EM_CASES)/grid.log,em:.grid.wires:.[0-9.]*.of.the.limit,\
+		$(EM_CHECK) --ir $(EM_CASES)/grid --nets $(EM_NETS) --report $(EM_CASES)/grid.rpt)
+	sed -f tests/cases/em_clock_overload.sed $(EM_NETS) > $(EM_CASES)/clock_nets.tsv
+	! cmp -s $(EM_NETS) $(EM_CASES)/clock_nets.tsv
+	$(call expect_failure,$(EM_CASES)/clock.log,em:.clock.nets:.[0-9.]*.of.the.limit..clknet_0_clk,\
+		$(EM_CHECK) --ir $(EM_RUN)/ir --nets $(EM_CASES)/clock_nets.tsv --report $(EM_CASES)/clock.rpt)
+	cp $(EM_RUN)/ir/VPWR.current.csv $(EM_CASES)/missing/
+	$(call expect_failure,$(EM_CASES)/missing.log,em:.VGND.current.csv.is.missing,\
+		$(EM_CHECK) --ir $(EM_CASES)/missing --nets $(EM_NETS) --report $(EM_CASES)/missing.rpt)

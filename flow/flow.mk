@@ -275,7 +275,7 @@ check-sram-hold-selftest:
 		HSP_EDIT=$(CURDIR)/tests/cases/sram_hold_dropped_check.tcl $(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl)
 	grep -q "has a hold check but no timed path" $(FLOW_LOGS)/check_sram_hold_dropped_selftest.log
 
-own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest
+own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # SIGN-OFF
