@@ -42,7 +42,7 @@ EM_CHECK = python3 flow/em_check.py --config $(EM_CONFIG) --lef $(FLOW_PLATFORM)
 check-em: $(EM_NETS)
 	$(EM_CHECK) --ir $(EM_RUN)/ir --nets $(EM_NETS) --report $(EM_WORK)/em.rpt
 
-# The check must fail on one supply segment carrying 50 mA, on the clock root net with 2 pF more, and
+# The check must fail on one supply segment carrying 50 mA, on the clock root net with 2 pF of wire, and
 # on a run whose ground currents are missing.
 EM_CASES = $(EM_WORK)/selftest
 
