@@ -50,80 +50,99 @@ set_propagated_clock [all_clocks]
 eco_extract
 set before [eco_state]
 eco_log "before: $before"
+set cells_before [eco_cells $block]
+global_route -start_incremental
+
+# CAPTURE RESETS
+# In capture, test mode bypasses the reset synchronizers, and each reset reaches its synchronizer's
+# own two flops straight from the port buffer, well ahead of the rest of its tree. A release at the
+# start of the tester's window then missed their removal check by up to 0.085 ns at ss (run 026), so
+# a delay cell is put ahead of each synchronizer's reset pins. The flow's constraints do not time
+# removal from the reset ports, so no repair below would see it.
+foreach sync {u_core_rst_sync u_ring_rst_sync} {
+    set pins [get_pins $sync.sync_stage*/RESET_B]
+    if {[llength $pins] != 2} {
+        error "eco: $sync has [llength $pins] reset pins, not 2"
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pins \
+        -buffer_name ${sync}_reset_delay -net_name ${sync}_reset_delayed]
+    eco_log "capture reset: a delay cell ahead of [lmap pin $pins {get_full_name $pin}]"
+}
 
 if {[eco_clean $before]} {
-    eco_log "changed: nothing, the routed database meets setup, hold, slew and capacitance at both corners"
+    eco_log "repair: nothing, the routed database meets setup, hold, slew and capacitance at both corners"
 } else {
     # REPAIR
     # The setup margin covers the slack that the new wires lose once routed and extracted (0.056 ns
     # in the trial at 11.9 ns). Cells stay free during the repair, so that it can size them.
-    set cells_before [eco_cells $block]
-    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer"
     repair_timing -hold -hold_margin 0.05
-
-    # Cells that the repair left alone are held while the new and resized ones are legalized.
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} { $inst setPlacementStatus PLACED }
-    }
-
-    # TOUCHED NETS
-    set added 0
-    set resized 0
-    set moved 0
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} {
-            incr added
-        } else {
-            lassign [dict get $cells_before $name] master location
-            if {$master ne [[$inst getMaster] getName]} {
-                incr resized
-            } elseif {$location ne [$inst getLocation]} {
-                incr moved
-            } else {
-                continue
-            }
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    set removed 0
-    dict for {name cell} $cells_before {
-        if {[$block findInst $name] eq "NULL"} { incr removed }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    eco_log "changed: $added cells added, $removed removed, $resized resized, $moved moved by legalization, [dict size $touched] nets routed again"
-
-    # ROUTE
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 0
-    global_connect
-    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.rpt]
-    eco_log "antenna violations: $antennas"
-    if {$antennas > 0} {
-        error "eco: $antennas antenna violations after the ECO route"
-    }
-
-    eco_extract
-    set after [eco_state]
-    eco_log "after: $after"
 }
+
+# Cells that the ECO left alone are held while the new and resized ones are legalized, and only
+# those are set free again, so that cells fixed by earlier stages stay fixed.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# TOUCHED NETS
+set added 0
+set resized 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } else {
+        lassign [dict get $cells_before $name] master location
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {$location ne [$inst getLocation]} {
+            incr moved
+        } else {
+            continue
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+set removed 0
+dict for {name cell} $cells_before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+eco_log "changed: $added cells added, $removed removed, $resized resized, $moved moved by legalization, [dict size $touched] nets routed again"
+
+# ROUTE
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 0
+global_connect
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.rpt]
+eco_log "antenna violations: $antennas"
+if {$antennas > 0} {
+    error "eco: $antennas antenna violations after the ECO route"
+}
+
+eco_extract
+set after [eco_state]
+eco_log "after: $after"
 
 # CHECK
 # The router's markers must be gone, and what the ECO leaves is listed for the sign-off run to judge.
@@ -135,12 +154,11 @@ if {[file exists $::env(REPORTS_DIR)/5_3_eco_drc.rpt]} {
     }
     close $channel
 }
-set final [expr {[info exists after] ? $after : $before}]
-eco_log "result: [expr {[eco_clean $final] ? "clean" : "violations remain"}], router markers $markers"
+eco_log "result: [expr {[eco_clean $after] ? "clean" : "violations remain"}], router markers $markers"
 close $::eco_report
 if {$markers > 0} {
     error "eco: $markers router markers after the ECO route"
 }
-if {![eco_clean $final]} {
-    error "eco: violations remain after the ECO: $final"
+if {![eco_clean $after]} {
+    error "eco: violations remain after the ECO: $after"
 }
