@@ -675,9 +675,12 @@ def check_signals(args, layers, units, results):
         fall = min(driver[1] for driver in switching) * 1e-9
 
         # Each edge moves the whole net's charge in a triangular pulse that lasts the driver's
-        # transition, one rising and one falling edge in every cycle of the core clock.
+        # transition. A clock net rises and falls in every cycle of the core clock. Any other net
+        # changes at most once a cycle, as a register's output does, so it rises and falls once
+        # in every two cycles.
         charge = net["cap"] * args.volts
-        rms = 2 * charge * math.sqrt((1 / rise + 1 / fall) / (3 * period))
+        cycles = 1 if net["clocks"] else 2
+        rms = 2 * charge * math.sqrt((1 / rise + 1 / fall) / (3 * cycles * period))
         for layer, (width, x, y) in narrowest.items():
             spec = layers.get(layer)
             if spec is None or spec["ac"] is None:
@@ -738,8 +741,8 @@ def main():
         lines.append(f"{name}: current density at {corner} ({args.volts:g} V), core clock {args.period:.1f} ns")
         lines.append(f"limits: technology LEF at 90 C times {DERATE:.3f} for 100 C "
                      f"(Black, Ea {ACTIVATION_EV:g} eV, n {CURRENT_EXPONENT:g})")
-        lines.append("signal nets: a rise and a fall every core clock cycle, each a triangle of the net's whole charge "
-                     "over the driver's transition, on the narrowest wire of each layer")
+        lines.append("signal nets: clock nets a rise and a fall every core clock cycle, other nets one edge a cycle, each "
+                     "a triangle of the net's whole charge over the driver's transition, on the narrowest wire of each layer")
         for macro, milliwatts in macro_mw.items():
             lines.append(f"{macro}: {milliwatts:g} mW each (power.macro_mw), so grid and macro pin figures are estimates")
         layers, cut_between, tech_vias = read_tech(args.lef)
