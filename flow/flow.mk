@@ -278,6 +278,19 @@ check-sram-hold-selftest:
 own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
+# CAPTURE FIGURES
+# The worst capture-mode paths from scan_en and both resets, by clock and check, on the parasitics that
+# the variant's first sign-off run extracted (make signoff runs it before this).
+CAPTURE_RUN = build/signoff/$(basename $(notdir $(firstword $(SIGNOFF_CONFIGS))))
+
+.PHONY: capture-figures
+capture-figures:
+	set -o pipefail; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		(cd $(FLOW_WORK) && HSP_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) \
+		HSP_SPEF=$(CURDIR)/$(CAPTURE_RUN)/parasitics/$$corner.spef HSP_CORNER=$$corner HSP_ROOT=$(CURDIR) \
+		$(PNR_RUN) $(CURDIR)/flow/capture_figures.tcl) | grep "^capture" || exit 1; \
+	done
+
 # SIGN-OFF
 # Both layouts and their hand-off views are rebuilt from the committed files, then judged by the sign-off
 # command in the three configurations, one after the other (the main block at both grades and the
