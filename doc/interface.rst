@@ -37,7 +37,7 @@ ring_in_data   in    8     ring_clk   Register ring byte in
 ring_in_valid  in    1     ring_clk   Byte present
 ring_out_data  out   8     ring_clk   Register ring byte out
 ring_out_valid out   1     ring_clk   Byte present
-scan_en        in    1     static     Scan shift enable, clock gates open (0 in func)
+scan_en        in    1     test       Scan shift enable, clock gates open (0 in func)
 test_mode      in    1     static     Test mode: reset synchronizers bypassed, scan outputs on
 scan_in        in    8     shift      Scan chain inputs (chains 0 to 6 on clk, 7 on ring_clk)
 scan_out       out   8     shift      Scan chain outputs
@@ -310,6 +310,28 @@ With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and `
 The clock gates take their test enable from ``scan_en``. These include the gates inside each memory wrapper (``hsp_ram_1024x32``), whose input ``test_en`` is driven from ``scan_en`` and opens the gates of the macros' clocks and of the read register. They are open while ``scan_en`` is 1, and with ``scan_en`` at 0 each gate follows its own enable, in test mode as in functional mode. In test mode with ``scan_en`` at 0 (capture), the block therefore behaves in every cycle exactly as in functional mode. This covers every output, every register including ``HSTATE`` and ``FSTATE``, the ring, the access timing and ``STATUS``. Only the reset timing above differs, and the scan outputs, which show the last flip-flop of each chain in the layout and are 0 in the RTL.
 
 With ``scan_en`` at 1 the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``. The memories are then clocked in every cycle with selects and write enables that the shifting flip-flops drive, so the line buffer and the libraries must be written again after a scan test. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. The chains are inserted after synthesis, so in the RTL ``scan_out`` is 0.
+
+Capture timing
+--------------
+
+In capture the tester drives ``clk`` and ``ring_clk`` at 25 MHz (40 ns) from two of its channels, with no fixed phase between them at the block's pins, so the two clocks stay asynchronous as in functional mode. Every crossing inside the block keeps its bound of one functional ``clk`` period (12.5 ns, or 10.0 ns at 100 MHz), counted from the launching register. ``test_mode`` is held at 1 for the whole test. ``scan_en`` changes between shift and capture, and the test program may pulse ``rst_n`` and ``ring_rst_n`` in capture, because test mode takes them past their synchronizers to every flip-flop of their domain.
+
+``scan_en`` reaches the flip-flops and clock gates of both domains, and each reset reaches the flip-flops of its own domain and the in-reset flag's synchronizer of the other. The tester therefore meets the budgets of these three inputs against each clock on its own, counted from the mean clock arrival at the registers of that clock. The other ports keep the budgets of functional mode and of shift. All budgets in capture, single-cycle at 40 ns, setup and hold (recovery and removal at the reset pins):
+
+================================= ================== ============ ============ ============= ========
+Port                              Clock              Input, max   Input, min   Output, max   Load
+================================= ================== ============ ============ ============= ========
+``rf_*``                          ``clk``            5.0 ns       0.0 ns                     
+``iq_*``, ``ds_*``                ``clk``                                      6.25 ns       20 fF
+``ring_in_*``                     ``ring_clk``       18.0 ns      0.0 ns                     
+``ring_out_*``                    ``ring_clk``                                 18.0 ns       30 fF
+``scan_in[0:6]``, ``scan_out``    ``clk`` (chain 7:  18.0 ns      0.0 ns       18.0 ns       30 fF
+                                  ``ring_clk``)
+``scan_en``                       both               18.0 ns      0.0 ns                     
+``rst_n``, ``ring_rst_n``         both               18.0 ns      0.0 ns                     
+================================= ================== ============ ============ ============= ========
+
+Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and each clock by a ``sky130_fd_sc_hd__clkbuf_4``. The clock uncertainty is 0.375 ns for setup and 0.05 ns for hold, with the derates of the other modes. The specification's limits name only the functional and shift modes, so these rows are held by the sign-off configurations' capture entries alone.
 
 Compact derivative
 ==================

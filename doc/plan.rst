@@ -154,7 +154,7 @@ Clock         Port       Period                           Holds
 - Minimum reset length. A reset must be seen by the other domain's two-stage synchronizer (up to 3 cycles of that clock) and must hold long enough for the cleared toggle to pass the synchronizer behind it (another 3). With ``ring_clk`` the slower clock, 6 ``ring_clk`` cycles suffice, and the specification asks for 8 (320 ns) to leave margin.
 - Clock gates (``hsp_clock_gate``: ``sky130_fd_sc_hd__sdlclkp_*``, IHP ``sg13g2_slgcp_1``) enable the delay lines, coefficient registers, accumulators and register file, and from release 1.2 also the macros' clocks, the read registers, the filters' multiplier and adder stages, the autocorrelators' first stage and previous word, the libraries' port registers and the retune's zone and rotation registers (section Power recovery). Their test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.0 took it from ``test_mode``, which held every gate open in capture (finding F11).
 - Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells, planned as section Power recovery gives. The flow's platform is made by a script from the installed sky130hd platform that only removes cells (the low-power and delay clock cells). Beside that it maps the fill layers in the copied stream-out map, and makes run-time copies of the SRAM's Liberty without its 0.04 ns pin slew limit and of its LEF with an antenna gate area on each input. The kit's own files and decks are used unchanged.
-- Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, and the reset synchronizers are bypassed. Capture (``test_mode`` 1, ``scan_en`` 0) is timed as ``func``, since the two differ only in the reset bypass and the scan outputs.
+- Modes are ``func``, ``shift`` and ``capture``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, and the reset synchronizers are bypassed. ``capture`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, with both clocks at 25 MHz, so that the change of ``scan_en`` and the bypassed resets are timed at every flip-flop and clock gate that they reach (interface specification, section Capture timing). Until release 1.6 capture was taken as timed by ``func``, which holds ``scan_en`` and ``test_mode`` at 0 and so timed neither (finding F48).
 
 Scan
 ====
