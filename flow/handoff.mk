@@ -3,10 +3,10 @@
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics, constraints for each mode and corner, a functional timing view
-# for each corner and a shift view at the slow and fast corners, from the final layout.
+# for each corner and a shift and a capture view at the slow and fast corners, from the final layout.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 ifeq ($(VARIANT),compact)
 # The compact derivative's layout keeps the top hsp, which the bench instantiates. Its views name the
 # cell hsp_compact, so that a chip cannot bind the main block's views to it without an error. It is
@@ -35,11 +35,15 @@ HANDOFF_NETLIST_ENV = HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_NETLIST=$(CURD
 HANDOFF_TIMING_ENV = $(HANDOFF_NETLIST_ENV) HSP_CELL=$(HANDOFF_CELL)
 
 # TIMING VIEWS
-# A view is MODE:CORNER. The shift views serve a chip that times its copies in shift mode with the
-# chains joined from copy to copy, at the slow and fast corners. Their files and libraries take the
-# mode after the corner, and the functional ones keep the plain corner name.
-SHIFT_VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
-HANDOFF_VIEWS := $(addprefix func:,$(HANDOFF_CORNERS)) $(addprefix shift:,$(SHIFT_VIEW_CORNERS))
+# A view is MODE:CORNER. The shift and capture views serve a chip that times its copies in test mode,
+# with the chains joined from copy to copy and scan_en and the resets shared, at the slow and fast
+# corners. Their files and libraries take the mode after the corner, and the functional ones keep the
+# plain corner name.
+TEST_VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_VIEWS := $(addprefix func:,$(HANDOFF_CORNERS)) $(addprefix shift:,$(TEST_VIEW_CORNERS)) $(addprefix capture:,$(TEST_VIEW_CORNERS))
+# Inputs that capture times against both clocks. The block's own timing in capture decides which of
+# their arcs are recovery and removal arcs.
+TEST_INPUTS := scan_en rst_n ring_rst_n
 view_mode = $(firstword $(subst :, ,$(1)))
 view_corner = $(lastword $(subst :, ,$(1)))
 view_file = $(HANDOFF_CELL)_$(call view_corner,$(1))$(if $(filter-out func,$(call view_mode,$(1))),_$(call view_mode,$(1))).lib
@@ -77,6 +81,12 @@ handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 		$(HANDOFF_LAYOUT_ENV) HSP_CORNER=$$corner HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef \
 		HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$${mode}_$$corner.sdc HSP_VIEW=$(CURDIR)/$(HANDOFF)/$$file HSP_LIBRARY=$${file%.lib} \
 		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/view_$${file%.lib}.log $(CURDIR)/flow/handoff_view.tcl > /dev/null || exit 1; \
+		[ $$mode = capture ] || continue; \
+		$(HANDOFF_NETLIST_ENV) HSP_CELL=$(HANDOFF_TOP) HSP_SIDE=netlist HSP_CORNER=$$corner HSP_MODE=$$mode HSP_TEST_INPUTS="$(TEST_INPUTS)" \
+		HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$${mode}_$$corner.sdc \
+		HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/reach_$${mode}_$$corner.tsv \
+		$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/reach_$${mode}_$$corner.log $(CURDIR)/flow/views_slacks.tcl > /dev/null || exit 1; \
+		python3 flow/handoff_resets.py $(HANDOFF_WORK)/reach_$${mode}_$$corner.tsv $(HANDOFF)/$$file || exit 1; \
 	done
 	sed -i '1s|^# generated-by:.*|# $(HANDOFF_NOTE)|' $(HANDOFF)/$(HANDOFF_CELL).lef
 	sed -i '1s|^/\* generated-by:.*|/* $(HANDOFF_NOTE) */|' $(addprefix $(HANDOFF)/,$(filter %.lib,$(VIEW_FILES)))
@@ -112,9 +122,10 @@ views-repeat-selftest:
 
 # CONSTRAINT COMPARISON
 # The hand-off SDCs must time the final netlist as the project SDCs do, mode by mode and corner by corner.
-# views_slacks NAME, MODE, CORNER, SDC: the slack table of one timing session of the netlist
-# NAME may hold a folder (GRADE/NAME), which must exist under the work and log folders.
-views_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=netlist HSP_CORNER=$(3) HSP_MODE=$(2) \
+# views_slacks NAME, MODE, CORNER, SDC, TEST INPUTS: the slack table of one timing session of the
+# netlist, with rows by clock for the test inputs given. NAME may hold a folder (GRADE/NAME), which
+# must exist under the work and log folders.
+views_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=netlist HSP_CORNER=$(3) HSP_MODE=$(2) HSP_TEST_INPUTS="$(5)" \
 	HSP_SPEF=$(CURDIR)/$(HANDOFF)/$(HANDOFF_CELL)_$(3).spef HSP_SDC=$(4) HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \
 	$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/$(1)_$(2)_$(3).log $(CURDIR)/flow/views_slacks.tcl > /dev/null
 
@@ -140,20 +151,24 @@ views-sdc-check-selftest:
 # VIEW COMPARISON
 # Each timing view must give the setup and hold at every input, and the clock-to-output at every
 # output, that the block's own timing gives under the constraints that wrote it.
-# view_slacks NAME, MODE, CORNER, VIEW: the slack table of the view in a wrapper
-view_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=view HSP_CORNER=$(3) HSP_VIEW=$(4) \
+# view_slacks NAME, MODE, CORNER, VIEW, TEST INPUTS: the slack table of the view in a wrapper
+view_slacks = $(HANDOFF_TIMING_ENV) HSP_SIDE=view HSP_CORNER=$(3) HSP_VIEW=$(4) HSP_TEST_INPUTS="$(5)" \
 	HSP_SDC=$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$(2)_$(3).sdc HSP_OUT=$(CURDIR)/$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \
 	$(PNR_RUN) -log $(CURDIR)/$(HANDOFF_LOGS)/$(1)_$(2)_$(3).log $(CURDIR)/flow/views_slacks.tcl > /dev/null
 
 views-model-check:
 	for view in $(HANDOFF_VIEW_LIST); do IFS=: read -r mode corner file <<< "$$view"; \
-		$(call views_slacks,block,$${mode},$${corner},$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$${mode}_$$corner.sdc) || exit 1; \
-		$(call view_slacks,view,$${mode},$${corner},$(CURDIR)/$(HANDOFF)/$$file) || exit 1; \
+		tests=; [ $$mode = capture ] && tests="$(TEST_INPUTS)"; \
+		$(call views_slacks,block,$${mode},$${corner},$(CURDIR)/$(HANDOFF_WORK)/hsp_view_$${mode}_$$corner.sdc,$$tests) || exit 1; \
+		$(call view_slacks,view,$${mode},$${corner},$(CURDIR)/$(HANDOFF)/$$file,$$tests) || exit 1; \
 	done
-	python3 flow/views_compare.py model $(HANDOFF_WORK) --views $(foreach view,$(HANDOFF_VIEWS),$(view):$(HANDOFF)/$(call view_file,$(view)))
+	python3 flow/views_compare.py model $(HANDOFF_WORK) --test-inputs $(TEST_INPUTS) \
+		--views $(foreach view,$(HANDOFF_VIEWS),$(view):$(HANDOFF)/$(call view_file,$(view)))
 
 # The comparison must fail on a view whose clock-to-output at iq_valid is 10 ns late, on a shift
-# view without the setup arc of scan_in[3], and on one without the clock-to-output of scan_out[7].
+# view without the setup arc of scan_in[3], on one without the clock-to-output of scan_out[7], on a
+# capture view without the setup arc of scan_en on ring_clk, and on one without the recovery arc of
+# rst_n.
 views-model-check-selftest:
 	sed -f tests/cases/view_late_output.sed $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60.lib > $(HANDOFF_WORK)/late_ss_100C_1v60.lib
 	$(call views_slacks,block,func,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/hsp_view_func_ss_100C_1v60.sdc)
@@ -171,6 +186,19 @@ views-model-check-selftest:
 	$(call view_slacks,no_scan_out,shift,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/no_scan_out_ss_100C_1v60_shift.lib)
 	$(call expect_failure,$(HANDOFF_LOGS)/model_scan_out_selftest.log,model:.shift.ss_100C_1v60.output.scan_out.7. arcs:.shift.ss_100C_1v60.scan_out.7..has.no.late.clock-to-output arcs:.shift.ss_100C_1v60.scan_out.7..has.no.early.clock-to-output,\
 		python3 flow/views_compare.py model $(HANDOFF_WORK) --candidate no_scan_out --views shift:ss_100C_1v60:$(HANDOFF_WORK)/no_scan_out_ss_100C_1v60_shift.lib)
+	$(call views_slacks,block,capture,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/hsp_view_capture_ss_100C_1v60.sdc,$(TEST_INPUTS))
+	tclsh tests/cases/view_scan_arc_removed.tcl $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60_capture.lib \
+		$(HANDOFF_WORK)/no_scan_en_ss_100C_1v60_capture.lib scan_en setup_rising ring_clk
+	$(call view_slacks,no_scan_en,capture,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/no_scan_en_ss_100C_1v60_capture.lib,$(TEST_INPUTS))
+	$(call expect_failure,$(HANDOFF_LOGS)/model_scan_en_selftest.log,arcs:.capture.ss_100C_1v60.scan_en.has.no.setup.arc.on.ring_clk,\
+		python3 flow/views_compare.py model $(HANDOFF_WORK) --candidate no_scan_en --test-inputs $(TEST_INPUTS) \
+		--views capture:ss_100C_1v60:$(HANDOFF_WORK)/no_scan_en_ss_100C_1v60_capture.lib)
+	tclsh tests/cases/view_scan_arc_removed.tcl $(HANDOFF)/$(HANDOFF_CELL)_ss_100C_1v60_capture.lib \
+		$(HANDOFF_WORK)/no_recovery_ss_100C_1v60_capture.lib rst_n recovery_rising clk
+	$(call view_slacks,no_recovery,capture,ss_100C_1v60,$(CURDIR)/$(HANDOFF_WORK)/no_recovery_ss_100C_1v60_capture.lib,$(TEST_INPUTS))
+	$(call expect_failure,$(HANDOFF_LOGS)/model_recovery_selftest.log,arcs:.capture.ss_100C_1v60.rst_n.has.no.recovery.arc.on.clk,\
+		python3 flow/views_compare.py model $(HANDOFF_WORK) --candidate no_recovery --test-inputs $(TEST_INPUTS) \
+		--views capture:ss_100C_1v60:$(HANDOFF_WORK)/no_recovery_ss_100C_1v60_capture.lib)
 
 # SRAM ESTIMATE
 # The slow and fast views are written again with the SRAM at its typical derates. Every figure

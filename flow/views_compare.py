@@ -12,9 +12,11 @@ SDC_TOLERANCE_NS = 0.001
 MODEL_TOLERANCE_NS = 0.010
 
 # The views give each reset a recovery arc against its clock, which counts the clock's insertion
-# delay as a credit. The block bounds the reset by set_max_delay -ignore_clock_latency instead, so
-# the two differ by about that delay. These rows are printed but not held to the tolerance.
+# delay as a credit. In the functional and shift modes the block bounds the reset by set_max_delay
+# -ignore_clock_latency instead, so the two differ by about that delay. These rows are printed but
+# not held to the tolerance. Capture times the resets as inputs, and holds them.
 RESET_PORTS = {"rst_n", "ring_rst_n"}
+RESET_BOUND_MODES = {"func", "shift"}
 
 # Scan chains and the clock that shifts each, as the shift SDC clocks them
 SCAN_CHAIN_CLOCKS = {chain: "clk" for chain in range(7)} | {7: "ring_clk"}
@@ -30,7 +32,7 @@ def fail(topic, text):
 
 
 def read_slacks(folder, prefix, mode, corner):
-    path = os.path.join(folder, f"{prefix}_{mode}_{corner}.tsv")
+    path = table_path(folder, prefix, mode, corner)
     try:
         with open(path) as table:
             rows = list(csv.DictReader(table, delimiter="\t"))
@@ -38,14 +40,22 @@ def read_slacks(folder, prefix, mode, corner):
         fail("missing", str(error))
         return None
     slacks = {}
+    checks = {}
     for row in rows:
         try:
             slacks[row["kind"], row["name"], row["side"]] = (float(row["slack"]), float(row["crpr"]))
+            if row["kind"] == "test":
+                checks[row["name"], row["side"]] = set((row.get("checks") or "").split(",")) - {""}
         except (KeyError, TypeError, ValueError):
             fail("unread", f"{path}: {row}")
     if not any(key[0] == "design" for key in slacks):
         fail("unread", f"{path} holds no design slack")
+    test_checks[path] = checks
     return slacks
+
+
+# Kinds of check found from each test input, by table, against each clock and side
+test_checks = {}
 
 
 def paired(topic, label, reference, candidate):
@@ -118,12 +128,22 @@ MODEL_KINDS = [
     (("output", "setup"), "clock to output, late", 1),
     (("output", "hold"), "clock to output, early", -1),
 ]
+# Test inputs against each clock, in capture
+TEST_KINDS = [
+    (("test", "setup"), "test input by clock, setup", 1),
+    (("test", "hold"), "test input by clock, hold", 1),
+]
+
+
+def table_path(folder, prefix, mode, corner):
+    return os.path.join(folder, f"{prefix}_{mode}_{corner}.tsv")
 
 
 def compare_model(args):
     print(f"Timing views against the block's own timing, tolerance {MODEL_TOLERANCE_NS:.3f} ns")
     print("{:<6} {:<13} {:<30} {:>6} {:>10}  {}".format("mode", "corner", "figure", "ports", "largest", "at"))
     shift_views = []
+    capture_views = []
     for view in args.views:
         try:
             mode, corner, library = view.split(":", 2)
@@ -136,13 +156,17 @@ def compare_model(args):
         candidate = read_slacks(args.folder, args.candidate, mode, corner)
         if reference is None or candidate is None:
             continue
-        reference = {key: value for key, value in reference.items() if key[0] in ("input", "output")}
-        candidate = {key: value for key, value in candidate.items() if key[0] in ("input", "output")}
+        if mode == "capture":
+            capture_views.append((corner, library, test_checks[table_path(args.folder, "block", mode, corner)],
+                                  test_checks[table_path(args.folder, args.candidate, mode, corner)]))
+        reference = {key: value for key, value in reference.items() if key[0] in ("input", "output", "test")}
+        candidate = {key: value for key, value in candidate.items() if key[0] in ("input", "output", "test")}
         keys = paired("model", f"{mode} {corner}", reference, candidate)
         groups = [("", lambda name: True)]
         if mode == "shift":
             groups.append((", scan", lambda name: SCAN_PORT.match(name)))
-        for (kind, side), figure, sign in MODEL_KINDS:
+        kinds = MODEL_KINDS + (TEST_KINDS if mode == "capture" else [])
+        for (kind, side), figure, sign in kinds:
             for suffix, member in groups:
                 largest = None
                 resets = []
@@ -151,7 +175,7 @@ def compare_model(args):
                     if key[0] != kind or key[2] != side or not member(key[1]):
                         continue
                     difference = sign * (reference[key][0] - candidate[key][0])
-                    if key[1] in RESET_PORTS:
+                    if key[1] in RESET_PORTS and mode in RESET_BOUND_MODES:
                         resets.append(f"{key[1]} {difference:+.4f}")
                         continue
                     count += 1
@@ -168,6 +192,8 @@ def compare_model(args):
                         "", "", "reset recovery", len(resets), "", ", ".join(resets)))
     for corner, library in shift_views:
         check_scan_arcs(corner, library)
+    for corner, library, block, view in capture_views:
+        check_test_arcs(corner, library, block, view, args.test_inputs)
 
 
 # SCAN ARCS
@@ -203,10 +229,9 @@ def read_arcs(path):
 
 
 def arc_label(arc):
-    if arc["type"] == "setup_rising":
-        return "setup"
-    if arc["type"] == "hold_rising":
-        return "hold"
+    for label in ("setup", "hold", "recovery", "removal"):
+        if arc["type"] == f"{label}_rising":
+            return label
     if arc["type"] == "rising_edge":
         return "early" if arc["early"] else "late"
     return arc["type"]
@@ -240,6 +265,53 @@ def check_scan_arcs(corner, library):
                 if label not in labels:
                     kind = label if direction == "in" else f"{label} clock-to-output"
                     fail("arcs", f"shift {corner} {name} has no {kind} arc on {clock}")
+
+
+# TEST INPUT ARCS
+# In capture every test input must have arcs against each clock whose registers or clock gates the
+# block's own timing reaches from it, and against no other: recovery and removal where the block
+# finds recovery and removal checks there, setup and hold where it finds only data checks. The view
+# must be timed with the same kinds of check. Judged per pin and per clock, because an input with
+# arcs to both clocks would still pass a check per pin with one of them gone.
+def check_test_arcs(corner, library, block, view, test_inputs):
+    try:
+        arcs = read_arcs(library)
+    except OSError as error:
+        fail("arcs", str(error))
+        return
+    if not test_inputs:
+        fail("arcs", f"capture {corner} names no test input to judge")
+    print(f"Test input arcs of {os.path.basename(library)}")
+    print("  {:<11} {:<9} {:<28} {:<18} {}".format("pin", "clock", "block's checks", "view's arcs", "view timed as"))
+    for port in test_inputs:
+        reached = sorted({name.split()[1] for name, side in block if name.split()[0] == port})
+        if not reached:
+            fail("arcs", f"capture {corner} the block times no check from {port}")
+            continue
+        found = arcs.get(port)
+        if found is None:
+            fail("arcs", f"capture {corner} {port} is not a pin of {library}")
+            continue
+        for related in sorted({str(arc["related"]) for arc in found} - set(reached)):
+            fail("arcs", f"capture {corner} {port} has an arc on {related}, which the block does not reach from it")
+        for clock in reached:
+            labels = sorted(arc_label(arc) for arc in found if arc["related"] == clock)
+            needed = []
+            for side, asynchronous, synchronous in (("setup", "recovery", "setup"), ("hold", "removal", "hold")):
+                checks = block.get((f"{port} {clock}", side), set())
+                if not checks:
+                    fail("arcs", f"capture {corner} the block times no {side} side from {port} against {clock}")
+                    continue
+                label = asynchronous if asynchronous in checks else synchronous
+                needed.append(label)
+                if label not in labels:
+                    fail("arcs", f"capture {corner} {port} has no {label} arc on {clock}")
+                timed = view.get((f"{port} {clock}", side), set())
+                if label in labels and label not in timed:
+                    fail("arcs", f"capture {corner} {port} against {clock} is timed as {','.join(sorted(timed)) or 'nothing'} in the view, not {label}")
+            block_checks = "/".join(",".join(sorted(block.get((f"{port} {clock}", side), set()))) for side in ("setup", "hold"))
+            view_checks = "/".join(",".join(sorted(view.get((f"{port} {clock}", side), set()))) for side in ("setup", "hold"))
+            print("  {:<11} {:<9} {:<28} {:<18} {}".format(port, clock, block_checks, " ".join(labels) or "no arc", view_checks))
 
 
 # SRAM ESTIMATE
@@ -299,6 +371,7 @@ model = commands.add_parser("model")
 model.add_argument("folder")
 model.add_argument("--candidate", default="view")
 model.add_argument("--views", nargs="+", required=True, metavar="MODE:CORNER:FILE")
+model.add_argument("--test-inputs", nargs="+", default=[], metavar="PORT")
 estimate = commands.add_parser("estimate")
 estimate.add_argument("view")
 estimate.add_argument("typical")

@@ -62,7 +62,7 @@ proc port_path {args} {
 
 # SLACKS
 set out [open $env(HSP_OUT) w]
-puts $out [join {kind name side slack crpr} \t]
+puts $out [join {kind name side slack crpr checks} \t]
 puts $out [join [list design all setup [worst max] 0.0] \t]
 puts $out [join [list design all hold [worst min] 0.0] \t]
 if {$side eq "netlist"} {
@@ -82,6 +82,26 @@ foreach {kind ports through} [list input [all_inputs] -from output [all_outputs]
         foreach {check delay} {setup max hold min} {
             set path [port_path $through [get_ports $port] -path_delay $delay]
             if {[llength $path]} { puts $out [join [list $kind $port $check {*}$path] \t] }
+        }
+    }
+}
+
+# TEST INPUTS BY CLOCK
+# A test input that reaches registers of both clocks is timed against each. Its rows give the worst
+# check on each side against one capture clock, with the kinds of check found there (setup, hold,
+# recovery, removal) over every endpoint.
+if {[info exists env(HSP_TEST_INPUTS)]} {
+    foreach port $env(HSP_TEST_INPUTS) {
+        if {![llength [get_ports -quiet $port]]} { error "no port $port" }
+        foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+            foreach {check delay} {setup max hold min} {
+                set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay \
+                    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+                if {![llength $ends]} continue
+                set kinds [lsort -unique [lmap end $ends { $end check_role }]]
+                lassign [port_path -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay] slack crpr
+                puts $out [join [list test "$port $clock" $check $slack $crpr [join $kinds ,]] \t]
+            }
         }
     }
 }

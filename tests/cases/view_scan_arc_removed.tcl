@@ -1,5 +1,5 @@
-# The shift view loses every timing group of the given type on one scan pin
-lassign $argv source target pin type
+# A view loses every timing group of the given type on one pin, against one clock where it is given
+lassign $argv source target pin type clock
 set channel [open $source r]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -22,7 +22,9 @@ foreach line $lines {
     }
     lappend group $line
     if {$depth == $group_depth} {
-        if {[lsearch -regexp $group "timing_type\\s*:\\s*$type\\s*;"] >= 0} {
+        set text [join $group "\n"]
+        if {[regexp "timing_type\\s*:\\s*$type\\s*;" $text]
+                && ($clock eq "" || [regexp "related_pin\\s*:\\s*\"$clock\"" $text])} {
             incr removed
         } else {
             lappend edited {*}$group
@@ -31,7 +33,7 @@ foreach line $lines {
     }
 }
 if {!$removed} {
-    puts stderr "no $type arc on $pin in $source"
+    puts stderr "no $type arc on $pin[expr {$clock eq "" ? "" : " against $clock"}] in $source"
     exit 1
 }
 set channel [open $target w]
