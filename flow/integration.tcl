@@ -129,6 +129,19 @@ proc copy_net {base copy} {
     return ${base}_$copy
 }
 
+# SHARED TEST INPUTS
+# The chip gives scan_en, test_mode and both resets to every copy from one port each, in copy 0's
+# channel. Each runs up the nearer strip as a chain of tap cells, one at the end of each copy's feed
+# row. Beside each tap a drop cell takes the signal back along the channel to the repeater under the
+# copy's pin, so that no cell drives more than one long leg, as on the links.
+set shared_inputs {scan_en test_mode rst_n ring_rst_n}
+set tap_cell sky130_fd_sc_hd__buf_4
+
+proc is_shared {pin} {
+    upvar #0 shared_inputs shared_inputs
+    expr {[lindex [split_name $pin] 0] in $shared_inputs}
+}
+
 # HSP_BARE_LINK names one linked input (u_hspK/PIN) that is joined straight, without its repeater.
 # It serves the self-test alone.
 set bare_link {}
@@ -206,6 +219,18 @@ for {set copy 0} {$copy < $copies} {incr copy} {
                         "  $turn_cell $name (.[signal_input $turn_cell]\([bit ${net}_back $index]\), .[signal_output $turn_cell]\([bit $net $index]\));"]
                 }
             }
+        } elseif {[is_shared $first]} {
+            if {$size || [dict get $pins $first direction] ne "input"} {
+                error "$base is shared by the copies, but is not a single input"
+            }
+            dict set wires $net "  wire $net;"
+            dict set wires ${base}_chain_$copy "  wire ${base}_chain_$copy;"
+            if {$copy == 0} { dict set ports $base "  input $base;" }
+            set source [expr {$copy == 0 ? $base : "${base}_chain_[expr {$copy - 1}]"}]
+            dict set turns u_${base}_drop_$copy [dict create copy $copy pin $first order 2 text \
+                "  $tap_cell u_${base}_drop_$copy (.[signal_input $tap_cell]\(${base}_chain_$copy\), .[signal_output $tap_cell]\($net\));"]
+            dict set turns u_${base}_tap_$copy [dict create copy $copy pin $first order 3 text \
+                "  $tap_cell u_${base}_tap_$copy (.[signal_input $tap_cell]\($source\), .[signal_output $tap_cell]\(${base}_chain_$copy\));"]
         } else {
             dict set ports $net "  [dict get $pins $first direction] ${range}$net;"
         }
@@ -381,7 +406,7 @@ puts "[expr {[dict size $feeds] - $repeaters - $senders}] feed cells, $repeaters
 # the feed row, and enters the receiving copy's channel through another at the end of its own. A leg
 # that ran the whole way on thin metal would bring more than the 1.5 ns slew limit to the repeater.
 # Each row packs its cells outwards from the copy's edge in the order of the pins, the leaving ones
-# first.
+# first and the drop and tap cells of the shared test inputs last.
 set turn_gap [expr {10 * [$site getWidth]}]
 for {set copy 0} {$copy < $copies} {incr copy} {
     lassign [lindex $origins $copy] origin_x origin_y
@@ -421,18 +446,21 @@ for {set copy 0} {$copy < $copies} {incr copy} {
         fail channel "the turn cells of copy $copy reach past the east edge of the die"
     }
 }
-puts "[dict size $turns] turn cells in the strips"
+set taps [llength [lsearch -all -regexp [dict keys $turns] {_(tap|drop)_[0-9]+$}]]
+puts "[expr {[dict size $turns] - $taps}] turn cells, and $taps tap and drop cells of the shared test inputs, in the strips"
 
 # LINK REPEATERS
-# Every linked input must be driven by a cell of its SDC driver type in the feed row under it. Diodes
-# beside the pin would pass the antenna check on a bare link too, so this is checked on its own.
+# Every linked or shared input must be driven by a cell of its SDC driver type in the feed row under
+# it. Diodes beside the pin would pass the antenna check on a bare link too, so this is checked on its
+# own.
 set link_inputs 0
+set shared_pins 0
 set farthest 0
 for {set copy 0} {$copy < $copies} {incr copy} {
     set inst [$block findInst u_hsp$copy]
     dict for {pin facts} $pins {
-        if {![is_link $pin $copy] || [dict get $facts direction] ne "input"} continue
-        incr link_inputs
+        if {!([is_link $pin $copy] || [is_shared $pin]) || [dict get $facts direction] ne "input"} continue
+        if {[is_shared $pin]} { incr shared_pins } else { incr link_inputs }
         set iterm [$inst findITerm $pin]
         set box [$iterm getBBox]
         set drivers_found {}
@@ -457,8 +485,10 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 }
 if {!$link_inputs} {
     fail link "no copy input is linked to the copy before it"
+} elseif {$shared_pins != [llength $shared_inputs] * $copies} {
+    fail link "$shared_pins shared test inputs found, where [llength $shared_inputs] of each of $copies copies are expected"
 } elseif {$farthest <= $channel_height} {
-    pass link "$link_inputs linked inputs each behind a repeater at most [microns $farthest] um away"
+    pass link "$link_inputs linked and $shared_pins shared inputs each behind a repeater at most [microns $farthest] um away"
 }
 
 # TOP PORTS
@@ -477,9 +507,10 @@ for {set copy 0} {$copy < $copies} {incr copy} {
     set east_y $west_y
     set channel_ports {}
     dict for {pin facts} $pins {
-        if {[is_link $pin $copy]} continue
+        if {[is_link $pin $copy] || ([is_shared $pin] && $copy)} continue
         lassign [split_name $pin] base index
         set port [bit [copy_net $base $copy] $index]
+        if {[is_shared $pin]} { set port $base }
         lassign [dict get $facts box] x1 y1 x2 y2
         set center_x [expr {$origin_x + ($x1 + $x2) / 2}]
         set center_y [expr {$origin_y + ($y1 + $y2) / 2}]

@@ -166,14 +166,18 @@ proc inner_arrival {copy clock kind} {
 # An input budget is the time after the copy's register clock at which data reaches its pin, and an
 # output budget the time before the next clock that the outside takes. Both are timed against the
 # copy's own clock pin with the inner arrival added. A hold that the block's SDC sets false from a
-# port is left out.
+# port is left out, and so is one between the two clocks.
 set false_holds {}
 foreach entry $block_constraints {
     lassign $entry command arguments
     lassign [parse_options $arguments] options positions
-    if {$command eq "set_false_path" && [dict exists $options -hold] && [dict exists $options -from]} {
-        foreach pin [all_copies_pins [dict get $options -from]] { dict set false_holds [get_full_name $pin] 1 }
+    if {$command ne "set_false_path" || ![dict exists $options -hold] || ![dict exists $options -from]} continue
+    set from [dict get $options -from]
+    if {[lindex $from 0] eq "clocks" && [dict exists $options -to] && [lindex [dict get $options -to] 0] eq "clocks"} {
+        set_false_path -hold -from [get_clocks [lindex $from 1]] -to [get_clocks [lindex [dict get $options -to] 1]]
+        continue
     }
+    foreach pin [all_copies_pins $from] { dict set false_holds [get_full_name $pin] 1 }
 }
 
 set budget_pins {}
@@ -196,11 +200,13 @@ foreach entry $block_constraints {
             } else {
                 set delay [expr {$budget - [inner_arrival $copy $clock [expr {$side eq "max" ? "min" : "max"}]]}]
             }
-            $command -clock $clock -reference_pin $reference -$side $delay $pins
+            # A pin timed from both clocks keeps both delays
+            set add [expr {[dict exists $options -add_delay] ? "-add_delay" : ""}]
+            $command -clock $clock -reference_pin $reference -$side {*}$add $delay $pins
             foreach pin $pins {
                 set name [get_full_name $pin]
                 if {$side eq "min" && [dict exists $false_holds $name]} continue
-                dict set budget_pins $name $side [list $clock $budget]
+                dict set budget_pins $name $side $clock $budget
             }
         }
     }

@@ -9,6 +9,7 @@ proc read_block_sdc {path} {
         proc unknown {args} { return "" }
         proc source {args} {}
         proc get_ports {args} { list ports [lindex $args end] }
+        proc get_clocks {args} { list clocks [lindex $args end] }
         proc all_inputs {} { list inputs {} }
         proc all_outputs {} { list outputs {} }
         proc all_clocks {} { list clocks {} }

@@ -20,6 +20,10 @@ for {set copy 0} {$copy < $copies} {incr copy} {
                     continue
                 }
                 lassign [dict get $budget_pins $pin $side] clock budget
+                if {[dict size [dict get $budget_pins $pin $side]] != 1} {
+                    fail scan_untimed "$corner shift $check at $pin has budgets on more than one clock"
+                    continue
+                }
                 set slack [pin_slack $pin $side]
                 if {$slack eq ""} {
                     fail scan_untimed "$corner shift $check at $pin (chain $chain, $clock) has no timed path"

@@ -3,8 +3,8 @@ set work $env(HSP_WORK)
 set corner $env(HSP_CORNER)
 set block_name $env(HSP_CELL)
 set mode $env(HSP_MODE)
-if {$mode ni {func shift}} {
-    error "HSP_MODE is func or shift, not $mode"
+if {$mode ni {func shift capture}} {
+    error "HSP_MODE is func, shift or capture, not $mode"
 }
 set platform $env(FLOW_HOME)/platforms/sky130hd
 array set rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
@@ -29,6 +29,8 @@ read_lef $views/$block_name.lef
 read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 if {$mode eq "shift"} {
     set env(HSP_MODEL) $env(HSP_SHIFT_VIEWS)/${block_name}_${corner}_shift.lib
+} elseif {$mode eq "capture"} {
+    set env(HSP_MODEL) $env(HSP_CAPTURE_VIEWS)/${block_name}_${corner}_capture.lib
 } else {
     set env(HSP_MODEL) $views/${block_name}_$corner.lib
 }
@@ -61,14 +63,14 @@ proc pin_slack {pin side} {
     return $slack
 }
 
-# SHIFT MODE
-if {$mode eq "shift"} {
-    source [file dirname [info script]]/integration_shift.tcl
+# TEST MODES
+if {$mode in {shift capture}} {
+    source [file dirname [info script]]/integration_$mode.tcl
     if {$failures} {
-        puts "integration timing $corner shift: $failures failures"
+        puts "integration timing $corner $mode: $failures failures"
         exit 1
     }
-    puts "integration timing $corner shift: passed"
+    puts "integration timing $corner $mode: passed"
     exit 0
 }
 
@@ -89,8 +91,12 @@ if {$slew_violations || $load_violations} {
 set worst {}
 dict for {pin sides} $budget_pins {
     regsub {\[[0-9]+\]$} [lindex [split $pin /] end] {} port
-    dict for {side facts} $sides {
-        lassign $facts clock budget
+    dict for {side clocks} $sides {
+        if {[dict size $clocks] != 1} {
+            fail budget "$pin has budgets on [join [dict keys $clocks] { and }], where one clock is expected"
+            continue
+        }
+        lassign $clocks clock budget
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         set slack [pin_slack $pin $side]
         if {$slack eq ""} {
