@@ -22,7 +22,7 @@ Release 1.2 is a new layout on the outline, macro places, pins and power grid of
 Views
 =====
 
-``make handoff`` writes every view of ``hsp`` from the final layout into ``build/handoff/``, and ``make views`` copies the abstract, the three timing models of the functional mode and the two of scan shift into ``views/``, where they are committed. The abstract and the models are what the chip reads, and the rest is for timing and sign-off at the chip level. Each sign-off run proves the committed files equal to the ones just built, and two builds from the same layout give the same bytes in every file (``make views-repeat``).
+``make handoff`` writes every view of ``hsp`` from the final layout into ``build/handoff/``, and ``make views`` copies the abstract, the three timing models of the functional mode, the two of scan shift and the two of capture into ``views/``, where they are committed. The abstract and the models are what the chip reads, and the rest is for timing and sign-off at the chip level. Each sign-off run proves the committed files equal to the ones just built, and two builds from the same layout give the same bytes in every file (``make views-repeat``).
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +45,14 @@ Views
    * - ``hsp_ss_100C_1v60_shift.lib``, ``hsp_ff_n40C_1v95_shift.lib``
      - timing models of scan shift, library names with the suffix ``_shift`` (released, section Scan shift)
      - ss_100C_1v60, ff_n40C_1v95
-   * - ``hsp_func_CORNER.sdc``, ``hsp_shift_CORNER.sdc``
+   * - ``hsp_ss_100C_1v60_capture.lib``, ``hsp_ff_n40C_1v95_capture.lib``
+     - timing models of capture, library names with the suffix ``_capture`` (released, section Capture)
+     - ss_100C_1v60, ff_n40C_1v95
+   * - ``hsp_func_CORNER.sdc``, ``hsp_shift_CORNER.sdc``, ``hsp_capture_CORNER.sdc``
      - constraints of each mode at the 80 MHz grade (``clk`` at 12.5 ns), with the port delays resolved to numbers from the clock edge at the block's clock port
      - each
-   * - ``hsp_100_func_CORNER.sdc``, ``hsp_100_shift_CORNER.sdc``
-     - the same at the 100 MHz grade (``clk`` at 10.0 ns in the functional mode; crossings and resets bounded to 10.0 ns in both)
+   * - ``hsp_100_func_CORNER.sdc``, ``hsp_100_shift_CORNER.sdc``, ``hsp_100_capture_CORNER.sdc``
+     - the same at the 100 MHz grade (``clk`` at 10.0 ns in the functional mode; crossings bounded to 10.0 ns in every mode, and the resets in the functional and shift modes)
      - each
    * - ``hsp_CORNER.spef``
      - parasitics of the block's own nets, from the kit's extraction rules (max, nominal and min RC)
@@ -200,7 +203,7 @@ The models cannot carry the following:
 - The mean clock arrival. A model's clock tree arcs give the earliest and the latest insertion delay from an ideal clock pin (2.67 and 2.81 ns for a rising ``clk`` at ss), not the mean against which the port budgets count. The budgets stand only in the hand-off SDCs.
 - Derates on their delays. The clock-to-output and clock tree arcs are nominal, so the top must apply the block's 5% derates to the model's arcs, as the comparison does. The setup and hold arcs already hold the block's derates.
 - The reset bound. The block bounds ``rst_n`` and ``ring_rst_n`` by ``set_max_delay -ignore_clock_latency``. A model gives each reset a recovery arc against its clock instead, which credits the clock's insertion delay. The model is therefore optimistic by about that delay (2.82 ns for ``rst_n`` and 1.43 ns for ``ring_rst_n`` at ss, 1.03 and 0.49 ns at ff). These two rows are printed and not held to the tolerance, and the top must bound both resets itself.
-- Scan shift. In the functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is constant, so these ports have no arcs in the functional models. The shift models below carry them.
+- Scan shift and capture. In the functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is constant, so these ports have no arcs in the functional models. The shift and capture models below carry them.
 - Exceptions between ``clk`` and ``ring_clk``. The writer leaves them out, which touches no port path here, because every crossing lies inside the block.
 
 Scan shift
@@ -208,9 +211,51 @@ Scan shift
 
 Each block has timing models of scan shift at the slow and fast corners beside its functional models, named with the suffix ``_shift``. They are written from the hand-off constraints of shift mode, in which ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 25 MHz, without the port drivers and one corner at a time, as the functional models are. They give the setup and hold of every ``scan_in`` and the late and early clock-to-output of every ``scan_out``, chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``. They also hold the data ports' arcs in shift and recovery arcs for both resets, which are optimistic by about the clock insertion delay as in the functional models.
 
-``scan_en`` and ``test_mode`` have no arcs, because shift holds them at 1. The chip holds them static while it shifts and times the change of ``scan_en`` between shift and capture itself, which neither the block's constraints nor the models time.
+``scan_en`` and ``test_mode`` have no arcs, because shift holds them at 1. The change of ``scan_en`` between shift and capture is timed in capture mode, whose constraints and models give ``scan_en`` setup and hold arcs against both clocks (section Capture). The chip holds ``test_mode`` static in both modes.
 
 ``make views-model-check`` compares each shift model with the block's own timing in shift mode at its corner, at every port, as for the functional models. It also fails unless every chain has setup and hold at its ``scan_in`` and late and early clock-to-output at its ``scan_out``, on its own clock. On the views of this release the shift models of ``hsp`` are within 8.2 ps of the block and those of ``hsp_compact`` within 6.3 ps. The late clock-to-output of a ``scan_out`` is early by up to 6.0 ps (``hsp``, ``scan_out[1]`` at ss) and 6.3 ps (``hsp_compact``, ``scan_out[7]`` at ss), which is optimistic. The self-test removes the setup arc of ``scan_in[3]`` and, in a second case, the clock-to-output arcs of ``scan_out[7]``, and the check must fail on both.
+
+Capture
+~~~~~~~
+
+In capture the tester drives both clocks at 25 MHz (40 ns) from two channels with no fixed phase between them, so ``clk`` and ``ring_clk`` stay asynchronous, as in the other modes. ``test_mode`` is held at 1, so the reset synchronizers are bypassed and each reset reaches its flops directly, while ``scan_en`` is free to change. Crossings between the domains keep the bound of one core period of the grade (12.5 or 10.0 ns), counted from registers only. ``scan_en``, ``rst_n`` and ``ring_rst_n`` each reach registers or clock gates of both domains, so each is budgeted from each clock's mean arrival, with 18.0 ns for setup and recovery and 0.0 ns for hold and removal. The data ports keep their functional budgets, and the scan ports their shift budgets.
+
+Each block has capture models at the slow and fast corners, named with the suffix ``_capture`` and written from the hand-off constraints of capture as the shift models are. The model writer gives every check at an input as a setup or a hold arc. ``make handoff`` therefore times the block in capture at each corner, and renames the arcs of a reset against a clock to recovery and removal arcs where the block's own checks from that reset are recovery and removal checks. The kinds found are the same for both blocks at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Against ``clk``
+     - Against ``ring_clk``
+   * - ``scan_en``
+     - setup and hold (5,661 registers and clock gates)
+     - setup and hold (154)
+   * - ``rst_n``
+     - recovery and removal (1,408 flops), and setup and hold at 34 data inputs
+     - setup and hold (the in-reset flag's synchronizer)
+   * - ``ring_rst_n``
+     - setup and hold (the in-reset flag's synchronizer)
+     - recovery and removal (57 flops)
+
+The counts are those of ``hsp``. The recovery and removal arcs of ``rst_n`` against ``clk`` also stand for its 34 data checks, and hold the worse of the two. Unlike the functional and shift models, whose reset arcs count the clock insertion delay as a credit against a bound, the capture models' reset arcs agree with the block, because capture times the resets as inputs too.
+
+``make views-model-check`` compares each capture model with the block's own timing in capture at every port, and for each of the three test inputs against each clock apart. Every figure, the resets included, must agree within 10 ps. It also fails unless each test input has the arcs of the table against each clock that the block reaches from it, and no arc against another, and unless the model in its wrapper is timed with the same kinds of check. The check is made per pin and per clock, because ``scan_en`` has arcs to both clocks and a check per pin would still pass with one of them gone. On the views built from the released layouts the test inputs agree to 0.1 ps, and the capture models are within 8.2 ps (``hsp``) and 6.3 ps (``hsp_compact``) of the block at every port. The self-test removes the setup arc of ``scan_en`` against ``ring_clk`` and, in a second case, the recovery arc of ``rst_n``, and the check must fail on both, naming the pin and the clock.
+
+The block's own worst removal in capture, under the hand-off constraints without the port drivers, misses at both corners. The figures are in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - ``rst_n`` on ``clk``, ss and ff
+     - ``ring_rst_n`` on ``ring_clk``, ss and ff
+   * - ``hsp``
+     - +0.392 and +0.131
+     - -0.007 and -0.011
+   * - ``hsp_compact``
+     - -0.109 and -0.033
+     - -0.084 and -0.027
 
 SRAM estimates
 ~~~~~~~~~~~~~~
@@ -352,6 +397,11 @@ The chip joins the copies' ring and scan chains in the same order. Copy k's ``ri
 
 Each link must end in a repeater of the type that the block was closed with as its input driver (``sky130_fd_sc_hd__buf_2``), placed in the channel right under the receiving pin, so that the copy sees the slew that it was timed with. A direct link from one copy's pin to the next brings about 1.5 ns of slew to the receiving pin at ff, and its long wire needs diodes. The sending side needs a buffer near the pin as well, because a copy's south output may drive 0.20 pF at ss, which is about a millimetre of channel wire. A link runs for 2.5 to 4 mm around a copy, so it needs a buffer about every 1.5 mm to keep its slew below the 1.5 ns limit at ss.
 
+Shared test inputs
+------------------
+
+The chip gives ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` to the four copies from one source each. We run each as a chain up the strip nearer its pins (the west strip for the first three, the east strip for ``ring_rst_n``), with a tap cell (``sky130_fd_sc_hd__buf_4``) at the end of each copy's channel. Each tap drives the next tap and, through a drop cell of the same type beside it, the channel wire back to a repeater of the block's input driver type (``sky130_fd_sc_hd__buf_2``) under the copy's pin. No cell then drives more than one leg, of at most 1.4 mm, as on the links, and the copy sees the slew of the driver that it was closed with. The chain's delay differs from copy to copy by up to about 2.2 ns at ss and 0.75 ns at ff, and the chip must time each copy's pin against its budget from that copy's own clock. Note that ``ring_rst_n`` presents 65 fF at the pin, so even its repeater gives it a slew of about 0.55 ns at ss.
+
 The block's own wire at ``rf_data[4]`` is at the antenna side-area limit of met3 (``ANTENNAMAXSIDEAREACAR`` 400.004 in ``hsp.lef``), so any top wire on that net needs a diode or a driver close to the pin.
 
 Figures at the slow and fast corners that involve the SRAM macros, such as the arrival at their clock pins inside the insertion delay, rest on the derate of their typical-only view and are estimates.
@@ -362,13 +412,14 @@ Integration check
 ``make integration-check`` builds a test top from the views and checks that a chip can reach and time the block. The views' folder is ``INTEGRATION_VIEWS`` (default ``build/handoff``). Every size and pin is read from the abstract, so the check follows a new outline without edits.
 
 - Four copies stand in one column, unturned, with an 80 um strip on the west and east and a 50 um channel under each copy. A row of cells runs across the die in each channel, and short rows in the west strip beside the RF pins.
-- Each west and east pin faces a top port at the die's edge on the same track. Each south input is driven by a cell right under it in the channel, of the type that the block's SDC names as its driver, and that cell is fed from a port or ends a link. Each south output leaves through a ``buf_4`` under its pin.
+- Each west and east pin faces a top port at the die's edge on the same track. Each south input is driven by a cell right under it in the channel, of the type that the block's SDC names as its driver, and that cell is fed from a port, ends a link or ends the drop of a shared test input (section Shared test inputs). Each south output leaves through a ``buf_4`` under its pin.
 - The ring and the eight scan chains run from copy 0 to copy 3 as section Links between copies gives. Each link turns into the nearer strip through a ``buf_4`` at the end of the sending copy's channel row and out of it through another at the end of the receiving copy's row. The router does not search a detour of a millimetre around a copy by itself, and would otherwise run such links across the copies.
 - The router routes every net on met1 to met4. Antennas are repaired with diodes in the rows after global routing.
 - The top is timed with the models at ss_100C_1v60 and ff_n40C_1v95, with parasitics extracted from the routed top. Clocks, test pins, drivers, loads and the port budgets are read from the block's functional SDC and set at each copy's pins. Each budget is counted from the earliest or the latest inner arrival, whichever makes its check harder, because the models do not give the mean.
 - Shift mode is timed in sessions of its own at both corners, with the shift models and the block's shift SDC, both clocks at 40 ns and the scan budgets of 18 ns at the copies' scan pins.
+- Capture is timed in the same way, with the capture models and the block's capture SDC. Each copy's ``scan_en``, ``rst_n`` and ``ring_rst_n`` carries the budgets of both clocks, and each is judged against each clock that its budgets name. The kind of check that must be timed there is the model's: recovery and removal against the clock whose flops the reset resets, setup and hold otherwise. The session also prints the delay from each shared port to the copies' pins.
 
-It passes when every copy pin lies on its track, the router leaves no violation, every copy pin and every port is reached by its net, every linked input is driven by its repeater within 50 um, no net is over the antenna ratio after routing, both supplies have met5 straps across the block, no top net or copy pin breaks a slew or load limit, every budgeted pin of every copy is timed and meets its setup and hold budget at both corners, and in shift mode all 128 scan pins of the four copies have a timed setup and hold check that meets its budget and every scan link meets setup and hold. ``make integration-check-selftest`` passes only when the check fails on each of these bad inputs:
+It passes when every copy pin lies on its track, the router leaves no violation, every copy pin and every port is reached by its net, every linked input is driven by its repeater within 50 um, no net is over the antenna ratio after routing, both supplies have met5 straps across the block, no top net or copy pin breaks a slew or load limit, every budgeted pin of every copy is timed and meets its setup and hold budget at both corners, in shift mode all 128 scan pins of the four copies have a timed setup and hold check that meets its budget and every scan link meets setup and hold, and in capture each copy's ``scan_en`` has a timed setup and hold check and each reset a timed recovery and removal check (or setup and hold, against the other domain's clock) against each clock, 48 checks in all at each corner, each meeting its budget. Each copy's four shared test inputs must be driven by their repeaters as the linked inputs are. ``make integration-check-selftest`` passes only when the check fails on each of these bad inputs:
 
 - an abstract with ``rf_valid`` moved 0.17 um off its track
 - a slow model whose ``rf_valid`` setup grew by 8 ns
@@ -376,6 +427,8 @@ It passes when every copy pin lies on its track, the router leaves no violation,
 - an abstract whose ``rf_data[4]`` gate area is a thousandth of its own, which the diodes cannot repair
 - a slow model whose ``ring_out_valid`` may drive only 1 fF
 - a slow shift model without the setup arc of ``scan_in[3]``, which must fail naming that pin of every copy
+- a slow capture model without the setup arc of ``scan_en`` against ``ring_clk``, which must fail naming that pin and clock of every copy, with 4 of 8 checks timed
+- a slow capture model without the recovery arc of ``rst_n``, which must fail in the same way for ``rst_n`` against ``clk``
 
 Before release 1.5 the links were direct and the top had no rows. On such tops the check passed on the released views of release 1.2 (run 014: 432 pins on track, 940 reached, no router violation, worst port-budget setup +3.347 ns at ss and hold +0.185 ns at ff, ring links at least +1.039 ns of hold at ff), of release 1.1 (run 011) and of release 1.0 (run 008, 2575.84 x 1317.92 um), and before them on those of run 007 and of the 2930.2 x 1156.0 um layout of run 005. The figures below are the same for the views of runs 008 and 011.
 
@@ -453,10 +506,61 @@ On the views of release 1.5, with the links and rows above, the check gives thes
 
 The shift figures are the same at both grades. The thinnest scan hold is at the copies' ``scan_in[3]`` at ff, whose model asks for the longest hold of the chains' inputs.
 
+Run 026 built the capture models from the released layouts with ``make handoff`` and ran the check with the shared test inputs of section Shared test inputs. All 48 checks at the test inputs are timed at each corner, and the capture figures below are the same at both grades, because the grade's period enters only the block's own crossing bounds. Setup and recovery come first in each cell, then hold and removal, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Checks
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - ``scan_en``
+     - ``clk``
+     - setup, hold
+     - +12.160, +1.030
+     - +18.344, +0.289
+   * - ``scan_en``
+     - ``ring_clk``
+     - setup, hold
+     - +13.623, +4.136
+     - +18.798, +1.394
+   * - ``rst_n``
+     - ``clk``
+     - recovery, removal
+     - +15.005, +0.367
+     - +19.419, +0.110
+   * - ``rst_n``
+     - ``ring_clk``
+     - setup, hold
+     - +16.802, +1.750
+     - +19.964, +0.559
+   * - ``ring_rst_n``
+     - ``clk``
+     - setup, hold
+     - +18.983, +1.445
+     - +20.762, +0.410
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - recovery, removal
+     - +18.295, **-0.239**
+     - +20.426, **-0.126**
+
+The removal of ``ring_rst_n`` misses at all four copies at both corners, so the check fails on these views. At copy 0 at ss the data reaches the pin 1.471 ns after the clock's source edge, and the model asks for it by 1.708 ns. The block's own removal there is -0.007 ns without the port drivers (section Capture) and +0.063 ns with them. The copies' pins are harder for these reasons:
+
+- The block's SDC counts the budget at the input of the ``buf_2`` that it was closed with, so its timing adds that cell's delay into the 65 fF of ``ring_rst_n`` (0.344 ns at ss) after the budget. The budget stands at the copy's pin (section Clocks and port budgets), and the top gives no such credit.
+- The top counts the budget from the earliest inner arrival of ``ring_clk``, since the model gives no mean. This costs little here, because the ring's registers lie within 12 ps of each other.
+- The feed cell under the clock pin is derated in the top, launching early and capturing late (0.043 ns at ss).
+
+The removal margin at the flops that ``ring_rst_n`` resets must grow by about 0.24 ns at ss and 0.13 ns at ff before the copies meet their budget.
+
+With the shared inputs the top holds 32 more cells. Every budget at the copies' pins in the functional and shift modes stays within 2 ps of the figures above. The ring and scan links are routed anew and keep at least +4.314 ns of hold at ss and +1.417 ns at ff. The router adds 30 diodes, 1,368 pins and ports are reached, and 51 linked and 16 shared inputs stand behind their repeaters, at most 44.9 um away.
+
 The check leaves out the following.
 
 - The chip's clock tree, power grid and drop are not built. The clocks reach the copies through the feed cells alone.
-- The change of ``scan_en`` between shift and capture is not timed (section Scan shift).
+- Capture is judged at the test inputs alone. The data ports keep their functional budgets there at a longer period, and the scan ports their shift budgets, which the functional and shift sessions time.
 - The diodes depend on the router's repair, which also adds some of its own during detailed routing, so their count changes with the top.
 
 Compact derivative
@@ -467,7 +571,7 @@ The compact derivative is the same design built with the define ``HSP_COMPACT`` 
 Cell name and views
 -------------------
 
-The chip places the derivative as the cell ``hsp_compact``. Its layout keeps the top ``hsp``, because the testbench and the sign-off runs instantiate that name, and ``make compact-handoff`` renames the top in every view that it writes into ``build/compact/handoff/``. A chip that binds the main block's views to an ``hsp_compact`` instance, or the derivative's views to an ``hsp`` instance, therefore finds no cell of that name when it links, instead of being built or timed with the wrong block. ``make compact-views`` copies the abstract, the three timing models and the two shift models into ``views/``.
+The chip places the derivative as the cell ``hsp_compact``. Its layout keeps the top ``hsp``, because the testbench and the sign-off runs instantiate that name, and ``make compact-handoff`` renames the top in every view that it writes into ``build/compact/handoff/``. A chip that binds the main block's views to an ``hsp_compact`` instance, or the derivative's views to an ``hsp`` instance, therefore finds no cell of that name when it links, instead of being built or timed with the wrong block. ``make compact-views`` copies the abstract, the three timing models, the two shift models and the two capture models into ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +588,10 @@ The chip places the derivative as the cell ``hsp_compact``. Its layout keeps the
    * - ``hsp_compact_CORNER_shift.lib``
      - timing model of scan shift at ss and ff, made as ``hsp_CORNER_shift.lib``
      - cell name, and library name ``hsp_compact_CORNER_shift``
-   * - ``hsp_compact_func_CORNER.sdc``, ``hsp_compact_shift_CORNER.sdc``
+   * - ``hsp_compact_CORNER_capture.lib``
+     - timing model of capture at ss and ff, made as ``hsp_CORNER_capture.lib``
+     - cell name, and library name ``hsp_compact_CORNER_capture``
+   * - ``hsp_compact_func_CORNER.sdc``, ``hsp_compact_shift_CORNER.sdc``, ``hsp_compact_capture_CORNER.sdc``
      - constraints of each mode at 80 MHz, with the port delays resolved to numbers
      - ``current_design``
    * - ``hsp_compact_CORNER.spef``
@@ -615,6 +722,49 @@ Integration check of the derivative
    * - Pins on track, router violations, pins and ports reached
      - 432 of 432, 0, 1,311 of 1,311
      -
+
+In capture (run 026) all 48 checks at the test inputs are timed at each corner. Setup and recovery come first in each cell, then hold and removal, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Checks
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - ``scan_en``
+     - ``clk``
+     - setup, hold
+     - +13.774, +1.490
+     - +18.945, +0.488
+   * - ``scan_en``
+     - ``ring_clk``
+     - setup, hold
+     - +12.818, +3.214
+     - +18.671, +1.056
+   * - ``rst_n``
+     - ``clk``
+     - recovery, removal
+     - +14.581, **-0.099**
+     - +19.278, **-0.045**
+   * - ``rst_n``
+     - ``ring_clk``
+     - setup, hold
+     - +16.370, +2.416
+     - +19.826, +0.773
+   * - ``ring_rst_n``
+     - ``clk``
+     - setup, hold
+     - +18.288, +1.833
+     - +20.585, +0.555
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - recovery, removal
+     - +18.062, **-0.177**
+     - +20.375, **-0.110**
+
+Both resets miss their removal at every copy, as the derivative's own removal does (section Capture), by more at the pins for the reasons given for ``hsp``. With the shared inputs the functional and shift budgets stay within 2 ps of the table above, and the router adds 27 diodes.
 
 On the views of release 1.4, with direct links and no rows in the top (run 020), the worst setup was +3.747 and +5.149 ns, worst hold +0.412 and +0.026 ns (``rf_data[4]``), ring links +28.372 and +36.191 ns of setup and +3.813 and +1.235 ns of hold, at ss and ff.
 
