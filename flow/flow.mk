@@ -293,10 +293,14 @@ capture-figures:
 
 # SIGN-OFF
 # Both layouts and their hand-off views are rebuilt from the committed files, then judged by the sign-off
-# command in the three configurations, one after the other (the main block at both grades and the
-# compact derivative), and by our own checks on both layouts, the extra benches of both blocks included
-# (the main block's at both grades' periods).
-# A failing sign-off still runs the own checks before make stops.
+# command in the three configurations (the main block at both grades and the compact derivative), side
+# by side because Magic's rules run on one core for most of an hour, and by our own checks on both
+# layouts meanwhile, the extra benches of both blocks included (the main block's at both grades'
+# periods). Each run's report is printed when all have ended, and a failing run still lets the own
+# checks finish before make stops. The capture figures then read the first runs' parasitics.
+SIGNOFF_SIDE_CORES ?= 5
+SIGNOFF_CHECK_CORES ?= 4
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLATFORM)
 
@@ -304,10 +308,19 @@ signoff:
 	test -z "$(VARIANT)" || { echo "signoff: run make signoff, which builds and judges both variants"; exit 1; }
 	for variant in "" compact; do \
 		$(MAKE) --no-print-directory VARIANT=$$variant flow-clean synth final handoff || exit 1; done
-	verdict=0; for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do \
-		signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || verdict=1; done; \
+	mkdir -p build/signoff
+	for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do name=$$(basename $$config .toml); \
+		rm -f build/signoff/$$name.status; \
+		(signoff run $$config -j $(SIGNOFF_SIDE_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1; \
+		echo $$? > build/signoff/$$name.status) & \
+	done; \
 	checks=0; \
-	$(MAKE) --no-print-directory own-checks own-checks-selftest bench-extra bench-extra-selftest || checks=1; \
+	$(MAKE) --no-print-directory own-checks own-checks-selftest bench-extra bench-extra-selftest SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) || checks=1; \
 	$(MAKE) --no-print-directory bench-extra EXTRA_BENCH_CONFIG=$(GRADE_CONFIG) || checks=1; \
-	$(MAKE) --no-print-directory VARIANT=compact own-checks own-checks-selftest bench-extra bench-extra-selftest || checks=1; \
+	$(MAKE) --no-print-directory VARIANT=compact own-checks own-checks-selftest bench-extra bench-extra-selftest SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) || checks=1; \
+	wait; \
+	verdict=0; for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do name=$$(basename $$config .toml); \
+		cat build/signoff/$$name.log; test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || verdict=1; done; \
+	$(MAKE) --no-print-directory capture-figures || checks=1; \
+	$(MAKE) --no-print-directory VARIANT=compact capture-figures || checks=1; \
 	test $$verdict -eq 0 -a $$checks -eq 0
