@@ -8,12 +8,19 @@ FLOW_CORES = 8
 # The kit's own extraction rules, the worst ones, which sign-off takes at the slow corner
 FLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
+# The standard cells are streamed from the kit's own layouts, because the platform's copy of some of
+# them breaks licon.8a in Magic's rules. The platform's config.mk sets GDS_FILES after the design's
+# config is read, so the stream's sources are given on the make call. The SRAM's GDS stays the design
+# config's ADDITIONAL_GDS.
+FLOW_CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
 # The netlist and SDC are taken in by hand, so later make calls keep the stages that are up to date.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+	GDS_FILES='$(FLOW_CELL_GDS) $$(ADDITIONAL_GDS)' \
 	NUM_CORES=$(FLOW_CORES) \
 	RCX_RULES=$(FLOW_RCX_RULES) \
 	$(PNR_FLOW_VARS) \
@@ -77,6 +84,16 @@ $(FLOW_RESULTS)/.eco_scripts: flow/eco.tcl $(FLOW_RESULTS)/.route_scripts
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	touch $@
 
+# The kit's files keep an old date, so the cells' GDS is followed by its checksum. A new one drops the
+# merged and final GDS alone.
+.PHONY: cell-gds-changed
+cell-gds-changed:
+
+$(FLOW_RESULTS)/.cell_gds: cell-gds-changed
+	@mkdir -p $(@D)
+	@sum=$$(md5sum $(FLOW_CELL_GDS)) || exit 1; \
+	echo "$$sum" | cmp -s - $@ || { rm -f $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_final.gds; echo "$$sum" > $@; }
+
 # FLOORPLAN
 floorplan: $(FLOW_INPUTS) $(FLOW_RESULTS)/.floorplan_scripts
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb
@@ -115,7 +132,7 @@ route: $(FLOW_INPUTS) $(FLOW_RESULTS)/.eco_scripts
 # FINAL
 # The block's pin shapes are streamed on the pin datatype alone, so they are copied to the drawing
 # datatype, where the wires that end on them are checked.
-final: $(FLOW_INPUTS) $(FLOW_RESULTS)/.eco_scripts
+final: $(FLOW_INPUTS) $(FLOW_RESULTS)/.eco_scripts $(FLOW_RESULTS)/.cell_gds
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/6_final.gds $(CURDIR)/$(FLOW_RESULTS)/6_final.v
 	klayout -b -r flow/gds_pins.py -rd source=$(FLOW_RESULTS)/6_1_merged.gds -rd gds=$(FLOW_RESULTS)/6_final.gds
 
