@@ -94,6 +94,17 @@ handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	$(if $(filter-out $(HANDOFF_TOP),$(HANDOFF_CELL)),python3 flow/handoff_rename.py $(HANDOFF_TOP) $(HANDOFF_CELL) $(HANDOFF_RENAMED))
 	ls -l $(HANDOFF)
 
+# A new final GDS (the cells' layouts streamed again) renews the hand-off GDS alone, because the
+# other views do not read it.
+.PHONY: handoff-gds
+handoff-gds: $(HANDOFF)/$(HANDOFF_CELL).gds
+
+$(HANDOFF)/$(HANDOFF_CELL).gds: $(FLOW_RESULTS)/6_final.gds
+	test -d $(HANDOFF_WORK) || { echo "handoff-gds: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
+	cp $< $(HANDOFF_WORK)/$(HANDOFF_CELL).gds
+	$(if $(filter-out $(HANDOFF_TOP),$(HANDOFF_CELL)),python3 flow/handoff_rename.py $(HANDOFF_TOP) $(HANDOFF_CELL) $(HANDOFF_WORK)/$(HANDOFF_CELL).gds)
+	mv $(HANDOFF_WORK)/$(HANDOFF_CELL).gds $@
+
 # RELEASE
 # The abstract and the timing views are committed, and each sign-off run proves them equal to a
 # fresh build.
