@@ -136,6 +136,13 @@ final: $(FLOW_INPUTS) $(FLOW_RESULTS)/.eco_scripts $(FLOW_RESULTS)/.cell_gds
 	$(FLOW_MAKE) $(CURDIR)/$(FLOW_RESULTS)/6_final.gds $(CURDIR)/$(FLOW_RESULTS)/6_final.v
 	klayout -b -r flow/gds_pins.py -rd source=$(FLOW_RESULTS)/6_1_merged.gds -rd gds=$(FLOW_RESULTS)/6_final.gds
 
+# A new stream of the same layout may change the standard cells' layouts alone. GDS_BEFORE names the
+# older stream, for example a copy of 6_final.gds kept before the cells' source changed.
+.PHONY: gds-compare
+gds-compare:
+	test -f "$(GDS_BEFORE)" || { echo "gds-compare: GDS_BEFORE names no file"; exit 1; }
+	klayout -b -r flow/gds_compare.py -rd before=$(GDS_BEFORE) -rd after=$(FLOW_RESULTS)/6_final.gds
+
 # The picture for the documents is kept under 300 KB.
 LAYOUT_IMAGE = doc/layout$(if $(VARIANT),_$(VARIANT)).png
 
