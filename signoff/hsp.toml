@@ -1,6 +1,8 @@
 include = "signoff/hsp.limits.toml"
 design = "design.json"
-patience = 2
+# Magic's full rules take one core for hours on the flat layout: the first runs had not ended
+# after 105 minutes at patience 2 (run 026).
+patience = 6
 
 [files]
 synth = "build/synth/hsp.v"
@@ -129,9 +131,11 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a new base layer on the pins and outline of release 1.1"
 
 # DECKS
-# Metal fill is added by the flow, so the kit's density rules are run on it.
+# Metal fill is added by the flow, so the kit's density rules are run on it. Magic's full rules run
+# beside the KLayout deck, on the GDS whose cells are streamed from the kit's own layouts.
 [decks]
 density = true
+magic = true
 
 # MACROS
 # The layout was made with a copy of the LEF whose inputs carry an antenna gate area.

@@ -1,6 +1,8 @@
 include = "signoff/hsp_compact.limits.toml"
 design = "design_compact.json"
-patience = 2
+# Magic's full rules take one core for hours on the flat layout: the first runs had not ended
+# after 105 minutes at patience 2 (run 026).
+patience = 6
 
 # The compact derivative: the same RTL with HSP_COMPACT, six macros and its own outline (the plan's
 # section Compact derivative). The locked bench instantiates hsp, so the layout's top is hsp too.
@@ -121,9 +123,11 @@ driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 # DECKS
-# Metal fill is added by the flow, so the kit's density rules are run on it.
+# Metal fill is added by the flow, so the kit's density rules are run on it. Magic's full rules run
+# beside the KLayout deck, on the GDS whose cells are streamed from the kit's own layouts.
 [decks]
 density = true
+magic = true
 
 # MACROS
 # The layout was made with a copy of the LEF whose inputs carry an antenna gate area.
