@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 and F58 were found by its first runs, and F50's fix was changed after its first run. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +318,58 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - minor
      - It names them: the two macros that the derivative saves, one in each library
      - reading of the section
+   * - F48
+     - The plan timed capture as ``func``, which holds ``scan_en`` and ``test_mode`` at 0, while ``shift`` holds both at 1. The change of ``scan_en`` at every scan enable and clock gate's test enable, and the resets that test mode takes past their synchronizers to the flip-flops, were timed in no mode
+     - serious
+     - A third mode ``capture`` in the three configurations with its own SDC (``constraints/hsp_capture.sdc``): both clocks at 40 ns, ``test_mode`` at 1, ``scan_en`` free, ``scan_en`` and both resets budgeted 18.0 / 0.0 ns from each clock's mean arrival, single-cycle, setup and hold, recovery and removal. The plan's statement on modes is corrected
+     - sign-off ``slack``, ``sdc``, ``constrained`` in capture at ss, tt and ff; ``make capture-figures``, runs 026 and 027
+   * - F49
+     - The reset crossing entries name only ``func``, so the resets that bypass their synchronizers in capture would fail ``crossings`` there
+     - serious
+     - A crossing entry of capture's own, scheme ``other``, for ``rst_n`` and ``ring_rst_n``, with the reason. ``scan_en`` needs none: it has an input delay against each clock and no exception, so the command takes it as synchronous
+     - sign-off ``crossings`` (11 of 11 items in each configuration), run 026
+   * - F50
+     - An 18.0 ns budget from one clock cannot meet the locked bound of one core period into the other clock's registers (about -5.5 ns at 12.5 ns and -8.0 ns at 10.0 ns; -14.65 ns at ``u_ring.ring_wdata[27]/SCE`` with the scan enable tree's 8.4 ns at ss)
+     - serious
+     - The specification states the capture clocking: the tester's two channels, asynchronous at the block. Cutting each test input's launch toward the other clock, as first planned, left 7,314 endpoints with no bound, which the ``constrained`` check fails, and its exceptions matched no path in the ``exceptions`` check (run 026). The crossing bound now starts at registers (``all_registers -clock``), where every real crossing starts, and a test input's launch toward the other clock is timed single-cycle at the two clocks' common edges, which adds checks and removes none
+     - sign-off ``constrained``, ``exceptions`` and ``slack`` in capture, run 026
+   * - F51
+     - In capture each reset reaches its synchronizer's own two flip-flops straight from the port buffer, well ahead of the rest of its tree, and a release at the start of the tester's window missed their removal check: -0.078 ns at ss at ``u_ring_rst_sync`` (main block), -0.085 ns at ``u_core_rst_sync`` (derivative); at the copies' pins -0.239 and -0.177 ns
+     - serious
+     - The ECO stage puts a ``dlygate4sd3_1`` ahead of each synchronizer's two reset pins: 2 cells and 4 nets in each layout, placed and routed by the stage, nothing else moved. Views rebuilt from the new layouts
+     - sign-off ``slack`` (removal in capture at ss, tt, ff); ``make integration-check`` capture removal at the copies' pins, run 026
+   * - F52
+     - The kit gives its current-density limits at a junction temperature of 90 C and no way to carry them to the specification's 100 C, so a check could neither pass honestly nor assume a factor
+     - moderate
+     - Black's equation with exponent 2 (Black, IEEE Transactions on Electron Devices, 1969) and an activation energy of 0.9 eV, the pessimistic end of the range for aluminium-alloy conductors in JEDEC JEP122: a factor of 0.680 on every limit. The ratios are estimates that rest on it
+     - ``make check-em`` for both blocks, run 026
+   * - F53
+     - A mean current from capacitance, supply and frequency was called RMS; on a clock net it is several times too kind, because the RMS current grows as the edge shortens
+     - serious
+     - Each edge moves the net's whole charge (extracted and pin capacitance at 1.95 V) as a triangular pulse over the driver's fastest transition at ff, put on the net's narrowest wire on each layer. Clock nets rise and fall every cycle; other nets change once a cycle, the most that a register output does. A first run at two edges a cycle for every net found 15 nets over the limit (up to 1.308, the ring reset's tree), which stay listed
+     - ``make check-em`` and its self-test (a clock net with 2 pF of wire), run 026
+   * - F54
+     - The drop check's currents are the typical corner's, at 1.80 V, not a bound
+     - moderate
+     - The currents come from a power and drop run at ff_n40C_1v95 (1.95 V) of a configuration that a script writes from the released one with ``[power] corner`` alone changed (``flow/em_config.py``, which fails if the key is already set)
+     - ``make check-em`` (``em-power``), run 026
+   * - F55
+     - At the copies' pins a check per pin would still pass with ``scan_en``'s arc to one clock removed, and the resets had no bad input
+     - moderate
+     - The model check and the integration check judge each test input per pin and per clock, and fail on a model without ``scan_en``'s setup arc against ``ring_clk`` and on one without ``rst_n``'s recovery arc
+     - ``make views-checks``, ``make integration-check`` and their self-tests, both blocks, run 026
+   * - F56
+     - The capture budgets are not locked, so a commit could loosen them together with the SDC and no check would fail
+     - moderate
+     - The budgets stand in the interface specification (section Capture timing) and as ``[[timing.clock]]`` and ``[[timing.port]]`` entries with ``modes = ["capture"]`` in the three configurations; a locked file would fail the lock check of every earlier release rebuilt beside it. Copies of the capture SDC with ``rf_*`` at 4.0 ns, or with ``scan_en`` and the resets at 17.0 ns from both clocks, fail the ``sdc`` check. One with the three at 17.0 ns from ``clk`` alone passes, because the check takes a port's largest delay over its clocks, so that budget is held by the reviewed SDC alone (README, section Open)
+     - ``signoff validate`` of the three files; sign-off ``sdc`` on the loosened copy, run 026
+   * - F57
+     - The first test top fed ``scan_en``, ``test_mode`` and both resets through one chain of ``buf_4`` taps, each driving the next tap and its copy's channel wire: 8 slew and 2 load violations at ss (1.75 ns, 0.39 pF)
+     - moderate
+     - A drop cell beside each tap drives the channel wire to the repeater under the copy's pin (integration notes, section Shared test inputs)
+     - ``make integration-check`` (``electrical``, ``link``), run 026
+   * - F58
+     - Magic's full rules were never run on the layouts. With ``magic = true`` on the flow's own copy of the cells' layouts, a tiled run of Magic's rules found 6 ``licon.8a`` markers in the main block and 1 in the derivative, inside the flow's copies of standard cells
+     - moderate
+     - The GDS merge streams the standard cells from the kit's own layouts (the stock flow's ``GDS_FILES`` replaced on the make call), and a checksum of that file drops the merged GDS alone when it changes. Only the cells' layouts change: eight cells of the main block and seven of the derivative differ, and the top cell, its instances, wires, fill and pins are unchanged (``make gds-compare``). The abstracts, netlists and timing views stay byte-identical
+     - sign-off ``drc`` with Magic's rules and ``lvs`` in the three configurations, run 027
