@@ -240,22 +240,9 @@ Each block has capture models at the slow and fast corners, named with the suffi
 
 The counts are those of ``hsp``. The recovery and removal arcs of ``rst_n`` against ``clk`` also stand for its 34 data checks, and hold the worse of the two. Unlike the functional and shift models, whose reset arcs count the clock insertion delay as a credit against a bound, the capture models' reset arcs agree with the block, because capture times the resets as inputs too.
 
-``make views-model-check`` compares each capture model with the block's own timing in capture at every port, and for each of the three test inputs against each clock apart. Every figure, the resets included, must agree within 10 ps. It also fails unless each test input has the arcs of the table against each clock that the block reaches from it, and no arc against another, and unless the model in its wrapper is timed with the same kinds of check. The check is made per pin and per clock, because ``scan_en`` has arcs to both clocks and a check per pin would still pass with one of them gone. On the views built from the released layouts the test inputs agree to 0.1 ps, and the capture models are within 8.2 ps (``hsp``) and 6.3 ps (``hsp_compact``) of the block at every port. The self-test removes the setup arc of ``scan_en`` against ``ring_clk`` and, in a second case, the recovery arc of ``rst_n``, and the check must fail on both, naming the pin and the clock.
+``make views-model-check`` compares each capture model with the block's own timing in capture at every port, and for each of the three test inputs against each clock apart. Every figure, the resets included, must agree within 10 ps. It also fails unless each test input has the arcs of the table against each clock that the block reaches from it, and no arc against another, and unless the model in its wrapper is timed with the same kinds of check. The check is made per pin and per clock, because ``scan_en`` has arcs to both clocks and a check per pin would still pass with one of them gone. On the views of release 1.6 (run 026) the test inputs agree to 0.1 ps, and the capture models are within 8.2 ps (``hsp``) and 6.3 ps (``hsp_compact``) of the block at every port. The self-test removes the setup arc of ``scan_en`` against ``ring_clk`` and, in a second case, the recovery arc of ``rst_n``, and the check must fail on both, naming the pin and the clock.
 
-The block's own worst removal in capture, under the hand-off constraints without the port drivers, misses at both corners. The figures are in ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Block
-     - ``rst_n`` on ``clk``, ss and ff
-     - ``ring_rst_n`` on ``ring_clk``, ss and ff
-   * - ``hsp``
-     - +0.392 and +0.131
-     - -0.007 and -0.011
-   * - ``hsp_compact``
-     - -0.109 and -0.033
-     - -0.084 and -0.027
+On the layouts of release 1.5 the block's own worst removal in capture, under the hand-off constraints without the port drivers, missed at both corners, at the reset synchronizers' own flip-flops (``hsp``: ``ring_rst_n`` -0.007 ns at ss and -0.011 ns at ff; ``hsp_compact``: ``rst_n`` -0.109 and -0.033 ns, ``ring_rst_n`` -0.084 and -0.027 ns). Since the ECO of release 1.6 the sign-off runs find the worst removal at ff at +0.429 ns (``rst_n``) and +0.188 ns (``ring_rst_n``) on ``hsp``, and +0.217 and +0.259 ns on ``hsp_compact``, with the port drivers of the project SDC.
 
 SRAM estimates
 ~~~~~~~~~~~~~~
@@ -506,7 +493,7 @@ On the views of release 1.5, with the links and rows above, the check gives thes
 
 The shift figures are the same at both grades. The thinnest scan hold is at the copies' ``scan_in[3]`` at ff, whose model asks for the longest hold of the chains' inputs.
 
-Run 026 built the capture models from the released layouts with ``make handoff`` and ran the check with the shared test inputs of section Shared test inputs. All 48 checks at the test inputs are timed at each corner, and the capture figures below are the same at both grades, because the grade's period enters only the block's own crossing bounds. Setup and recovery come first in each cell, then hold and removal, in ns:
+Run 026 built the capture models from the layouts of release 1.6 with ``make handoff`` and ran the check with the shared test inputs of section Shared test inputs. All 48 checks at the test inputs are timed at each corner, and the capture figures below are the same at both grades of the main block, because the grade's period enters only the block's own crossing bounds. Setup and recovery come first in each cell, then hold and removal, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -514,46 +501,60 @@ Run 026 built the capture models from the released layouts with ``make handoff``
    * - Pin
      - Clock
      - Checks
-     - ss_100C_1v60
-     - ff_n40C_1v95
+     - ``hsp``, ss
+     - ``hsp``, ff
+     - ``hsp_compact``, ss
+     - ``hsp_compact``, ff
    * - ``scan_en``
      - ``clk``
      - setup, hold
      - +12.160, +1.030
      - +18.344, +0.289
+     - +13.774, +1.490
+     - +18.945, +0.488
    * - ``scan_en``
      - ``ring_clk``
      - setup, hold
      - +13.623, +4.136
      - +18.798, +1.394
+     - +12.818, +3.214
+     - +18.671, +1.057
    * - ``rst_n``
      - ``clk``
      - recovery, removal
-     - +15.005, +0.367
-     - +19.419, +0.110
+     - +15.005, +1.205
+     - +19.419, +0.433
+     - +14.580, +0.574
+     - +19.278, +0.202
    * - ``rst_n``
      - ``ring_clk``
      - setup, hold
      - +16.802, +1.750
-     - +19.964, +0.559
+     - +19.963, +0.559
+     - +16.370, +2.417
+     - +19.826, +0.773
    * - ``ring_rst_n``
      - ``clk``
      - setup, hold
-     - +18.983, +1.445
-     - +20.762, +0.410
+     - +18.997, +1.424
+     - +20.768, +0.401
+     - +18.327, +1.782
+     - +20.598, +0.535
    * - ``ring_rst_n``
      - ``ring_clk``
      - recovery, removal
-     - +18.295, **-0.239**
-     - +20.426, **-0.126**
+     - +18.076, +0.395
+     - +20.368, +0.100
+     - +18.117, +0.360
+     - +20.397, +0.074
 
-The removal of ``ring_rst_n`` misses at all four copies at both corners, so the check fails on these views. At copy 0 at ss the data reaches the pin 1.471 ns after the clock's source edge, and the model asks for it by 1.708 ns. The block's own removal there is -0.007 ns without the port drivers (section Capture) and +0.063 ns with them. The copies' pins are harder for these reasons:
+On the views of release 1.5 the removal of ``ring_rst_n`` missed at all four copies at both corners (-0.239 ns at ss and -0.126 ns at ff on ``hsp``), and on ``hsp_compact`` that of ``rst_n`` as well (-0.099 and -0.045 ns). At copy 0 of ``hsp`` at ss the data reached the pin 1.471 ns after the clock's source edge, and the model asked for it by 1.708 ns. The copies' pins are harder than the block's own figure for these reasons:
 
 - The block's SDC counts the budget at the input of the ``buf_2`` that it was closed with, so its timing adds that cell's delay into the 65 fF of ``ring_rst_n`` (0.344 ns at ss) after the budget. The budget stands at the copy's pin (section Clocks and port budgets), and the top gives no such credit.
 - The top counts the budget from the earliest inner arrival of ``ring_clk``, since the model gives no mean. This costs little here, because the ring's registers lie within 12 ps of each other.
 - The feed cell under the clock pin is derated in the top, launching early and capturing late (0.043 ns at ss).
 
-The removal margin at the flops that ``ring_rst_n`` resets must grow by about 0.24 ns at ss and 0.13 ns at ff before the copies meet their budget.
+The block's own removal at the synchronizers' flip-flops missed too, and the ECO of release 1.6 puts a delay cell ahead of each synchronizer's reset pins (plan, finding F51), which gives the figures above.
 
 With the shared inputs the top holds 32 more cells. Every budget at the copies' pins in the functional and shift modes stays within 2 ps of the figures above. The ring and scan links are routed anew and keep at least +4.314 ns of hold at ss and +1.417 ns at ff. The router adds 30 diodes, 1,368 pins and ports are reached, and 51 linked and 16 shared inputs stand behind their repeaters, at most 44.9 um away.
 
