@@ -31,9 +31,10 @@ SKY130_LIBS = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.li
 SKY130_LEFS = $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
               $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
               $(SKY130_REF)/sky130_sram_macros/lef/$(SKY130_SRAM).lef
-# Scan flops are kept out because the layout swaps them in after the floorplan.
+# Scan flops are kept out because the layout swaps them in after the floorplan, and and2_0 because
+# the layout's library leaves it out (its kit layout breaks npc.2 beside some neighbours).
 SKY130_DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
-                  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+                  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__and2_0
 
 IHP_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IHP_SRAM = RM_IHPSG13_1P_1024x32_c2_bm_bist
