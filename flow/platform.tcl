@@ -4,13 +4,16 @@ set cell_lib $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 
-# Clock cells other than clkbuf and clkinv
-# The copy only leaves cells out, so the kit's own decks still apply to the layout.
+# Clock cells other than clkbuf and clkinv, and and2_0
+# The copy only leaves cells out, so the kit's own decks still apply to the layout. The kit's own
+# layout of and2_0, which the GDS now takes, puts its npc shape 0.16 um from the neighbouring
+# o21ai_0, o21ai_1 or buf_1 and breaks npc.2 (5 places in the main block, 3 in the derivative).
 set removed {
     sky130_fd_sc_hd__clkdlybuf4s*
     sky130_fd_sc_hd__clkinvlp_*
     sky130_fd_sc_hd__lpflow_clkbufkapwr_*
     sky130_fd_sc_hd__lpflow_clkinvkapwr_*
+    sky130_fd_sc_hd__and2_0
 }
 
 proc is_removed {name} {
