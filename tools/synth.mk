@@ -59,7 +59,7 @@ $(SYNTH_DIR)/hsp.v: export SYNTH_LIBS = $(SKY130_LIBS)
 $(SYNTH_DIR)/hsp.v: export SYNTH_LEFS = $(SKY130_LEFS)
 $(SYNTH_DIR)/hsp.v: export SYNTH_DONT_USE = $(SKY130_DONT_USE)
 $(SYNTH_DIR)/hsp.v: export SYNTH_CLOCK_GATES = sky130_fd_sc_hd__sdlclkp_*
-$(SYNTH_DIR)/hsp.v: $(DESIGN_JSON) $(HSP_FILES) $(HSP_SDC) tools/synth.tcl $(SYNTH_DIR)/clk_period
+$(SYNTH_DIR)/hsp.v: $(DESIGN_JSON) $(HSP_FILES) $(HSP_SDC) tools/synth.tcl tools/synth.mk $(SYNTH_DIR)/clk_period
 	$(call run_synthesis,$(SYNTH_DIR))
 	$(call count_cells,$(SYNTH_DIR),sky130_fd_sc_hd__,$(BUILD)/synth/cells.txt)
 
