@@ -59,14 +59,21 @@ global_route -start_incremental
 # start of the tester's window then missed their removal check by up to 0.085 ns at ss (run 026), so
 # a delay cell is put ahead of each synchronizer's reset pins. The flow's constraints do not time
 # removal from the reset ports, so no repair below would see it.
+# Placement repair may have given the two pins buffers of their own, so each net gets its own cell.
 foreach sync {u_core_rst_sync u_ring_rst_sync} {
     set pins [get_pins $sync.sync_stage*/RESET_B]
     if {[llength $pins] != 2} {
         error "eco: $sync has [llength $pins] reset pins, not 2"
     }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pins \
-        -buffer_name ${sync}_reset_delay -net_name ${sync}_reset_delayed]
-    eco_log "capture reset: a delay cell ahead of [lmap pin $pins {get_full_name $pin}]"
+    set groups {}
+    foreach pin $pins {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net loads} $groups {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $loads \
+            -buffer_name ${sync}_reset_delay -net_name ${sync}_reset_delayed
+        eco_log "capture reset: a delay cell on $net ahead of [lmap pin $loads {get_full_name $pin}]"
+    }
 }
 
 if {[eco_clean $before]} {
