@@ -261,7 +261,7 @@ check-sram-hold:
 	done; exit $$status
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-floorplan check-power-sources check-sram-hold check-em xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-floorplan check-power-sources check-sram-hold check-em check-magic-tiles xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
@@ -299,8 +299,30 @@ check-sram-hold-selftest:
 		HSP_EDIT=$(CURDIR)/tests/cases/sram_hold_dropped_check.tcl $(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl)
 	grep -q "has a hold check but no timed path" $(FLOW_LOGS)/check_sram_hold_dropped_selftest.log
 
-own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest
+own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest check-magic-tiles-selftest
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+
+# MAGIC'S RULES BY TILE
+# The sign-off command runs Magic's full rules on the whole flattened layout in one process, which
+# reads such a layout for hours and did not finish within its time-out (runs 026 and 027). This check
+# runs the same rules tile by tile on the final GDS and stands in until that run can finish. Its
+# self-test adds a met1 line below the minimum width in the south-west corner and checks that tile.
+MAGIC_TILES_WORK = $(FLOW_LOGS)/magic_tiles
+MAGIC_TILES_WORKERS ?= 4
+MAGIC_BLACK_BOXES = sky130_sram_2kbyte_1rw1r_32x512_8=$(FLOW_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+.PHONY: check-magic-tiles check-magic-tiles-selftest
+check-magic-tiles:
+	rm -rf $(MAGIC_TILES_WORK)
+	python3 flow/magic_tiles.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK) --workers $(MAGIC_TILES_WORKERS) \
+		--black-box $(MAGIC_BLACK_BOXES)
+
+check-magic-tiles-selftest:
+	rm -rf $(MAGIC_TILES_WORK)-selftest
+	mkdir -p $(MAGIC_TILES_WORK)-selftest
+	python3 tests/cases/magic_met1_sliver.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/sliver.gds
+	$(call expect_failure,$(MAGIC_TILES_WORK)-selftest.log,magic:.met1.1,\
+		python3 flow/magic_tiles.py $(MAGIC_TILES_WORK)-selftest/sliver.gds $(MAGIC_TILES_WORK)-selftest/tiles --near 5 5 --workers 1 --black-box $(MAGIC_BLACK_BOXES))
 
 # CAPTURE FIGURES
 # The worst capture-mode paths from scan_en and both resets, by clock and check, on the parasitics that
