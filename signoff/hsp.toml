@@ -1,8 +1,6 @@
 include = "signoff/hsp.limits.toml"
 design = "design.json"
-# Magic's full rules take one core for hours on the flat layout: the first runs had not ended
-# after 105 minutes at patience 2 (run 026).
-patience = 6
+patience = 2
 
 [files]
 synth = "build/synth/hsp.v"

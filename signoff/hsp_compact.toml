@@ -1,8 +1,6 @@
 include = "signoff/hsp_compact.limits.toml"
 design = "design_compact.json"
-# Magic's full rules take one core for hours on the flat layout: the first runs had not ended
-# after 105 minutes at patience 2 (run 026).
-patience = 6
+patience = 2
 
 # The compact derivative: the same RTL with HSP_COMPACT, six macros and its own outline (the plan's
 # section Compact derivative). The locked bench instantiates hsp, so the layout's top is hsp too.
