@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 and F58 were found by its first runs, and F50's fix was changed after its first run. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - F51
      - In capture each reset reaches its synchronizer's own two flip-flops straight from the port buffer, well ahead of the rest of its tree, and a release at the start of the tester's window missed their removal check: -0.078 ns at ss at ``u_ring_rst_sync`` (main block), -0.085 ns at ``u_core_rst_sync`` (derivative); at the copies' pins -0.239 and -0.177 ns
      - serious
-     - The ECO stage puts a ``dlygate4sd3_1`` ahead of each synchronizer's two reset pins: 2 cells and 4 nets in each layout, placed and routed by the stage, nothing else moved. Views rebuilt from the new layouts
+     - The ECO stage puts a ``dlygate4sd3_1`` ahead of each synchronizer's two reset pins, one on each net that feeds them: 3 cells in the main block and 2 in the derivative (release 1.6's netlists), placed and routed by the stage, nothing else moved. Views rebuilt from the new layouts
      - sign-off ``slack`` (removal in capture at ss, tt, ff); ``make integration-check`` capture removal at the copies' pins, run 026
    * - F52
      - The kit gives its current-density limits at a junction temperature of 90 C and no way to carry them to the specification's 100 C, so a check could neither pass honestly nor assume a factor
@@ -372,4 +372,9 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Magic's full rules were never run on the layouts. With ``magic = true`` on the flow's own copy of the cells' layouts, a tiled run of Magic's rules found 6 ``licon.8a`` markers in the main block and 1 in the derivative, inside the flow's copies of standard cells
      - moderate
      - The GDS merge streams the standard cells from the kit's own layouts (the stock flow's ``GDS_FILES`` replaced on the make call), and a checksum of that file drops the merged GDS alone when it changes. Only the cells' layouts change: eight cells of the main block and seven of the derivative differ, and the top cell, its instances, wires, fill and pins are unchanged (``make gds-compare``). The abstracts, netlists and timing views stay byte-identical
-     - sign-off ``drc`` with Magic's rules and ``lvs`` in the three configurations, run 027
+     - ``make check-magic-tiles`` on both layouts (no marker) and its self-test; on release 1.5's GDS the same check finds the 6 ``licon.8a`` markers; sign-off ``lvs``, runs 027 and 028. The command's own run of Magic's rules does not finish on these layouts (``signoff/pending``)
+   * - F59
+     - Streamed from the kit's own layouts, ``and2_0`` puts its npc shape 0.16 um from a neighbouring ``o21ai_0``, ``o21ai_1`` or ``buf_1``, and KLayout's deck fails ``npc.2`` at 5 places in the main block and 3 in the derivative; the flow's copy of the cell had not
+     - serious
+     - The library set-up removes ``and2_0`` (``flow/platform.tcl``) and synthesis leaves it out, so both layouts are built again from new netlists (36,348 and 32,633 cells synthesized, against 37,128 and 32,629). The ECO stage then finds the main block's synchronizer pins on two nets and puts a cell on each
+     - sign-off ``drc`` (KLayout's deck) and every other check on the new layouts, runs 027 and 028
