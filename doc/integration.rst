@@ -493,7 +493,7 @@ On the views of release 1.5, with the links and rows above, the check gives thes
 
 The shift figures are the same at both grades. The thinnest scan hold is at the copies' ``scan_in[3]`` at ff, whose model asks for the longest hold of the chains' inputs.
 
-Run 026 built the capture models from the layouts of release 1.6 with ``make handoff`` and ran the check with the shared test inputs of section Shared test inputs. All 48 checks at the test inputs are timed at each corner, and the capture figures below are the same at both grades of the main block, because the grade's period enters only the block's own crossing bounds. Setup and recovery come first in each cell, then hold and removal, in ns:
+Run 027 built the capture models from the layouts of release 1.6 with ``make handoff`` and ran the check on them with the shared test inputs of section Shared test inputs. All 48 checks at the test inputs are timed at each corner, and the capture figures below are the same at both grades of the main block, because the grade's period enters only the block's own crossing bounds. Setup and recovery come first in each cell, then hold and removal, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -508,45 +508,45 @@ Run 026 built the capture models from the layouts of release 1.6 with ``make han
    * - ``scan_en``
      - ``clk``
      - setup, hold
-     - +12.160, +1.030
-     - +18.344, +0.289
-     - +13.774, +1.490
-     - +18.945, +0.488
+     - +14.493, +1.147
+     - +19.100, +0.332
+     - +11.847, +1.848
+     - +18.353, +0.572
    * - ``scan_en``
      - ``ring_clk``
      - setup, hold
-     - +13.623, +4.136
-     - +18.798, +1.394
-     - +12.818, +3.214
-     - +18.671, +1.057
+     - +14.233, +2.464
+     - +19.119, +0.789
+     - +10.948, +4.880
+     - +17.960, +1.611
    * - ``rst_n``
      - ``clk``
      - recovery, removal
-     - +15.005, +1.205
-     - +19.419, +0.433
-     - +14.580, +0.574
-     - +19.278, +0.202
+     - +15.887, +0.429
+     - +19.719, +0.125
+     - +14.436, +0.569
+     - +19.201, +0.207
    * - ``rst_n``
      - ``ring_clk``
      - setup, hold
-     - +16.802, +1.750
-     - +19.963, +0.559
-     - +16.370, +2.417
-     - +19.826, +0.773
+     - +16.605, +1.780
+     - +19.928, +0.525
+     - +16.210, +1.976
+     - +19.786, +0.649
    * - ``ring_rst_n``
      - ``clk``
      - setup, hold
-     - +18.997, +1.424
-     - +20.768, +0.401
-     - +18.327, +1.782
-     - +20.598, +0.535
+     - +18.460, +1.711
+     - +20.624, +0.474
+     - +18.015, +2.016
+     - +20.509, +0.614
    * - ``ring_rst_n``
      - ``ring_clk``
      - recovery, removal
-     - +18.076, +0.395
-     - +20.368, +0.100
-     - +18.117, +0.360
-     - +20.397, +0.074
+     - +17.638, +0.582
+     - +20.222, +0.138
+     - +17.301, +0.487
+     - +20.118, +0.112
 
 On the views of release 1.5 the removal of ``ring_rst_n`` missed at all four copies at both corners (-0.239 ns at ss and -0.126 ns at ff on ``hsp``), and on ``hsp_compact`` that of ``rst_n`` as well (-0.099 and -0.045 ns). At copy 0 of ``hsp`` at ss the data reached the pin 1.471 ns after the clock's source edge, and the model asked for it by 1.708 ns. The copies' pins are harder than the block's own figure for these reasons:
 
@@ -556,7 +556,31 @@ On the views of release 1.5 the removal of ``ring_rst_n`` missed at all four cop
 
 The block's own removal at the synchronizers' flip-flops missed too, and the ECO of release 1.6 puts a delay cell ahead of each synchronizer's reset pins (plan, finding F51), which gives the figures above.
 
-With the shared inputs the top holds 32 more cells. Every budget at the copies' pins in the functional and shift modes stays within 2 ps of the figures above. The ring and scan links are routed anew and keep at least +4.314 ns of hold at ss and +1.417 ns at ff. The router adds 30 diodes, 1,368 pins and ports are reached, and 51 linked and 16 shared inputs stand behind their repeaters, at most 44.9 um away.
+With the shared inputs the top holds 32 more cells. On the views of release 1.5 every budget at the copies' pins in the functional and shift modes stayed within 2 ps of the figures above. On the views of release 1.6, whose netlists have no ``and2_0``, the check gives these figures (run 027):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, views of release 1.6
+     - ``hsp``
+     - ``hsp_compact``
+   * - Worst setup at a budget, ss, 80 MHz
+     - +3.497 ns (``iq_data``)
+     - +3.576 ns (``ds_data``)
+   * - Worst setup at a budget, ss, 100 MHz
+     - +0.997 ns (``iq_data``)
+     -
+   * - Worst hold at a budget, ff
+     - +0.069 ns (``ring_in_valid``)
+     - +0.023 ns (``rf_data[10]``)
+   * - Worst scan hold, ff (shift)
+     - +0.095 ns (``scan_in[3]``)
+     - +0.115 ns (``scan_in[2]``)
+   * - Diodes after routing
+     - 23
+     - 16
+
+The ring and scan links keep at least +4.149 ns of hold at ss and +1.369 ns at ff on ``hsp``, and 51 linked and 16 shared inputs stand behind their repeaters, at most 44.9 um away.
 
 The check leaves out the following.
 
@@ -769,7 +793,7 @@ Both resets miss their removal at every copy, as the derivative's own removal do
 
 On the views of release 1.4, with direct links and no rows in the top (run 020), the worst setup was +3.747 and +5.149 ns, worst hold +0.412 and +0.026 ns (``rf_data[4]``), ring links +28.372 and +36.191 ns of setup and +3.813 and +1.235 ns of hold, at ss and ff.
 
-The worst hold at ff is at ``rf_data[4]`` of a copy, +0.024 ns against +0.202 ns for the main block's worst pin, and its cause lies in the derivative's floorplan. The top's driver, wire, slew and inner arrival are nearly the same for both blocks (inner early arrival 1.028 against 1.023 ns at ff), and the difference is the models' hold arc at the pin, 0.944 ns for the derivative against 0.723 ns for the main block at ff.
+On the views of release 1.5 the worst hold at ff is at ``rf_data[4]`` of a copy, +0.024 ns against +0.202 ns for the main block's worst pin (on those of release 1.6, +0.023 ns at ``rf_data[10]`` against +0.069 ns at the main block's ``ring_in_valid``), and its cause lies in the derivative's floorplan. The top's driver, wire, slew and inner arrival are nearly the same for both blocks (inner early arrival 1.028 against 1.023 ns at ff), and the difference is the models' hold arc at the pin, 0.944 ns for the derivative against 0.723 ns for the main block at ff.
 
 - The derivative's west edge faces the line buffer's macros, so the port buffers of ``rf_*`` stand at the west end of the band, about 600 um inside (``rf_data[4]``'s ``buf_1`` at x = 601.7 um). The pin drives that wire itself, and its load is 92 fF against the main block's 5.6 fF.
 - In the main block the port buffers stand beside the pins, and the layout's hold repair made 16 of them delay cells (``dlygate4sd3_1``). The derivative's layout has none, so its data reaches the first registers about a delay cell's time earlier, and the model asks for that much more hold.
