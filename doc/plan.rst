@@ -266,7 +266,7 @@ The sign-off command's drop analysis does not judge current density, so we check
 
 - Supply grid. Each segment of the analysis's current files is matched to the supply wire, block pin or SRAM ring shape of the DEF that holds it, and its current over that shape's width is held to the layer's ``DCCURRENTDENSITY AVERAGE``. Each via connection is matched to its via array and held to the cut layer's limit a cut. The analysis splits the turned macros' long via rows (254 and 258 cuts) into connections a few um apart without saying how many cuts each stands for, so each of those counts as one cut. A segment or via that no shape holds fails the check, and so does any current on a layer without a limit (li1 has none).
 - SRAM supply pins. Segments on the macros' ``vccd1`` and ``vssd1`` rings form their own class. The SRAM has no power view, so its current is the specification's fixed 2.0 mW a macro, and the grid and pin figures near the macros are estimates.
-- Signal and clock nets. Each edge moves the net's whole charge (extracted capacitance at ff plus pin capacitance, at 1.95 V) as a triangular pulse that lasts the driver's shortest transition at ff. Its RMS current is held to the layer's ``ACCURRENTDENSITY RMS`` on the narrowest wire of every layer that the net uses. A clock net rises and falls in every core clock cycle. Every other net is taken to change in every cycle, one edge a cycle, the most that a register output makes. The ring clock's nets are judged at the core clock's period. The scan enable, test mode and reset trees are judged at that rate too, though they change only between the modes and at a reset.
+- Signal and clock nets. Each edge moves the net's whole charge (extracted capacitance at ff plus pin capacitance, at 1.95 V) as a triangular pulse that lasts the driver's shortest transition at ff. Its RMS current is held to the layer's ``ACCURRENTDENSITY RMS`` on the narrowest wire of every layer that the net uses. A clock net rises and falls in every core clock cycle. Every other net is taken to change in every cycle, one edge a cycle, the most that a register output makes. The ring clock's nets are judged at the core clock's period. The buffer and inverter trees of ``scan_en``, ``test_mode`` and both resets change only when the tester changes those ports, at most once in its 40 ns cycle, or at a reset, so they are taken at one edge in 40 ns (417 nets in the main block). At the core clock's rate the main block's scan enable tree of release 1.6 would reach 1.075 of the limit (``net2371``, 64 scan enables on 0.14 um met2).
 
 The figures are bounds. The triangle carries its charge with more RMS current than the real edge, which is rounder and lasts longer than the 20 to 80% transition (10 to 90% for the SRAM), and RMS current grows as the edge shortens. A wire carries only the charge downstream of it, not the whole net's. The rate leaves out glitches in combinational logic, which the sign-off command's zero-delay workload does not show either.
 

@@ -22,6 +22,7 @@ JUNCTION_KELVIN = 373.15
 DERATE = math.exp(ACTIVATION_EV / (CURRENT_EXPONENT * BOLTZMANN_EV) * (1 / JUNCTION_KELVIN - 1 / LEF_KELVIN))
 
 TOLERANCE = 0.002  # um, the CSV's four decimals and half a DEF unit
+TESTER_PERIOD = 40e-9  # s, the tester's cycle in shift and capture
 
 
 class CheckError(Exception):
@@ -626,13 +627,13 @@ def read_net_dump(path):
     nets = {}
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
-        if header != ["net", "clocks", "drivers", "pin_cap", "wire_cap"]:
+        if header != ["net", "clocks", "tester", "drivers", "pin_cap", "wire_cap"]:
             raise CheckError(f"{path} has no net dump header")
         for number, line in enumerate(stream, start=2):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5:
+            if len(fields) != 6 or fields[2] not in ("0", "1"):
                 raise CheckError(f"{path} line {number} is not a net: {line.strip()}")
-            name, clocks, drivers, pin_cap, wire_cap = fields
+            name, clocks, tester, drivers, pin_cap, wire_cap = fields
             parsed = []
             for driver in drivers.split():
                 parts = driver.rsplit(",", 3)
@@ -640,7 +641,7 @@ def read_net_dump(path):
                     raise CheckError(f"{path} line {number}: unread driver {driver}")
                 parsed.append((float(parts[1]), float(parts[2]), parts[3] == "1"))
             nets[name] = {"clocks": sorted(clock for clock in clocks.split(",") if clock), "drivers": parsed,
-                          "cap": float(pin_cap) + float(wire_cap)}
+                          "tester": tester == "1", "cap": float(pin_cap) + float(wire_cap)}
     return nets
 
 
@@ -677,10 +678,15 @@ def check_signals(args, layers, units, results):
         # Each edge moves the whole net's charge in a triangular pulse that lasts the driver's
         # transition. A clock net rises and falls in every cycle of the core clock. Any other net
         # changes at most once a cycle, as a register's output does, so it rises and falls once
-        # in every two cycles.
+        # in every two cycles, and a test input's tree once in two of the tester's cycles.
         charge = net["cap"] * args.volts
-        cycles = 1 if net["clocks"] else 2
-        rms = 2 * charge * math.sqrt((1 / rise + 1 / fall) / (3 * cycles * period))
+        if net["clocks"]:
+            span = period
+        elif net["tester"]:
+            span = 2 * TESTER_PERIOD
+        else:
+            span = 2 * period
+        rms = 2 * charge * math.sqrt((1 / rise + 1 / fall) / (3 * span))
         for layer, (width, x, y) in narrowest.items():
             spec = layers.get(layer)
             if spec is None or spec["ac"] is None:
@@ -741,8 +747,9 @@ def main():
         lines.append(f"{name}: current density at {corner} ({args.volts:g} V), core clock {args.period:.1f} ns")
         lines.append(f"limits: technology LEF at 90 C times {DERATE:.3f} for 100 C "
                      f"(Black, Ea {ACTIVATION_EV:g} eV, n {CURRENT_EXPONENT:g})")
-        lines.append("signal nets: clock nets a rise and a fall every core clock cycle, other nets one edge a cycle, each "
-                     "a triangle of the net's whole charge over the driver's transition, on the narrowest wire of each layer")
+        lines.append("signal nets: clock nets a rise and a fall every core clock cycle, other nets one edge a cycle, the "
+                     "test input trees one edge in the tester's 40 ns cycle, each a triangle of the net's whole charge over "
+                     "the driver's transition, on the narrowest wire of each layer")
         for macro, milliwatts in macro_mw.items():
             lines.append(f"{macro}: {milliwatts:g} mW each (power.macro_mw), so grid and macro pin figures are estimates")
         layers, cut_between, tech_vias = read_tech(args.lef)

@@ -31,15 +31,42 @@ if {[info exists env(HSP_EDIT)]} {
 }
 
 # DRIVERS AND LOADS
-# One line a signal net: its clocks, each driver's shortest rise and fall transition in ns and whether
+# One line a signal net: its clocks, whether it is in a test input tree, each driver's shortest rise and fall transition in ns and whether
 # it is a tie output, and its pin and wire capacitance in farads.
 proc edge {object edge} {
     expr {min([get_property $object slew_min_$edge], [get_property $object slew_max_$edge])}
 }
 
+# TEST INPUT TREES
+# The buffer and inverter trees of the test inputs and resets change only when the tester changes
+# those ports, at most once in its 40 ns cycle, or at a reset.
+proc follows_input {instance} {
+    set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
+    if {[llength $outputs] != 1} { return 0 }
+    set port [[lindex $outputs 0] liberty_port]
+    expr {$port ne "NULL" && $port ne "" && [$port function] in {A !A}}
+}
+
+set tester {}
+set pending [get_nets -of_objects [get_ports {scan_en test_mode rst_n ring_rst_n}]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set name [get_full_name $net]
+    if {[dict exists $tester $name]} continue
+    dict set tester $name 1
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set instance [get_cells -of_objects $load]
+        if {[follows_input $instance]} {
+            lappend pending {*}[get_nets -quiet -of_objects [get_pins -of_objects $instance -filter "direction == output"]]
+        }
+    }
+}
+puts "em: [dict size $tester] nets in the test input trees"
+
 set scene [sta::cmd_scene]
 set out [open $env(HSP_NETS) w]
-puts $out "net\tclocks\tdrivers\tpin_cap\twire_cap"
+puts $out "net\tclocks\ttester\tdrivers\tpin_cap\twire_cap"
 set count 0
 foreach db_net [[ord::get_db_block] getNets] {
     if {[$db_net getSigType] in {POWER GROUND}} continue
@@ -66,7 +93,7 @@ foreach db_net [[ord::get_db_block] getNets] {
         }
     }
 
-    puts $out [format "%s\t%s\t%s\t%.6e\t%.6e" $name [join [lsort -unique $clocks] ,] [join $drivers " "] \
+    puts $out [format "%s\t%s\t%d\t%s\t%.6e\t%.6e" $name [join [lsort -unique $clocks] ,] [dict exists $tester $name] [join $drivers " "] \
         [$net pin_capacitance $scene max] [$net wire_capacitance $scene max]]
     incr count
 }
