@@ -153,7 +153,7 @@ Clock         Port       Period                           Holds
 - A synchronized core-in-reset flag makes ``hsp_ring`` refuse frames for this block while the core is in reset.
 - Minimum reset length. A reset must be seen by the other domain's two-stage synchronizer (up to 3 cycles of that clock) and must hold long enough for the cleared toggle to pass the synchronizer behind it (another 3). With ``ring_clk`` the slower clock, 6 ``ring_clk`` cycles suffice, and the specification asks for 8 (320 ns) to leave margin.
 - Clock gates (``hsp_clock_gate``: ``sky130_fd_sc_hd__sdlclkp_*``, IHP ``sg13g2_slgcp_1``) enable the delay lines, coefficient registers, accumulators and register file, and from release 1.2 also the macros' clocks, the read registers, the filters' multiplier and adder stages, the autocorrelators' first stage and previous word, the libraries' port registers and the retune's zone and rotation registers (section Power recovery). Their test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.0 took it from ``test_mode``, which held every gate open in capture (finding F11).
-- Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells, planned as section Power recovery gives. The flow's platform is made by a script from the installed sky130hd platform that only removes cells (the low-power and delay clock cells). Beside that it maps the fill layers in the copied stream-out map, and makes run-time copies of the SRAM's Liberty without its 0.04 ns pin slew limit and of its LEF with an antenna gate area on each input. The kit's own files and decks are used unchanged.
+- Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells, planned as section Power recovery gives. The flow's platform is made by a script from the installed sky130hd platform that only removes cells (the low-power and delay clock cells, and from release 1.6 ``and2_0``, whose own layout in the kit breaks ``npc.2`` beside some neighbours, finding F59). Beside that it maps the fill layers in the copied stream-out map, and makes run-time copies of the SRAM's Liberty without its 0.04 ns pin slew limit and of its LEF with an antenna gate area on each input. The kit's own files and decks are used unchanged.
 - Modes are ``func``, ``shift`` and ``capture``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, and the reset synchronizers are bypassed. ``capture`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, with both clocks at 25 MHz, so that the change of ``scan_en`` and the bypassed resets are timed at every flip-flop and clock gate that they reach (interface specification, section Capture timing). Until release 1.6 capture was taken as timed by ``func``, which holds ``scan_en`` and ``test_mode`` at 0 and so timed neither (finding F48).
 
 Scan
@@ -434,6 +434,8 @@ Verification
 - The other runs cover the zone sizes that bound the loop, each reset alone in mid-traffic and at its minimum length, both resets together from a random start state, ring access in every cycle of a crossing, pairing errors and short lines, library rewrites, and the start of a pair. The registers run also runs a whole workload in capture (test mode with ``scan_en`` at 0) and compares every word, estimate and register with the model, as in functional mode.
 - The locked bench cannot change, so each block has its own extra bench beside it, counted by the sign-off command for coverage and mutants and run as an own test at each grade's period. The main block's sweeps the ring reset, the core reset and both together over every core cycle of a ring transfer, which it measures in the same run, checks library words ``k`` and ``k - 8`` of the sets in use, and cuts lines with core resets around their starts and zone ends. The derivative's checks its stored words after writes to the unstored ones. The code that the two share stands in one include.
 - An assertion beside the shared CORDIC checks in every RTL simulation that the two bands never start a rotation in the same cycle.
+- Layout decks: KLayout's deck and LVS in every sign-off run, and Magic's full rules, which the configurations turn on. The sign-off command's own Magic run reads its flattened copy of a layout for hours and ends in its time-out (listed in ``signoff/pending``), so ``make check-magic-tiles`` runs the same rules on 200 um tiles of the final GDS in the meantime, with the SRAMs kept as their LEF pins.
+- Current density at ff and 100 C on the grid, the SRAM supply pins and every routed net (section Current density).
 - IHP reference: every landing synthesizes the same commit for IHP, proves it equal to the RTL outside the macros, and runs the sustained workload on that netlist.
 
 100 MHz grade
