@@ -97,6 +97,11 @@ Capture at the copies' pins               ``hsp`` ss ; ff                     ``
 
 The figures are the same at both grades of the main block. ``make views-checks`` and its compact form passed on the rebuilt views.
 
+SRAM hold derate
+================
+
+The pending row on the SRAM's early check derate was tried again on the main block's layout with the ECO (a copy of the functional SDC that sets ``-early 0.61 -cell_check`` on the SRAM at the fast corner, ``--only sdc``), and the command still fails it: ``fail derate/func: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check: the derate helps, by 39%``.
+
 Not run here
 ============
 
