@@ -272,19 +272,19 @@ The figures are bounds. The triangle carries its charge with more RMS current th
 
 The LEF gives its limits at a junction temperature of 90 C, and the specification's slow corner is 100 C. Black's equation, MTTF = A J^-n exp(Ea/kT) with n = 2 (J. R. Black, "Electromigration - A Brief Survey and Some Recent Results", IEEE Transactions on Electron Devices, 1969), gives the same lifetime at 100 C for J100/J90 = exp(Ea/(nk) (1/373.15 K - 1/363.15 K)). We take Ea = 0.9 eV, the upper end of the range that JEDEC's "Failure Mechanisms and Models for Semiconductor Devices" (JEP122, section on electromigration) gives for aluminium-alloy conductors, which is the pessimistic end here. It gives a factor of 0.680 on every limit (0.741 at 0.7 eV). Every ratio below rests on that factor.
 
-Worst current over its 100 C limit in each class (ff, 1.95 V, layouts of release 1.6, run 026):
+Worst current over its 100 C limit in each class (ff, 1.95 V, layouts of release 1.6, run 028):
 
 ============ ============================================================ ============================================================
 Class        ``hsp`` at 100 MHz                                           ``hsp_compact`` at 80 MHz
 ============ ============================================================ ============================================================
-Grid wires   0.194, met1 rail at (1,140, 432), VPWR                       0.116, met1 rail at (692, 432), VPWR
-Grid vias    0.527, via4 next to the east feed (2,559, 219), VPWR         0.517, via4 next to the west feed (15, 219), VPWR
+Grid wires   0.203, met1 rail at (1,140, 432), VPWR                       0.122, met1 rail at (704, 432), VPWR
+Grid vias    0.530, via4 next to the east feed (2,559, 219), VPWR         0.519, via4 next to the west feed (15, 219), VPWR
 Macro pins   0.150, ``u_lbuf_ram0.u_macro_lo`` ``vccd1`` met4 ring        0.116, ``u_lbuf_ram0.u_macro_lo`` ``vssd1`` met4 ring
-Clock nets   0.869, ``clknet_0__00568_`` on met2, 159 fF                   0.752, ``clknet_0__00420__copy1`` on met2, 150 fF
-Other nets   0.925, ``net662`` on met2, 281 fF                             0.875, ``net1818`` on met2, 334 fF
+Clock nets   0.837, ``clknet_leaf_3_clk`` on met2, 150 fF                 0.795, ``clknet_leaf_1_clk`` on met2, 166 fF
+Other nets   0.852, ``net2612`` on met2, 247 fF                            0.752, ``_00520_`` on met2, 264 fF
 ============ ============================================================ ============================================================
 
-The grid, its vias and the SRAM rings keep at least 47% of their limits, and the thinnest margins are on 0.14 um met1 and met2 wires of clock and signal nets. The first runs took two edges a cycle for every net, as for a clock. That bound put 11 nets of the main block and 4 of the derivative over the limit (up to 1.308 on ``net662``, which carries the ring reset after its test-mode multiplexer to 56 reset pins). Seven and three of them are in the ``scan_en`` buffer tree, and in the main block ``net171`` (a ``nand2_8`` through an ``inv_16`` to 42 loads, 1.065) and two register-driven nets (1.019 and 1.018) were over as well. These figures would hold only for a net that glitches once in every cycle.
+The grid, its vias and the SRAM rings keep at least 47% of their limits, and the thinnest margins are on 0.14 um met1 and met2 wires of clock and signal nets. The first runs, on the layouts of run 026, took two edges a cycle for every net, as for a clock. That bound put 11 nets of the main block and 4 of the derivative over the limit (up to 1.308 on ``net662``, which carries the ring reset after its test-mode multiplexer to 56 reset pins). Seven and three of them are in the ``scan_en`` buffer tree, and in the main block ``net171`` (a ``nand2_8`` through an ``inv_16`` to 42 loads, 1.065) and two register-driven nets (1.019 and 1.018) were over as well. These figures would hold only for a net that glitches once in every cycle.
 
 Timing
 ======
