@@ -21,7 +21,7 @@ Release 1.6 answers three questions of a chip team's hand-off list on the releas
 - Current density. `make check-em` judges every supply segment, via and SRAM supply pin against the technology LEF's DC limit, with the currents of a power and drop run at ff (1.95 V), and every routed net's RMS current against the AC limit, from the charge per edge and the driver's transition at ff. The limits are carried from 90 C to 100 C by Black's equation at 0.9 eV (factor 0.680), so every ratio is an estimate, and those of the grid and the SRAM pins rest on the SRAM's fixed 2.0 mW as well (plan, section Current density).
 - Magic's rules. `magic = true` in all three configurations. The GDS merge streams the standard cells from the kit's own layouts, because the flow's copies of some cells break `licon.8a` (6 markers in the main block, 1 in the derivative). The kit's own `and2_0` then broke `npc.2` in KLayout's deck beside some neighbours, so the library set-up removes it and both layouts are built again from new netlists (F59), on the same outlines and pins. The sign-off command's own run of Magic's rules reads its flattened copy of a layout for hours and ends in its time-out, so that item stays open with a `tool:` row, and our tiled run of the same rules stands in: no marker on either layout.
 
-The figures below are from run 028: `make signoff` twice in clean clones with empty build folders, beside the specification's lock, which built byte-identical layouts of both blocks. Run 028a (commit 151fe51) gave the three sign-off verdicts; run 028b (commit ac25e08, whose current-density check takes the test input trees at the tester's rate) gave the own checks and self-tests, and the view checks and the integration checks of both blocks passed with their self-tests on its build. Run 028b's own sign-off runs were cut short when the machine ran out of memory with both builds and a CI run at once (runs/028-release-1.6.rst). Release 1.6 is commit RELCOMMIT; its build inputs are those of commit ac25e08, and later commits change only documents, records and the project's own rows of `signoff/pending`. `runs/026-capture-electromigration.rst`, `runs/027-magic-and2.rst`, `runs/028-release-1.6.rst` and `signoff/excerpts/run-026.txt` to `run-028.txt` hold the excerpts. Release 1.6 is not signed off: two items stay open (section Open).
+The figures below are from run 028: `make signoff` twice in clean clones with empty build folders, beside the specification's lock, which built byte-identical layouts of both blocks. Run 028a (commit 151fe51) gave the three sign-off verdicts; run 028b (commit ac25e08, whose current-density check takes the test input trees at the tester's rate) gave the own checks and self-tests, and the view checks and the integration checks of both blocks passed with their self-tests on its build. Run 028b's own sign-off runs were cut short when the machine ran out of memory with both builds and a CI run at once (runs/028-release-1.6.rst). Release 1.6 is commit dc2dc98; its build inputs are those of commit ac25e08, and later commits change only documents, records and the project's own rows of `signoff/pending`. `runs/026-capture-electromigration.rst`, `runs/027-magic-and2.rst`, `runs/028-release-1.6.rst` and `signoff/excerpts/run-026.txt` to `run-028.txt` hold the excerpts. Release 1.6 is not signed off: two items stay open (section Open).
 
 | Target | Specification | 80 MHz (`hsp`) | 100 MHz (`hsp_100`) | Compact, 80 MHz (`hsp_compact`) | Source |
 |---|---|---|---|---|---|
@@ -104,7 +104,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 | 1.3 | 590d1e8 | full flow from the 1.3 RTL at 10.0 ns, on 1.1's pins and outline, judged at 80 and 100 MHz | check out the commit with an empty build folder, then `make signoff` (both configurations), `make views-checks` and `make integration-check` |
 | 1.4 | 7e49b02 | the main block as in 1.3, and the compact derivative from the same RTL with `HSP_COMPACT` at 12.5 ns on its own outline | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.5 | 3a84a4b | the layouts of 1.4, rebuilt from the same netlists; shift models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, both blocks' extra benches), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
-| 1.6 | RELCOMMIT | both layouts from netlists without `and2_0`, on the outlines and pins of 1.5, with the reset delay cells of the ECO stage; GDS with the kit's own cell layouts; capture models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, two items open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
+| 1.6 | dc2dc98 | both layouts from netlists without `and2_0`, on the outlines and pins of 1.5, with the reset delay cells of the ECO stage; GDS with the kit's own cell layouts; capture models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, two items open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
