@@ -20,7 +20,7 @@ Every check passed but ``drc``. Its items ``gds/wires`` and ``gds/cells`` (the G
 Own checks
 ==========
 
-In run 028b every own check and self-test passed but one (4 self-test lines report a bad input failing as it should). The derivative's clock insertion check failed on its new layout, as in run 027:
+In run 028b every own check and self-test passed but one (23 self-test lines report a bad input failing as it should). The derivative's clock insertion check failed on its new layout, as in run 027:
 
 ::
 
