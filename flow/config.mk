@@ -76,8 +76,11 @@ export PRE_DETAIL_PLACE_TCL = $(HSP_ROOT)/flow/detail_place.tcl
 # took the tree 0.13 ns earlier (run 016). A gate is copied only above 96 registers: of the builder's
 # trees with gates copied above 96, 128 and 192 registers, it ended global routing with no overflow
 # and with the most setup slack (latest register 3.192 ns, +0.327 ns at the ECO stage, run 016).
+# The buffers between the root and the leaves are clkbuf_16. Left to pick them, the builder gave the
+# derivative's layout of release 1.6 a clkbuf_8 at the first branch and its root 218 um up the clock
+# gap behind the port's own wire, and every register waited for that trunk (latest 3.714 ns, run 029).
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.2
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 -tree_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.2
 export PRE_CTS_TCL = $(HSP_ROOT)/flow/cts_start.tcl
 export HSP_GATE_GROUP = 96
 export SKIP_CTS_REPAIR_TIMING = 1
