@@ -232,6 +232,11 @@ check-clock:
 check-outline:
 	cd $(FLOW_WORK) && $(FINAL_CHECK_ENV) $(PNR_RUN) $(CURDIR)/flow/check_outline.tcl
 
+# The clock paths of the earliest and the latest register of clk, stage by stage, at ss
+.PHONY: clock-path
+clock-path:
+	cd $(FLOW_WORK) && $(CLOCK_CHECK_ENV) HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) $(PNR_RUN) $(CURDIR)/flow/clock_path.tcl | grep -v "^\[\|^read \|^generated-by"
+
 # The drop analysis sources in the variant's sign-off configurations (both grades of the main block) are
 # the final layout's met5 strap ends.
 power-sources:
@@ -249,6 +254,16 @@ check-power-sources-selftest:
 check-clock-cells:
 	python3 flow/check_clock_cells.py $(FLOW_RESULTS)/6_final.v
 
+# No cell that the library set-up removes (and2_0 among them) may come back into the final netlist or DEF.
+.PHONY: check-removed-cells check-removed-cells-selftest
+check-removed-cells:
+	python3 flow/check_removed_cells.py flow/platform.tcl $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def
+
+check-removed-cells-selftest:
+	mkdir -p $(FLOW_LOGS)
+	sed -f tests/cases/removed_cell_and2_0.sed $(FLOW_RESULTS)/6_final.v > $(FLOW_LOGS)/removed_cell_and2_0.v
+	$(call expect_failure,$(FLOW_LOGS)/check_removed_cells_selftest.log,removed_cells:.*and2_0,python3 flow/check_removed_cells.py flow/platform.tcl $(FLOW_LOGS)/removed_cell_and2_0.v)
+
 # SRAM hold at the fast corner, in both modes
 .PHONY: check-sram-hold check-sram-hold-selftest
 SRAM_HOLD_ENV = $(FINAL_CHECK_ENV) HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM)
@@ -261,7 +276,7 @@ check-sram-hold:
 	done; exit $$status
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-outline check-floorplan check-power-sources check-sram-hold check-em check-magic-tiles xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-removed-cells check-outline check-floorplan check-power-sources check-sram-hold check-em check-magic-tiles xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
@@ -299,30 +314,46 @@ check-sram-hold-selftest:
 		HSP_EDIT=$(CURDIR)/tests/cases/sram_hold_dropped_check.tcl $(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl)
 	grep -q "has a hold check but no timed path" $(FLOW_LOGS)/check_sram_hold_dropped_selftest.log
 
-own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest check-magic-tiles-selftest
+own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-removed-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest check-magic-tiles-selftest
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # MAGIC'S RULES BY TILE
 # The sign-off command runs Magic's full rules on the whole flattened layout in one process, which
-# reads such a layout for hours and did not finish within its time-out (runs 026 and 027). This check
-# runs the same rules tile by tile on the final GDS and stands in until that run can finish. Its
-# self-test adds a met1 line below the minimum width in the south-west corner and checks that tile.
+# reads such a layout for hours and did not finish within its time-out (runs 026 to 029). This check
+# runs the same rules tile by tile on the final GDS and stands in until that run can finish. The
+# margin must reach past every rule of the style, which flow/magic_reach.py reads from the kit's
+# technology file: the latch-up rules look 14.9 um far and rdl.6 19.7 um. The self-tests add a met1
+# line below the minimum width in the south-west corner, a second one centred on a tile line, which
+# must count exactly once, and a strip of the band without tap cells across a tile line, and the
+# reach check must fail at the old margin of 10 um.
 MAGIC_TILES_WORK = $(FLOW_LOGS)/magic_tiles
 MAGIC_TILES_WORKERS ?= 4
+MAGIC_TILES_MARGIN = 20
 MAGIC_BLACK_BOXES = sky130_sram_2kbyte_1rw1r_32x512_8=$(FLOW_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+MAGIC_TILES = python3 flow/magic_tiles.py --margin $(MAGIC_TILES_MARGIN) --black-box=$(MAGIC_BLACK_BOXES)
 
 .PHONY: check-magic-tiles check-magic-tiles-selftest
 check-magic-tiles:
 	rm -rf $(MAGIC_TILES_WORK)
-	python3 flow/magic_tiles.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK) --workers $(MAGIC_TILES_WORKERS) \
-		--black-box $(MAGIC_BLACK_BOXES)
+	python3 flow/magic_reach.py --margin $(MAGIC_TILES_MARGIN) | tail -n 3
+	$(MAGIC_TILES) $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK) --workers $(MAGIC_TILES_WORKERS)
 
 check-magic-tiles-selftest:
 	rm -rf $(MAGIC_TILES_WORK)-selftest
 	mkdir -p $(MAGIC_TILES_WORK)-selftest
+	$(call expect_failure,$(MAGIC_TILES_WORK)-selftest-reach.log,magic_reach,python3 flow/magic_reach.py --margin 10)
 	python3 tests/cases/magic_met1_sliver.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/sliver.gds
 	$(call expect_failure,$(MAGIC_TILES_WORK)-selftest.log,magic:.met1.1,\
-		python3 flow/magic_tiles.py $(MAGIC_TILES_WORK)-selftest/sliver.gds $(MAGIC_TILES_WORK)-selftest/tiles --near 5 5 --workers 1 --black-box $(MAGIC_BLACK_BOXES))
+		$(MAGIC_TILES) $(MAGIC_TILES_WORK)-selftest/sliver.gds $(MAGIC_TILES_WORK)-selftest/tiles --near 5 5 --workers 1)
+	python3 tests/cases/magic_tile_line.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/line.gds
+	$(call expect_failure,$(MAGIC_TILES_WORK)-selftest-line.log,magic:.met1.1,\
+		$(MAGIC_TILES) $(MAGIC_TILES_WORK)-selftest/line.gds $(MAGIC_TILES_WORK)-selftest/line --near 150 6 250 6 --workers 2)
+	grep -qx "magic: 1 markers of met1.1" $(MAGIC_TILES_WORK)-selftest-line.log && test $$(grep -c "^FAIL magic:" $(MAGIC_TILES_WORK)-selftest-line.log) -eq 1 || \
+		{ cat $(MAGIC_TILES_WORK)-selftest-line.log; echo "the line between two tiles must give exactly one met1.1 marker"; exit 1; }
+	$(MAGIC_TILES) $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/line-clean --near 150 6 250 6 --workers 2
+	python3 tests/cases/magic_missing_taps.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/taps.gds 500
+	$(call expect_failure,$(MAGIC_TILES_WORK)-selftest-taps.log,magic:.LU.2 magic:.LU.3,\
+		$(MAGIC_TILES) $(MAGIC_TILES_WORK)-selftest/taps.gds $(MAGIC_TILES_WORK)-selftest/taps --near 550 530 650 530 --workers 2)
 
 # CAPTURE FIGURES
 # The worst capture-mode paths from scan_en and both resets, by clock and check, on the parasitics that
@@ -370,3 +401,21 @@ signoff:
 	$(MAKE) --no-print-directory capture-figures || checks=1; \
 	$(MAKE) --no-print-directory VARIANT=compact capture-figures || checks=1; \
 	test $$verdict -eq 0 -a $$checks -eq 0
+
+# THE SIGN-OFF COMMAND'S MAGIC RUN, MEASURED
+# The drc check alone on the main block's final layout, from a copy of the configuration that differs
+# only in patience, which sets Magic's time-out, in its own folder. flow/magic_watch.py logs the Magic
+# process's memory and how far it has read the flattened layout, once a minute, until it ends.
+MAGIC_MEASURE_PATIENCE ?= 7.5
+MAGIC_MEASURE = build/magic-measure
+
+.PHONY: magic-measure
+magic-measure:
+	test -z "$(VARIANT)" || { echo "magic-measure: the main block's layout is measured"; exit 1; }
+	rm -rf $(MAGIC_MEASURE)
+	mkdir -p $(MAGIC_MEASURE)
+	sed 's/^patience = .*/patience = $(MAGIC_MEASURE_PATIENCE)/' $(SIGNOFF_CONFIG) > $(MAGIC_MEASURE)/hsp.toml
+	diff $(SIGNOFF_CONFIG) $(MAGIC_MEASURE)/hsp.toml | grep -c '^[<>]' | grep -qx 2 || { echo "magic-measure: the copy must differ in patience alone"; exit 1; }
+	python3 flow/magic_watch.py $(MAGIC_MEASURE)/signoff $(MAGIC_MEASURE)/watch.tsv > $(MAGIC_MEASURE)/watch.log 2>&1 & \
+	signoff run $(MAGIC_MEASURE)/hsp.toml --only drc -v --out $(MAGIC_MEASURE)/signoff > $(MAGIC_MEASURE)/signoff.log 2>&1; \
+	status=$$?; wait; cat $(MAGIC_MEASURE)/watch.tsv; tail -30 $(MAGIC_MEASURE)/signoff.log; exit $$status

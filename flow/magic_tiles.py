@@ -11,17 +11,21 @@ import klayout.db as db
 
 # TILES
 # Magic reads a flat layout of this size for hours, so the layout is flattened here and each tile is
-# cut out with a margin and checked alone. A marker counts for the tile whose inner square holds its centre, and the margin
-# is wider than any rule's reach, so markers from the cut edges fall in the margin and drop out.
+# cut out with a margin and checked alone. A marker counts for the tile whose inner square holds its
+# centre. The margin must be wider than the longest reach of any rule (flow/magic_reach.py), so that
+# markers from the cut edges fall in the margin and drop out.
 parser = argparse.ArgumentParser()
 parser.add_argument("gds")
 parser.add_argument("work")
 parser.add_argument("--tile", type=float, default=200.0)
-parser.add_argument("--margin", type=float, default=10.0)
+parser.add_argument("--margin", type=float, default=20.0)
 parser.add_argument("--workers", type=int, default=4)
 parser.add_argument("--black-box", nargs="*", default=[], metavar="CELL=LEF", help="macros kept as their pins alone")
-parser.add_argument("--near", nargs=2, type=float, metavar=("X", "Y"), help="check only the tile that holds this point")
+parser.add_argument("--near", nargs="+", type=float, metavar="X Y", help="check only the tiles that hold these points")
 args = parser.parse_args()
+if args.near and len(args.near) % 2:
+    parser.error("--near takes pairs of coordinates")
+points = list(zip(args.near[0::2], args.near[1::2])) if args.near else []
 
 rcfile = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.tech/magic/sky130A.magicrc")
 work = os.path.abspath(args.work)
@@ -84,7 +88,7 @@ for row in range(rows):
     for column in range(columns):
         left = die.left + column * args.tile
         bottom = die.bottom + row * args.tile
-        if args.near and not (left <= args.near[0] < left + args.tile and bottom <= args.near[1] < bottom + args.tile):
+        if points and not any(left <= x < left + args.tile and bottom <= y < bottom + args.tile for x, y in points):
             continue
         name = f"tile_{row:02d}_{column:02d}"
         window = db.DBox(left - args.margin, bottom - args.margin, left + args.tile + args.margin, bottom + args.tile + args.margin)
@@ -129,13 +133,16 @@ def check(tile):
                             capture_output=True, text=True, cwd=work)
     with open(os.path.join(work, name + ".log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
+    # Twice the centre is compared in whole nanometres, so a marker centred on a tile line counts in
+    # exactly one of the two tiles whatever the float rounding of the printed microns.
     markers = []
+    low_x, high_x = round(left * 1000), round((left + args.tile) * 1000)
+    low_y, high_y = round(bottom * 1000), round((bottom + args.tile) * 1000)
     for box, why in re.findall(r"^MARKER (\S+ \S+ \S+ \S+) (.*)$", result.stdout, re.M):
-        x0, y0, x1, y1 = map(float, box.split())
-        x, y = (x0 + x1) / 2, (y0 + y1) / 2
-        if left <= x < left + args.tile and bottom <= y < bottom + args.tile:
+        x0, y0, x1, y1 = (round(float(value) * 1000) for value in box.split())
+        if 2 * low_x <= x0 + x1 < 2 * high_x and 2 * low_y <= y0 + y1 < 2 * high_y:
             rule = re.search(r"\(([^()]+)\)\s*$", why)
-            markers.append((rule[1] if rule else why, x, y))
+            markers.append((rule[1] if rule else why, (x0 + x1) / 2000, (y0 + y1) / 2000))
     return name, "TILE CHECKED" in result.stdout, markers
 
 
