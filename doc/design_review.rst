@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 and F66 were found by its first runs. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -377,4 +377,39 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Streamed from the kit's own layouts, ``and2_0`` puts its npc shape 0.16 um from a neighbouring ``o21ai_0``, ``o21ai_1`` or ``buf_1``, and KLayout's deck fails ``npc.2`` at 5 places in the main block and 3 in the derivative; the flow's copy of the cell had not
      - serious
      - The library set-up removes ``and2_0`` (``flow/platform.tcl``) and synthesis leaves it out, so both layouts are built again from new netlists (36,348 and 32,633 cells synthesized, against 37,128 and 32,629). The ECO stage then finds the main block's synchronizer pins on two nets and puts a cell on each
-     - sign-off ``drc`` (KLayout's deck) and every other check on the new layouts, runs 027 and 028
+     - sign-off ``drc`` (KLayout's deck) and every other check on the new layouts, runs 027 and 028; from release 1.7 ``make check-removed-cells`` fails on any ``and2_0`` in the final netlist or DEF (F61)
+   * - F60
+     - Taking Magic's rules out of the sign-off bar to reach SIGNOFF PASS would pass a bar that missed release 1.5's six ``licon.8a`` markers, leave the tiled check standing in for nothing, and leave the time-out unmeasured
+     - serious
+     - ``magic = true`` stays in the three configurations and the ``tool:`` row in ``signoff/pending`` stays while the command's run cannot end. The run was measured once, on the main block's final layout, from a copy of the configuration with only ``patience`` changed (``make magic-measure``), and the row gives the figures
+     - ``make magic-measure``, run 029
+   * - F61
+     - The planned swap ECO of ``and2_0`` for ``and2_1`` on release 1.5's layouts could not be rebuilt, since synthesis and the library set-up leave ``and2_0`` out, and nothing stopped a repair from choosing ``and2_0`` again
+     - serious
+     - Release 1.7 fixes the clock tree at its cause instead (F65), on the netlists without ``and2_0``, so no swap is built. A new own check fails on any cell that the library set-up removes, ``and2_0`` among them, in the final netlist or DEF, and its self-test fails on a netlist that keeps one
+     - ``make check-removed-cells`` and its self-test on both layouts, run 029
+   * - F62
+     - The swap ECO had no configuration with a ``[frozen]`` table, and the derivative's configuration has none, so nothing would have proved that placement and trees were kept
+     - moderate
+     - Not needed by the way taken: release 1.7 rebuilds both trees and claims no kept placement or tree. The main block's ``frozen`` check holds its ports, pins, pin order and outline to release 1.1 as before, and the derivative's floorplan check holds its pin order and outline
+     - sign-off ``frozen`` (``hsp``, ``hsp_100``); ``make compact-check-floorplan``, run 029
+   * - F63
+     - ``and2_1`` is not a drop-in for ``and2_0``: its pins A, B and X have other shapes in the kit's LEF, so a swapped cell's old wires could miss its pins
+     - moderate
+     - Not needed by the way taken: no cell is swapped, and every net is routed by the router on the new trees
+     - sign-off ``routing`` and ``lvs``, run 029
+   * - F64
+     - With figures and views moving, a clean run before the record and the views were renewed would fail ``record`` and ``rebuilt``, and a ``--release`` run in the same folder would empty what the capture figures read
+     - moderate
+     - The release order: build both layouts and views and commit ``views/``; renew ``runs/signoff.csv`` with ``--record`` and commit; run ``make signoff`` from a clean checkout and an empty build folder; run ``--release`` only if nothing is open, each configuration with its own ``--out``
+     - runs 029 and 030
+   * - F65
+     - Release 1.6's derivative put its latest register at 3.714 ns at ss, over the specification's 3.5 ns. The builder had chosen a ``clkbuf_8`` for the first branch and heavily loaded ``clkbuf_16`` below it, and placed the root 218 um up the clock gap, so the port drove 0.165 ns of wire; the tree is balanced to its latest branch, so every register waited for that trunk (earliest 3.501 ns)
+     - serious
+     - The buffers between the root and the leaves are ``clkbuf_16`` (``-tree_buf``, ``flow/config.mk``), in both blocks: the root stands at the pin, and the latest register is at 3.316 ns in the derivative and 3.394 ns in the main block (3.443 before). Clearing rows at the clock pins before the tree was built was tried first and left the derivative's tree unchanged, and its legalization moved the main block's latest register from 3.38 to 3.96 ns in the placement estimate, so the tree is sensitive to small placement changes and its margin rests on the insertion check at every rebuild. The plan gives both paths stage by stage and what a spare flip-flop on the latest leaf costs
+     - own insertion check (``make check-clock``) and sign-off ``clocks`` on both layouts; ``make clock-path``, run 029
+   * - F66
+     - The tiled Magic check cut its tiles with a 10 um margin, but the latch-up rules ``LU.2`` and ``LU.3`` of the ``drc(full)`` style look 14.915 um from a tap (and ``rdl.6`` 19.66 um), so a cut could drop the n-well between a tap in the margin and diffusion beyond it and hide a missing tap near a tile edge
+     - moderate
+     - The margin is 20 um. ``flow/magic_reach.py`` reads every rule of the style with the reach of the generated layers it tests and fails unless the margin is wider than the longest reach; markers are assigned to tiles in whole nanometres, so one on a tile line counts once. Self-tests: the reach at 10 um, a band strip of 60 um without tap cells across a tile line (``LU.2``, ``LU.3``), and a met1 line across a tile line (exactly one marker)
+     - ``make check-magic-tiles`` and its self-test on both layouts, run 029

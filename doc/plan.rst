@@ -426,6 +426,29 @@ Level  Cells
 
 Of the 5,800 clock sinks of ``clk`` (5,792 flip-flops and 8 macro clock pins), 5,282 are behind a gate and 518 are free. The clock network has 92 ``clkbuf_16``, 31 ``clkbuf_8``, 969 ``clkbuf_4`` and 103 gates (own clock-cell check, ``ring_clk`` included), against 205 ``clkbuf_16``, 328 ``clkbuf_8`` and 100 gates in release 1.1.
 
+Tree of release 1.7
+~~~~~~~~~~~~~~~~~~~
+
+The buffers between the root and the leaves are ``clkbuf_16`` (``-tree_buf``). Left to choose them, the builder gave the derivative's layout of release 1.6 a ``clkbuf_8`` at the first branch, heavily loaded ``clkbuf_16`` below it, and its root 218 um up the clock gap behind 0.165 ns of the port's own wire. Every register waited for that trunk, because the tree is balanced to its latest branch, and the latest register was at 3.714 ns (run 029). With a ``clkbuf_16`` trunk the root stands at the pin in both blocks. Two other ideas were judged at the clock-tree stage and failed (run 029): clearing two rows at each clock pin before the tree is built left the derivative's tree exactly as it was, since the builder places its root by the tree's own shape, and the small legalization that it needed moved the main block's latest register from 3.38 to 3.96 ns in the placement estimate. The tree is that sensitive to small changes in placement, so its margin is held by the own insertion check at every rebuild.
+
+The latest register's clock path at ss, from ``make clock-path`` on the release layouts (run 029):
+
+========================= ============================== ============================================
+Stage                     ``hsp`` (ns)                   ``hsp_compact`` (ns)
+========================= ============================== ============================================
+port wire to the root     0.057                          0.058
+root, ``clkbuf_16``       0.357 (at the pin, 1157, 11)   0.305 (at the pin, 709, 11)
+trunk, ``clkbuf_16``      1.683 (5 levels)               1.509 (4 levels)
+leaves, ``clkbuf_16``     0.627 (2 levels)               0.388 (1 level)
+clock gate                0.329 (``sdlclkp_2``)          0.388 (``sdlclkp_4``)
+gated branch              0.300 (1 ``clkbuf_16``)        0.605 (2 ``clkbuf_16``)
+other wires               0.040                          0.063
+latest register           3.394 (``u_h_fir.word_i[9]``)  3.316 (``u_regs.cfg_f_set_base[7]``)
+margin to 3.5 ns          0.106                          0.184
+========================= ============================== ============================================
+
+The means are 3.123 and 3.051 ns. A small ECO on the spare groups takes a spare flip-flop's clock from the nearest leaf and leaves the tree's cells and wires as they are, so it adds one clock pin and its wire to one leaf. The spare ``dfrtp`` nearest to each latest register (91 um away in the main block, 68 um in the derivative), put on that register's leaf, moves it by +0.021 and +0.014 ns (placement estimate, ``make clock-path``). The main block's margin thus holds about five such flip-flops on its latest leaf and the derivative's about thirteen; an ECO that needs more on one leaf takes them from other leaves, and the insertion check is run again after every ECO (section Metal-only changes).
+
 Verification
 ============
 
@@ -434,7 +457,11 @@ Verification
 - The other runs cover the zone sizes that bound the loop, each reset alone in mid-traffic and at its minimum length, both resets together from a random start state, ring access in every cycle of a crossing, pairing errors and short lines, library rewrites, and the start of a pair. The registers run also runs a whole workload in capture (test mode with ``scan_en`` at 0) and compares every word, estimate and register with the model, as in functional mode.
 - The locked bench cannot change, so each block has its own extra bench beside it, counted by the sign-off command for coverage and mutants and run as an own test at each grade's period. The main block's sweeps the ring reset, the core reset and both together over every core cycle of a ring transfer, which it measures in the same run, checks library words ``k`` and ``k - 8`` of the sets in use, and cuts lines with core resets around their starts and zone ends. The derivative's checks its stored words after writes to the unstored ones. The code that the two share stands in one include.
 - An assertion beside the shared CORDIC checks in every RTL simulation that the two bands never start a rotation in the same cycle.
-- Layout decks: KLayout's deck and LVS in every sign-off run, and Magic's full rules, which the configurations turn on. The sign-off command's own Magic run reads its flattened copy of a layout for hours and ends in its time-out (listed in ``signoff/pending``), so ``make check-magic-tiles`` runs the same rules on 200 um tiles of the final GDS in the meantime, with the SRAMs kept as their LEF pins.
+- Layout decks: KLayout's deck and LVS in every sign-off run, and Magic's full rules, which the configurations turn on. The sign-off command's own Magic run reads its flattened copy of a layout for hours and ends in its time-out (listed in ``signoff/pending``, measured in run 029), so ``make check-magic-tiles`` runs the same rules, style ``drc(full)``, on 200 um tiles of the final GDS in the meantime. It stands in for that run and does not replace it. What it leaves out, and why that is safe:
+
+  - Rule reach. Each tile is cut with a margin of 20 um on every side, and a marker counts only for the tile whose inner square holds its centre. ``flow/magic_reach.py`` reads every rule of the style from the kit's Magic technology file, with the reach of the generated layers that a rule tests, and fails unless the margin is wider than the longest reach. The longest are ``rdl.6`` (19.66 um, a layer that the block does not draw) and the latch-up rules ``LU.2``, ``LU.2.1`` and ``LU.3`` (14.915 um from a tap), then ``dnwell.3`` (6.3 um); the block's own layers need at most 14.915 um. The first version had a margin of 10 um, under the latch-up reach: a cut could drop the n-well between a tap in the margin and diffusion beyond it, so a missing tap near a tile edge might have gone unseen. The self-test checks the reach at 10 um (it must fail) and removes the tap cells from a strip of the band 60 um wide across a tile line (it must fail on ``LU.2`` and ``LU.3``).
+  - Markers on tile lines. The inner squares are half-open and the marker's centre is compared in whole nanometres, so a marker centred on the line between two tiles counts in exactly one of them. The self-test draws a met1 line 0.10 um wide across the first tile line: both tiles see it, and the check counts exactly one ``met1.1`` marker.
+  - SRAM macros. Each enters the run as its 131 LEF pin shapes (met3 and met4), as the sign-off command's decks take the kit's macros as black boxes, so the macro's devices, wells and inner wiring are not checked; they are the kit's layout and are taken as they are. Next to the macros this leaves unchecked the spacing between the block's metal and the macro's drawn metal that is not a pin. On met1 and met2 the macro draws nothing within 8 um of its edge, and the block's met1 and met2 reach at most 0.76 um inside it; within 1 um of the edge every met3 and met4 shape of the macro lies on a pin, and the nearest piece not joined to a pin is 2.72 um in. A space and width check of the block's metal merged with the macro's drawn metal, in a band of 5 um around the eight outlines of the main block, finds no violation on met1 to met4 (run 029; closest unjoined shapes 0.300 um on met3 and 0.309 um on met4, rule 0.30 um). The macro's n-well, deep n-well and taps start more than 8 um inside its edge, and the nearest standard cells stand 2 um outside it, so the wells on the two sides are at least 10 um apart (``dnwell.3`` asks 6.3 um, ``nwell.7`` 4.5 um). Spacing and shorts to the macro's metal are checked by KLayout's deck in the sign-off command's ``drc`` check, which passes.
 - Current density at ff and 100 C on the grid, the SRAM supply pins and every routed net (section Current density).
 - IHP reference: every landing synthesizes the same commit for IHP, proves it equal to the RTL outside the macros, and runs the sustained workload on that netlist.
 
