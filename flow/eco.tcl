@@ -76,6 +76,28 @@ foreach sync {u_core_rst_sync u_ring_rst_sync} {
     }
 }
 
+# OUTPUT DRIVERS
+# An output's wire inside the block counts toward the antenna ratio of the chip's receiver, and only
+# the driver's drain diffusion eases it. On the derivative's layout of release 1.7 ring_out_data[5]
+# carried 688 um2 of met4 side area behind a buf_2, and a buf_4 receiver in the test top broke the
+# rule by 0.2% where the router could not repair it (run 029). Every output driven by a buffer smaller
+# than buf_4 is given a buf_4, which doubles that diffusion and drives the chip's wire harder.
+# The scan ports' buffers stand at their pins, so their wires inside are short.
+set output_driver [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(clk)?buf_[12]$} $master]} continue
+        if {[$inst isDoNotTouch]} continue
+        $inst swapMaster $output_driver
+        eco_log "output driver: [$inst getName] on [$bterm getName] from $master to buf_4"
+    }
+}
+set before [eco_state]
+
 if {[eco_clean $before]} {
     eco_log "repair: nothing, the routed database meets setup, hold, slew and capacitance at both corners"
 } else {
