@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 and F66 were found by its first runs. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -406,10 +406,15 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - F65
      - Release 1.6's derivative put its latest register at 3.714 ns at ss, over the specification's 3.5 ns. The builder had chosen a ``clkbuf_8`` for the first branch and heavily loaded ``clkbuf_16`` below it, and placed the root 218 um up the clock gap, so the port drove 0.165 ns of wire; the tree is balanced to its latest branch, so every register waited for that trunk (earliest 3.501 ns)
      - serious
-     - The buffers between the root and the leaves are ``clkbuf_16`` (``-tree_buf``, ``flow/config.mk``), in both blocks: the root stands at the pin, and the latest register is at 3.316 ns in the derivative and 3.394 ns in the main block (3.443 before). Clearing rows at the clock pins before the tree was built was tried first and left the derivative's tree unchanged, and its legalization moved the main block's latest register from 3.38 to 3.96 ns in the placement estimate, so the tree is sensitive to small placement changes and its margin rests on the insertion check at every rebuild. The plan gives both paths stage by stage and what a spare flip-flop on the latest leaf costs
+     - The buffers between the root and the leaves are ``clkbuf_16`` (``-tree_buf``, ``flow/config.mk``), in both blocks: the root stands at the pin, and the latest register is at 3.314 ns in the derivative and 3.394 ns in the main block (3.443 before). Clearing rows at the clock pins before the tree was built was tried first and left the derivative's tree unchanged, and its legalization moved the main block's latest register from 3.38 to 3.96 ns in the placement estimate, so the tree is sensitive to small placement changes and its margin rests on the insertion check at every rebuild. The plan gives both paths stage by stage and what a spare flip-flop on the latest leaf costs
      - own insertion check (``make check-clock``) and sign-off ``clocks`` on both layouts; ``make clock-path``, run 029
    * - F66
      - The tiled Magic check cut its tiles with a 10 um margin, but the latch-up rules ``LU.2`` and ``LU.3`` of the ``drc(full)`` style look 14.915 um from a tap (and ``rdl.6`` 19.66 um), so a cut could drop the n-well between a tap in the margin and diffusion beyond it and hide a missing tap near a tile edge
      - moderate
      - The margin is 20 um. ``flow/magic_reach.py`` reads every rule of the style with the reach of the generated layers it tests and fails unless the margin is wider than the longest reach; markers are assigned to tiles in whole nanometres, so one on a tile line counts once. Self-tests: the reach at 10 um, a band strip of 60 um without tap cells across a tile line (``LU.2``, ``LU.3``), and a met1 line across a tile line (exactly one marker)
      - ``make check-magic-tiles`` and its self-test on both layouts, run 029
+   * - F67
+     - On the derivative's first layout of release 1.7, ``ring_out_data[5]`` carried 688 um2 of met4 side area inside the block behind a ``buf_2`` driver (drain diffusion 0.4455 um2), after the repair had left that output's driver as placed. At the ``buf_4`` receiver of the test top the side-area ratio was 2,782.7 against 2,778.2, at four copies' links, and the router could not repair it with diodes, so the derivative's integration check failed
+     - serious
+     - The ECO stage gives every output that a ``buf_1``, ``buf_2``, ``clkbuf_1`` or ``clkbuf_2`` drives a ``buf_4`` (28 outputs in the main block, 59 in the derivative; the scan ports' own buffers at their pins are left). The doubled diffusion raises the ratio that the chip's receiver may see, and the stronger driver suits the chip's long wires. Only the resized cells' nets are routed again
+     - ``make compact-integration-check`` (antenna: no net over the ratio, 13 diodes) and ``make integration-check``; sign-off on the new layouts, runs 029 and 030

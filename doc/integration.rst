@@ -389,7 +389,7 @@ Shared test inputs
 
 The chip gives ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` to the four copies from one source each. We run each as a chain up the strip nearer its pins (the west strip for the first three, the east strip for ``ring_rst_n``), with a tap cell (``sky130_fd_sc_hd__buf_4``) at the end of each copy's channel. Each tap drives the next tap and, through a drop cell of the same type beside it, the channel wire back to a repeater of the block's input driver type (``sky130_fd_sc_hd__buf_2``) under the copy's pin. No cell then drives more than one leg, of at most 1.4 mm, as on the links, and the copy sees the slew of the driver that it was closed with. The chain's delay differs from copy to copy by up to about 2.2 ns at ss and 0.75 ns at ff, and the chip must time each copy's pin against its budget from that copy's own clock. Note that ``ring_rst_n`` presents 65 fF at the pin, so even its repeater gives it a slew of about 0.55 ns at ss.
 
-The block's own wire at ``rf_data[4]`` is at the antenna side-area limit of met3 (``ANTENNAMAXSIDEAREACAR`` 400.004 in ``hsp.lef``), so any top wire on that net needs a diode or a driver close to the pin.
+The block's own wire at ``rf_data[4]`` is at the antenna side-area limit of met3 (``ANTENNAMAXSIDEAREACAR`` 400.004 in ``hsp.lef``), so any top wire on that net needs a diode or a driver close to the pin. Every output is driven by a ``buf_4`` or a stronger cell from release 1.7 on, except the scan outputs, whose buffers stand at their pins, because an output's own wire inside the block counts toward the antenna ratio of the chip's receiver and only the driver's diffusion eases it (finding F67 of the design review). The outputs' partial areas in the abstracts give what each receiver takes on, for example 683 um2 of met4 side area on the derivative's ``ring_out_data[5]``, so the chip's antenna check must read them, and a receiver smaller than a ``buf_4`` on such a net needs a diode.
 
 Figures at the slow and fast corners that involve the SRAM macros, such as the arrival at their clock pins inside the insertion delay, rest on the derate of their typical-only view and are estimates.
 
@@ -493,7 +493,7 @@ On the views of release 1.5, with the links and rows above, the check gives thes
 
 The shift figures are the same at both grades. The thinnest scan hold is at the copies' ``scan_in[3]`` at ff, whose model asks for the longest hold of the chains' inputs.
 
-Run 027 built the capture models from the layouts of release 1.6 with ``make handoff`` and ran the check on them with the shared test inputs of section Shared test inputs. All 48 checks at the test inputs are timed at each corner, and the capture figures below are the same at both grades of the main block, because the grade's period enters only the block's own crossing bounds. Setup and recovery come first in each cell, then hold and removal, in ns:
+Run 029 built the capture models from the layouts of release 1.7 with ``make handoff`` and ran the check on them with the shared test inputs of section Shared test inputs. All 48 checks at the test inputs are timed at each corner, and the capture figures below are the same at both grades of the main block, because the grade's period enters only the block's own crossing bounds. Setup and recovery come first in each cell, then hold and removal, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -508,45 +508,45 @@ Run 027 built the capture models from the layouts of release 1.6 with ``make han
    * - ``scan_en``
      - ``clk``
      - setup, hold
-     - +14.493, +1.147
-     - +19.100, +0.332
-     - +11.847, +1.848
-     - +18.353, +0.572
+     - +14.441, +1.115
+     - +19.073, +0.328
+     - +11.179, +1.912
+     - +18.147, +0.591
    * - ``scan_en``
      - ``ring_clk``
      - setup, hold
-     - +14.233, +2.464
-     - +19.119, +0.789
-     - +10.948, +4.880
-     - +17.960, +1.611
+     - +14.193, +2.511
+     - +19.093, +0.806
+     - +11.421, +5.131
+     - +18.087, +1.691
    * - ``rst_n``
      - ``clk``
      - recovery, removal
-     - +15.887, +0.429
-     - +19.719, +0.125
-     - +14.436, +0.569
-     - +19.201, +0.207
+     - +15.692, +0.314
+     - +19.614, +0.081
+     - +14.865, +0.774
+     - +19.297, +0.264
    * - ``rst_n``
      - ``ring_clk``
      - setup, hold
-     - +16.605, +1.780
-     - +19.928, +0.525
-     - +16.210, +1.976
-     - +19.786, +0.649
+     - +16.638, +1.741
+     - +19.934, +0.514
+     - +15.406, +3.128
+     - +19.473, +1.072
    * - ``ring_rst_n``
      - ``clk``
      - setup, hold
-     - +18.460, +1.711
-     - +20.624, +0.474
-     - +18.015, +2.016
-     - +20.509, +0.614
+     - +18.665, +1.486
+     - +20.688, +0.408
+     - +18.158, +1.917
+     - +20.485, +0.585
    * - ``ring_rst_n``
      - ``ring_clk``
      - recovery, removal
-     - +17.638, +0.582
-     - +20.222, +0.138
-     - +17.301, +0.487
-     - +20.118, +0.112
+     - +17.828, +0.408
+     - +20.282, +0.078
+     - +18.005, +0.378
+     - +20.307, +0.093
 
 On the views of release 1.5 the removal of ``ring_rst_n`` missed at all four copies at both corners (-0.239 ns at ss and -0.126 ns at ff on ``hsp``), and on ``hsp_compact`` that of ``rst_n`` as well (-0.099 and -0.045 ns). At copy 0 of ``hsp`` at ss the data reached the pin 1.471 ns after the clock's source edge, and the model asked for it by 1.708 ns. The copies' pins are harder than the block's own figure for these reasons:
 
@@ -556,29 +556,29 @@ On the views of release 1.5 the removal of ``ring_rst_n`` missed at all four cop
 
 The block's own removal at the synchronizers' flip-flops missed too, and the ECO of release 1.6 puts a delay cell ahead of each synchronizer's reset pins (plan, finding F51), which gives the figures above.
 
-With the shared inputs the top holds 32 more cells. On the views of release 1.5 every budget at the copies' pins in the functional and shift modes stayed within 2 ps of the figures above. On the views of release 1.6, whose netlists have no ``and2_0``, the check gives these figures (run 027):
+With the shared inputs the top holds 32 more cells. On the views of release 1.5 every budget at the copies' pins in the functional and shift modes stayed within 2 ps of the figures above. On the views of release 1.7 (``clkbuf_16`` trunk, ``buf_4`` at every output that a smaller buffer drove) the check gives these figures (run 029; release 1.6 in brackets):
 
 .. list-table::
    :header-rows: 1
 
-   * - Check, views of release 1.6
+   * - Check, views of release 1.7
      - ``hsp``
      - ``hsp_compact``
    * - Worst setup at a budget, ss, 80 MHz
-     - +3.497 ns (``iq_data``)
-     - +3.576 ns (``ds_data``)
+     - +3.853 ns (``iq_data``; +3.497)
+     - +3.756 ns (``ds_data``; +3.576)
    * - Worst setup at a budget, ss, 100 MHz
-     - +0.997 ns (``iq_data``)
+     - +1.353 ns (``iq_data``; +0.997)
      -
    * - Worst hold at a budget, ff
-     - +0.069 ns (``ring_in_valid``)
-     - +0.023 ns (``rf_data[10]``)
+     - +0.066 ns (``ring_in_valid``; +0.069)
+     - +0.022 ns (``rf_data[10]``; +0.023)
    * - Worst scan hold, ff (shift)
-     - +0.095 ns (``scan_in[3]``)
-     - +0.115 ns (``scan_in[2]``)
+     - +0.066 ns (``scan_in[3]``; +0.095)
+     - +0.115 ns (``scan_in[2]``; +0.115)
    * - Diodes after routing
-     - 23
-     - 16
+     - 25 (23)
+     - 13 (16)
 
 The ring and scan links keep at least +4.149 ns of hold at ss and +1.369 ns at ff on ``hsp``, and 51 linked and 16 shared inputs stand behind their repeaters, at most 44.9 um away.
 

@@ -437,17 +437,17 @@ The latest register's clock path at ss, from ``make clock-path`` on the release 
 Stage                     ``hsp`` (ns)                   ``hsp_compact`` (ns)
 ========================= ============================== ============================================
 port wire to the root     0.057                          0.058
-root, ``clkbuf_16``       0.357 (at the pin, 1157, 11)   0.305 (at the pin, 709, 11)
-trunk, ``clkbuf_16``      1.683 (5 levels)               1.509 (4 levels)
-leaves, ``clkbuf_16``     0.627 (2 levels)               0.388 (1 level)
+root, ``clkbuf_16``       0.357 (at the pin, 1157, 11)   0.304 (at the pin, 709, 11)
+trunk, ``clkbuf_16``      1.683 (5 levels)               1.508 (4 levels)
+leaves, ``clkbuf_16``     0.627 (2 levels)               0.389 (1 level)
 clock gate                0.329 (``sdlclkp_2``)          0.388 (``sdlclkp_4``)
 gated branch              0.300 (1 ``clkbuf_16``)        0.605 (2 ``clkbuf_16``)
 other wires               0.040                          0.063
-latest register           3.394 (``u_h_fir.word_i[9]``)  3.316 (``u_regs.cfg_f_set_base[7]``)
-margin to 3.5 ns          0.106                          0.184
+latest register           3.394 (``u_h_fir.word_i[9]``)  3.314 (``u_regs.cfg_f_set_base[7]``)
+margin to 3.5 ns          0.106                          0.186
 ========================= ============================== ============================================
 
-The means are 3.123 and 3.051 ns. A small ECO on the spare groups takes a spare flip-flop's clock from the nearest leaf and leaves the tree's cells and wires as they are, so it adds one clock pin and its wire to one leaf. The spare ``dfrtp`` nearest to each latest register (91 um away in the main block, 68 um in the derivative), put on that register's leaf, moves it by +0.021 and +0.014 ns (placement estimate, ``make clock-path``). The main block's margin thus holds about five such flip-flops on its latest leaf and the derivative's about thirteen; an ECO that needs more on one leaf takes them from other leaves, and the insertion check is run again after every ECO (section Metal-only changes).
+The means are 3.123 and 3.050 ns. A small ECO on the spare groups takes a spare flip-flop's clock from the nearest leaf and leaves the tree's cells and wires as they are, so it adds one clock pin and its wire to one leaf. The spare ``dfrtp`` nearest to each latest register (91 um away in the main block, 68 um in the derivative), put on that register's leaf, moves it by +0.021 and +0.014 ns (placement estimate, ``make clock-path``). The main block's margin thus holds about five such flip-flops on its latest leaf and the derivative's about thirteen; an ECO that needs more on one leaf takes them from other leaves, and the insertion check is run again after every ECO (section Metal-only changes).
 
 Verification
 ============
