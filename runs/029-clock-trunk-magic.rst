@@ -62,15 +62,15 @@ Record
 
 ``signoff run CONFIG --record`` with every check but ``drc`` (``--only`` with the other 31) passed in the three configurations (30, 30 and 29 passed) on the layouts with the new trunk (commit 89b5e47), and again after the output drivers (commit ae1cda8), which renewed ``runs/signoff.csv``. Against release 1.6's record:
 
-==================== ================ ================ ================
-Figure               ``hsp``          ``hsp_100``      ``hsp_compact``
-==================== ================ ================ ================
-setup at ss          +2.651 to +2.792 +0.628 to +0.339 +0.814 to +0.896
-hold at ff           +0.111 to +0.094 +0.111 to +0.094 +0.126 to +0.122
-power (mW)           36.731 to 36.747 41.789 to 41.808 31.839 to 32.848
-cell area (um2)      412,842 to 404,455                 392,021 to 397,596
-wire (m)             1.796 to 1.798                     1.578 to 1.576
-==================== ================ ================ ================
+=============== ================== ================ ==================
+Figure          ``hsp``            ``hsp_100``      ``hsp_compact``
+=============== ================== ================ ==================
+setup at ss     +2.651 to +2.792   +0.628 to +0.339 +0.814 to +0.896
+hold at ff      +0.111 to +0.094   +0.111 to +0.094 +0.126 to +0.122
+power (mW)      36.731 to 36.747   41.789 to 41.808 31.839 to 32.848
+cell area (um2) 412,842 to 404,455 same layout      392,021 to 397,596
+wire (m)        1.796 to 1.798     same layout      1.578 to 1.576
+=============== ================== ================ ==================
 
 Every figure moves with the trees: the repair after the tree and after global routing works on new clock arrivals. The main block's cell area falls because release 1.6's repair after global routing had resized 5,263 cells for the 10.0 ns build and this one needed none; the derivative's rises with the larger trunk, and its power by 1.0 mW (clock part 5.801 mW). The output drivers added 75 and 150 um2 and 0.01 mW. The 100 MHz grade's worst path is now ``u_h_fir.res_data[1]`` to ``u_h_acorr.a_high[22]`` (+0.339 ns). Hold stays above zero at every corner and mode.
 
@@ -89,9 +89,35 @@ The SRAM figures of the plan's section Verification were measured with KLayout o
 The sign-off command's Magic run
 ================================
 
-``make magic-measure`` ran the ``drc`` check alone on the main block's final layout of release 1.6 (the trees of release 1.7 change no cell layout and leave the GDS at the same size), from a copy of ``signoff/hsp.toml`` with ``patience = 7.5`` alone changed, in its own folder, started at 14:46 and watched once a minute by ``flow/magic_watch.py`` (memory from ``/proc``, the read position of the flattened GDS from the open file's offset). The first watcher looked for the wrong path and was replaced after three minutes.
+``make magic-measure`` ran the ``drc`` check alone on the main block's final layout of release 1.6, which was the final layout when the run had to start (release 1.7 changes the clock trunk and the output drivers, and its flattened copy is 0.2% smaller), from a copy of ``signoff/hsp.toml`` with ``patience = 7.5`` alone changed, in its own folder. It started at 14:44 and was watched once a minute by ``flow/magic_watch.py`` (memory from ``/proc``, the read position of the flattened GDS from the open file's offset, which runs ahead of the parse by the read buffer). The first watcher looked for the wrong path and was stopped after three minutes; the command that stopped it matched the make recipe's own shell by its command line and ended that too, so ``make`` reported itself terminated at 14:49, while the sign-off run, its log, its report and the second watcher went on to the end.
 
-MEASUREMENT
+The run ended within the session, with no marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 12646 s
+        pass deck: ran 236 KLayout rules, Magic's full rules, density; markers in .../magic-measure/signoff/drc
+        note: nothing fails under the pending row hsp*:drc:run in signoff 1.6d: remove the row if its fault is mended
+    magic_drc.log: Loading DRC CIF style. / No errors found. / SCRIPT FINISHED
+
+=========== ======== ========= ========== ========================================
+Minutes     RSS (MB) Peak (MB) Read (MB)  State
+=========== ======== ========= ========== ========================================
+2.6         765      765       391.0      reading (74.5%)
+30.6        845      845       411.9      reading (78.5%)
+60.6        879      879       434.4      reading (82.8%)
+90.6        1,090    1,090     447.4      reading (85.2%)
+120.6       1,103    1,103     454.7      reading (86.6%)
+154.6       3,365    3,365     524.9      read ended, rule check running
+208.6       3,365    3,365     524.9      Magic ended: no errors found
+=========== ======== ========= ========== ========================================
+
+- Read: 155 minutes for the 525 MB flattened copy. It slowed as it went (0.7 MB a minute in the first half hour, under 0.3 MB a minute near 120 minutes), and the last 14% took the final 34 minutes, while the memory grew from 1.1 to 3.4 GB as Magic built its planes.
+- Rules: started at 155 minutes and ended at 209; the whole ``drc`` check took 12,646 s (211 minutes), KLayout's deck and the density deck included.
+- Peak memory of Magic: 3,365 MB.
+- Markers: none (``No errors found``, ``drc_violations=0``). The six fill datatypes (68 to 72, datatype 28) and layer 14 were unknown to Magic's input style and not read.
+
+The machine ran release 1.7's layouts, their record runs and from 16:24 run 030 beside it (three more Magic runs), so the time is that of a busy machine. At patience 7.5 the time-out is 300 minutes, 42% above the measured 211. A ``make signoff`` at that patience would take about four hours with the three Magic runs side by side (three times 3.4 GB of memory, well within the machine's 47 GB). That did not fit in the working session that found it, so the configurations keep patience 2, the row stays in ``signoff/pending`` with these figures, and the run is to be made first in the next session on the released layouts; removing the row rests on it. The measurement holds for release 1.6's main layout only; the derivative and release 1.7's layouts were not run to the end.
 
 Other items
 ===========

@@ -1,66 +1,66 @@
-# HSP: harmonic subband processor on sky130hd, release 1.6
+# HSP: harmonic subband processor on sky130hd, release 1.7
 
 `hsp` is the depth-tracking harmonic subband processor of an ultrasound receive chip, ported from IHP SG13G2 to sky130hd. It pairs the two lines of each pulse-inversion transmit, forms their sum (harmonic band) and difference (fundamental band), filters each band with a complex, conjugate-symmetric FIR decimating by two, and retunes each filter zone by zone from the measured frequency downshift. The block is one flat level with 16 taps per band, a register ring for configuration, and SRAM macros (`sky130_sram_2kbyte_1rw1r_32x512_8`) for the line buffer and the two coefficient libraries. The chip holds four copies.
 
-Release 1.6 holds the two blocks of release 1.5 on the same outlines and pins, built again from netlists without `and2_0` and with one ECO each:
+Release 1.7 holds the two blocks of release 1.6 on the same outlines and pins, from the same netlists, with a new clock trunk:
 
 - `hsp`, the main block: eight macros on 2575.84 x 1317.92 um, signed off at 80 MHz (`clk` at 12.5 ns) and at 100 MHz (10.0 ns) on one layout.
 - `hsp_compact`, a derivative for a lower-cost chip, built with the define `HSP_COMPACT`: each library keeps the 8 words a set that 16 taps read in one macro, so it has six macros, on 2420 x 1210 um, signed off at 80 MHz.
 
 ![Layout of hsp](doc/layout.png)
 
-The main block's macro rows hold three flat macros and one turned by 90 degrees around a logic band that runs west to east (plan, section Floorplan); the picture is its layout of release 1.6 (run 027). The derivative's rows hold three flat macros each around a full-height band (plan, section Compact derivative), in [doc/layout_compact.png](doc/layout_compact.png) (run 027).
+The main block's macro rows hold three flat macros and one turned by 90 degrees around a logic band that runs west to east (plan, section Floorplan); the picture is its layout of release 1.7 (run 029). The derivative's rows hold three flat macros each around a full-height band (plan, section Compact derivative), in [doc/layout_compact.png](doc/layout_compact.png) (run 029).
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 answers three questions of a chip team's hand-off list on the released layouts: whether capture is timed, whether the grid and the wires keep within the kit's electromigration limits, and whether the layouts are clean under Magic's rules (findings F48 to F58 in `doc/design_review.rst`, runs 026 and 027).
+Release 1.7 brings the derivative's clock insertion within the specification and measures the sign-off command's own run of Magic's rules (findings F60 to F67 in `doc/design_review.rst`, runs 029 and 030). It is not signed off: the sign-off command's Magic run needs 211 minutes, longer than the time-out that keeps `make signoff` within a working session, and that one item stays open (section Open).
 
-- Capture mode. Each configuration has a third mode, `capture` (`constraints/hsp_capture.sdc`): both clocks at 25 MHz from the tester's two channels, asynchronous as in the other modes, `test_mode` at 1 and `scan_en` free. `scan_en`, `rst_n` and `ring_rst_n` are budgeted 18.0 ns and 0.0 ns from the mean arrival of each clock whose registers they reach, single-cycle, and the other ports keep their functional or shift budgets (interface specification, section Capture timing). The crossings keep the bound of one core period, counted from registers, and the bypassed resets have a crossing entry of capture's own. The budgets are the specification's and the configurations' rows, since the limits name only `func` and `shift`.
-- The reset ECO. In capture each reset reached its synchronizer's own two flip-flops straight from the port buffer, and their removal missed by up to 0.085 ns at ss (F51). The ECO stage now puts a delay cell ahead of each synchronizer's reset pins: two cells and four nets in each layout, nothing else moved. The views were rebuilt from the new layouts; the abstracts are unchanged.
-- Capture at the copies' pins. Both blocks have capture models at ss and ff (`views/*_capture.lib`), held by the view checks per pin and per clock. The integration notes give how the chip brings `scan_en`, `test_mode` and the resets to the copies, and the integration check builds it so and times capture at 25 MHz, 48 of 48 checks at the test inputs of four copies.
-- Current density. `make check-em` judges every supply segment, via and SRAM supply pin against the technology LEF's DC limit, with the currents of a power and drop run at ff (1.95 V), and every routed net's RMS current against the AC limit, from the charge per edge and the driver's transition at ff. The limits are carried from 90 C to 100 C by Black's equation at 0.9 eV (factor 0.680), so every ratio is an estimate, and those of the grid and the SRAM pins rest on the SRAM's fixed 2.0 mW as well (plan, section Current density).
-- Magic's rules. `magic = true` in all three configurations. The GDS merge streams the standard cells from the kit's own layouts, because the flow's copies of some cells break `licon.8a` (6 markers in the main block, 1 in the derivative). The kit's own `and2_0` then broke `npc.2` in KLayout's deck beside some neighbours, so the library set-up removes it and both layouts are built again from new netlists (F59), on the same outlines and pins. The sign-off command's own run of Magic's rules reads its flattened copy of a layout for hours and ends in its time-out, so that item stays open with a `tool:` row, and our tiled run of the same rules stands in: no marker on either layout.
+- Clock insertion. Release 1.6's derivative put its latest register at 3.714 ns at ss, over 3.5 ns. The tree builder had chosen a `clkbuf_8` for the first branch and placed the root 218 um up the clock gap, and because the tree is balanced to its latest branch every register waited for that trunk. The buffers between the root and the leaves are now `clkbuf_16` in both blocks (F65): the root stands at the pin, and the latest register is at 3.314 ns in the derivative and 3.394 ns in the main block. The plan (section Clock tree, Tree of release 1.7) gives both paths stage by stage and what a spare flip-flop on the latest leaf costs (+0.014 and +0.021 ns).
+- The sign-off command's Magic run, measured once on the main block's layout with only `patience` changed (`make magic-measure`, F60). It ended within the session and passed with no marker: 155 minutes to read its flattened copy, 54 more for the rules, 211 minutes in all, peak memory 3.4 GB (run 029). A `make signoff` at that patience takes about four hours, which did not fit in this session, so the configurations keep patience 2 and the `tool:` row stays with these figures.
+- The tiled Magic check, which stands in for that run, cut its tiles with a 10 um margin, but the latch-up rules reach 14.915 um from a tap (F66). The margin is now 20 um, and `flow/magic_reach.py` fails unless it exceeds the longest reach of any rule in the kit's `drc(full)` style (19.66 um). A marker on a tile line counts once, and the SRAMs enter as black boxes with their pins; the plan (section Verification) says what that leaves out and why it is safe.
+- No cell that the library set-up removes comes back: `make check-removed-cells` fails on any `and2_0` in the final netlist or DEF (F61).
+- Output drivers. With the new trunk the derivative's `ring_out_data[5]` was left behind a `buf_2` with 688 um2 of met4 side area inside the block, and the test top's receiver broke the antenna rule by 0.2%, which the router could not repair. The ECO stage now gives every output that a smaller buffer drives a `buf_4` (F67).
 
-The figures below are from run 028: `make signoff` twice in clean clones with empty build folders, beside the specification's lock, which built byte-identical layouts of both blocks. Run 028a (commit 151fe51) gave the three sign-off verdicts; run 028b (commit ac25e08, whose current-density check takes the test input trees at the tester's rate) gave the own checks and self-tests, and the view checks and the integration checks of both blocks passed with their self-tests on its build. Run 028b's own sign-off runs were cut short when the machine ran out of memory with both builds and a CI run at once (runs/028-release-1.6.rst). Release 1.6 is commit dc2dc98; its build inputs are those of commit ac25e08, and later commits change only documents, records and the project's own rows of `signoff/pending`. `runs/026-capture-electromigration.rst`, `runs/027-magic-and2.rst`, `runs/028-release-1.6.rst` and `signoff/excerpts/run-026.txt` to `run-028.txt` hold the excerpts. Release 1.6 is not signed off: two items stay open (section Open).
+The figures below are from run 030: `make signoff` in a clean clone of commit ae1cda8 with an empty build folder, beside the specification's lock, which built final DEFs of both blocks byte-identical to those of run 029's record runs. The view checks and both integration checks passed with their self-tests on its build. Release 1.7's build inputs are those of commit ae1cda8, and later commits change only documents, records and the reason text of the Magic row in `signoff/pending`, which now gives the measured figures. `runs/029-clock-trunk-magic.rst`, `runs/030-release-1.7.rst` and `signoff/excerpts/run-029.txt` and `run-030.txt` hold the excerpts.
 
 | Target | Specification | 80 MHz (`hsp`) | 100 MHz (`hsp_100`) | Compact, 80 MHz (`hsp_compact`) | Source |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF OPEN, 31 passed, `drc` open (Magic run's time-out) | SIGNOFF OPEN, 31 passed, same | SIGNOFF OPEN, 30 passed, same | sign-off, run 028a |
-| Setup at ss | 0 or more | +2.651 ns (func), +4.323 ns (shift), +5.251 ns (capture) | +0.628 ns (func), +1.823 ns (shift), +2.751 ns (capture) | +0.814 ns (func), +2.776 ns (shift), +4.757 ns (capture) | sign-off |
-| Hold | 0 or more | +0.135 ns (func), +0.111 ns (shift and capture) at ff, +0.482 ns at ss | same | +0.133 ns (func), +0.126 ns (shift and capture) at ff, +0.443 ns at ss | sign-off |
-| Capture, `scan_en` at scan enables and clock gates (setup at ss, hold at ff) | 18.0 / 0.0 ns from each clock | +14.648 / +0.343 ns (`clk`), +14.577 / +0.793 ns (`ring_clk`) | same | +11.873 / +0.609 ns (`clk`), +10.980 / +1.638 ns (`ring_clk`) | own figures (`make capture-figures`) |
-| Capture, reset recovery at ss and removal at ff | 18.0 / 0.0 ns | +16.443 / +0.191 ns (`rst_n`), +17.441 / +0.299 ns (`ring_rst_n`) | same | +15.291 / +0.223 ns (`rst_n`), +16.865 / +0.265 ns (`ring_rst_n`) | own figures |
-| Power over the line pairs (tt) | 80 MHz: at least 40% less than 1.1 above the macros' fixed 16.0 mW | 36.731 mW, 20.731 above 16.0: -54.8% (1.1: 45.848, 1.2: 19.969) | 41.789 mW, 25.789 above 16.0 | 31.839 mW, 4.892 mW (13.3%) below `hsp`; 19.839 above its six macros' fixed 12.0 | sign-off |
-| Energy per input sample | | 918.9 pJ | 836.6 pJ | 796.6 pJ | sign-off, window probe |
-| Clock insertion delay | at most 3.5 ns at ss | 3.165 ns mean (sign-off); latest register 3.443 ns (own check) | same layout | 3.499 ns mean (sign-off); latest register 3.714 ns, **missed** (own check, `signoff/pending`) | sign-off; own check |
-| Clock-pin slew at typical | at most 150 ps | 106.8 ps | 106.8 ps | 96.4 ps | sign-off |
-| Port budgets, skew at port registers | 5.0 / 6.25 / 18 ns from the mean arrival | met; port skew 0.117 ns over the three modes | met | met; port skew 0.109 ns | sign-off |
-| Static IR drop | 1% per rail | 0.187% | 0.230% | 0.175% | sign-off |
-| Current density, worst of the limit at 100 C (estimates) | 1.0 or less | judged at 100 MHz | grid wires 0.203, vias 0.530, SRAM pins 0.150, clock nets 0.837, other nets 0.852 | grid wires 0.122, vias 0.519, SRAM pins 0.116, clock nets 0.795, other nets 0.752 | own check |
-| DRC, LVS, antennas | clean | KLayout's deck: 0 markers (its marker database; the `drc` check stays open on the Magic run); Magic's rules: 0 markers in our tiled check; LVS pass; 0 router markers, 0 antenna faults | same | same | sign-off; own check |
-| Placed cells | about 37,000 | 39,783 placed, 36,340 synthesized | same | 35,722 placed, 32,627 synthesized | sign-off |
+| Verdict | SIGNOFF PASS | SIGNOFF OPEN, 31 passed, only `drc` open (the command's Magic run at its 120-minute time-out) | SIGNOFF OPEN, 31 passed, same | SIGNOFF OPEN, 30 passed, same | sign-off, run 030 |
+| Setup at ss | 0 or more | +2.792 ns (func), +4.261 ns (shift), +5.236 ns (capture) | +0.339 ns (func), +1.761 ns (shift), +2.736 ns (capture) | +0.896 ns (func), +3.416 ns (shift), +4.595 ns (capture) | sign-off |
+| Hold | 0 or more | +0.129 ns (func), +0.094 ns (shift and capture) at ff, +0.409 ns at ss | same | +0.122 ns at ff in every mode, +0.433 ns at ss | sign-off |
+| Capture, `scan_en` at scan enables and clock gates (setup at ss, hold at ff) | 18.0 / 0.0 ns from each clock | +14.577 / +0.364 ns (`clk`), +14.616 / +0.814 ns (`ring_clk`); gates +15.102 / +0.849 ns | same | +12.038 / +0.634 ns (`clk`), +11.598 / +1.696 ns (`ring_clk`); gates +11.390 / +0.758 ns | own figures (`make capture-figures`) |
+| Capture, reset recovery at ss and removal at ff | 18.0 / 0.0 ns | +17.062 / +0.148 ns (`rst_n`), +17.882 / +0.191 ns (`ring_rst_n`) | same | +15.418 / +0.304 ns (`rst_n`), +17.753 / +0.232 ns (`ring_rst_n`) | own figures |
+| Power over the line pairs (tt) | 80 MHz: at least 40% less than 1.1 above the macros' fixed 16.0 mW | 36.747 mW, 20.747 above 16.0: -54.7% (1.1: 45.848, 1.2: 19.969) | 41.808 mW, 25.808 above 16.0 | 32.848 mW, 3.899 mW (10.6%) below `hsp`; 20.848 above its six macros' fixed 12.0 | sign-off |
+| Clock insertion delay | at most 3.5 ns at ss | latest register 3.394 ns, mean 3.123 ns (own check); 3.135 ns mean (sign-off) | same layout | latest register 3.314 ns, mean 3.050 ns (own check); 3.047 ns mean (sign-off) | own check; sign-off |
+| Clock-pin slew at typical | at most 150 ps | 106.6 ps | 106.6 ps | 95.6 ps | sign-off |
+| Port budgets, skew at port registers | 5.0 / 6.25 / 18 ns from the mean arrival | met; port skew 0.130 ns over the three modes | met | met; port skew 0.117 ns | sign-off |
+| Static IR drop | 1% per rail | 0.188% | 0.230% | 0.185% | sign-off |
+| Current density, worst of the limit at 100 C (estimates) | 1.0 or less | judged at 100 MHz | grid wires 0.202, vias 0.530, SRAM pins 0.151, clock nets 0.845, other nets 0.878 | grid wires 0.130, vias 0.523, SRAM pins 0.117, clock nets 0.780, other nets 0.968 | own check |
+| DRC, LVS, antennas | clean | KLayout's deck: 0 markers; the command's Magic run: no marker at patience 7.5 (release 1.6's layout, run 029), time-out at patience 2; Magic's rules: 0 markers in our tiled check; LVS pass; 0 router markers, 0 antenna faults | same | KLayout's deck: 0 markers; the command's Magic run: time-out at patience 2; Magic's rules: 0 markers in our tiled check; LVS pass | sign-off; own check |
+| Placed cells | about 37,000 | 39,806 placed, 36,340 synthesized | same | 35,997 placed, 32,627 synthesized | sign-off |
 | Outline, die area | about 2:1; `hsp` at most 3,400,000 um2, `hsp_compact` at most 3,000,000 um2 | 2575.84 x 1317.92 um, 3,394,751 um2 | same | 2420 x 1210 um, 2,928,200 um2 | own check, sign-off goals |
-| Utilization | 43 to 47% at placement | 45.2% at placement, 49.9% final | same | 44.8% at placement, 48.7% final | own check |
-| SRAM hold at ff, requirement not eased | 0 ns or more | +0.121 ns | same layout | +0.096 ns | own check |
+| Utilization | 43 to 47% at placement | 45.2% at placement, 49.0% final | same | 44.8% at placement, 49.4% final | own check |
+| SRAM hold at ff, requirement not eased | 0 ns or more | +0.126 ns | same layout | +0.063 ns | own check |
 | Throughput, latency, retune | 2 cycles a sample, at most 20 and 28 cycles | 2.000, 15, 21 cycles | 2.000, 15, 21 cycles | 2.000, 15, 21 cycles | bench |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | same | 100% lines, 99.7% branches | sign-off |
-| Mutants | 85% and 70% caught | 93.3% (28 of 30), 95% in control (19 of 20); at a release 28 of 30, 18 of 20 | same | 93.3% (28 of 30), 95% in control (19 of 20) | sign-off |
+| Mutants | 85% and 70% caught | 93.3% (28 of 30), 95% in control (19 of 20) | same | 93.3% (28 of 30), 95% in control (19 of 20) | sign-off |
 | Reset sweeps, cycles of a library transfer reached | each reset, alone and together, in every cycle | 46 of 46 (each sweep) | 57 of 57 (each sweep; locked bench 45) | 46 of 46 (each sweep) | extra benches |
-| Integration, functional (four copies) | budgets met | setup +3.497 ns ss, hold +0.069 ns ff | setup +0.997 ns ss, hold +0.069 ns ff | setup +3.576 ns ss, hold +0.023 ns ff | integration check |
-| Integration, shift at 25 MHz | every scan pin timed, budgets met | 128 of 128 pins; hold +0.095 ns ff | same | 128 of 128 pins; hold +0.115 ns ff | integration check |
-| Integration, capture at 25 MHz | every test input timed against each clock, budgets met | 48 of 48 checks; worst removal +0.125 ns ff (`rst_n`), worst hold +0.332 ns ff (`scan_en`) | same | 48 of 48 checks; worst removal +0.112 ns ff (`ring_rst_n`) | integration check |
-| Integration, top nets | no antenna, slew or load violation | 0, 0, 0 (23 diodes) | same | 0, 0, 0 (16 diodes) | integration check |
+| Integration, functional (four copies) | budgets met | setup +3.853 ns ss, hold +0.066 ns ff | setup +1.353 ns ss, hold +0.066 ns ff | setup +3.756 ns ss, hold +0.022 ns ff | integration check |
+| Integration, shift at 25 MHz | every scan pin timed, budgets met | 128 of 128 pins; hold +0.066 ns ff | same | 128 of 128 pins; hold +0.115 ns ff | integration check |
+| Integration, capture at 25 MHz | every test input timed against each clock, budgets met | 48 of 48 checks; worst removal +0.078 ns ff (`ring_rst_n`), worst hold +0.328 ns ff (`scan_en`) | same | 48 of 48 checks; worst removal +0.093 ns ff (`ring_rst_n`) | integration check |
+| Integration, top nets | no antenna, slew or load violation | 0, 0, 0 (25 diodes) | same | 0, 0, 0 (13 diodes) | integration check |
 
 The main block's current density is judged at 100 MHz, the harder grade. Setup and hold in capture at the copies' pins and the capture figures of the blocks are the same at both grades; only the block's crossing bounds follow the grade.
 
 ### Closed
 
-- Capture is timed in both blocks at every corner, with `scan_en` at every scan enable and clock gate's test enable and both resets at every flip-flop, from each clock (F48 to F50, F56). The plan's statement on modes is corrected.
-- The reset synchronizers' removal in capture, found by the new mode, is closed by the ECO stage (F51), in the blocks and at the copies' pins.
-- Capture is timed at the copies' pins with released capture models, per pin and per clock, and the test top shares the test inputs as the integration notes give (F55, F57).
-- Current density is judged on both layouts, with the currents at ff and the limits at 100 C, and passes in every class (F52 to F54).
-- Magic's rules run on both layouts through our tiled check with no marker, after the kit's own cell layouts replaced the flow's copies (F58) and `and2_0` left the library (F59). KLayout's deck and LVS pass in every configuration.
-- CI (`.ci/run`, 9 steps, now with the capture parts of the integration check) passes in a fresh clone of commit b4ddb15 with an empty HOME in 1,071 s (17.9 min, on a machine busy with the sign-off runs).
+- The derivative's clock insertion: latest register 3.314 ns at ss, 0.186 ns under the specification's 3.5 ns, and the main block's 3.394 ns (0.106 ns under), on the netlists without `and2_0` (F65). The own insertion check and the sign-off command's `clocks` check pass on both layouts, and the `compact_clock_insertion` row is gone from `signoff/pending`.
+- The sign-off command's Magic run is measured to its end on the main block: 211 minutes, 3.4 GB, no marker (F60, run 029).
+- The tiled Magic check's margin exceeds the reach of every rule (F66), with self-tests for the reach, a marker on a tile line and a missing tap strip.
+- A removed library cell, `and2_0` among them, cannot return unseen (F61).
+- Every output is driven by a `buf_4` or stronger, and both integration checks pass in the functional, shift and capture modes on run 030's build (F67).
+- The plan's five faults found before work began are entered as F60 to F64.
+- CI (`.ci/run`, 9 steps) passes in a fresh clone of commit 0c8c945 with an empty HOME in 1,143 s (19.1 min, beside the three sign-off runs of run 030 and the Magic measurement).
 
 ### Mutants
 
@@ -75,22 +75,23 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 
 ### Open, and known weaknesses
 
-- The sign-off command's own run of Magic's rules does not finish: it reads its flattened copy of a layout (529 MB and 7.55 million shapes on the main block) in one Magic process for hours, and the `drc` check ends in its time-out on both layouts (runs 027 and 028). `signoff/pending` lists it with a `tool:` row, so the verdicts are SIGNOFF OPEN and `signoff run --release`, which allows nothing open, cannot pass. Our tiled check stands in: no marker on either layout, 6 `licon.8a` markers on release 1.5's GDS, and a failure on a met1 line below the minimum width.
-- The derivative's clock insertion on its new layout misses the specification's 3.5 ns: latest register 3.714 ns, mean 3.452 ns at ss (release 1.5's layout: 3.276 and 2.993 ns), so `make signoff` fails on that own check; it is listed in `signoff/pending`. The tree builder's clusters moved with the placement of the netlist without `and2_0`. Every timing check of the sign-off command passes on it. The planned fix keeps the released netlists and swaps each `and2_0` for an `and2_1` of the same size in the ECO stage, which leaves placement and trees as released.
+- Release 1.7 is not signed off. The sign-off command's own run of Magic's rules does not finish: it reads its flattened copy of a layout (525 MB on the main block) in one Magic process, which needs 211 minutes on the main block (run 029, patience 7.5, no marker) and ends in its time-out at the configurations' patience of 2 (120 minutes) in all three configurations (run 030). `signoff/pending` lists it with a `tool:` row, so the verdicts are SIGNOFF OPEN and `signoff run --release`, which allows nothing open, was not run. The configurations keep `patience = 2`, so that `make signoff` ends within a working session; the next step is a `make signoff` at patience 7.5 (about four hours, three Magic runs of 3.4 GB side by side) on the released layouts at the start of a session, which would remove the row. The derivative's and release 1.7's own layouts have not been run to the end by the command. Our tiled check stands in: no marker on either layout, 6 `licon.8a` markers on release 1.5's GDS, and failures on its bad layouts.
+- The derivative's worst current-density ratio is 0.968 of the limit (`net915`, met2, 283 fF, at one edge a cycle), against 0.752 in release 1.6; it passes, but with little room.
+- The clock tree is sensitive to small changes in placement: clearing two rows at the clock pins moved the main block's latest register by 0.58 ns in the placement estimate (run 029). The margins of 0.106 and 0.186 ns hold a few spare flip-flops on the latest leaf, and the insertion check must pass again after every rebuild and ECO.
 - The sign-off command's `sdc` check takes a port's largest delay over its clocks, so a capture budget of `scan_en` or a reset against one clock could be loosened alone without a failure (run 026: 17.0 ns from `clk` alone passes, while 17.0 ns from both clocks and `rf_*` at 4.0 ns fail). The capture budgets are not locked either, so these rows are held by the reviewed SDC and the interface specification.
 - A test input's launch from one clock toward the other clock's registers is timed at the two clocks' common edges, which the tester's phase does not give; the check is harmless (12 ns or more of setup) and stands because the command requires every path between the clocks to be timed or bounded (F50).
 - The current-density figures are bounds and estimates: the limits rest on Black's equation at 0.9 eV for 100 C, the grid and SRAM pin currents on the SRAM's fixed 2.0 mW, and signal nets are taken at one edge a cycle, and the buffer trees of the test inputs and resets at one edge in the tester's 40 ns cycle, so glitches beyond that are not counted. At the core clock's rate the main block's scan enable tree would reach 1.075 (`net2371`), and on release 1.5's layouts two edges a cycle for every net put 11 nets of the main block and 4 of the derivative over. Vias of signal nets have no RMS limit in the LEF and are not judged.
 - The integration check counts the capture budgets at the copies' pins, and the block's SDC at the input of the driver that it names, so the chip gets the thinner figure (integration notes, section Integration check).
 - The three equivalent mutants stay survivors in the sign-off command's count (28 of 30 and 19 of 20 in every configuration); no test can catch them within the specification.
 - The CORDIC assertion runs in RTL simulations only. Mutants are made without assertions and netlists drop them, so F31's condition is held in the gate-level runs by the model comparison alone, and it has no formal proof.
-- The derivative's worst hold at the copies' pins is +0.023 ns at ff (`rf_data[10]`), against +0.069 ns for the main block (`ring_in_valid`). The derivative's cause is known (F45) and every budget is met, but a chip should count on those figures.
+- The derivative's worst hold at the copies' pins is +0.022 ns at ff (`rf_data[10]`), against +0.066 ns for the main block (`ring_in_valid`). The worst capture removal at the copies' pins fell to +0.078 ns (main block) and +0.093 ns (derivative) at ff with the new trees, from +0.125 and +0.112 ns. The derivative's cause is known (F45) and every budget is met, but a chip should count on those figures.
 - The derivative's bench: each reset point checks word 6 and its neighbour of set 15, and a wrong write elsewhere shows only at the full read-back after the sweep; a read-hold cut by a core reset is accepted byte by byte as old or new; the unstored words' access edge and wait behind a burst are not measured; `map` covers 14 of 64 sets. Both blocks' benches measure each transfer once, at one clock phase of the run and without a burst in the way.
 - The pockets east of the derivative's libraries hold no cells, so a smaller die than 2,928,200 um2 was not reached (run 019).
-- `signoff/pending` holds one row of our own: the sign-off command reads an early check derate below 1 on the SRAM as easing its hold checks, though the macro's hold times are negative and the fast ratio tightens them. The constraints keep the typical hold values, and our SRAM hold check stands in, with the requirement held at zero (+0.203 ns on the main block, +0.099 ns on the derivative). It was tried again with signoff 1.6d on the main block's layout of run 026 (`--only sdc` with the fast early check derate of 0.61 on the SRAM) and fails the same way: "the derate helps, by 39%". A second row (`hsp*:drc:run`) holds the sign-off command's Magic run, and a third (`compact_clock_insertion`) the derivative's clock insertion; both are in the list below.
+- `signoff/pending` holds one row of our own: the sign-off command reads an early check derate below 1 on the SRAM as easing its hold checks, though the macro's hold times are negative and the fast ratio tightens them. The constraints keep the typical hold values, and our SRAM hold check stands in, with the requirement held at zero (+0.126 ns on the main block, +0.063 ns on the derivative). It was tried again with signoff 1.6d on the main block's layout of release 1.7 (run 029, `--only sdc` with the fast early check derate of 0.61 on the SRAM) and fails the same way: "the derate helps, by 39%". The second row (`hsp*:drc:run`) holds the sign-off command's Magic run (first item of this list).
 - The test top's diodes come from the router's repair, so their count changes with the top, and a chip must run its own antenna check with the abstracts.
-- The sign-off command's RTL check rests on 20,000 random cycles for 979 of 17,674 compare points on the main block and for 986 of 17,554 on the derivative, mostly multiplier partial products and CORDIC stages.
-- Placed cells are 39,783 (main) and 35,722 (derivative) against about 37,000: the spares add 495 and the scan and clock cells the rest; 16 taps is the smallest setting that the requirement accepts.
-- Power of the main block at 80 MHz is 0.762 mW above release 1.2 (larger cells from synthesis at 10.0 ns, and a clock tree without the `clkbuf_4` clusters), and stays 54.8% below release 1.1 above the fixed 16.0 mW. Combinational power is not reduced, and glitches are not counted by the sign-off command.
+- The sign-off command's RTL check rests on 20,000 random cycles for 976 of 17,674 compare points on the main block and for 983 of 17,554 on the derivative, mostly multiplier partial products and CORDIC stages.
+- Placed cells are 39,806 (main) and 35,997 (derivative) against about 37,000: the spares add 495 and the scan and clock cells the rest; 16 taps is the smallest setting that the requirement accepts.
+- Power of the main block at 80 MHz is 0.778 mW above release 1.2 (larger cells from synthesis at 10.0 ns, and a clock tree without the `clkbuf_4` clusters), and stays 54.7% below release 1.1 above the fixed 16.0 mW. The derivative's `clkbuf_16` trunk costs it 1.0 mW against release 1.6 (32.848 against 31.839 mW), so it stands 10.6% below the main block instead of 13.3%. Combinational power is not reduced, and glitches are not counted by the sign-off command.
 - Branch coverage is 99.7% in both blocks: the configuration registers' hold branch is reached only with `scan_en` at 1.
 - The SRAM has only a typical Liberty view: timing, power, drop and current density through it are estimates. The functional and shift models cannot carry the mean clock arrival and give the resets optimistic recovery arcs (main block 1.28 and 2.98 ns, derivative 1.43 and 2.97 ns at ss), so the chip must bound both resets itself in those modes (integration notes); the capture models time the resets as inputs.
 
@@ -105,6 +106,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 | 1.4 | 7e49b02 | the main block as in 1.3, and the compact derivative from the same RTL with `HSP_COMPACT` at 12.5 ns on its own outline | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.5 | 3a84a4b | the layouts of 1.4, rebuilt from the same netlists; shift models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, both blocks' extra benches), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.6 | dc2dc98 | both layouts from netlists without `and2_0`, on the outlines and pins of 1.5, with the reset delay cells of the ECO stage; GDS with the kit's own cell layouts; capture models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, two items open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
+| 1.7 | named below | both layouts from the netlists of 1.6 with a `clkbuf_16` clock trunk, on the same outlines and pins | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, the Magic item open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
@@ -139,6 +141,10 @@ The project needs the installed PDK (`$PDK_ROOT` with sky130A and ihp-sg13g2), O
 | `make integration-check` | four copies of the views in a test top with their ring and scan chains joined and the test inputs shared, routed and timed in the functional, shift and capture modes |
 | `make check-em`, `make check-em-selftest` | current density of the supply grid, its vias, the SRAM supply pins and every routed net, with the currents of a power and drop run at ff; its bad inputs |
 | `make capture-figures` | the worst capture-mode paths from `scan_en` and both resets by clock and check, after a sign-off run |
+| `make clock-path` | the clock paths of the earliest and the latest register, stage by stage at ss, and the latest register's move with a spare flip-flop on its leaf |
+| `make check-magic-tiles`, `make check-magic-tiles-selftest` | Magic's full rules on 200 um tiles of the final GDS with 20 um margins, held to the longest rule reach; its bad layouts |
+| `make check-removed-cells` | no cell that the library set-up removes (`and2_0` among them) in the final netlist or DEF |
+| `make magic-measure` | the sign-off command's `drc` check alone on the main block's final layout, from a copy of its configuration with only `patience` changed (`MAGIC_MEASURE_PATIENCE`, 7.5 by default), with the Magic process's memory and read position logged once a minute |
 | `make gds-compare` | holds a new stream of the final GDS to the older one, but for the standard cells' layouts |
 | `make bench`, `make bench-selftest` | the testbench runs on the RTL; the bench's bad inputs |
 | `make bench-extra`, `make bench-extra-selftest` | the main block's own bench on its RTL at 12.5 ns (`EXTRA_BENCH_CONFIG=signoff/hsp_100.toml` for 10.0 ns); its cases with a coarser reset sweep and with library address bit 3 stuck at 0 |
