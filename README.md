@@ -21,7 +21,7 @@ Release 1.7 brings the derivative's clock insertion within the specification and
 - No cell that the library set-up removes comes back: `make check-removed-cells` fails on any `and2_0` in the final netlist or DEF (F61).
 - Output drivers. With the new trunk the derivative's `ring_out_data[5]` was left behind a `buf_2` with 688 um2 of met4 side area inside the block, and the test top's receiver broke the antenna rule by 0.2%, which the router could not repair. The ECO stage now gives every output that a smaller buffer drives a `buf_4` (F67).
 
-The figures below are from run 030: `make signoff` in a clean clone of commit ae1cda8 with an empty build folder, beside the specification's lock, which built final DEFs of both blocks byte-identical to those of run 029's record runs. The view checks and both integration checks passed with their self-tests on its build. Release 1.7's build inputs are those of commit ae1cda8, and later commits change only documents, records and the reason text of the Magic row in `signoff/pending`, which now gives the measured figures. `runs/029-clock-trunk-magic.rst`, `runs/030-release-1.7.rst` and `signoff/excerpts/run-029.txt` and `run-030.txt` hold the excerpts.
+The figures below are from run 030: `make signoff` in a clean clone of commit ae1cda8 with an empty build folder, beside the specification's lock, which built final DEFs of both blocks byte-identical to those of run 029's record runs. The view checks and both integration checks passed with their self-tests on its build. Release 1.7 is commit e6a52f2; its build inputs are those of commit ae1cda8, and later commits change only documents, records and the reason text of the Magic row in `signoff/pending`, which now gives the measured figures. `runs/029-clock-trunk-magic.rst`, `runs/030-release-1.7.rst` and `signoff/excerpts/run-029.txt` and `run-030.txt` hold the excerpts.
 
 | Target | Specification | 80 MHz (`hsp`) | 100 MHz (`hsp_100`) | Compact, 80 MHz (`hsp_compact`) | Source |
 |---|---|---|---|---|---|
@@ -106,7 +106,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 | 1.4 | 7e49b02 | the main block as in 1.3, and the compact derivative from the same RTL with `HSP_COMPACT` at 12.5 ns on its own outline | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.5 | 3a84a4b | the layouts of 1.4, rebuilt from the same netlists; shift models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, both blocks' extra benches), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.6 | dc2dc98 | both layouts from netlists without `and2_0`, on the outlines and pins of 1.5, with the reset delay cells of the ECO stage; GDS with the kit's own cell layouts; capture models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, two items open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
-| 1.7 | named below | both layouts from the netlists of 1.6 with a `clkbuf_16` clock trunk, on the same outlines and pins | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, the Magic item open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
+| 1.7 | e6a52f2 | both layouts from the netlists of 1.6 with a `clkbuf_16` clock trunk, on the same outlines and pins | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, the Magic item open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
