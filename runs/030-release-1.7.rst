@@ -56,4 +56,4 @@ Release run
 CI
 ==
 
-``.ci/run`` (9 steps) passed in a fresh clone of commit 0c8c945 with an empty HOME in 1,143 s (19.1 minutes), beside this run's three Magic runs, its own checks and the Magic measurement of run 029.
+``.ci/run`` (9 steps) passed in a fresh clone of commit 0c8c945 with an empty HOME in 1,143 s (19.1 minutes), beside this run's three Magic runs, its own checks and the Magic measurement of run 029, and again in a fresh clone of commit d28278a in 1,000 s (16.7 minutes) on a quiet machine.

@@ -60,7 +60,7 @@ The main block's current density is judged at 100 MHz, the harder grade. Setup a
 - A removed library cell, `and2_0` among them, cannot return unseen (F61).
 - Every output is driven by a `buf_4` or stronger, and both integration checks pass in the functional, shift and capture modes on run 030's build (F67).
 - The plan's five faults found before work began are entered as F60 to F64.
-- CI (`.ci/run`, 9 steps) passes in a fresh clone of commit 0c8c945 with an empty HOME in 1,143 s (19.1 min, beside the three sign-off runs of run 030 and the Magic measurement).
+- CI (`.ci/run`, 9 steps) passes in a fresh clone with an empty HOME: commit 0c8c945 in 1,143 s (19.1 min, beside the three sign-off runs of run 030 and the Magic measurement), and commit d28278a in 1,000 s (16.7 min) on a quiet machine.
 
 ### Mutants
 
@@ -75,7 +75,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 
 ### Open, and known weaknesses
 
-- Release 1.7 is not signed off. The sign-off command's own run of Magic's rules does not finish: it reads its flattened copy of a layout (525 MB on the main block) in one Magic process, which needs 211 minutes on the main block (run 029, patience 7.5, no marker) and ends in its time-out at the configurations' patience of 2 (120 minutes) in all three configurations (run 030). `signoff/pending` lists it with a `tool:` row, so the verdicts are SIGNOFF OPEN and `signoff run --release`, which allows nothing open, was not run. The configurations keep `patience = 2`, so that `make signoff` ends within a working session; the next step is a `make signoff` at patience 7.5 (about four hours, three Magic runs of 3.4 GB side by side) on the released layouts at the start of a session, which would remove the row. The derivative's and release 1.7's own layouts have not been run to the end by the command. Our tiled check stands in: no marker on either layout, 6 `licon.8a` markers on release 1.5's GDS, and failures on its bad layouts.
+- Release 1.7 is not signed off. The sign-off command's own run of Magic's rules does not finish within the configurations' time-out: it reads its flattened copy of a layout (525 MB on the main block) in one Magic process, which needs 211 minutes on the main block (run 029, patience 7.5, no marker) and ends in its time-out at the configurations' patience of 2 (120 minutes) in all three configurations (run 030). `signoff/pending` lists it with a `tool:` row, so the verdicts are SIGNOFF OPEN and `signoff run --release`, which allows nothing open, was not run. The configurations keep `patience = 2`, so that `make signoff` ends within a working session; the next step is a `make signoff` at patience 7.5 (about four hours, three Magic runs of 3.4 GB side by side) on the released layouts at the start of a session, which would remove the row. The derivative's and release 1.7's own layouts have not been run to the end by the command. Our tiled check stands in: no marker on either layout, 6 `licon.8a` markers on release 1.5's GDS, and failures on its bad layouts.
 - The derivative's worst current-density ratio is 0.968 of the limit (`net915`, met2, 283 fF, at one edge a cycle), against 0.752 in release 1.6; it passes, but with little room.
 - The clock tree is sensitive to small changes in placement: clearing two rows at the clock pins moved the main block's latest register by 0.58 ns in the placement estimate (run 029). The margins of 0.106 and 0.186 ns hold a few spare flip-flops on the latest leaf, and the insertion check must pass again after every rebuild and ECO.
 - The sign-off command's `sdc` check takes a port's largest delay over its clocks, so a capture budget of `scan_en` or a reset against one clock could be loosened alone without a failure (run 026: 17.0 ns from `clk` alone passes, while 17.0 ns from both clocks and `rf_*` at 4.0 ns fail). The capture budgets are not locked either, so these rows are held by the reviewed SDC and the interface specification.
