@@ -1,6 +1,6 @@
 include = "signoff/hsp.limits.toml"
 design = "design.json"
-patience = 2
+patience = 4.5
 
 [files]
 synth = "build/synth/hsp.v"

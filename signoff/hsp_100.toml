@@ -1,6 +1,6 @@
 include = "signoff/hsp_100.limits.toml"
 design = "design_100.json"
-patience = 2
+patience = 4.5
 
 [files]
 synth = "build/synth/hsp.v"

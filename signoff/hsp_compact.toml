@@ -1,6 +1,6 @@
 include = "signoff/hsp_compact.limits.toml"
 design = "design_compact.json"
-patience = 2
+patience = 4.5
 
 # The compact derivative: the same RTL with HSP_COMPACT, six macros and its own outline (the plan's
 # section Compact derivative). The locked bench instantiates hsp, so the layout's top is hsp too.
