@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +418,28 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - The ECO stage gives every output that a ``buf_1``, ``buf_2``, ``clkbuf_1`` or ``clkbuf_2`` drives a ``buf_4`` (28 outputs in the main block, 59 in the derivative; the scan ports' own buffers at their pins are left). The doubled diffusion raises the ratio that the chip's receiver may see, and the stronger driver suits the chip's long wires. Only the resized cells' nets are routed again
      - ``make compact-integration-check`` (antenna: no net over the ratio, 13 diodes) and ``make integration-check``; sign-off on the new layouts, runs 029 and 030
+   * - F68
+     - The plan for release 1.8 first removed the ``hsp*:drc:run`` row before the run that should remove it. A Magic time-out on either layout then gives SIGNOFF FAIL, and a later commit that puts the row back would be released on no run
+     - serious
+     - The row stays for the clean run, where a ``tool:`` row under which nothing fails only gives a note, so a clean Magic run still gives SIGNOFF PASS. The row goes after that run has passed, in a commit that changes only ``signoff/pending`` and documents, which is the release commit
+     - run 031 (``make signoff`` at ``patience = 4.5``)
+   * - F69
+     - For a Magic marker the plan wrote one row without ``tool:`` under ``hsp*`` naming the ``run`` item. A marker on one layout leaves nothing failing under that row in the other configurations, a row without ``tool:`` that covers nothing fails itself, and a ``:run`` row misses the ``rule/...`` item that a marker opens
+     - moderate
+     - A marker is a fault of the layout: it gets a review row and a fix at its cause, and until a rebuilt layout passes, one row per configuration whose layout has the marker, naming its item (for example ``hsp_compact:drc:rule/licon.8a``), without ``tool:``. The ``hsp*:drc:run`` row then goes, since its item passed
+     - run 031
+   * - F70
+     - The plan started the three ``--release`` runs beside the clean run. Six sign-off runs' early checks at once on the machine's 15 cores and 47 GB put the only clean run of the session at risk; run 028b lost its sign-off runs to memory exhaustion in their early checks
+     - moderate
+     - The release runs follow the clean run, each with its own ``--out``, on a build folder whose final DEFs and GDS are byte-identical to the clean run's. No layout build starts while the clean run's early checks run; the view and integration checks and CI go beside its three Magic runs only, one at a time
+     - runs 031 and 032
+   * - F71
+     - A time-out that the session cannot hold: at ``patience = 5`` a Magic time-out ends ``make signoff`` 5 h 16 min after it starts, and its records could not be committed within the six hours of a session. Its first figures also gave 300 minutes for patience 7.5, though Magic's time-out is its base of 60 minutes times patience (450 minutes)
+     - moderate
+     - ``patience = 4.5`` (270 minutes, 29% over the measured 211), derived in the plan's section Verification from run 029's figures, the 16 minutes of the run outside Magic and the hour that the checks and records need after it; the 300-minute figure is corrected in the Magic row and the records
+     - run 031
+   * - F72
+     - The README gave ``make signoff`` about two hours and the Makefile said that Magic's rules run for most of an hour. An engineer who started it late in a session would lose the run at the session's end
+     - minor
+     - Both give the new length, about four hours when Magic passes and the build plus the 270-minute time-out (about 4 h 50 min) when it does not, and both say that the run is started at the beginning of a session
+     - run 031

@@ -371,10 +371,13 @@ capture-figures:
 # SIGN-OFF
 # Both layouts and their hand-off views are rebuilt from the committed files, then judged by the sign-off
 # command in the three configurations (the main block at both grades and the compact derivative), side
-# by side because Magic's rules run on one core for most of an hour, and by our own checks on both
-# layouts meanwhile, the extra benches of both blocks included (the main block's at both grades'
-# periods). Each run's report is printed when all have ended, and a failing run still lets the own
-# checks finish before make stops. The capture figures then read the first runs' parasitics.
+# by side because each runs Magic's full rules in one process for hours (211 minutes on the main block
+# in run 029), and by our own checks on both layouts meanwhile, the extra benches of both blocks
+# included (the main block's at both grades' periods). Each run's report is printed when all have
+# ended, and a failing run still lets the own checks finish before make stops. The capture figures
+# then read the first runs' parasitics. The whole takes about four hours when Magic ends, and the
+# build plus Magic's 270-minute time-out (patience 4.5), about 4 h 50 min, when it does not, so it is
+# started at the beginning of a working session, and no layout build runs beside it.
 SIGNOFF_SIDE_CORES ?= 5
 SIGNOFF_CHECK_CORES ?= 4
 

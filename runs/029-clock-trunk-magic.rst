@@ -117,7 +117,7 @@ Minutes     RSS (MB) Peak (MB) Read (MB)  State
 - Peak memory of Magic: 3,365 MB.
 - Markers: none (``No errors found``, ``drc_violations=0``). The six fill datatypes (68 to 72, datatype 28) and layer 14 were unknown to Magic's input style and not read.
 
-The machine ran release 1.7's layouts, their record runs and from 16:24 run 030 beside it (three more Magic runs), so the time is that of a busy machine. At patience 7.5 the time-out is 300 minutes, 42% above the measured 211. A ``make signoff`` at that patience would take about four hours with the three Magic runs side by side (three times 3.4 GB of memory, well within the machine's 47 GB). That did not fit in the working session that found it, so the configurations keep patience 2, the row stays in ``signoff/pending`` with these figures, and the run is to be made first in the next session on the released layouts; removing the row rests on it. The measurement holds for release 1.6's main layout only; the derivative and release 1.7's layouts were not run to the end.
+The machine ran release 1.7's layouts, their record runs and from 16:24 run 030 beside it (three more Magic runs), so the time is that of a busy machine. At patience 7.5 the time-out is 450 minutes (Magic's base of 60 minutes times patience; an earlier version of this record gave 300), more than twice the measured 211. A ``make signoff`` at that patience would take about four hours with the three Magic runs side by side (three times 3.4 GB of memory, well within the machine's 47 GB). That did not fit in the working session that found it, so the configurations keep patience 2, the row stays in ``signoff/pending`` with these figures, and the run is to be made first in the next session on the released layouts; removing the row rests on it. The measurement holds for release 1.6's main layout only; the derivative and release 1.7's layouts were not run to the end.
 
 Other items
 ===========

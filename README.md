@@ -132,7 +132,7 @@ The project needs the installed PDK (`$PDK_ROOT` with sky130A and ihp-sg13g2), O
 | `make place` | floorplan, power grid, scan swap, global placement and scan stitch, with checks |
 | `make grt` | the layout through global routing, where a floorplan is judged |
 | `make final` | clock tree, routing, the ECO stage, fill and GDS |
-| `make signoff` | a clean rebuild of both layouts (the main block at 10.0 ns, the derivative at 12.5 ns) and their hand-off views, the full sign-off run in the three configurations side by side (`signoff/hsp.toml` at 80 MHz, `signoff/hsp_100.toml` at 100 MHz, `signoff/hsp_compact.toml`), meanwhile the project's own checks with their self-tests on both layouts, the current-density check and the extra benches of both blocks included, and then the capture figures (about two hours, most of it the sign-off command's Magic run up to its time-out). `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make signoff` | a clean rebuild of both layouts (the main block at 10.0 ns, the derivative at 12.5 ns) and their hand-off views, the full sign-off run in the three configurations side by side (`signoff/hsp.toml` at 80 MHz, `signoff/hsp_100.toml` at 100 MHz, `signoff/hsp_compact.toml`), meanwhile the project's own checks with their self-tests on both layouts, the current-density check and the extra benches of both blocks included, and then the capture figures (about four hours when the sign-off command's Magic runs end, most of it those runs; the build plus their 270-minute time-out, about 4 h 50 min, when they do not; start it at the beginning of a working session and build no layout beside it). `SIGNOFF_FLAGS=--release` runs the release bars |
 | `make compact-TARGET` | any target on the compact derivative, in `build/compact/` (for example `make compact-final`, `make compact-handoff`, `make compact-bench-extra`) |
 | `make power-window` | the workload with a probe that prints where the line pairs start and the last word leaves, and how many samples they hold (`DESIGN_JSON=design_100.json` for the grade) |
 | `make release-1.1-pins` | rebuild release 1.1 at its commit and write its outline, macros and pins to `release/1.1/hsp_pins.def` |
