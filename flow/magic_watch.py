@@ -7,8 +7,9 @@ The sign-off command's drc check runs Magic on its own flattened copy of the lay
 (OUT_FOLDER/drc/magic_drc.gds). This script finds that Magic process by its command line and, every
 SECONDS, appends one line to LOG: the minutes since the process started, its resident and peak memory
 (VmRSS and VmHWM of /proc), its CPU time, and how far it has read the flattened GDS (the file
-offset of the open descriptor against the file's size). When the descriptor closes the read has
-ended and the rule check runs; the line says so. The script ends when the process ends, and its
+offset of the open descriptor against the file's size). When the descriptor closes, after it was
+seen open, the read has ended and the rule check runs; the line says so. Before Magic opens the
+file the line says that it is not yet reading. The script ends when the process ends, and its
 last line gives the peak memory seen and whether the process was still reading.
 
 It reads /proc only: it changes nothing of the process. It exits 1 if no Magic process of that
@@ -102,6 +103,7 @@ def main():
     peak = 0
     read_end = None
     last_pos = 0
+    opened = False
     with open(log, "a") as out:
         out.write(f"# pid {pid}, flattened GDS {gds}, {size} bytes, watch began {time.strftime('%Y-%m-%d %H:%M:%S')}\n")
         out.write("minutes\trss_mb\tpeak_mb\tcpu_min\tread_mb\tread_pct\tstate\n")
@@ -115,12 +117,17 @@ def main():
                 break
             peak = max(peak, kb(st.get("VmHWM")))
             minutes = (time.time() - start) / 60
-            if pos is None:
+            if pos is None and not opened:
+                # Magic has started but has not opened the flattened GDS yet
+                state = "not yet reading"
+                pos_text = "0.0\t0.0"
+            elif pos is None:
                 if read_end is None:
                     read_end = minutes
                 state = f"read ended at {read_end:.1f} min; rule check running"
                 pos_text = f"{size / 1e6:.1f}\t100.0"
             else:
+                opened = True
                 last_pos = pos
                 state = "reading"
                 pos_text = f"{pos / 1e6:.1f}\t{100.0 * pos / size:.1f}"
@@ -128,7 +135,9 @@ def main():
             out.flush()
             time.sleep(every)
         minutes = (time.time() - start) / 60
-        if read_end is None:
+        if not opened:
+            end = "the flattened GDS was never seen open"
+        elif read_end is None:
             end = f"still reading at {100.0 * last_pos / size:.1f}%"
         else:
             end = f"read ended at {read_end:.1f} min"
