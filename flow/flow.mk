@@ -405,6 +405,36 @@ signoff:
 	$(MAKE) --no-print-directory VARIANT=compact capture-figures || checks=1; \
 	test $$verdict -eq 0 -a $$checks -eq 0
 
+# SAME LAYOUT
+# make same-layout REF_BUILD=FOLDER holds both blocks' final layouts to those of another build folder
+# (a clean sign-off run's, before a release run uses a build of its own): the final DEFs and netlists
+# byte for byte, the final GDS record by record with only the dates of writing left out.
+REF_BUILD ?=
+SAME_LAYOUT_FILES = flow/results/sky130hd/hsp/base/6_final compact/flow/results/sky130hd/hsp/base/6_final
+SAME_LAYOUT_WORK = build/same-layout-selftest
+
+.PHONY: same-layout same-layout-selftest
+same-layout:
+	test -z "$(VARIANT)" || { echo "same-layout: both blocks are compared at once"; exit 1; }
+	test -n "$(REF_BUILD)" || { echo "same-layout: FAIL give REF_BUILD, the build folder to compare with"; exit 1; }
+	for file in $(SAME_LAYOUT_FILES); do \
+		for kind in def v; do cmp build/$$file.$$kind $(REF_BUILD)/$$file.$$kind || { echo "same-layout: FAIL $$file.$$kind differs"; exit 1; }; \
+			echo "same-layout: PASS $$file.$$kind byte-identical"; done; \
+		python3 flow/gds_records.py build/$$file.gds $(REF_BUILD)/$$file.gds || exit 1; done
+
+# A point moved by 1 nm, a GDS cut short, and the two blocks' layouts against each other must fail.
+same-layout-selftest:
+	rm -rf $(SAME_LAYOUT_WORK)
+	mkdir -p $(SAME_LAYOUT_WORK)
+	python3 tests/cases/gds_moved_point.py build/$(firstword $(SAME_LAYOUT_FILES)).gds $(SAME_LAYOUT_WORK)/moved.gds
+	file=build/$(firstword $(SAME_LAYOUT_FILES)).gds; head -c $$(( $$(stat -c %s $$file) / 2 )) $$file > $(SAME_LAYOUT_WORK)/short.gds
+	$(call expect_failure,$(SAME_LAYOUT_WORK)/moved.log,record,\
+		python3 flow/gds_records.py build/$(firstword $(SAME_LAYOUT_FILES)).gds $(SAME_LAYOUT_WORK)/moved.gds)
+	$(call expect_failure,$(SAME_LAYOUT_WORK)/short.log,.*stream.cut.short,\
+		python3 flow/gds_records.py build/$(firstword $(SAME_LAYOUT_FILES)).gds $(SAME_LAYOUT_WORK)/short.gds)
+	$(call expect_failure,$(SAME_LAYOUT_WORK)/blocks.log,record,\
+		python3 flow/gds_records.py build/$(firstword $(SAME_LAYOUT_FILES)).gds build/$(lastword $(SAME_LAYOUT_FILES)).gds)
+
 # THE SIGN-OFF COMMAND'S MAGIC RUN, MEASURED
 # The drc check alone on the main block's final layout, from a copy of the configuration that differs
 # only in patience, which sets Magic's time-out, in its own folder. flow/magic_watch.py logs the Magic
