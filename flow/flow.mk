@@ -435,6 +435,30 @@ same-layout-selftest:
 	$(call expect_failure,$(SAME_LAYOUT_WORK)/blocks.log,record,\
 		python3 flow/gds_records.py build/$(firstword $(SAME_LAYOUT_FILES)).gds build/$(lastword $(SAME_LAYOUT_FILES)).gds)
 
+# RELEASE RUNS
+# make release-runs runs the release bars (signoff run --release) of the three configurations side by
+# side on the build folder as it stands, each with its own folder (build/signoff/release-NAME), after a
+# sign-off run has built and judged it; with REF_BUILD it first holds the layouts to that folder's
+# (make same-layout). Magic's rules run to their end in each, so it takes about four hours, and it is
+# started at the beginning of a working session with no layout build beside it. Each Magic process's
+# memory and read position are logged once a minute (build/signoff/release-NAME.watch.tsv).
+.PHONY: release-runs
+release-runs:
+	test -z "$(VARIANT)" || { echo "release-runs: all three configurations run at once"; exit 1; }
+	if test -n "$(REF_BUILD)"; then $(MAKE) --no-print-directory same-layout || exit 1; fi
+	mkdir -p build/signoff
+	for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do name=$$(basename $$config .toml); \
+		rm -rf build/signoff/release-$$name build/signoff/release-$$name.status build/signoff/release-$$name.watch.tsv; \
+		(signoff run $$config --release -j $(SIGNOFF_SIDE_CORES) --out build/signoff/release-$$name > build/signoff/release-$$name.log 2>&1; \
+		echo $$? > build/signoff/release-$$name.status) & \
+		(while test ! -d build/signoff/release-$$name/drc -a ! -f build/signoff/release-$$name.status; do sleep 20; done; \
+		python3 flow/magic_watch.py build/signoff/release-$$name build/signoff/release-$$name.watch.tsv > build/signoff/release-$$name.watch.log 2>&1) & \
+	done; wait; \
+	verdict=0; for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do name=$$(basename $$config .toml); \
+		cat build/signoff/release-$$name.log; tail -1 build/signoff/release-$$name.watch.tsv; \
+		test "$$(cat build/signoff/release-$$name.status 2>/dev/null)" = 0 || verdict=1; done; \
+	test $$verdict -eq 0
+
 # THE SIGN-OFF COMMAND'S MAGIC RUN, MEASURED
 # The drc check alone on the main block's final layout, from a copy of the configuration that differs
 # only in patience, which sets Magic's time-out, in its own folder. flow/magic_watch.py logs the Magic
