@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72; F73 was found in the Magic logs of its sign-off run. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -443,3 +443,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - minor
      - Both give the new length, about four hours when Magic passes and the build plus the 270-minute time-out (about 4 h 50 min) when it does not, and both say that the run is started at the beginning of a session
      - run 031
+   * - F73
+     - The final GDS of both blocks holds its metal fill (the fill cell ``hsp_DEF_FILL``: 243,649 shapes in the main block, 375,643 in the derivative) on ``68/28`` to ``72/28``, the metals' own layer numbers with datatype 28, because the flow's stream-out map gives each ``metN.FILL`` that number. The kit's fill layers are ``36/28``, ``41/28``, ``34/28``, ``51/28`` and ``59/28`` (``cmm1.fill`` to ``cmm5.fill`` in the kit's KLayout layer table, ``MET1FILL`` to ``MET5FILL`` in its Magic technology). So the fill is on layers that the kit does not define: Magic's read names them unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them. The placement blockages stream to ``14/0``, another layer outside the kit (20 and 8 shapes). Found by reading the Magic logs of run 031
+     - moderate
+     - Open. Planned fix at its cause: the stream-out map in ``flow/platform.tcl`` gives ``met1.FILL`` to ``met5.FILL`` the kit's fill layers and writes no placement blockage, and the own checks fail on any GDS layer that the kit's layer table does not hold. A probe on run 031's main layout with its fill moved to the kit's layers (a copy of the GDS, KLayout) found no marker of Magic's full rules in the tiled check (91 tiles, 11.7 min on 4 workers), so the fill as generated keeps Magic's rules; the sign-off command's run, KLayout's deck and the density bound on the moved fill are not yet run. Until the fix, the integration notes tell the chip to drop the block's fill cell
+     - Magic logs of run 031 (``signoff/excerpts/run-031.txt``); probe of run 031

@@ -17,7 +17,7 @@ Every check passed but ``drc``. Its items ``gds/wires`` and ``gds/cells`` passed
 Own checks
 ==========
 
-Every own check and self-test of both layouts passed, the extra benches of both blocks (the main block's at both grades' periods) and their self-tests included; 102 lines of the log report a bad input failing as it should. The capture figures that ``make capture-figures`` printed at the end are in ``signoff/excerpts/run-030.txt``.
+Every own check and self-test of both layouts passed, the extra benches of both blocks (the main block's at both grades' periods) and their self-tests included; 55 lines of the log report a bad input failing as it should (an earlier version of this record gave 102, a count that also took in make's echo of each command; run 031). The capture figures that ``make capture-figures`` printed at the end are in ``signoff/excerpts/run-030.txt``.
 
 ================================== ====================== ======================
 Check                              ``hsp``                ``hsp_compact``
@@ -36,7 +36,7 @@ The derivative's worst current-density ratio is ``net915`` on met2 (283.4 fF, 0.
 Hand-off checks on the same build
 =================================
 
-``make views-checks views-checks-selftest`` and its compact form, and ``make integration-check integration-check-selftest`` and its compact form (``INTEGRATION_VIEWS=views``), all passed on run 030's build, after its own checks, with every bad input failing as it should (48 such lines in the log). The integration figures equal those of run 029 on the same views:
+``make views-checks views-checks-selftest`` and its compact form, and ``make integration-check integration-check-selftest`` and its compact form (``INTEGRATION_VIEWS=views``), all passed on run 030's build, after its own checks, with every bad input failing as it should (32 such lines in the log; an earlier version of this record gave 48, a count that also took in make's echo of each command). The integration figures equal those of run 029 on the same views:
 
 =============================== ======================================= ===========================
 Integration check (four copies) ``hsp``                                 ``hsp_compact``

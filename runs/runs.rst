@@ -48,6 +48,8 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 029   2026-12-24 3c3c15d    compact    +0.896    0     +0.122    0          0 / n/a   397,596
 030   2026-12-24 ae1cda8    sign-off   +0.339    0     +0.094    0          0 / open  404,455
 030   2026-12-24 ae1cda8    compact    +0.896    0     +0.122    0          0 / open  397,596
+031   2026-12-24 a14c2e5    sign-off   +0.339    0     +0.094    0          0 / 0     404,455
+031   2026-12-24 a14c2e5    compact    +0.896    0     +0.122    0          0 / 0     397,596
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
 \* The commit checked out, with changes of the run not yet committed. The run's record says what
