@@ -1,31 +1,39 @@
-# HSP: harmonic subband processor on sky130hd, release 1.7
+# HSP: harmonic subband processor on sky130hd, release 1.8
 
 `hsp` is the depth-tracking harmonic subband processor of an ultrasound receive chip, ported from IHP SG13G2 to sky130hd. It pairs the two lines of each pulse-inversion transmit, forms their sum (harmonic band) and difference (fundamental band), filters each band with a complex, conjugate-symmetric FIR decimating by two, and retunes each filter zone by zone from the measured frequency downshift. The block is one flat level with 16 taps per band, a register ring for configuration, and SRAM macros (`sky130_sram_2kbyte_1rw1r_32x512_8`) for the line buffer and the two coefficient libraries. The chip holds four copies.
 
-Release 1.7 holds the two blocks of release 1.6 on the same outlines and pins, from the same netlists, with a new clock trunk:
+Release 1.8 holds the layouts of release 1.7 unchanged, built from the same committed files: the two blocks of release 1.6 on the same outlines and pins, from the same netlists, with the `clkbuf_16` clock trunk of release 1.7:
 
 - `hsp`, the main block: eight macros on 2575.84 x 1317.92 um, signed off at 80 MHz (`clk` at 12.5 ns) and at 100 MHz (10.0 ns) on one layout.
 - `hsp_compact`, a derivative for a lower-cost chip, built with the define `HSP_COMPACT`: each library keeps the 8 words a set that 16 taps read in one macro, so it has six macros, on 2420 x 1210 um, signed off at 80 MHz.
 
 ![Layout of hsp](doc/layout.png)
 
-The main block's macro rows hold three flat macros and one turned by 90 degrees around a logic band that runs west to east (plan, section Floorplan); the picture is its layout of release 1.7 (run 029). The derivative's rows hold three flat macros each around a full-height band (plan, section Compact derivative), in [doc/layout_compact.png](doc/layout_compact.png) (run 029).
+The main block's macro rows hold three flat macros and one turned by 90 degrees around a logic band that runs west to east (plan, section Floorplan); the picture is its layout of release 1.7 (run 029), which release 1.8 keeps. The derivative's rows hold three flat macros each around a full-height band (plan, section Compact derivative), in [doc/layout_compact.png](doc/layout_compact.png) (run 029).
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 brings the derivative's clock insertion within the specification and measures the sign-off command's own run of Magic's rules (findings F60 to F67 in `doc/design_review.rst`, runs 029 and 030). It is not signed off: the sign-off command's Magic run needs 211 minutes, longer than the time-out that keeps `make signoff` within a working session, and that one item stays open (section Open).
+Release 1.8 signs off release 1.7's layouts with Magic's full rules in the bar: `make signoff` at `patience = 4.5` gives SIGNOFF PASS in the three configurations, the sign-off command's own Magic run ending with no marker on both layouts (run 031, findings F68 to F73 in `doc/design_review.rst`). No build input changed: the RTL, netlists, constraints, flow scripts and layouts are those of commit ae1cda8. Release 1.8 is signed off by that run. The release bars (`signoff run --release`) are not yet run, and the GDS's fill lies on layers outside the kit, which neither deck reads (F73); both stand in section Open.
+
+- The time-out. Magic's time-out is its base of 60 minutes times `patience`. The three configurations take 4.5, so 270 minutes, 29% over the 211 minutes measured in run 029, and chosen so that a run whose Magic still times out ends about 4 h 50 min after it starts, early enough in a session to record it; the plan (section Verification) gives the arithmetic (F71). Run 029's record had given 300 minutes for patience 7.5, which is 450; corrected.
+- The clean run (run 031): Magic took 206 minutes on the main block at 80 MHz, 203 at 100 MHz and 197 on the derivative (read 160, 157 and 152 minutes, rules about 45), with a peak of 3,327, 3,327 and 3,185 MB, and found no error. `make signoff` took 3 h 43 min. The `hsp*:drc:run` row left `signoff/pending` after that run, in the release commit (F68).
+- Each Magic process is logged once a minute (`flow/magic_watch.py`); the watcher now waits until Magic has opened the flattened layout before it judges the read ended.
+- `make same-layout REF_BUILD=FOLDER` holds both blocks' final DEFs and netlists byte for byte, and their GDS record by record without the dates of writing, to another build folder; `make release-runs` runs the three configurations' release bars side by side on the build folder, each in its own folder.
+- Finding F73, open: the GDS carries its metal fill on `68/28` to `72/28` and the placement blockages on `14/0`, layers that the kit does not define, so neither Magic nor KLayout's deck reads those shapes (section Open).
+
+Release 1.7 had brought:
 
 - Clock insertion. Release 1.6's derivative put its latest register at 3.714 ns at ss, over 3.5 ns. The tree builder had chosen a `clkbuf_8` for the first branch and placed the root 218 um up the clock gap, and because the tree is balanced to its latest branch every register waited for that trunk. The buffers between the root and the leaves are now `clkbuf_16` in both blocks (F65): the root stands at the pin, and the latest register is at 3.314 ns in the derivative and 3.394 ns in the main block. The plan (section Clock tree, Tree of release 1.7) gives both paths stage by stage and what a spare flip-flop on the latest leaf costs (+0.014 and +0.021 ns).
-- The sign-off command's Magic run, measured once on the main block's layout with only `patience` changed (`make magic-measure`, F60). It ended within the session and passed with no marker: 155 minutes to read its flattened copy, 54 more for the rules, 211 minutes in all, peak memory 3.4 GB (run 029). A `make signoff` at that patience takes about four hours, which did not fit in this session, so the configurations keep patience 2 and the `tool:` row stays with these figures.
-- The tiled Magic check, which stands in for that run, cut its tiles with a 10 um margin, but the latch-up rules reach 14.915 um from a tap (F66). The margin is now 20 um, and `flow/magic_reach.py` fails unless it exceeds the longest reach of any rule in the kit's `drc(full)` style (19.66 um). A marker on a tile line counts once, and the SRAMs enter as black boxes with their pins; the plan (section Verification) says what that leaves out and why it is safe.
+- The sign-off command's Magic run, measured once on release 1.6's main layout with only `patience` changed (`make magic-measure`, F60): 211 minutes, 3.4 GB, no marker (run 029).
+- The tiled Magic check cut its tiles with a 10 um margin, but the latch-up rules reach 14.915 um from a tap (F66). The margin is now 20 um, and `flow/magic_reach.py` fails unless it exceeds the longest reach of any rule in the kit's `drc(full)` style (19.66 um). A marker on a tile line counts once, and the SRAMs enter as black boxes with their pins; the plan (section Verification) says what that leaves out, why it is safe, and what the check is kept for now that the command's run ends.
 - No cell that the library set-up removes comes back: `make check-removed-cells` fails on any `and2_0` in the final netlist or DEF (F61).
 - Output drivers. With the new trunk the derivative's `ring_out_data[5]` was left behind a `buf_2` with 688 um2 of met4 side area inside the block, and the test top's receiver broke the antenna rule by 0.2%, which the router could not repair. The ECO stage now gives every output that a smaller buffer drives a `buf_4` (F67).
 
-The figures below are from run 030: `make signoff` in a clean clone of commit ae1cda8 with an empty build folder, beside the specification's lock, which built final DEFs of both blocks byte-identical to those of run 029's record runs. The view checks and both integration checks passed with their self-tests on its build. Release 1.7 is commit e6a52f2; its build inputs are those of commit ae1cda8, and later commits change only documents, records and the reason text of the Magic row in `signoff/pending`, which now gives the measured figures. `runs/029-clock-trunk-magic.rst`, `runs/030-release-1.7.rst` and `signoff/excerpts/run-029.txt` and `run-030.txt` hold the excerpts.
+The figures below are from run 031: `make signoff` in a clean clone of commit a14c2e5 (the configurations at patience 4.5, build inputs of commit ae1cda8) with an empty build folder, beside the specification's lock, which built final DEFs and netlists of both blocks byte-identical to those of run 030, and GDS equal to run 030's but for the dates of writing. The view checks and both integration checks passed with their self-tests on its build. Release 1.8 is the commit that changes only `signoff/pending` (the `hsp*:drc:run` row removed) and documents after run 031. `runs/031-release-1.8-signoff.rst` and `signoff/excerpts/run-031.txt` hold the excerpts; the release bars (`signoff run --release`) have not been run yet (section Open).
 
 | Target | Specification | 80 MHz (`hsp`) | 100 MHz (`hsp_100`) | Compact, 80 MHz (`hsp_compact`) | Source |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF OPEN, 31 passed, only `drc` open (the command's Magic run at its 120-minute time-out) | SIGNOFF OPEN, 31 passed, same | SIGNOFF OPEN, 30 passed, same | sign-off, run 030 |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 31 passed | sign-off, run 031 |
 | Setup at ss | 0 or more | +2.792 ns (func), +4.261 ns (shift), +5.236 ns (capture) | +0.339 ns (func), +1.761 ns (shift), +2.736 ns (capture) | +0.896 ns (func), +3.416 ns (shift), +4.595 ns (capture) | sign-off |
 | Hold | 0 or more | +0.129 ns (func), +0.094 ns (shift and capture) at ff, +0.409 ns at ss | same | +0.122 ns at ff in every mode, +0.433 ns at ss | sign-off |
 | Capture, `scan_en` at scan enables and clock gates (setup at ss, hold at ff) | 18.0 / 0.0 ns from each clock | +14.577 / +0.364 ns (`clk`), +14.616 / +0.814 ns (`ring_clk`); gates +15.102 / +0.849 ns | same | +12.038 / +0.634 ns (`clk`), +11.598 / +1.696 ns (`ring_clk`); gates +11.390 / +0.758 ns | own figures (`make capture-figures`) |
@@ -36,7 +44,7 @@ The figures below are from run 030: `make signoff` in a clean clone of commit ae
 | Port budgets, skew at port registers | 5.0 / 6.25 / 18 ns from the mean arrival | met; port skew 0.130 ns over the three modes | met | met; port skew 0.117 ns | sign-off |
 | Static IR drop | 1% per rail | 0.188% | 0.230% | 0.185% | sign-off |
 | Current density, worst of the limit at 100 C (estimates) | 1.0 or less | judged at 100 MHz | grid wires 0.202, vias 0.530, SRAM pins 0.151, clock nets 0.845, other nets 0.878 | grid wires 0.130, vias 0.523, SRAM pins 0.117, clock nets 0.780, other nets 0.968 | own check |
-| DRC, LVS, antennas | clean | KLayout's deck: 0 markers; the command's Magic run: no marker at patience 7.5 (release 1.6's layout, run 029), time-out at patience 2; Magic's rules: 0 markers in our tiled check; LVS pass; 0 router markers, 0 antenna faults | same | KLayout's deck: 0 markers; the command's Magic run: time-out at patience 2; Magic's rules: 0 markers in our tiled check; LVS pass | sign-off; own check |
+| DRC, LVS, antennas | clean | KLayout's deck: 0 markers; the command's Magic run (full rules): no error, 206 min; our tiled check: 0 markers; LVS pass; 0 router markers, 0 antenna faults; the fill is on layers that neither deck reads (F73) | same, Magic 203 min | KLayout's deck: 0 markers; the command's Magic run: no error, 197 min; our tiled check: 0 markers; LVS pass; fill as for `hsp` | sign-off; own check |
 | Placed cells | about 37,000 | 39,806 placed, 36,340 synthesized | same | 35,997 placed, 32,627 synthesized | sign-off |
 | Outline, die area | about 2:1; `hsp` at most 3,400,000 um2, `hsp_compact` at most 3,000,000 um2 | 2575.84 x 1317.92 um, 3,394,751 um2 | same | 2420 x 1210 um, 2,928,200 um2 | own check, sign-off goals |
 | Utilization | 43 to 47% at placement | 45.2% at placement, 49.0% final | same | 44.8% at placement, 49.4% final | own check |
@@ -54,13 +62,11 @@ The main block's current density is judged at 100 MHz, the harder grade. Setup a
 
 ### Closed
 
-- The derivative's clock insertion: latest register 3.314 ns at ss, 0.186 ns under the specification's 3.5 ns, and the main block's 3.394 ns (0.106 ns under), on the netlists without `and2_0` (F65). The own insertion check and the sign-off command's `clocks` check pass on both layouts, and the `compact_clock_insertion` row is gone from `signoff/pending`.
-- The sign-off command's Magic run is measured to its end on the main block: 211 minutes, 3.4 GB, no marker (F60, run 029).
-- The tiled Magic check's margin exceeds the reach of every rule (F66), with self-tests for the reach, a marker on a tile line and a missing tap strip.
-- A removed library cell, `and2_0` among them, cannot return unseen (F61).
-- Every output is driven by a `buf_4` or stronger, and both integration checks pass in the functional, shift and capture modes on run 030's build (F67).
-- The plan's five faults found before work began are entered as F60 to F64.
-- CI (`.ci/run`, 9 steps) passes in a fresh clone with an empty HOME: commit 0c8c945 in 1,143 s (19.1 min, beside the three sign-off runs of run 030 and the Magic measurement), and commit d28278a in 1,000 s (16.7 min) on a quiet machine.
+- Magic's full rules through the sign-off command: the `drc` check's Magic run ends within its time-out on both layouts and finds no error, so all three configurations give SIGNOFF PASS (run 031), and the `hsp*:drc:run` row is gone from `signoff/pending` (F68). The configurations keep `magic = true`.
+- The plan's five faults found before work began are entered as F68 to F72: the row kept for the clean run, one marker row per configuration with its rule item, the release runs after the clean run, the time-out derived from a session's six hours, and the run's length in this README and the Makefile.
+- Every own check and self-test passes on run 031's build (55 bad inputs failing as they should), and so do the view checks and both integration checks with their self-tests (32), with the figures of run 030.
+- From release 1.7, still holding: the derivative's clock insertion at 3.314 ns and the main block's at 3.394 ns at ss, under 3.5 ns (F65); the tiled Magic check's margin over the reach of every rule (F66); no removed library cell in the final netlist or DEF (F61); every output driven by a `buf_4` or stronger (F67).
+- CI (`.ci/run`, 9 steps) passes in a fresh clone with an empty HOME: commit 264a00f in 1,084 s (18.1 min, beside run 031's three Magic runs).
 
 ### Mutants
 
@@ -75,7 +81,10 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 
 ### Open, and known weaknesses
 
-- Release 1.7 is not signed off. The sign-off command's own run of Magic's rules does not finish within the configurations' time-out: it reads its flattened copy of a layout (525 MB on the main block) in one Magic process, which needs 211 minutes on the main block (run 029, patience 7.5, no marker) and ends in its time-out at the configurations' patience of 2 (120 minutes) in all three configurations (run 030). `signoff/pending` lists it with a `tool:` row, so the verdicts are SIGNOFF OPEN and `signoff run --release`, which allows nothing open, was not run. The configurations keep `patience = 2`, so that `make signoff` ends within a working session; the next step is a `make signoff` at patience 7.5 (about four hours, three Magic runs of 3.4 GB side by side) on the released layouts at the start of a session, which would remove the row. The derivative's and release 1.7's own layouts have not been run to the end by the command. Our tiled check stands in: no marker on either layout, 6 `licon.8a` markers on release 1.5's GDS, and failures on its bad layouts.
+- The release bars: `signoff run --release`, which allows nothing open and counts only the locked bench for coverage and mutants, has not been run on release 1.8. Run 031 ended 3 h 43 min into the working session, and the three release runs, each with Magic's full rules again, take about four hours; they must not run beside the clean run (F70), so they are the first runs of the next session (`make release-runs`, with `make same-layout` against run 031's build folder or a rebuild from the release commit). Until then release 1.8 is signed off by `make signoff` alone.
+- The fill and the blockages in the GDS (F73): the fill cell holds its 243,649 (main) and 375,643 (derivative) shapes on `68/28` to `72/28`, the metals' own layer numbers with datatype 28, where the kit's fill layers are `36/28`, `41/28`, `34/28`, `51/28` and `59/28`; the placement blockages stream to `14/0`. Magic names these layers unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them, so the sign-off's decks have not judged the fill. On the main block's layout, the fill moved to the kit's layers gave no marker in our tiled Magic check (a probe in run 031); the command's run, KLayout's deck and the density bound on the moved fill are not run. The fix is at the stream-out map (`flow/platform.tcl`) with a check that fails on any layer outside the kit, and needs a new `make signoff`; until then the integration notes tell the chip how to treat the fill cell.
+- Magic's margin: the longest `drc` check of run 031 ended 213 minutes after its start, 57 minutes inside the 270-minute time-out, on a machine that ran only the three sign-off runs, the own checks, the hand-off checks and CI. Three runs per layout were measured in all (runs 029 and 031); a busier machine or a larger layout could reach the time-out, which then opens `drc` again.
+- The records before run 031 counted the lines of bad inputs failing as they should together with make's echo of each command; run 030's counts are corrected (55 and 32), and the earlier ones were not recounted.
 - The derivative's worst current-density ratio is 0.968 of the limit (`net915`, met2, 283 fF, at one edge a cycle), against 0.752 in release 1.6; it passes, but with little room.
 - The clock tree is sensitive to small changes in placement: clearing two rows at the clock pins moved the main block's latest register by 0.58 ns in the placement estimate (run 029). The margins of 0.106 and 0.186 ns hold a few spare flip-flops on the latest leaf, and the insertion check must pass again after every rebuild and ECO.
 - The sign-off command's `sdc` check takes a port's largest delay over its clocks, so a capture budget of `scan_en` or a reset against one clock could be loosened alone without a failure (run 026: 17.0 ns from `clk` alone passes, while 17.0 ns from both clocks and `rf_*` at 4.0 ns fail). The capture budgets are not locked either, so these rows are held by the reviewed SDC and the interface specification.
@@ -87,7 +96,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 - The derivative's worst hold at the copies' pins is +0.022 ns at ff (`rf_data[10]`), against +0.066 ns for the main block (`ring_in_valid`). The worst capture removal at the copies' pins fell to +0.078 ns (main block) and +0.093 ns (derivative) at ff with the new trees, from +0.125 and +0.112 ns. The derivative's cause is known (F45) and every budget is met, but a chip should count on those figures.
 - The derivative's bench: each reset point checks word 6 and its neighbour of set 15, and a wrong write elsewhere shows only at the full read-back after the sweep; a read-hold cut by a core reset is accepted byte by byte as old or new; the unstored words' access edge and wait behind a burst are not measured; `map` covers 14 of 64 sets. Both blocks' benches measure each transfer once, at one clock phase of the run and without a burst in the way.
 - The pockets east of the derivative's libraries hold no cells, so a smaller die than 2,928,200 um2 was not reached (run 019).
-- `signoff/pending` holds one row of our own: the sign-off command reads an early check derate below 1 on the SRAM as easing its hold checks, though the macro's hold times are negative and the fast ratio tightens them. The constraints keep the typical hold values, and our SRAM hold check stands in, with the requirement held at zero (+0.126 ns on the main block, +0.063 ns on the derivative). It was tried again with signoff 1.6d on the main block's layout of release 1.7 (run 029, `--only sdc` with the fast early check derate of 0.61 on the SRAM) and fails the same way: "the derate helps, by 39%". The second row (`hsp*:drc:run`) holds the sign-off command's Magic run (first item of this list).
+- `signoff/pending` holds one row of our own: the sign-off command reads an early check derate below 1 on the SRAM as easing its hold checks, though the macro's hold times are negative and the fast ratio tightens them. The constraints keep the typical hold values, and our SRAM hold check stands in, with the requirement held at zero (+0.126 ns on the main block, +0.063 ns on the derivative). It was tried again with signoff 1.6d on the main block's layout of release 1.7 (run 029, `--only sdc` with the fast early check derate of 0.61 on the SRAM) and fails the same way: "the derate helps, by 39%".
 - The test top's diodes come from the router's repair, so their count changes with the top, and a chip must run its own antenna check with the abstracts.
 - The sign-off command's RTL check rests on 20,000 random cycles for 976 of 17,674 compare points on the main block and for 983 of 17,554 on the derivative, mostly multiplier partial products and CORDIC stages.
 - Placed cells are 39,806 (main) and 35,997 (derivative) against about 37,000: the spares add 495 and the scan and clock cells the rest; 16 taps is the smallest setting that the requirement accepts.
@@ -107,6 +116,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 | 1.5 | 3a84a4b | the layouts of 1.4, rebuilt from the same netlists; shift models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, both blocks' extra benches), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.6 | dc2dc98 | both layouts from netlists without `and2_0`, on the outlines and pins of 1.5, with the reset delay cells of the ECO stage; GDS with the kit's own cell layouts; capture models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, two items open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.7 | e6a52f2 | both layouts from the netlists of 1.6 with a `clkbuf_16` clock trunk, on the same outlines and pins | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, the Magic item open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
+| 1.8 | the commit that removes the `hsp*:drc:run` row | the layouts of 1.7, from the same committed files; sign-off at patience 4.5 with Magic's full rules run to their end | check out the commit with an empty build folder, then `make signoff` at the beginning of a working session (about four hours), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check`, and then `make release-runs` (about four hours) |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
@@ -145,6 +155,8 @@ The project needs the installed PDK (`$PDK_ROOT` with sky130A and ihp-sg13g2), O
 | `make check-magic-tiles`, `make check-magic-tiles-selftest` | Magic's full rules on 200 um tiles of the final GDS with 20 um margins, held to the longest rule reach; its bad layouts |
 | `make check-removed-cells` | no cell that the library set-up removes (`and2_0` among them) in the final netlist or DEF |
 | `make magic-measure` | the sign-off command's `drc` check alone on the main block's final layout, from a copy of its configuration with only `patience` changed (`MAGIC_MEASURE_PATIENCE`, 7.5 by default), with the Magic process's memory and read position logged once a minute |
+| `make same-layout REF_BUILD=FOLDER`, `make same-layout-selftest` | both blocks' final DEFs and netlists byte for byte and their GDS record by record (dates of writing left out) against another build folder; a point moved by 1 nm, a stream cut short and the two blocks against each other must fail |
+| `make release-runs` | the release bars (`signoff run --release`) of the three configurations side by side on the build folder as it stands, each in `build/signoff/release-NAME` with its Magic process logged; with `REF_BUILD` the layouts are first held to that folder's (about four hours: start it at the beginning of a working session) |
 | `make gds-compare` | holds a new stream of the final GDS to the older one, but for the standard cells' layouts |
 | `make bench`, `make bench-selftest` | the testbench runs on the RTL; the bench's bad inputs |
 | `make bench-extra`, `make bench-extra-selftest` | the main block's own bench on its RTL at 12.5 ns (`EXTRA_BENCH_CONFIG=signoff/hsp_100.toml` for 10.0 ns); its cases with a coarser reset sweep and with library address bit 3 stuck at 0 |
