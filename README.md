@@ -29,7 +29,7 @@ Release 1.7 had brought:
 - No cell that the library set-up removes comes back: `make check-removed-cells` fails on any `and2_0` in the final netlist or DEF (F61).
 - Output drivers. With the new trunk the derivative's `ring_out_data[5]` was left behind a `buf_2` with 688 um2 of met4 side area inside the block, and the test top's receiver broke the antenna rule by 0.2%, which the router could not repair. The ECO stage now gives every output that a smaller buffer drives a `buf_4` (F67).
 
-The figures below are from run 031: `make signoff` in a clean clone of commit a14c2e5 (the configurations at patience 4.5, build inputs of commit ae1cda8) with an empty build folder, beside the specification's lock, which built final DEFs and netlists of both blocks byte-identical to those of run 030, and GDS equal to run 030's but for the dates of writing. The view checks and both integration checks passed with their self-tests on its build. Release 1.8 is the commit that changes only `signoff/pending` (the `hsp*:drc:run` row removed) and documents after run 031. `runs/031-release-1.8-signoff.rst` and `signoff/excerpts/run-031.txt` hold the excerpts; the release bars (`signoff run --release`) have not been run yet (section Open).
+The figures below are from run 031: `make signoff` in a clean clone of commit a14c2e5 (the configurations at patience 4.5, build inputs of commit ae1cda8) with an empty build folder, beside the specification's lock, which built final DEFs and netlists of both blocks byte-identical to those of run 030, and GDS equal to run 030's but for the dates of writing. The view checks and both integration checks passed with their self-tests on its build. Release 1.8 is commit f3b2f1b, which changes only `signoff/pending` (the `hsp*:drc:run` row removed) and documents after run 031. `runs/031-release-1.8-signoff.rst` and `signoff/excerpts/run-031.txt` hold the excerpts; the release bars (`signoff run --release`) have not been run yet (section Open).
 
 | Target | Specification | 80 MHz (`hsp`) | 100 MHz (`hsp_100`) | Compact, 80 MHz (`hsp_compact`) | Source |
 |---|---|---|---|---|---|
@@ -116,7 +116,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 | 1.5 | 3a84a4b | the layouts of 1.4, rebuilt from the same netlists; shift models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, both blocks' extra benches), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.6 | dc2dc98 | both layouts from netlists without `and2_0`, on the outlines and pins of 1.5, with the reset delay cells of the ECO stage; GDS with the kit's own cell layouts; capture models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, two items open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.7 | e6a52f2 | both layouts from the netlists of 1.6 with a `clkbuf_16` clock trunk, on the same outlines and pins | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, the Magic item open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
-| 1.8 | the commit that removes the `hsp*:drc:run` row | the layouts of 1.7, from the same committed files; sign-off at patience 4.5 with Magic's full rules run to their end | check out the commit with an empty build folder, then `make signoff` at the beginning of a working session (about four hours), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check`, and then `make release-runs` (about four hours) |
+| 1.8 | f3b2f1b | the layouts of 1.7, from the same committed files; sign-off at patience 4.5 with Magic's full rules run to their end | check out the commit with an empty build folder, then `make signoff` at the beginning of a working session (about four hours), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check`, and then `make release-runs` (about four hours) |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
