@@ -435,6 +435,26 @@ same-layout-selftest:
 	$(call expect_failure,$(SAME_LAYOUT_WORK)/blocks.log,record,\
 		python3 flow/gds_records.py build/$(firstword $(SAME_LAYOUT_FILES)).gds build/$(lastword $(SAME_LAYOUT_FILES)).gds)
 
+# GDS LAYERS
+# make check-gds-layers fails on any shape of the final GDS on a layer that the kit's layer table does
+# not define. It fails on the layouts of release 1.8, whose fill and placement blockages stream to such
+# layers (design review F73), and stays out of the own checks until a release moves them.
+KIT_LAYER_TABLE = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+GDS_LAYERS_WORK = $(BUILD)/gds-layers-selftest
+
+.PHONY: check-gds-layers check-gds-layers-selftest
+check-gds-layers:
+	$(PYTHON_EXE) flow/check_gds_layers.py $(KIT_LAYER_TABLE) $(FLOW_RESULTS)/6_final.gds
+
+# Boxes added on 14/0 and 68/28 must fail; the fill moved to the kit's fill layers without 14/0 must pass.
+check-gds-layers-selftest:
+	rm -rf $(GDS_LAYERS_WORK)
+	mkdir -p $(GDS_LAYERS_WORK)
+	$(PYTHON_EXE) tests/cases/gds_layer_cases.py $(FLOW_RESULTS)/6_final.gds $(GDS_LAYERS_WORK)/bad.gds $(GDS_LAYERS_WORK)/good.gds
+	$(call expect_failure,$(GDS_LAYERS_WORK)/bad.log,.*14/0 .*68/28,\
+		$(PYTHON_EXE) flow/check_gds_layers.py $(KIT_LAYER_TABLE) $(GDS_LAYERS_WORK)/bad.gds)
+	$(PYTHON_EXE) flow/check_gds_layers.py $(KIT_LAYER_TABLE) $(GDS_LAYERS_WORK)/good.gds
+
 # RELEASE RUNS
 # make release-runs runs the release bars (signoff run --release) of the three configurations side by
 # side on the build folder as it stands, each with its own folder (build/signoff/release-NAME), after a

@@ -82,7 +82,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 ### Open, and known weaknesses
 
 - The release bars: `signoff run --release`, which allows nothing open and counts only the locked bench for coverage and mutants, has not been run on release 1.8. Run 031 ended 3 h 43 min into the working session, and the three release runs, each with Magic's full rules again, take about four hours; they must not run beside the clean run (F70), so they are the first runs of the next session (`make release-runs`, with `make same-layout` against run 031's build folder or a rebuild from the release commit). Until then release 1.8 is signed off by `make signoff` alone.
-- The fill and the blockages in the GDS (F73): the fill cell holds its 243,649 (main) and 375,643 (derivative) shapes on `68/28` to `72/28`, the metals' own layer numbers with datatype 28, where the kit's fill layers are `36/28`, `41/28`, `34/28`, `51/28` and `59/28`; the placement blockages stream to `14/0`. Magic names these layers unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them, so the sign-off's decks have not judged the fill. On the main block's layout, the fill moved to the kit's layers gave no marker in our tiled Magic check (a probe in run 031); the command's run, KLayout's deck and the density bound on the moved fill are not run. The fix is at the stream-out map (`flow/platform.tcl`) with a check that fails on any layer outside the kit, and needs a new `make signoff`; until then the integration notes tell the chip how to treat the fill cell.
+- The fill and the blockages in the GDS (F73): the fill cell holds its 243,649 (main) and 375,643 (derivative) shapes on `68/28` to `72/28`, the metals' own layer numbers with datatype 28, where the kit's fill layers are `36/28`, `41/28`, `34/28`, `51/28` and `59/28`; the placement blockages stream to `14/0`. Magic names these layers unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them, so the sign-off's decks have not judged the fill. On the main block's layout, the fill moved to the kit's layers gave no marker in our tiled Magic check (a probe in run 031); the command's run, KLayout's deck and the density bound on the moved fill are not run. `make check-gds-layers` fails on any shape on a layer that the kit's layer table does not define, and it fails on both layouts of release 1.8, naming these six layers: a listed miss, kept out of `make signoff`'s own checks until a release moves the layers (its self-test passes: boxes added on `14/0` and `68/28` fail, the fill moved to the kit's layers passes). The fix is at the stream-out map (`flow/platform.tcl`) and needs a new `make signoff`; until then the integration notes tell the chip how to treat the fill cell.
 - Magic's margin: the longest `drc` check of run 031 ended 213 minutes after its start, 57 minutes inside the 270-minute time-out, on a machine that ran only the three sign-off runs, the own checks, the hand-off checks and CI. Three runs per layout were measured in all (runs 029 and 031); a busier machine or a larger layout could reach the time-out, which then opens `drc` again.
 - The records before run 031 counted the lines of bad inputs failing as they should together with make's echo of each command; run 030's counts are corrected (55 and 32), and the earlier ones were not recounted.
 - The derivative's worst current-density ratio is 0.968 of the limit (`net915`, met2, 283 fF, at one edge a cycle), against 0.752 in release 1.6; it passes, but with little room.
@@ -156,6 +156,7 @@ The project needs the installed PDK (`$PDK_ROOT` with sky130A and ihp-sg13g2), O
 | `make check-removed-cells` | no cell that the library set-up removes (`and2_0` among them) in the final netlist or DEF |
 | `make magic-measure` | the sign-off command's `drc` check alone on the main block's final layout, from a copy of its configuration with only `patience` changed (`MAGIC_MEASURE_PATIENCE`, 7.5 by default), with the Magic process's memory and read position logged once a minute |
 | `make same-layout REF_BUILD=FOLDER`, `make same-layout-selftest` | both blocks' final DEFs and netlists byte for byte and their GDS record by record (dates of writing left out) against another build folder; a point moved by 1 nm, a stream cut short and the two blocks against each other must fail |
+| `make check-gds-layers`, `make check-gds-layers-selftest` | every shape of the final GDS on a layer of the kit's layer table (fails on release 1.8, F73); boxes on `14/0` and `68/28` must fail and the fill on the kit's fill layers must pass |
 | `make release-runs` | the release bars (`signoff run --release`) of the three configurations side by side on the build folder as it stands, each in `build/signoff/release-NAME` with its Magic process logged; with `REF_BUILD` the layouts are first held to that folder's (about four hours: start it at the beginning of a working session) |
 | `make gds-compare` | holds a new stream of the final GDS to the older one, but for the standard cells' layouts |
 | `make bench`, `make bench-selftest` | the testbench runs on the RTL; the bench's bad inputs |
