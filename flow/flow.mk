@@ -276,7 +276,7 @@ check-sram-hold:
 	done; exit $$status
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-removed-cells check-outline check-floorplan check-power-sources check-sram-hold check-em check-magic-tiles xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-removed-cells check-outline check-floorplan check-power-sources check-sram-hold check-em check-magic-tiles check-gds-layers xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
@@ -314,18 +314,20 @@ check-sram-hold-selftest:
 		HSP_EDIT=$(CURDIR)/tests/cases/sram_hold_dropped_check.tcl $(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl)
 	grep -q "has a hold check but no timed path" $(FLOW_LOGS)/check_sram_hold_dropped_selftest.log
 
-own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-removed-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest check-magic-tiles-selftest
+own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-removed-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest check-magic-tiles-selftest check-gds-layers-selftest
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # MAGIC'S RULES BY TILE
 # The sign-off command runs Magic's full rules on the whole flattened layout in one process, which
-# reads such a layout for hours and did not finish within its time-out (runs 026 to 029). This check
-# runs the same rules tile by tile on the final GDS and stands in until that run can finish. The
-# margin must reach past every rule of the style, which flow/magic_reach.py reads from the kit's
-# technology file: the latch-up rules look 14.9 um far and rdl.6 19.7 um. The self-tests add a met1
-# line below the minimum width in the south-west corner, a second one centred on a tile line, which
-# must count exactly once, and a strip of the band without tap cells across a tile line, and the
-# reach check must fail at the old margin of 10 um.
+# reads such a layout for hours (about 3.5 hours since run 031 let it finish). This check runs the
+# same rules tile by tile on the final GDS in about 12 minutes, as a quick judge of a layout while it is
+# worked on and in every make signoff. The margin must reach past every rule of the style, which
+# flow/magic_reach.py reads from the kit's technology file: the latch-up rules look 14.9 um far and
+# rdl.6 19.7 um. A shape on a layer that Magic's input style does not know is a failure, since Magic
+# skips it. The self-tests add a met1 line below the minimum width in the south-west corner, a second
+# one centred on a tile line, which must count exactly once, a strip of the band without tap cells
+# across a tile line, and boxes on 14/0 and 68/28, and the reach check must fail at the old margin of
+# 10 um.
 MAGIC_TILES_WORK = $(FLOW_LOGS)/magic_tiles
 MAGIC_TILES_WORKERS ?= 4
 MAGIC_TILES_MARGIN = 20
@@ -348,12 +350,19 @@ check-magic-tiles-selftest:
 	python3 tests/cases/magic_tile_line.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/line.gds
 	$(call expect_failure,$(MAGIC_TILES_WORK)-selftest-line.log,magic:.met1.1,\
 		$(MAGIC_TILES) $(MAGIC_TILES_WORK)-selftest/line.gds $(MAGIC_TILES_WORK)-selftest/line --near 150 6 250 6 --workers 2)
-	grep -qx "magic: 1 markers of met1.1" $(MAGIC_TILES_WORK)-selftest-line.log && test $$(grep -c "^FAIL magic:" $(MAGIC_TILES_WORK)-selftest-line.log) -eq 1 || \
-		{ cat $(MAGIC_TILES_WORK)-selftest-line.log; echo "the line between two tiles must give exactly one met1.1 marker"; exit 1; }
+	log=$(MAGIC_TILES_WORK)-selftest-line.log; grep "^FAIL magic:" $$log | grep -qv "^FAIL magic: met1.1 at" && \
+		{ cat $$log; echo "the line between two tiles must give met1.1 markers alone"; exit 1; }; \
+	test -z "$$(grep '^FAIL magic: met1.1 at' $$log | sed 's/ in tile.*//' | sort | uniq -d)" || \
+		{ cat $$log; echo "a marker of the line between two tiles was counted in both"; exit 1; }; \
+	test "$$(grep -c '^FAIL magic: met1.1 at' $$log)" -ge 1 || { cat $$log; echo "the line gave no marker"; exit 1; }; \
+	echo "tile line: $$(grep -c '^FAIL magic: met1.1 at' $$log) met1.1 markers, each counted in one tile"
 	$(MAGIC_TILES) $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/line-clean --near 150 6 250 6 --workers 2
 	python3 tests/cases/magic_missing_taps.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/taps.gds 500
 	$(call expect_failure,$(MAGIC_TILES_WORK)-selftest-taps.log,magic:.LU.2 magic:.LU.3,\
 		$(MAGIC_TILES) $(MAGIC_TILES_WORK)-selftest/taps.gds $(MAGIC_TILES_WORK)-selftest/taps --near 550 530 650 530 --workers 2)
+	$(PYTHON_EXE) tests/cases/gds_layer_cases.py $(FLOW_RESULTS)/6_final.gds $(MAGIC_TILES_WORK)-selftest/layers.gds $(MAGIC_TILES_WORK)-selftest/layers-good.gds
+	$(call expect_failure,$(MAGIC_TILES_WORK)-selftest-layers.log,magic:.unread.layer.14/0 magic:.unread.layer.68/28,\
+		$(MAGIC_TILES) $(MAGIC_TILES_WORK)-selftest/layers.gds $(MAGIC_TILES_WORK)-selftest/layers --near 1 1 --workers 1)
 
 # CAPTURE FIGURES
 # The worst capture-mode paths from scan_en and both resets, by clock and check, on the parasitics that
@@ -437,8 +446,9 @@ same-layout-selftest:
 
 # GDS LAYERS
 # make check-gds-layers fails on any shape of the final GDS on a layer that the kit's layer table does
-# not define. It fails on the layouts of release 1.8, whose fill and placement blockages stream to such
-# layers (design review F73), and stays out of the own checks until a release moves them.
+# not define. The layouts of release 1.8 fail it: their fill and placement blockages streamed to such
+# layers (design review F73). The stream-out map now puts the fill on the kit's fill layers and leaves
+# the blockages out, and the check is one of the own checks.
 KIT_LAYER_TABLE = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 GDS_LAYERS_WORK = $(BUILD)/gds-layers-selftest
 

@@ -143,14 +143,19 @@ def check(tile):
         if 2 * low_x <= x0 + x1 < 2 * high_x and 2 * low_y <= y0 + y1 < 2 * high_y:
             rule = re.search(r"\(([^()]+)\)\s*$", why)
             markers.append((rule[1] if rule else why, (x0 + x1) / 2000, (y0 + y1) / 2000))
-    return name, "TILE CHECKED" in result.stdout, markers
+    # A shape on a layer that Magic's input style does not know is skipped, so it is left unchecked
+    unread = sorted(set(re.findall(r"Unknown layer/datatype in \S+, layer=(\d+) type=(\d+)", result.stdout + result.stderr)))
+    return name, "TILE CHECKED" in result.stdout, markers, unread
 
 
 # CHECK
 failed = 0
 counts = collections.Counter()
 with concurrent.futures.ThreadPoolExecutor(args.workers) as pool:
-    for name, finished, markers in pool.map(check, tiles):
+    for name, finished, markers, unread in pool.map(check, tiles):
+        for layer, datatype in unread:
+            print(f"FAIL magic: unread layer {layer}/{datatype} in {name}, which Magic's input style does not know")
+            failed += 1
         if not finished:
             print(f"FAIL magic: {name} did not finish, see {os.path.join(work, name + '.log')}")
             failed += 1

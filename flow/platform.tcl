@@ -106,11 +106,17 @@ foreach line [split [read_text $sram_dir/lef/$sram.lef] "\n"] {
 write_text $target/sram/$sram.lef [join $kept "\n"]
 
 # STREAM-OUT MAP
-# The stock map has no entries for metal fill, which would otherwise stream to layers of its own.
+# The stock map has no entries for metal fill, which would otherwise stream to layers of its own. The
+# fill goes to the kit's fill layers (cmm1.fill to cmm5.fill of the kit's layer table), and the DEF's
+# placement blockages, which have no layer of the kit, are not streamed (design review F73).
 set layer_map [read_text $target/sky130hd.lyt]
 set fill_entries {}
-foreach {metal number} {met1 68 met2 69 met3 70 met4 71 met5 72} {
+foreach {metal number} {met1 36 met2 41 met3 34 met4 51 met5 59} {
     lappend fill_entries "'$metal.FILL : $number/28'"
 }
 regsub {(<layer-map>layer_map\()('areaid)} $layer_map "\\1[join $fill_entries {;}];\\2" layer_map
+if {![regsub {<produce-placement-blockages>true</produce-placement-blockages>} $layer_map \
+        {<produce-placement-blockages>false</produce-placement-blockages>} layer_map]} {
+    error "platform: the stream-out map has no placement blockage setting to turn off"
+}
 write_text $target/sky130hd.lyt $layer_map
