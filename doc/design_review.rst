@@ -446,5 +446,5 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - F73
      - The final GDS of both blocks holds its metal fill (the fill cell ``hsp_DEF_FILL``: 243,649 shapes in the main block, 375,643 in the derivative) on ``68/28`` to ``72/28``, the metals' own layer numbers with datatype 28, because the flow's stream-out map gives each ``metN.FILL`` that number. The kit's fill layers are ``36/28``, ``41/28``, ``34/28``, ``51/28`` and ``59/28`` (``cmm1.fill`` to ``cmm5.fill`` in the kit's KLayout layer table, ``MET1FILL`` to ``MET5FILL`` in its Magic technology). So the fill is on layers that the kit does not define: Magic's read names them unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them. The placement blockages stream to ``14/0``, another layer outside the kit (20 and 8 shapes). Found by reading the Magic logs of run 031
      - moderate
-     - Open. Planned fix at its cause: the stream-out map in ``flow/platform.tcl`` gives ``met1.FILL`` to ``met5.FILL`` the kit's fill layers and writes no placement blockage. ``make check-gds-layers`` fails on any shape on a layer that the kit's layer table does not hold; it fails on both layouts of release 1.8 and joins the own checks with the fix (self-test: boxes on ``14/0`` and ``68/28`` fail, the fill moved to the kit's layers passes). A probe on run 031's main layout with its fill moved to the kit's layers (a copy of the GDS, KLayout) found no marker of Magic's full rules in the tiled check (91 tiles, 11.7 min on 4 workers), so the fill as generated keeps Magic's rules; the sign-off command's run, KLayout's deck and the density bound on the moved fill are not yet run. Until the fix, the integration notes tell the chip to drop the block's fill cell
-     - Magic logs of run 031 (``signoff/excerpts/run-031.txt``); probe of run 031
+     - Fixed at its cause after release 1.8, not yet signed off: the stream-out map in ``flow/platform.tcl`` gives ``met1.FILL`` to ``met5.FILL`` the kit's fill layers and writes no placement blockage (the DEFs and netlists stay byte-identical). The tiled Magic check now fails on any layer that Magic's input style does not know. ``make check-gds-layers`` fails on any shape on a layer that the kit's layer table does not hold; it fails on both layouts of release 1.8, passes on the fixed ones and is one of the own checks (self-test: boxes on ``14/0`` and ``68/28`` fail, the fill moved to the kit's layers passes). A probe on run 031's main layout with its fill moved to the kit's layers (a copy of the GDS, KLayout) found no marker of Magic's full rules in the tiled check (91 tiles, 11.7 min on 4 workers), so the fill as generated keeps Magic's rules; on the fixed layouts KLayout's deck with the density bound (``drc`` without Magic) and the tiled Magic check pass on both blocks (run 032); the sign-off command's Magic run and a full ``make signoff`` on them are not yet run. For release 1.8's GDS the integration notes tell the chip how to treat the fill cell
+     - Magic logs of run 031 (``signoff/excerpts/run-031.txt``); probe of run 031; run 032

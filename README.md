@@ -11,6 +11,10 @@ Release 1.8 holds the layouts of release 1.7 unchanged, built from the same comm
 
 The main block's macro rows hold three flat macros and one turned by 90 degrees around a logic band that runs west to east (plan, section Floorplan); the picture is its layout of release 1.7 (run 029), which release 1.8 keeps. The derivative's rows hold three flat macros each around a full-height band (plan, section Compact derivative), in [doc/layout_compact.png](doc/layout_compact.png) (run 029).
 
+## After release 1.8
+
+Commit 81aa145 fixes F73 at its cause: the stream-out map puts the fill on the kit's fill layers and no longer streams the placement blockages. The DEFs and netlists of both blocks stay byte-identical to release 1.8's, and only the GDS changes. On the new GDS the layer check, KLayout's deck with the density bound and our tiled Magic check pass on both blocks (run 032). The sign-off command's own Magic run and a full `make signoff` have not been run on them, so the layouts that the current commit builds are not signed off; release 1.8 (commit f3b2f1b) is. The own checks now include `make check-gds-layers`, and the tiled Magic check fails on any layer that Magic does not read.
+
 ## Release 1.8
 
 Release 1.8 signs off release 1.7's layouts with Magic's full rules in the bar: `make signoff` at `patience = 4.5` gives SIGNOFF PASS in the three configurations, the sign-off command's own Magic run ending with no marker on both layouts (run 031, findings F68 to F73 in `doc/design_review.rst`). No build input changed: the RTL, netlists, constraints, flow scripts and layouts are those of commit ae1cda8. Release 1.8 is signed off by that run. The release bars (`signoff run --release`) are not yet run, and the GDS's fill lies on layers outside the kit, which neither deck reads (F73); both stand in section Open.
@@ -81,8 +85,8 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 
 ### Open, and known weaknesses
 
-- The release bars: `signoff run --release`, which allows nothing open and counts only the locked bench for coverage and mutants, has not been run on release 1.8. Run 031 ended 3 h 43 min into the working session, and the three release runs, each with Magic's full rules again, take about four hours; they must not run beside the clean run (F70), so they are the first runs of the next session (`make release-runs`, with `make same-layout` against run 031's build folder or a rebuild from the release commit). Until then release 1.8 is signed off by `make signoff` alone.
-- The fill and the blockages in the GDS (F73): the fill cell holds its 243,649 (main) and 375,643 (derivative) shapes on `68/28` to `72/28`, the metals' own layer numbers with datatype 28, where the kit's fill layers are `36/28`, `41/28`, `34/28`, `51/28` and `59/28`; the placement blockages stream to `14/0`. Magic names these layers unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them, so the sign-off's decks have not judged the fill. On the main block's layout, the fill moved to the kit's layers gave no marker in our tiled Magic check (a probe in run 031); the command's run, KLayout's deck and the density bound on the moved fill are not run. `make check-gds-layers` fails on any shape on a layer that the kit's layer table does not define, and it fails on both layouts of release 1.8, naming these six layers: a listed miss, kept out of `make signoff`'s own checks until a release moves the layers (its self-test passes: boxes added on `14/0` and `68/28` fail, the fill moved to the kit's layers passes). The fix is at the stream-out map (`flow/platform.tcl`) and needs a new `make signoff`; until then the integration notes tell the chip how to treat the fill cell.
+- The release bars: `signoff run --release`, which allows nothing open and counts only the locked bench for coverage and mutants, has not been run on release 1.8. Run 031 ended 3 h 43 min into the working session, and the three release runs, each with Magic's full rules again, take about four hours; they must not run beside the clean run (F70), so they are the first runs of the next session (`make release-runs`, with `make same-layout` against run 031's build folder or a rebuild from the release commit). Until then release 1.8 is signed off by `make signoff` alone. Since release 1.8's GDS keeps F73, the better next step is a `make signoff` of the current commit, whose GDS has the fill on the kit's layers, followed by its release runs.
+- The fill and the blockages in the GDS (F73): the fill cell holds its 243,649 (main) and 375,643 (derivative) shapes on `68/28` to `72/28`, the metals' own layer numbers with datatype 28, where the kit's fill layers are `36/28`, `41/28`, `34/28`, `51/28` and `59/28`; the placement blockages stream to `14/0`. Magic names these layers unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them, so the sign-off's decks have not judged the fill. On the main block's layout, the fill moved to the kit's layers gave no marker in our tiled Magic check (a probe in run 031); the command's run, KLayout's deck and the density bound on the moved fill are not run. `make check-gds-layers` fails on any shape on a layer that the kit's layer table does not define; it fails on both layouts of release 1.8, naming these six layers. Commit 81aa145 fixes the stream-out map (section After release 1.8; run 032): the layer check, KLayout's deck and the tiled Magic check pass on the new GDS, but it is signed off by no run yet, so release 1.8's GDS keeps the fault and the integration notes tell the chip how to treat its fill cell. The next `make signoff` signs off the fixed GDS, and the release runs should then be made on it.
 - Magic's margin: the longest `drc` check of run 031 ended 213 minutes after its start, 57 minutes inside the 270-minute time-out, on a machine that ran only the three sign-off runs, the own checks, the hand-off checks and CI. Three runs per layout were measured in all (runs 029 and 031); a busier machine or a larger layout could reach the time-out, which then opens `drc` again.
 - The records before run 031 counted the lines of bad inputs failing as they should together with make's echo of each command; run 030's counts are corrected (55 and 32), and the earlier ones were not recounted.
 - The derivative's worst current-density ratio is 0.968 of the limit (`net915`, met2, 283 fF, at one edge a cycle), against 0.752 in release 1.6; it passes, but with little room.
@@ -156,7 +160,7 @@ The project needs the installed PDK (`$PDK_ROOT` with sky130A and ihp-sg13g2), O
 | `make check-removed-cells` | no cell that the library set-up removes (`and2_0` among them) in the final netlist or DEF |
 | `make magic-measure` | the sign-off command's `drc` check alone on the main block's final layout, from a copy of its configuration with only `patience` changed (`MAGIC_MEASURE_PATIENCE`, 7.5 by default), with the Magic process's memory and read position logged once a minute |
 | `make same-layout REF_BUILD=FOLDER`, `make same-layout-selftest` | both blocks' final DEFs and netlists byte for byte and their GDS record by record (dates of writing left out) against another build folder; a point moved by 1 nm, a stream cut short and the two blocks against each other must fail |
-| `make check-gds-layers`, `make check-gds-layers-selftest` | every shape of the final GDS on a layer of the kit's layer table (fails on release 1.8, F73); boxes on `14/0` and `68/28` must fail and the fill on the kit's fill layers must pass |
+| `make check-gds-layers`, `make check-gds-layers-selftest` | every shape of the final GDS on a layer of the kit's layer table (one of the own checks; fails on release 1.8's GDS, F73); boxes on `14/0` and `68/28` must fail and the fill on the kit's fill layers must pass |
 | `make release-runs` | the release bars (`signoff run --release`) of the three configurations side by side on the build folder as it stands, each in `build/signoff/release-NAME` with its Magic process logged; with `REF_BUILD` the layouts are first held to that folder's (about four hours: start it at the beginning of a working session) |
 | `make gds-compare` | holds a new stream of the final GDS to the older one, but for the standard cells' layouts |
 | `make bench`, `make bench-selftest` | the testbench runs on the RTL; the bench's bad inputs |
