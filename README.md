@@ -23,7 +23,7 @@ Release 1.8 signs off release 1.7's layouts with Magic's full rules in the bar: 
 - The clean run (run 031): Magic took 206 minutes on the main block at 80 MHz, 203 at 100 MHz and 197 on the derivative (read 160, 157 and 152 minutes, rules about 45), with a peak of 3,327, 3,327 and 3,185 MB, and found no error. `make signoff` took 3 h 43 min. The `hsp*:drc:run` row left `signoff/pending` after that run, in the release commit (F68).
 - Each Magic process is logged once a minute (`flow/magic_watch.py`); the watcher now waits until Magic has opened the flattened layout before it judges the read ended.
 - `make same-layout REF_BUILD=FOLDER` holds both blocks' final DEFs and netlists byte for byte, and their GDS record by record without the dates of writing, to another build folder; `make release-runs` runs the three configurations' release bars side by side on the build folder, each in its own folder.
-- Finding F73, open: the GDS carries its metal fill on `68/28` to `72/28` and the placement blockages on `14/0`, layers that the kit does not define, so neither Magic nor KLayout's deck reads those shapes (section Open).
+- Finding F73: release 1.8's GDS carries its metal fill on `68/28` to `72/28` and the placement blockages on `14/0`, layers that the kit does not define, so neither Magic nor KLayout's deck reads those shapes; fixed after the release and not yet signed off (sections After release 1.8 and Open).
 
 Release 1.7 had brought:
 
