@@ -70,7 +70,7 @@ The main block's current density is judged at 100 MHz, the harder grade. Setup a
 - The plan's five faults found before work began are entered as F68 to F72: the row kept for the clean run, one marker row per configuration with its rule item, the release runs after the clean run, the time-out derived from a session's six hours, and the run's length in this README and the Makefile.
 - Every own check and self-test passes on run 031's build (55 bad inputs failing as they should), and so do the view checks and both integration checks with their self-tests (32), with the figures of run 030.
 - From release 1.7, still holding: the derivative's clock insertion at 3.314 ns and the main block's at 3.394 ns at ss, under 3.5 ns (F65); the tiled Magic check's margin over the reach of every rule (F66); no removed library cell in the final netlist or DEF (F61); every output driven by a `buf_4` or stronger (F67).
-- CI (`.ci/run`, 9 steps) passes in a fresh clone with an empty HOME: commit 264a00f in 1,084 s (18.1 min, beside run 031's three Magic runs).
+- CI (`.ci/run`, 9 steps) passes in a fresh clone with an empty HOME: commit 264a00f in 1,084 s (18.1 min, beside run 031's three Magic runs), 75956ba in 1,048 s and adcfc62 (the fill fix) in 830 s; later commits change documents only.
 
 ### Mutants
 
