@@ -383,7 +383,8 @@ capture-figures:
 # by side because each runs Magic's full rules in one process for hours (211 minutes on the main block
 # in run 029), and by our own checks on both layouts meanwhile, the extra benches of both blocks
 # included (the main block's at both grades' periods). Each run's report is printed when all have
-# ended, and a failing run still lets the own checks finish before make stops. The capture figures
+# ended, and a failing run still lets the own checks finish before make stops. Each run's Magic process
+# is logged once a minute (flow/magic_watch.py, build/signoff/NAME.watch.tsv). The capture figures
 # then read the first runs' parasitics. The whole takes about four hours when Magic ends, and the
 # build plus Magic's 270-minute time-out (patience 4.5), about 4 h 50 min, when it does not, so it is
 # started at the beginning of a working session, and no layout build runs beside it.
@@ -399,9 +400,12 @@ signoff:
 		$(MAKE) --no-print-directory VARIANT=$$variant flow-clean synth final handoff || exit 1; done
 	mkdir -p build/signoff
 	for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do name=$$(basename $$config .toml); \
-		rm -f build/signoff/$$name.status; \
+		rm -f build/signoff/$$name.status build/signoff/$$name.watch.tsv; \
 		(signoff run $$config -j $(SIGNOFF_SIDE_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1; \
 		echo $$? > build/signoff/$$name.status) & \
+		(while test ! -d build/signoff/$$name/drc -a ! -f build/signoff/$$name.status; do sleep 20; done; \
+		python3 flow/magic_watch.py build/signoff/$$name build/signoff/$$name.watch.tsv --ended build/signoff/$$name.status \
+		> build/signoff/$$name.watch.log 2>&1) & \
 	done; \
 	checks=0; \
 	$(MAKE) --no-print-directory own-checks own-checks-selftest bench-extra bench-extra-selftest SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) || checks=1; \
@@ -409,7 +413,8 @@ signoff:
 	$(MAKE) --no-print-directory VARIANT=compact own-checks own-checks-selftest bench-extra bench-extra-selftest SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) || checks=1; \
 	wait; \
 	verdict=0; for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do name=$$(basename $$config .toml); \
-		cat build/signoff/$$name.log; test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || verdict=1; done; \
+		cat build/signoff/$$name.log; cat build/signoff/$$name.watch.log; tail -1 build/signoff/$$name.watch.tsv; \
+		test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || verdict=1; done; \
 	$(MAKE) --no-print-directory capture-figures || checks=1; \
 	$(MAKE) --no-print-directory VARIANT=compact capture-figures || checks=1; \
 	test $$verdict -eq 0 -a $$checks -eq 0
@@ -482,10 +487,11 @@ release-runs:
 		(signoff run $$config --release -j $(SIGNOFF_SIDE_CORES) --out build/signoff/release-$$name > build/signoff/release-$$name.log 2>&1; \
 		echo $$? > build/signoff/release-$$name.status) & \
 		(while test ! -d build/signoff/release-$$name/drc -a ! -f build/signoff/release-$$name.status; do sleep 20; done; \
-		python3 flow/magic_watch.py build/signoff/release-$$name build/signoff/release-$$name.watch.tsv > build/signoff/release-$$name.watch.log 2>&1) & \
+		python3 flow/magic_watch.py build/signoff/release-$$name build/signoff/release-$$name.watch.tsv --ended build/signoff/release-$$name.status \
+		> build/signoff/release-$$name.watch.log 2>&1) & \
 	done; wait; \
 	verdict=0; for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do name=$$(basename $$config .toml); \
-		cat build/signoff/release-$$name.log; tail -1 build/signoff/release-$$name.watch.tsv; \
+		cat build/signoff/release-$$name.log; cat build/signoff/release-$$name.watch.log; tail -1 build/signoff/release-$$name.watch.tsv; \
 		test "$$(cat build/signoff/release-$$name.status 2>/dev/null)" = 0 || verdict=1; done; \
 	test $$verdict -eq 0
 

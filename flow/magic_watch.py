@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Watch the Magic process of a sign-off drc run and log what it does.
 
-Usage: magic_watch.py OUT_FOLDER LOG [--every SECONDS]
+Usage: magic_watch.py OUT_FOLDER LOG [--every SECONDS] [--wait MINUTES] [--ended FILE]
 
 The sign-off command's drc check runs Magic on its own flattened copy of the layout
 (OUT_FOLDER/drc/magic_drc.gds). This script finds that Magic process by its command line and, every
@@ -13,7 +13,9 @@ file the line says that it is not yet reading. The script ends when the process 
 last line gives the peak memory seen and whether the process was still reading.
 
 It reads /proc only: it changes nothing of the process. It exits 1 if no Magic process of that
-folder appears within 20 minutes, so a watch that sees nothing never reads as a measurement.
+folder appears within MINUTES (90 by default: the drc check runs KLayout's deck first, which took
+up to 20 minutes in run 033), or if FILE appears first (the file that a make recipe writes when the
+sign-off run has ended), so a watch that sees nothing never reads as a measurement.
 """
 import os
 import sys
@@ -88,12 +90,17 @@ def main():
         return 2
     folder, log = sys.argv[1], sys.argv[2]
     every = float(sys.argv[sys.argv.index("--every") + 1]) if "--every" in sys.argv else 60.0
+    wait = float(sys.argv[sys.argv.index("--wait") + 1]) if "--wait" in sys.argv else 90.0
+    ended = sys.argv[sys.argv.index("--ended") + 1] if "--ended" in sys.argv else None
     gds = os.path.join(os.path.realpath(folder), "drc", "magic_drc.gds")
     waited = 0.0
     pid = find_magic(folder)
     while pid is None:
-        if waited > 1200:
-            print("magic_watch: FAIL no Magic process of", folder, "appeared in 20 minutes")
+        if waited > wait * 60:
+            print("magic_watch: FAIL no Magic process of", folder, f"appeared in {wait:g} minutes")
+            return 1
+        if ended is not None and os.path.exists(ended):
+            print("magic_watch: FAIL the sign-off run ended before a Magic process of", folder, "appeared")
             return 1
         time.sleep(10)
         waited += 10
