@@ -52,6 +52,8 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 031   2026-12-24 a14c2e5    compact    +0.896    0     +0.122    0          0 / 0     397,596
 032   2026-12-25 4ae0409*   final      n/a       n/a   n/a       0          0 / n/a   404,455
 032   2026-12-25 4ae0409*   compact    n/a       n/a   n/a       0          0 / n/a   397,596
+033   2026-12-25 f714329    rel. bars  +0.339    0     +0.094    0          0 / open  404,455
+033   2026-12-25 f714329    compact    +0.896    0     +0.122    0          0 / open  397,596
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
 \* The commit checked out, with changes of the run not yet committed. The run's record says what
