@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72; F73 was found in the Magic logs of its sign-off run. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72; F73 was found in the Magic logs of its sign-off run. F74 and F75 were found by run 033, the release bars on the fill fix, on a replaced machine. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +448,13 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - moderate
      - Fixed at its cause after release 1.8, not yet signed off: the stream-out map in ``flow/platform.tcl`` gives ``met1.FILL`` to ``met5.FILL`` the kit's fill layers and writes no placement blockage (the DEFs and netlists stay byte-identical). The tiled Magic check now fails on any layer that Magic's input style does not know. ``make check-gds-layers`` fails on any shape on a layer that the kit's layer table does not hold; it fails on both layouts of release 1.8, passes on the fixed ones and is one of the own checks (self-test: boxes on ``14/0`` and ``68/28`` fail, the fill moved to the kit's layers passes). A probe on run 031's main layout with its fill moved to the kit's layers (a copy of the GDS, KLayout) found no marker of Magic's full rules in the tiled check (91 tiles, 11.7 min on 4 workers), so the fill as generated keeps Magic's rules; on the fixed layouts KLayout's deck with the density bound (``drc`` without Magic) and the tiled Magic check pass on both blocks (run 032); the sign-off command's Magic run and a full ``make signoff`` on them are not yet run. For release 1.8's GDS the integration notes tell the chip how to treat the fill cell
      - Magic logs of run 031 (``signoff/excerpts/run-031.txt``); probe of run 031; run 032
+   * - F74
+     - The Magic time-out (270 minutes at ``patience = 4.5``) was set from runs 029 and 031 on one machine, where the command's Magic run took 197 to 211 minutes. On the machine of run 033, a replacement with the same 15 cores and 47 GB, the same flattened layout read about three times slower: the main block's copy stood at 77.7% after 90 minutes, a position that run 031 passed at 27 minutes. The fill is not the cause: its 243,649 boundaries lie in the last 3% of the copy (96.9 to 99.9%), the slow part of the read from 73% on holds none, and the same copy with and without the five fill layers, read side by side, stood at the same byte offset minute by minute for 39 minutes (probe of run 033). What the fill costs at the end of the read was not measured. The sign-off checks before ``drc`` also took 1.5 to 1.8 times as long (``coverage`` 1,498 against 968 s, ``mutants`` 2,818 against 1,619 s). So no run on that machine ends within the time-out: in run 033 the main block's copy was read to 84.9% at 270 minutes, and the derivative's to its last byte at 267 minutes with its rules not begun, and a time-out that would hold such runs is more than a session. The 57-minute margin of run 031 covered the load of one machine, not a change of machine
+     - serious
+     - No fix within a session: the ``hsp*:drc:run`` row is back in ``signoff/pending`` with run 033's figures, the tiled Magic check (about 12 minutes, our own) stands in, and the release runs wait for a machine on which the command's Magic run ends. The plan (section Verification) gives the read position after an hour as the sign of a run that will end: 81.8 to 82.1% at 57 minutes in run 031, against 76.5% in run 033, so a run that is slower can be stopped in its first hour instead of at its time-out. The record of each run now names its machine's speed by the same figures
+     - run 033 and its probe (``runs/033-release-bars-fill.rst``)
+   * - F75
+     - ``flow/magic_watch.py`` gave up when no Magic process had appeared 20 minutes after the ``drc`` check's folder, but the check runs KLayout's deck first, which took 19 minutes for the main block in run 033, so the watcher of ``hsp`` ended before Magic started; a second watcher, started once Magic ran, logged it from 0.4 minutes after its start
+     - minor
+     - The watcher waits up to 90 minutes and stops as soon as the run's status file appears (``--ended``). ``make signoff`` now starts a watcher for each configuration, as ``make release-runs`` did, and both print the watch logs
+     - run 033; a watch of a folder without Magic fails after the wait, and one whose status file exists fails at once (both run once, run 033)

@@ -69,7 +69,7 @@ Views
 
 CORNER is one of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 
-The GDS of both blocks (``hsp.gds`` and ``hsp_compact.gds``) holds the metal fill in a fill cell (``hsp_DEF_FILL`` and ``hsp_compact_DEF_FILL``) on the layers ``68/28`` to ``72/28``, and the placement blockages on ``14/0``. Neither is a layer of the kit: the kit's fill layers are ``36/28`` (met1), ``41/28`` (met2), ``34/28`` (met3), ``51/28`` (met4) and ``59/28`` (met5). Magic's rules and KLayout's deck in the block's sign-off do not read these shapes, and a mask flow would not make them (design review, F73). Commit 81aa145, after release 1.8, moves the fill to the kit's fill layers and streams no blockage (run 032), but no release holds that GDS yet. Until one does, the chip drops ``14/0`` and either drops the fill cell and fills the block's area with its own fill, or moves the five fill layers to the kit's fill layers and runs its own rule and density checks on them; on the main block's layout of release 1.8 the fill so moved gave no marker of Magic's full rules in the tiled check.
+The GDS of both blocks (``hsp.gds`` and ``hsp_compact.gds``) holds the metal fill in a fill cell (``hsp_DEF_FILL`` and ``hsp_compact_DEF_FILL``) on the layers ``68/28`` to ``72/28``, and the placement blockages on ``14/0``. Neither is a layer of the kit: the kit's fill layers are ``36/28`` (met1), ``41/28`` (met2), ``34/28`` (met3), ``51/28`` (met4) and ``59/28`` (met5). Magic's rules and KLayout's deck in the block's sign-off do not read these shapes, and a mask flow would not make them (design review, F73). Commit 81aa145, after release 1.8, moves the fill to the kit's fill layers and streams no blockage (run 032), but no release holds that GDS yet: run 033 judged it at the release bars, and every check passed but the sign-off command's Magic run, which timed out on that run's machine (design review, F74). Until one does, the chip drops ``14/0`` and either drops the fill cell and fills the block's area with its own fill, or moves the five fill layers to the kit's fill layers and runs its own rule and density checks on them; on the main block's layout of release 1.8 the fill so moved gave no marker of Magic's full rules in the tiled check.
 
 Timing models
 -------------

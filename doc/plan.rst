@@ -457,7 +457,7 @@ Verification
 - The other runs cover the zone sizes that bound the loop, each reset alone in mid-traffic and at its minimum length, both resets together from a random start state, ring access in every cycle of a crossing, pairing errors and short lines, library rewrites, and the start of a pair. The registers run also runs a whole workload in capture (test mode with ``scan_en`` at 0) and compares every word, estimate and register with the model, as in functional mode.
 - The locked bench cannot change, so each block has its own extra bench beside it, counted by the sign-off command for coverage and mutants and run as an own test at each grade's period. The main block's sweeps the ring reset, the core reset and both together over every core cycle of a ring transfer, which it measures in the same run, checks library words ``k`` and ``k - 8`` of the sets in use, and cuts lines with core resets around their starts and zone ends. The derivative's checks its stored words after writes to the unstored ones. The code that the two share stands in one include.
 - An assertion beside the shared CORDIC checks in every RTL simulation that the two bands never start a rotation in the same cycle.
-- Layout decks: KLayout's deck and LVS in every sign-off run, and Magic's full rules, which the configurations turn on. The sign-off command's own Magic run reads its flattened copy of a layout in one process; on the main block it needed 211 minutes (run 029: 155 minutes to read, 54 for the rules, peak memory 3.4 GB, no marker, on a machine busy with a full sign-off), longer than the 120-minute time-out of the earlier ``patience = 2``. Magic's time-out is its base of 60 minutes times the configuration's ``patience``, which also scales every other tool's time-out. The three configurations take ``patience = 4.5``, set from that measurement and from the six hours within which a session's results must be committed, not from the session's eight: about 16 minutes of ``make signoff`` lie outside Magic (run 030 took 2 h 16 min with Magic stopped at 120 minutes), and the view and integration checks, CI, the records and the README need about an hour after the run, so the build and the time-out together must end by about five hours into the session. 4.5 gives 270 minutes, 29% over the measured 211, and a run whose Magic still times out ends about 4 h 50 min after it starts; 5 would end it at 5 h 16 min, too late to record. The run is therefore started at the beginning of a session. At that patience the command's run ended on both layouts of release 1.7 with no marker (run 031: Magic 206, 203 and 197 minutes in the three configurations, peak memory 3.3 GB, the longest ``drc`` check 213 minutes), and ``make signoff`` took 3 h 43 min. ``make check-magic-tiles`` runs the same rules, style ``drc(full)``, on 200 um tiles of the final GDS. It stood in for the command's run while that run could not end, and it is kept in ``make signoff``'s own checks now that it ends, for what the command's run does not give: a result in about 12 minutes on four workers (11.7 to 12.5 minutes on the main block's layout beside run 031), so that a layout or an ECO can be judged by Magic's rules while it is worked on and before a run of four hours; self-tests on bad layouts (the flow's own cell copies, a met1 line below the minimum width, a line on a tile edge, a band strip without taps), which show that the rules are applied; and a check of each layout in every ``make signoff`` even when the command's run ends in its time-out. It does not replace the command's run, which judges the whole flattened layout in one piece and is the sign-off. Neither reads a GDS layer that the kit does not define: release 1.8's fill lies on such layers (F73). The stream-out map now puts it on the kit's fill layers, ``make check-gds-layers`` fails on any other layer, and the tiled check fails on any layer that Magic does not read. What it leaves out, and why that is safe:
+- Layout decks: KLayout's deck and LVS in every sign-off run, and Magic's full rules, which the configurations turn on. The sign-off command's own Magic run reads its flattened copy of a layout in one process; on the main block it needed 211 minutes (run 029: 155 minutes to read, 54 for the rules, peak memory 3.4 GB, no marker, on a machine busy with a full sign-off), longer than the 120-minute time-out of the earlier ``patience = 2``. Magic's time-out is its base of 60 minutes times the configuration's ``patience``, which also scales every other tool's time-out. The three configurations take ``patience = 4.5``, set from that measurement and from the six hours within which a session's results must be committed, not from the session's eight: about 16 minutes of ``make signoff`` lie outside Magic (run 030 took 2 h 16 min with Magic stopped at 120 minutes), and the view and integration checks, CI, the records and the README need about an hour after the run, so the build and the time-out together must end by about five hours into the session. 4.5 gives 270 minutes, 29% over the measured 211, and a run whose Magic still times out ends about 4 h 50 min after it starts; 5 would end it at 5 h 16 min, too late to record. The run is therefore started at the beginning of a session. At that patience the command's run ended on both layouts of release 1.7 with no marker (run 031: Magic 206, 203 and 197 minutes in the three configurations, peak memory 3.3 GB, the longest ``drc`` check 213 minutes), and ``make signoff`` took 3 h 43 min. That time-out holds only on a machine as fast as the one of runs 029 and 031. On the replaced machine of run 033 (the same 15 cores and 47 GB) the same flattened copy read about three times slower: the main block's copy stood at 77.7% after 90 minutes, a position that run 031 passed at 27 minutes, in a part of the file that holds no fill record (the fill lies in its last 3%), and the same copy without its fill read at the same rate, so the fill is not the cause (F74). There the command's Magic run times out, and a time-out long enough for it would be more than a session. The read position in the first hour tells the two apart: run 031 stood at 81.8 to 82.1% after 57 minutes and ended, run 033 at 76.5% and timed out. A run whose Magic stands below 80% after an hour will not end within 270 minutes, so its outcome is known then, and the run can be stopped with the ``hsp*:drc:run`` row kept with its figures; run 033 was left to its time-out to measure how far the read gets. ``make check-magic-tiles`` runs the same rules, style ``drc(full)``, on 200 um tiles of the final GDS. It stood in for the command's run while that run could not end, and it is kept in ``make signoff``'s own checks now that it ends, for what the command's run does not give: a result in about 12 minutes on four workers (11.7 to 12.5 minutes on the main block's layout beside run 031; 45 to 51 minutes on the slower machine of run 033), so that a layout or an ECO can be judged by Magic's rules while it is worked on and before a run of four hours; self-tests on bad layouts (the flow's own cell copies, a met1 line below the minimum width, a line on a tile edge, a band strip without taps), which show that the rules are applied; and a check of each layout in every ``make signoff`` even when the command's run ends in its time-out. It does not replace the command's run, which judges the whole flattened layout in one piece and is the sign-off. Neither reads a GDS layer that the kit does not define: release 1.8's fill lies on such layers (F73). The stream-out map now puts it on the kit's fill layers, ``make check-gds-layers`` fails on any other layer, and the tiled check fails on any layer that Magic does not read. What it leaves out, and why that is safe:
 
   - Rule reach. Each tile is cut with a margin of 20 um on every side, and a marker counts only for the tile whose inner square holds its centre. ``flow/magic_reach.py`` reads every rule of the style from the kit's Magic technology file, with the reach of the generated layers that a rule tests, and fails unless the margin is wider than the longest reach. The longest are ``rdl.6`` (19.66 um, a layer that the block does not draw) and the latch-up rules ``LU.2``, ``LU.2.1`` and ``LU.3`` (14.915 um from a tap), then ``dnwell.3`` (6.3 um); the block's own layers need at most 14.915 um. The first version had a margin of 10 um, under the latch-up reach: a cut could drop the n-well between a tap in the margin and diffusion beyond it, so a missing tap near a tile edge might have gone unseen. The self-test checks the reach at 10 um (it must fail) and removes the tap cells from a strip of the band 60 um wide across a tile line (it must fail on ``LU.2`` and ``LU.3``).
   - Markers on tile lines. The inner squares are half-open and the marker's centre is compared in whole nanometres, so a marker centred on the line between two tiles counts in exactly one of them. The self-test draws a met1 line 0.10 um wide across the first tile line: both tiles see it, and the check counts exactly one ``met1.1`` marker.

@@ -387,7 +387,10 @@ capture-figures:
 # is logged once a minute (flow/magic_watch.py, build/signoff/NAME.watch.tsv). The capture figures
 # then read the first runs' parasitics. The whole takes about four hours when Magic ends, and the
 # build plus Magic's 270-minute time-out (patience 4.5), about 4 h 50 min, when it does not, so it is
-# started at the beginning of a working session, and no layout build runs beside it.
+# started at the beginning of a working session, and no layout build runs beside it. Those lengths are
+# of the machine of run 031; on the slower machine of run 033 the build and the checks before Magic took
+# 36 minutes, and Magic timed out (design review F74). Magic's read position after an hour tells whether
+# it will end: below 80%, it will not (plan, section Verification).
 SIGNOFF_SIDE_CORES ?= 5
 SIGNOFF_CHECK_CORES ?= 4
 

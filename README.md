@@ -13,11 +13,13 @@ The main block's macro rows hold three flat macros and one turned by 90 degrees 
 
 ## After release 1.8
 
-Commit 81aa145 fixes F73 at its cause: the stream-out map puts the fill on the kit's fill layers and no longer streams the placement blockages. The DEFs and netlists of both blocks stay byte-identical to release 1.8's, and only the GDS changes. On the new GDS the layer check, KLayout's deck with the density bound and our tiled Magic check pass on both blocks (run 032). The sign-off command's own Magic run and a full `make signoff` have not been run on them, so the layouts that the current commit builds are not signed off; release 1.8 (commit f3b2f1b) is. The own checks now include `make check-gds-layers`, and the tiled Magic check fails on any layer that Magic does not read.
+Commit 81aa145 fixes F73 at its cause: the stream-out map puts the fill on the kit's fill layers and no longer streams the placement blockages. The DEFs and netlists of both blocks stay byte-identical to release 1.8's, and only the GDS changes. On the new GDS the layer check, KLayout's deck with the density bound and our tiled Magic check pass on both blocks (run 032). The own checks now include `make check-gds-layers`, and the tiled Magic check fails on any layer that Magic does not read.
+
+Run 033 judged these layouts at the release bars (`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit f714329, on a replaced machine). Every check passed in all three configurations but `drc`, whose Magic run timed out at 270 minutes (the main block's copy read to 84.9%, the derivative's to its end with its rules not begun; peak memory 911 and 2,580 MB), and the run printed SIGNOFF FAIL, with nothing else failing. On that machine the sign-off command's Magic run reads the same flattened layout about three times slower than on the machine of run 031, in a part of the file that holds no fill record, and a copy without the fill read at the same rate (F74), so it cannot end within the time-out there, and no time-out that a session can hold would let it. The `hsp*:drc:run` row is therefore back in `signoff/pending` with run 033's figures, and our tiled Magic check stands in for Magic's rules. **The layouts that the current commit builds are not signed off.** Release 1.8 (commit f3b2f1b) is, by run 031, without its release bars (section Open).
 
 ## Release 1.8
 
-Release 1.8 signs off release 1.7's layouts with Magic's full rules in the bar: `make signoff` at `patience = 4.5` gives SIGNOFF PASS in the three configurations, the sign-off command's own Magic run ending with no marker on both layouts (run 031, findings F68 to F73 in `doc/design_review.rst`). No build input changed: the RTL, netlists, constraints, flow scripts and layouts are those of commit ae1cda8. Release 1.8 is signed off by that run. The release bars (`signoff run --release`) are not yet run, and the GDS's fill lies on layers outside the kit, which neither deck reads (F73); both stand in section Open.
+Release 1.8 signs off release 1.7's layouts with Magic's full rules in the bar: `make signoff` at `patience = 4.5` gives SIGNOFF PASS in the three configurations, the sign-off command's own Magic run ending with no marker on both layouts (run 031, findings F68 to F73 in `doc/design_review.rst`). No build input changed: the RTL, netlists, constraints, flow scripts and layouts are those of commit ae1cda8. Release 1.8 is signed off by that run. Its release bars (`signoff run --release`) are not run, since the sign-off command's Magic run cannot end within its time-out on the machine that replaced the one of run 031 (F74), and the GDS's fill lies on layers outside the kit, which neither deck reads (F73); both stand in section Open.
 
 - The time-out. Magic's time-out is its base of 60 minutes times `patience`. The three configurations take 4.5, so 270 minutes, 29% over the 211 minutes measured in run 029, and chosen so that a run whose Magic still times out ends about 4 h 50 min after it starts, early enough in a session to record it; the plan (section Verification) gives the arithmetic (F71). Run 029's record had given 300 minutes for patience 7.5, which is 450; corrected.
 - The clean run (run 031): Magic took 206 minutes on the main block at 80 MHz, 203 at 100 MHz and 197 on the derivative (read 160, 157 and 152 minutes, rules about 45), with a peak of 3,327, 3,327 and 3,185 MB, and found no error. `make signoff` took 3 h 43 min. The `hsp*:drc:run` row left `signoff/pending` after that run, in the release commit (F68).
@@ -55,7 +57,7 @@ The figures below are from run 031: `make signoff` in a clean clone of commit a1
 | SRAM hold at ff, requirement not eased | 0 ns or more | +0.126 ns | same layout | +0.063 ns | own check |
 | Throughput, latency, retune | 2 cycles a sample, at most 20 and 28 cycles | 2.000, 15, 21 cycles | 2.000, 15, 21 cycles | 2.000, 15, 21 cycles | bench |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | same | 100% lines, 99.7% branches | sign-off |
-| Mutants | 85% and 70% caught | 93.3% (28 of 30), 95% in control (19 of 20) | same | 93.3% (28 of 30), 95% in control (19 of 20) | sign-off |
+| Mutants | 85% and 70% caught | 93.3% (28 of 30), 95% in control (19 of 20); at the release bars, locked bench alone, 93.3% and 90.0% (run 033) | same | 93.3% (28 of 30), 95% in control (19 of 20); at the release bars 90.0% and 95.0% (run 033) | sign-off |
 | Reset sweeps, cycles of a library transfer reached | each reset, alone and together, in every cycle | 46 of 46 (each sweep) | 57 of 57 (each sweep; locked bench 45) | 46 of 46 (each sweep) | extra benches |
 | Integration, functional (four copies) | budgets met | setup +3.853 ns ss, hold +0.066 ns ff | setup +1.353 ns ss, hold +0.066 ns ff | setup +3.756 ns ss, hold +0.022 ns ff | integration check |
 | Integration, shift at 25 MHz | every scan pin timed, budgets met | 128 of 128 pins; hold +0.066 ns ff | same | 128 of 128 pins; hold +0.115 ns ff | integration check |
@@ -66,8 +68,9 @@ The main block's current density is judged at 100 MHz, the harder grade. Setup a
 
 ### Closed
 
-- Magic's full rules through the sign-off command: the `drc` check's Magic run ends within its time-out on both layouts and finds no error, so all three configurations give SIGNOFF PASS (run 031), and the `hsp*:drc:run` row is gone from `signoff/pending` (F68). The configurations keep `magic = true`.
+- Magic's full rules through the sign-off command on release 1.8's layouts: the `drc` check's Magic run ended within its time-out on both layouts and found no error on the machine of run 031, so all three configurations gave SIGNOFF PASS (run 031), and the `hsp*:drc:run` row left `signoff/pending` in the release commit (F68). It is back at the current commit, whose layouts run 033 judged on a slower machine (section After release 1.8). The configurations keep `magic = true`.
 - The plan's five faults found before work began are entered as F68 to F72: the row kept for the clean run, one marker row per configuration with its rule item, the release runs after the clean run, the time-out derived from a session's six hours, and the run's length in this README and the Makefile.
+- The release bars on the current commit's layouts (run 033, `make signoff SIGNOFF_FLAGS=--release`): every check but `drc` passed in the three configurations, coverage (100% lines, 99.7% branches) and mutants (above, Open) with the locked bench alone; the figures equal run 031's. The own checks with their self-tests (the new layer check among them), the view checks and both integration checks with their self-tests passed on its build; the hand-off checks printed the same lines as on run 031's build.
 - Every own check and self-test passes on run 031's build (55 bad inputs failing as they should), and so do the view checks and both integration checks with their self-tests (32), with the figures of run 030.
 - From release 1.7, still holding: the derivative's clock insertion at 3.314 ns and the main block's at 3.394 ns at ss, under 3.5 ns (F65); the tiled Magic check's margin over the reach of every rule (F66); no removed library cell in the final netlist or DEF (F61); every output driven by a `buf_4` or stronger (F67).
 - CI (`.ci/run`, 9 steps) passes in a fresh clone with an empty HOME: commit 264a00f in 1,084 s (18.1 min, beside run 031's three Magic runs), 75956ba in 1,048 s and adcfc62 (the fill fix) in 830 s; later commits change documents only.
@@ -76,18 +79,20 @@ The main block's current density is judged at 100 MHz, the harder grade. Setup a
 
 | Mutant | `hsp`, `hsp_100` | `hsp_compact` | State |
 |---|---|---|---|
-| `u_h_lib.ram_addr[3]` stuck at 0 | caught | caught | killed by the main block's `library_alias` run; on the derivative, whose words `k >= 8` read 0, by the locked bench's `ring` run |
+| `u_h_lib.ram_addr[3]` stuck at 0 | caught; survives at the release bars (run 033) | caught | killed by the main block's `library_alias` run; on the derivative, whose words `k >= 8` read 0, by the locked bench's `ring` run |
 | `u_combine.cmb_zone_last` never reset | survives | survives | equivalent: the unreset register takes the cleared `stage_zone_last` at the reset's first `clk` edge, and the one stale bit that it can pass on travels in a slot whose valid the reset has cleared, so no zone end comes of it |
 | `u_f_acorr.trail` never reset | survives | survives | equivalent: it takes the cleared `lead` at that edge, and the one extra accumulate that it may open changes `r1`, which the retune reads only at a zone end and which the next zone's first word, the first word of every line, loads from zero |
 | inverted valid in the fundamental term of `iq_line_start` | survives | survives | equivalent: a line's first word is always the harmonic band's, and both bands' unreset line-start pipelines carry the same bits, so the term differs only where a flag runs beside a cleared valid; the pipeline is 8 cycles deep and a reset lasts at least 8 `ring_clk` cycles with the clocks running |
+| `'burst_req \|\| burst_more'` stuck at 1 in the enable of `u_f_lib`'s address clock gate | set aside by the sign-off command's rule (runs 031 and 033) | set aside in run 031; survives at the release bars (run 033) | equivalent: the address register then also loads `lib_addr` in cycles where `ram_en` is 0; the macro's select is `en & ~addr[3]`, `read_stored` takes the address bit at the read's edge, and the shadow pipeline reads `read_index` only behind `burst_on`, so only the idle RAM's address pins change |
 
 The sequences tried against the three are the `midline` run (226 core resets cut into lines around their starts and zone ends, every word, estimate and valid cycle compared with the model) and the three reset sweeps of each block. F44 gives the cycle-by-cycle reasons.
 
 ### Open, and known weaknesses
 
-- The release bars: `signoff run --release`, which allows nothing open and counts only the locked bench for coverage and mutants, has not been run on release 1.8. Run 031 ended 3 h 43 min into the working session, and the three release runs, each with Magic's full rules again, take about four hours; they must not run beside the clean run (F70), so they are the first runs of the next session (`make release-runs`, with `make same-layout` against run 031's build folder or a rebuild from the release commit). Until then release 1.8 is signed off by `make signoff` alone. Since release 1.8's GDS keeps F73, the better next step is a `make signoff` of the current commit, whose GDS has the fill on the kit's layers, followed by its release runs.
-- The fill and the blockages in the GDS (F73): the fill cell holds its 243,649 (main) and 375,643 (derivative) shapes on `68/28` to `72/28`, the metals' own layer numbers with datatype 28, where the kit's fill layers are `36/28`, `41/28`, `34/28`, `51/28` and `59/28`; the placement blockages stream to `14/0`. Magic names these layers unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them, so the sign-off's decks have not judged the fill. On the main block's layout, the fill moved to the kit's layers gave no marker in our tiled Magic check (a probe in run 031); the command's run, KLayout's deck and the density bound on the moved fill are not run. `make check-gds-layers` fails on any shape on a layer that the kit's layer table does not define; it fails on both layouts of release 1.8, naming these six layers. Commit 81aa145 fixes the stream-out map (section After release 1.8; run 032): the layer check, KLayout's deck and the tiled Magic check pass on the new GDS, but it is signed off by no run yet, so release 1.8's GDS keeps the fault and the integration notes tell the chip how to treat its fill cell. The next `make signoff` signs off the fixed GDS, and the release runs should then be made on it.
-- Magic's margin: the longest `drc` check of run 031 ended 213 minutes after its start, 57 minutes inside the 270-minute time-out, on a machine that ran only the three sign-off runs, the own checks, the hand-off checks and CI. Three runs per layout were measured in all (runs 029 and 031); a busier machine or a larger layout could reach the time-out, which then opens `drc` again.
+- The release bars of release 1.8 (`signoff run --release`, which allows nothing open and counts only the locked bench for coverage and mutants) are not run. Its layouts were rebuilt from the release commit on the machine of run 033, with final DEFs and netlists byte-identical to run 033's (and so, by run 032, to run 031's), and `make release-runs` started, but it was stopped in its early checks once the probe of run 033 showed that the sign-off command's Magic run reads about three times slower on that machine than on the one of run 031 (F74): at patience 4.5 it would time out. The release runs need a machine on which the command's Magic run ends within 270 minutes; the read position after an hour tells it (above 80%; plan, section Verification). Every other check passed at the release bars on the same DEFs and netlists in run 033, whose layouts differ only in the fill's GDS layers.
+- The current commit's layouts (the fill on the kit's layers, F73 fixed) are not signed off: the command's Magic run timed out in run 033 (F74; the `hsp*:drc:run` row, with its figures). KLayout's deck with the density bound passed on them, and our tiled Magic check finds no marker on either layout (runs 032 and 033).
+- The fill and the blockages in release 1.8's GDS (F73): the fill cell holds its 243,649 (main) and 375,643 (derivative) shapes on `68/28` to `72/28`, where the kit's fill layers are `36/28`, `41/28`, `34/28`, `51/28` and `59/28`, and the placement blockages stream to `14/0`. Magic names these layers unknown and skips them, KLayout's deck does not read them, and a mask flow would not make them, so release 1.8's sign-off did not judge its fill. `make check-gds-layers` fails on both layouts of release 1.8. The current commit's GDS has the fill on the kit's layers (runs 032 and 033) but is not signed off (above), so the integration notes tell the chip how to treat release 1.8's fill cell.
+- Magic's time depends on the machine (F74): on the machine of run 031 the longest `drc` check ended 213 minutes after its start, 57 minutes inside the 270-minute time-out; on the machine of run 033 the same read ran about three times slower and timed out. The sign-off of any layout therefore rests on the machine that runs it.
 - The records before run 031 counted the lines of bad inputs failing as they should together with make's echo of each command; run 030's counts are corrected (55 and 32), and the earlier ones were not recounted.
 - The derivative's worst current-density ratio is 0.968 of the limit (`net915`, met2, 283 fF, at one edge a cycle), against 0.752 in release 1.6; it passes, but with little room.
 - The clock tree is sensitive to small changes in placement: clearing two rows at the clock pins moved the main block's latest register by 0.58 ns in the placement estimate (run 029). The margins of 0.106 and 0.186 ns hold a few spare flip-flops on the latest leaf, and the insertion check must pass again after every rebuild and ECO.
@@ -96,13 +101,14 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 - The current-density figures are bounds and estimates: the limits rest on Black's equation at 0.9 eV for 100 C, the grid and SRAM pin currents on the SRAM's fixed 2.0 mW, and signal nets are taken at one edge a cycle, and the buffer trees of the test inputs and resets at one edge in the tester's 40 ns cycle, so glitches beyond that are not counted. At the core clock's rate the main block's scan enable tree would reach 1.075 (`net2371`), and on release 1.5's layouts two edges a cycle for every net put 11 nets of the main block and 4 of the derivative over. Vias of signal nets have no RMS limit in the LEF and are not judged.
 - The integration check counts the capture budgets at the copies' pins, and the block's SDC at the input of the driver that it names, so the chip gets the thinner figure (integration notes, section Integration check).
 - The three equivalent mutants stay survivors in the sign-off command's count (28 of 30 and 19 of 20 in every configuration); no test can catch them within the specification.
+- At the release bars only the locked bench counts for mutants (run 033). The main block then catches 28 of 30 (93.3%) and 18 of 20 in control (90.0%): `u_h_lib.ram_addr[3]` stuck at 0 survives, which the main block's own bench kills (`library_alias`). The derivative catches 27 of 30 (90.0%) and 19 of 20 (95.0%): besides the three equivalent mutants, `'burst_req || burst_more'` stuck at 1 in the enable of `u_f_lib`'s address clock gate survives. It is equivalent as well: it only lets the library RAM's address register load `lib_addr` in cycles where `ram_en` is 0, the macro's select is `en` and the stored bit (`sel = en & ~addr[3]`), `read_stored` takes the address bit at the read's own edge, and the shadow pipeline reads `read_index` only behind `burst_on`. The sign-off command set it aside by rule ("changes only a RAM's idle pins") in run 031 and in the main block's release run, but counted it in the derivative's. The bars (85% and 70%) are met.
 - The CORDIC assertion runs in RTL simulations only. Mutants are made without assertions and netlists drop them, so F31's condition is held in the gate-level runs by the model comparison alone, and it has no formal proof.
 - The derivative's worst hold at the copies' pins is +0.022 ns at ff (`rf_data[10]`), against +0.066 ns for the main block (`ring_in_valid`). The worst capture removal at the copies' pins fell to +0.078 ns (main block) and +0.093 ns (derivative) at ff with the new trees, from +0.125 and +0.112 ns. The derivative's cause is known (F45) and every budget is met, but a chip should count on those figures.
 - The derivative's bench: each reset point checks word 6 and its neighbour of set 15, and a wrong write elsewhere shows only at the full read-back after the sweep; a read-hold cut by a core reset is accepted byte by byte as old or new; the unstored words' access edge and wait behind a burst are not measured; `map` covers 14 of 64 sets. Both blocks' benches measure each transfer once, at one clock phase of the run and without a burst in the way.
 - The pockets east of the derivative's libraries hold no cells, so a smaller die than 2,928,200 um2 was not reached (run 019).
-- `signoff/pending` holds one row of our own: the sign-off command reads an early check derate below 1 on the SRAM as easing its hold checks, though the macro's hold times are negative and the fast ratio tightens them. The constraints keep the typical hold values, and our SRAM hold check stands in, with the requirement held at zero (+0.126 ns on the main block, +0.063 ns on the derivative). It was tried again with signoff 1.6d on the main block's layout of release 1.7 (run 029, `--only sdc` with the fast early check derate of 0.61 on the SRAM) and fails the same way: "the derate helps, by 39%".
+- Besides the `hsp*:drc:run` row of the current commit (above), `signoff/pending` holds one row of our own: the sign-off command reads an early check derate below 1 on the SRAM as easing its hold checks, though the macro's hold times are negative and the fast ratio tightens them. The constraints keep the typical hold values, and our SRAM hold check stands in, with the requirement held at zero (+0.126 ns on the main block, +0.063 ns on the derivative). It was tried again with signoff 1.6d on the main block's layout of release 1.7 (run 029) and on the current commit's layout (run 033), each with `--only sdc` and the fast early check derate of 0.61 on the SRAM, and fails the same way: "the derate helps, by 39%".
 - The test top's diodes come from the router's repair, so their count changes with the top, and a chip must run its own antenna check with the abstracts.
-- The sign-off command's RTL check rests on 20,000 random cycles for 976 of 17,674 compare points on the main block and for 983 of 17,554 on the derivative, mostly multiplier partial products and CORDIC stages.
+- The sign-off command's RTL check rests on 20,000 random cycles for 976 of 17,674 compare points on the main block and for 983 of 17,554 on the derivative (run 033; 775 and 774 in run 031, so the number that its proofs leave varies from run to run), mostly multiplier partial products and CORDIC stages.
 - Placed cells are 39,806 (main) and 35,997 (derivative) against about 37,000: the spares add 495 and the scan and clock cells the rest; 16 taps is the smallest setting that the requirement accepts.
 - Power of the main block at 80 MHz is 0.778 mW above release 1.2 (larger cells from synthesis at 10.0 ns, and a clock tree without the `clkbuf_4` clusters), and stays 54.7% below release 1.1 above the fixed 16.0 mW. The derivative's `clkbuf_16` trunk costs it 1.0 mW against release 1.6 (32.848 against 31.839 mW), so it stands 10.6% below the main block instead of 13.3%. Combinational power is not reduced, and glitches are not counted by the sign-off command.
 - Branch coverage is 99.7% in both blocks: the configuration registers' hold branch is reached only with `scan_en` at 1.
@@ -120,7 +126,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 | 1.5 | 3a84a4b | the layouts of 1.4, rebuilt from the same netlists; shift models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, both blocks' extra benches), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.6 | dc2dc98 | both layouts from netlists without `and2_0`, on the outlines and pins of 1.5, with the reset delay cells of the ECO stage; GDS with the kit's own cell layouts; capture models added to the views | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, two items open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
 | 1.7 | e6a52f2 | both layouts from the netlists of 1.6 with a `clkbuf_16` clock trunk, on the same outlines and pins | check out the commit with an empty build folder, then `make signoff` (both layouts, three configurations, the Magic item open), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check` |
-| 1.8 | f3b2f1b | the layouts of 1.7, from the same committed files; sign-off at patience 4.5 with Magic's full rules run to their end | check out the commit with an empty build folder, then `make signoff` at the beginning of a working session (about four hours), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check`, and then `make release-runs` (about four hours) |
+| 1.8 | f3b2f1b | the layouts of 1.7, from the same committed files; sign-off at patience 4.5 with Magic's full rules run to their end | check out the commit with an empty build folder, then `make signoff` at the beginning of a working session (about four hours), `make views-checks`, `make compact-views-checks`, `make integration-check` and `make compact-integration-check`, and then `make release-runs` (about four hours), on a machine where the sign-off command's Magic run ends (F74) |
 
 `release/1.1/hsp_pins.def` is a generated file: `make release-1.1-pins` writes it again from the layout that commit 0ebe098 builds, and needs the repository's history.
 
@@ -132,7 +138,7 @@ The sequences tried against the three are the `midline` run (226 core resets cut
 - `doc/integration.rst`: the hand-off views, how to place and time the block and the derivative, the integration check and the port note from IHP SG13G2.
 - `runs/`: the table of layout runs and a record of each run that decided something.
 - `release/`: the outline, macros and pins of release 1.1, which the main block's layout keeps, and from which the derivative takes its pin order.
-- `signoff/excerpts/`: excerpts of the sign-off report.
+- `signoff/excerpts/`: excerpts of the sign-off report; from run 033 on they are written by `flow/run_excerpts.sh` from the run's logs.
 - `tools/README.rst`: the tools that run each step, their versions and their make targets.
 
 ## Building
@@ -146,7 +152,7 @@ The project needs the installed PDK (`$PDK_ROOT` with sky130A and ihp-sg13g2), O
 | `make place` | floorplan, power grid, scan swap, global placement and scan stitch, with checks |
 | `make grt` | the layout through global routing, where a floorplan is judged |
 | `make final` | clock tree, routing, the ECO stage, fill and GDS |
-| `make signoff` | a clean rebuild of both layouts (the main block at 10.0 ns, the derivative at 12.5 ns) and their hand-off views, the full sign-off run in the three configurations side by side (`signoff/hsp.toml` at 80 MHz, `signoff/hsp_100.toml` at 100 MHz, `signoff/hsp_compact.toml`), meanwhile the project's own checks with their self-tests on both layouts, the current-density check and the extra benches of both blocks included, and then the capture figures (about four hours when the sign-off command's Magic runs end, most of it those runs; the build plus their 270-minute time-out, about 4 h 50 min, when they do not; start it at the beginning of a working session and build no layout beside it). `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make signoff` | a clean rebuild of both layouts (the main block at 10.0 ns, the derivative at 12.5 ns) and their hand-off views, the full sign-off run in the three configurations side by side (`signoff/hsp.toml` at 80 MHz, `signoff/hsp_100.toml` at 100 MHz, `signoff/hsp_compact.toml`), meanwhile the project's own checks with their self-tests on both layouts, the current-density check and the extra benches of both blocks included, and then the capture figures (about four hours when the sign-off command's Magic runs end, most of it those runs; the build plus their 270-minute time-out, about 4 h 50 min, when they do not; start it at the beginning of a working session and build no layout beside it). `SIGNOFF_FLAGS=--release` runs the release bars. Each Magic process is logged once a minute in `build/signoff/NAME.watch.tsv`; a read below 80% after an hour will not end within the time-out (plan, section Verification), as on the machine of run 033, where Magic reads about three times slower (F74) |
 | `make compact-TARGET` | any target on the compact derivative, in `build/compact/` (for example `make compact-final`, `make compact-handoff`, `make compact-bench-extra`) |
 | `make power-window` | the workload with a probe that prints where the line pairs start and the last word leaves, and how many samples they hold (`DESIGN_JSON=design_100.json` for the grade) |
 | `make release-1.1-pins` | rebuild release 1.1 at its commit and write its outline, macros and pins to `release/1.1/hsp_pins.def` |
