@@ -73,7 +73,7 @@ The main block's current density is judged at 100 MHz, the harder grade. Setup a
 - The release bars on the current commit's layouts (run 033, `make signoff SIGNOFF_FLAGS=--release`): every check but `drc` passed in the three configurations, coverage (100% lines, 99.7% branches) and mutants (above, Open) with the locked bench alone; the figures equal run 031's. The own checks with their self-tests (the new layer check among them), the view checks and both integration checks with their self-tests passed on its build; the hand-off checks printed the same lines as on run 031's build.
 - Every own check and self-test passes on run 031's build (55 bad inputs failing as they should), and so do the view checks and both integration checks with their self-tests (32), with the figures of run 030.
 - From release 1.7, still holding: the derivative's clock insertion at 3.314 ns and the main block's at 3.394 ns at ss, under 3.5 ns (F65); the tiled Magic check's margin over the reach of every rule (F66); no removed library cell in the final netlist or DEF (F61); every output driven by a `buf_4` or stronger (F67).
-- CI (`.ci/run`, 9 steps) passes in a fresh clone with an empty HOME: commit 264a00f in 1,084 s (18.1 min, beside run 031's three Magic runs), 75956ba in 1,048 s and adcfc62 (the fill fix) in 830 s; later commits change documents only.
+- CI (`.ci/run`, 9 steps) passes in a fresh clone with an empty HOME: commit 264a00f in 1,084 s (18.1 min, beside run 031's three Magic runs), 75956ba in 1,048 s and adcfc62 (the fill fix) in 830 s; later commits change documents only. On the slower machine of run 033 it passed in fresh clones of 3050408 (1,787 s) and 1dc985b (1,616 s, beside three Magic runs), over the 20 minutes that CI is held to there; CI's length follows the machine as Magic's does.
 
 ### Mutants
 
