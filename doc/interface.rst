@@ -53,7 +53,7 @@ A sample is taken in every cycle in which ``rf_valid`` is 1 and the core is out 
 - A sample with ``rf_line_start`` at 1 starts a line. ``rf_polarity`` gives its kind. It is accepted when it comes two or more cycles after the previous taken sample.
 - A sample with ``rf_line_start`` at 0 continues the open line. It is accepted when it comes exactly two cycles after the line's previous sample and the line holds fewer than 4096 samples. ``rf_polarity`` is ignored.
 - A line is open from its first sample. It closes in the cycle two after its last sample when that cycle does not continue it (``rf_valid`` at 0, or a new line start), or right after its 4096th sample.
-- A sample that comes one cycle after a taken sample is dropped and sets ``OUT_OF_SLOT``. A dropped sample still counts as taken, so a sample one cycle after it is dropped too. A continuing sample with no open line, or with a gap other than two cycles, is dropped and sets ``ORPHAN``. A continuing sample in the slot two cycles after a line's 4096th sample is dropped and sets ``LONG_LINE``, and later ones set ``ORPHAN``.
+- A sample that comes one cycle after a taken sample is dropped and sets ``OUT_OF_SLOT`` alone. A dropped sample still counts as taken, so a sample one cycle after it is dropped too. A continuing sample with no open line is dropped and sets ``ORPHAN``. A continuing sample in the slot two cycles after a line's 4096th sample is dropped and sets ``LONG_LINE``, and later ones set ``ORPHAN``.
 
 Pairing
 -------
@@ -158,7 +158,7 @@ Status      Meaning
 - A write frame that is accepted writes its data to its address in the core.
 - A read frame that is accepted starts a read of its address. Its data bytes carry the block's read-hold register, which is the result of the last read that completed. So a host reads an address with two read frames, and takes the data of the second.
 - The data bytes of every read frame for this block carry the read-hold register, whatever its status and also in a partial frame. Each byte carries the register as it stands when the byte passes, so while a read completes, a byte of a later frame may still show the value from before that read. The host must not use the data of a refused read. A write frame passes its data bytes unchanged, whatever its status.
-- An access is in progress from its status byte until the core's acknowledge has crossed back, about 3 ``clk`` and 3 ``ring_clk`` cycles for a register and up to ``H + 4`` ``clk`` cycles more for a library word. A host that gets status 2 or 3 sends the frame again.
+- An access is in progress from its status byte until the core's acknowledge has crossed back, at most 5 ``clk`` and 5 ``ring_clk`` cycles for a register, and up to ``H + 5`` ``clk`` cycles more for a library word. A host that gets status 2 or 3 sends the frame again.
 - Addresses that no register or library holds read as 0 and ignore writes, and the frame is accepted.
 
 Registers
@@ -215,7 +215,7 @@ Each register is written at the access edge of its frame (see Access timing). Th
    * - 0x0011
      - HSTART
      - RW
-     - [11:0] START_EST, [21:16] START_SET
+     - [11:0] START_EST (signed), [21:16] START_SET
      - 0
      - START_SET if ``w <= f``, START_EST by zone 0 if ``w <= E + 8``
    * - 0x0012
@@ -239,7 +239,7 @@ Each register is written at the access edge of its frame (see Access timing). Th
    * - 0x0021
      - FSTART
      - RW
-     - [11:0] START_EST, [21:16] START_SET
+     - [11:0] START_EST (signed), [21:16] START_SET
      - 0
      - START_SET if ``w <= f``, START_EST by zone 0 if ``w <= E + 8``
    * - 0x0022
@@ -296,10 +296,10 @@ Where requests meet
 Resets
 ======
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each must be held low for at least 8 ``ring_clk`` cycles (320 ns) with both clocks running, which covers both synchronizers and the handshake between the domains.
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each must be held low for at least 8 ``ring_clk`` cycles (320 ns) with both clocks running, in test mode as well. This covers both synchronizers and the handshake between the domains.
 
 - Core reset alone. Every ``clk`` register returns to its reset value (outputs 0, registers at their reset values, coefficient sets and flags 0, pending first line cleared). The memories keep their contents. Samples are taken from the third rising edge of ``clk`` after ``rst_n`` rises (the first in test mode). The ring keeps forwarding other blocks' frames. Frames for this block are refused with status 3 from at most 3 ``ring_clk`` cycles after ``rst_n`` falls until at most 4 ``ring_clk`` cycles after the core's reset ends. An access in progress when ``rst_n`` falls is abandoned on the ring side. A library write that had already crossed may have been performed, and the host must write its libraries again after a core reset.
-- Ring reset alone. The ring logic and the read-hold register are reset, frames in flight are lost, and ``ring_out_valid`` is 0. The core keeps processing undisturbed. An access whose request had reached the core before the reset is performed there, and its acknowledge is dropped. Bytes are taken from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the first in test mode).
+- Ring reset alone. The ring logic and the read-hold register are reset, frames in flight are lost, and ``ring_out_valid`` is 0. The core keeps processing undisturbed. An access whose request had reached the core before the reset is performed there, and its acknowledge is dropped. Bytes are taken from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the first in test mode). The first byte taken after the reset is byte 0 of a frame, so the host leaves a cycle with ``ring_in_valid`` at 0 before its first frame.
 - The handshake side of each domain is cleared by its own reset directly, and by the other domain's reset through a synchronizer and a synchronous clear, so that no register of the running domain changes on the other reset's asynchronous edge.
 
 Test mode
