@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72; F73 was found in the Magic logs of its sign-off run. F74 and F75 were found by run 033, the release bars on the fill fix, on a replaced machine. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72; F73 was found in the Magic logs of its sign-off run. F74 and F75 were found by run 033, the release bars on the fill fix, on a replaced machine. F76 to F78 are faults of the ring crossing and the library arbitration, found after release 1.8 by directed inputs at the ports, and fixed in the RTL of both blocks with a new layout run. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -458,3 +458,18 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - minor
      - The watcher waits up to 90 minutes and stops as soon as the run's status file appears (``--ended``). ``make signoff`` now starts a watcher for each configuration, as ``make release-runs`` did, and both print the watch logs
      - run 033; a watch of a folder without Magic fails after the wait, and one whose status file exists fails at once (both run once, run 033)
+   * - F76
+     - A frame whose status byte passed up to about 2 ``ring_clk`` cycles after ``rst_n`` fell was accepted with status 1 and never performed, because the ring side learned of the core reset only through the in-reset flag's two-stage synchronizer. A host that read with two frames then took the read-hold register's older value for the address it had asked for
+     - serious
+     - The core reset clears the flag's synchronizer directly (its reset is ``ring_rst_n & rst_n``), and only the release is synchronized. The interface specification (Resets) gives status 3 for a status byte taken 8 ns or more after the fall at the pin, and ``make check-refusal-window`` times that path at the slow corner, and names the flag as the one ring register that the core reset's edge changes
+     - extra bench ``core_reset_status``; ``make check-refusal-window``
+   * - F77
+     - A ring library access waited as long as first lines kept starting: the grant needed no burst requested in the same cycle, and every first line cancels the running burst and requests a start-set burst. With first lines in every second cycle the access never got the port, and every later frame was refused busy, so the host could not even clear ``CTRL``
+     - serious
+     - A waiting ring access takes the port in the cycle in which a first line's start-set burst would begin (``f + 1``), and the start-set burst starts one cycle later (shadow written at ``f + 6`` to ``f + 5 + H``, first line of ``H/2 + 1`` samples for a ready start set). A zone's burst keeps the port, so the retune keeps its ``13 + H`` cycles. The wait behind a burst is at most ``H`` cycles
+     - extra benches ``library_starve`` and ``start_behind_ring``
+   * - F78
+     - A ring reset under a waiting library access let the next frame reload the crossing's held address and data, which the library port read at its grant, so the waiting access wrote or read the next frame's address with its data; a pending read became a write
+     - serious
+     - The core copies a library access's write flag, address and data at its start (``hsp_regs``), and the read data is chosen by the acknowledge, so the core uses the held words only in the access's first cycle, as the crossing's qualified entry says. With F77's fix the wait is too short for the case to arise at the ports, so the test guards the two together
+     - extra bench ``ring_reset_library``

@@ -120,7 +120,7 @@ With samples every second cycle and ``Z >= 16``, a zone's set is active from the
 Start of a pair
 ---------------
 
-When a first line starts (its first sample in cycle ``f``), each band's set index is set to ``START_SET`` at edge ``f + 1``, and the shadow-complete flag is cleared. A burst of that band that is running or waiting is abandoned. When the band's retune enable is 1, the band reads ``START_SET`` at once, writing the shadow at edges ``f + 5`` to ``f + 4 + H``. So the start set is active for the whole next second line when the first line holds at least ``H/2`` samples and the second line follows without a gap. After a shorter first line it is swapped in at the first boundary that finds it complete. Zone estimates still in progress when a first line starts are completed and output, and update the set index, but they read nothing from the library. Where such an estimate writes the set index on edge ``f + 1`` itself, the order is free: either index may stand in ``HSTATE`` or ``FSTATE``, and neither changes which sets are read, since the start set is read from ``START_SET``.
+When a first line starts (its first sample in cycle ``f``), each band's set index is set to ``START_SET`` at edge ``f + 1``, and the shadow-complete flag is cleared. A burst of that band that is running or waiting is abandoned. When the band's retune enable is 1, the band reads ``START_SET`` at once, writing the shadow at edges ``f + 5`` to ``f + 4 + H``. Where a ring access to the band's library takes the port in cycle ``f + 1`` (see Where requests meet), the read starts one cycle later and writes the shadow at edges ``f + 6`` to ``f + 5 + H``. So the start set is active for the whole next second line when the first line holds at least ``H/2`` samples (``H/2 + 1`` after such a ring access) and the second line follows without a gap. After a shorter first line it is swapped in at the first boundary that finds it complete. Zone estimates still in progress when a first line starts are completed and output, and update the set index, but they read nothing from the library. Where such an estimate writes the set index on edge ``f + 1`` itself, the order is free: either index may stand in ``HSTATE`` or ``FSTATE``, and neither changes which sets are read, since the start set is read from ``START_SET``.
 
 Register ring
 =============
@@ -267,7 +267,7 @@ Each register is written at the access edge of its frame (see Access timing). Th
      - not reset
      - by the bursts that read the word after ``w``
 
-Reserved bits read 0, and writes to them are ignored. Writes to read-only registers are ignored. A write of 1 to a ``STATUS`` bit clears it, and a bit that is set on the access edge of that write stays set. Library words ``k >= H`` of a set are stored but not used. The library write's access edge comes after any burst that runs when it arrives (see below).
+Reserved bits read 0, and writes to them are ignored. Writes to read-only registers are ignored. A write of 1 to a ``STATUS`` bit clears it, and a bit that is set on the access edge of that write stays set. Library words ``k >= H`` of a set are stored but not used. The library write's access edge comes after any burst that runs when it arrives, unless a first line abandons that burst (see below).
 
 Access timing
 -------------
@@ -289,7 +289,7 @@ The read-only fields change at these edges: the estimate of ``HSTATE`` and ``FST
 Where requests meet
 -------------------
 
-- Library write or read from the ring against a retune burst: the burst wins and the ring access waits until the burst ends (at most ``H + 4`` cycles). A set that is rewritten while its band's retune is enabled can therefore be read as a mix of old and new words. Clear the band's retune enable before rewriting a set that may be in use.
+- Library write or read from the ring against a retune burst: a running burst, or a zone's burst that starts in the cycle in which the ring access would take the port, keeps the port, and the ring access waits until that burst ends (at most ``H`` cycles). When a first line starts, the running burst is abandoned and a ring access that is waiting or just arriving takes the port first, so the band's start-set burst starts one cycle later (Start of a pair). A set that is rewritten while its band's retune is enabled can therefore be read as a mix of old and new words. Clear the band's retune enable before rewriting a set that may be in use.
 - A configuration register written in the middle of a line is used from its next use on, as Access timing gives.
 - Two ring frames for this block cannot overlap, because a frame that finds an access in progress is refused.
 
@@ -298,9 +298,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each must be held low for at least 8 ``ring_clk`` cycles (320 ns) with both clocks running, in test mode as well. This covers both synchronizers and the handshake between the domains.
 
-- Core reset alone. Every ``clk`` register returns to its reset value (outputs 0, registers at their reset values, coefficient sets and flags 0, pending first line cleared). The memories keep their contents. Samples are taken from the third rising edge of ``clk`` after ``rst_n`` rises (the first in test mode). The ring keeps forwarding other blocks' frames. Frames for this block are refused with status 3 from at most 3 ``ring_clk`` cycles after ``rst_n`` falls until at most 4 ``ring_clk`` cycles after the core's reset ends. An access in progress when ``rst_n`` falls is abandoned on the ring side. A library write that had already crossed may have been performed, and the host must write its libraries again after a core reset.
+- Core reset alone. Every ``clk`` register returns to its reset value (outputs 0, registers at their reset values, coefficient sets and flags 0, pending first line cleared). The memories keep their contents. Samples are taken from the third rising edge of ``clk`` after ``rst_n`` rises (the first in test mode). The ring keeps forwarding other blocks' frames. A frame for this block whose status byte is taken by a ``ring_clk`` edge 8 ns or more after ``rst_n`` falls at the pin is refused with status 3, and so is every later one until at most 4 ``ring_clk`` cycles after the core's reset ends. A frame whose status byte is taken less than 8 ns after the fall may be accepted, and its access is then abandoned like one in progress. An access in progress when ``rst_n`` falls is abandoned on the ring side. A library write that had already crossed may have been performed, and the host must write its libraries again after a core reset.
 - Ring reset alone. The ring logic and the read-hold register are reset, frames in flight are lost, and ``ring_out_valid`` is 0. The core keeps processing undisturbed. An access whose request had reached the core before the reset is performed there, and its acknowledge is dropped. Bytes are taken from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the first in test mode). The first byte taken after the reset is byte 0 of a frame, so the host leaves a cycle with ``ring_in_valid`` at 0 before its first frame.
-- The handshake side of each domain is cleared by its own reset directly, and by the other domain's reset through a synchronizer and a synchronous clear, so that no register of the running domain changes on the other reset's asynchronous edge.
+- The handshake side of each domain is cleared by its own reset directly, and by the other domain's reset through a synchronizer and a synchronous clear, so that no register of the running domain changes on the other reset's asynchronous edge. The one exception is the ring side's core-in-reset flag, the synchronizer's two flip-flops, which ``rst_n`` clears at once so that frames are refused from the fall. The flag's release still passes the synchronizer, and the ring registers that the flag clears are cleared at the next ``ring_clk`` edge.
 
 Test mode
 =========

@@ -87,7 +87,7 @@ u_hlib_ram     harmonic library                           2
 u_flib_ram     fundamental library                        2
 ============== ========================================== ==============
 
-The line buffer is written only during first lines and read only during second lines. A library has two requesters: a retune burst wins and a ring access waits, at most ``H + 4`` cycles.
+The line buffer is written only during first lines and read only during second lines. A library has two requesters. A running retune burst, or a zone's burst that starts in the same cycle, keeps the port, and a ring access waits for it, at most ``H`` cycles. A ring access goes before a start-set burst: the first line that starts the set abandons the running burst, and the start-set burst waits one cycle if the ring access takes the port then. So first lines in every second cycle cannot hold a ring access off, and a zone's burst keeps the timing of the retune loop below.
 
 The macros have only a typical Liberty view. Their read data leaves after the falling edge and is captured at the next rising edge, which leaves 6.25 - 0.375 = 5.875 ns. A 10% derate does not cover the slow corner, where sky130 logic is about twice as slow as typical. We take the ratios from the kit's own cells (``cell_rise`` at the middle of the table):
 
@@ -133,7 +133,7 @@ total at 16 taps (``13 + H``)                                       21
 
 The loop must also close for the shortest band zone, 8 band samples (Z = 16, or the short zones of Z = 17). The zone's last band sample is multiplied 7 cycles before its zone end (Q one cycle after I, the multiplier's second stage, two tree stages, rounding, and the two-stage lag multiply-accumulate). The first sample of the zone after next is multiplied 18 input samples, or 36 cycles, after that sample. That leaves 29 cycles from zone end to that multiply. The swap takes one of them and the shadow must be stable one before it, so the retune may take 27 cycles. At the 16 taps of this build it takes 21 (6 cycles of margin), at 24 taps 25, and at 28 taps 27, so ``TAPS`` is capped at 28.
 
-The start of a pair reloads the start set. Its burst starts one cycle after the first line's first sample and writes the last shadow word ``4 + H`` cycles after it, so a first line of ``H/2`` samples or more (4 at 16 taps) has the start set ready for the next second line.
+The start of a pair reloads the start set. Its burst starts one cycle after the first line's first sample and writes the last shadow word ``4 + H`` cycles after it, so a first line of ``H/2`` samples or more (4 at 16 taps) has the start set ready for the next second line. Where a ring access takes the library's port in the cycle after the first line's first sample, which is the burst's own first cycle, the burst starts a cycle later and the last word is written ``5 + H`` cycles after that sample, so the first line needs ``H/2 + 1`` samples (5 at 16 taps).
 
 Clocks, resets and modes
 ========================
@@ -148,10 +148,10 @@ Clock         Port       Period                           Holds
 ============= ========== ================================ ============================================
 
 - ``rst_n`` (``clk`` domain) and ``ring_rst_n`` (ring domain) are active low, asserted asynchronously and released through ``hsp_reset_sync`` in their own domain.
-- A ring request crosses as a toggle through ``hsp_sync``, with the frame's address and data held stable in the ring domain. The acknowledge and the read data return the same way.
-- Each domain's side of the handshake is cleared by its own reset directly, and by the other domain's reset through a synchronizer and a synchronous clear. So a reset of one domain changes no register of the other on its asynchronous edge, and leaves no toggle out of step. Requests are masked while the other domain's reset flag is seen, and that flag outlasts the settling of the cleared toggle.
-- A synchronized core-in-reset flag makes ``hsp_ring`` refuse frames for this block while the core is in reset.
-- Minimum reset length. A reset must be seen by the other domain's two-stage synchronizer (up to 3 cycles of that clock) and must hold long enough for the cleared toggle to pass the synchronizer behind it (another 3). With ``ring_clk`` the slower clock, 6 ``ring_clk`` cycles suffice, and the specification asks for 8 (320 ns) to leave margin.
+- A ring request crosses as a toggle through ``hsp_sync``, with the frame's address and data held stable in the ring domain until the core starts the access. A library access copies its write flag, address and data into the core domain at that start, because it may wait behind a burst while a ring reset lets the ring domain take the next frame. The acknowledge and the read data return the same way.
+- Each domain's side of the handshake is cleared by its own reset directly, and by the other domain's reset through a synchronizer and a synchronous clear. So a reset of one domain leaves no toggle out of step. Requests are masked while the other domain's reset flag is seen, and that flag outlasts the settling of the cleared toggle.
+- The core-in-reset flag makes ``hsp_ring`` refuse frames for this block while the core is in reset. The core reset clears the flag's synchronizer directly, so that no frame is accepted once ``rst_n`` has fallen (the interface specification gives an 8 ns window before the status byte's edge, and ``make check-refusal-window`` times the path at the slow corner), and only its release is synchronized. This is the one register of the ring domain that the core reset's asynchronous edge changes.
+- Minimum reset length. A reset must be seen by the other domain's two-stage synchronizer (up to 3 cycles of that clock) and must hold long enough for the cleared toggle to pass the synchronizer behind it (another 3). With ``ring_clk`` the slower clock, 6 ``ring_clk`` cycles suffice, and the specification asks for 8 (320 ns) to leave margin. The same holds in test mode, where each reset still reaches the other domain only through that synchronizer. A library access that the core still runs after a ring reset adds nothing to the length, because it runs from its own copy of the frame.
 - Clock gates (``hsp_clock_gate``: ``sky130_fd_sc_hd__sdlclkp_*``, IHP ``sg13g2_slgcp_1``) enable the delay lines, coefficient registers, accumulators and register file, and from release 1.2 also the macros' clocks, the read registers, the filters' multiplier and adder stages, the autocorrelators' first stage and previous word, the libraries' port registers and the retune's zone and rotation registers (section Power recovery). Their test enable is ``scan_en``, so they are open while the chains shift and follow their enables in capture. Release 1.0 took it from ``test_mode``, which held every gate open in capture (finding F11).
 - Clock trees use only ``sky130_fd_sc_hd__clkbuf_*`` and ``clkinv_*`` cells, planned as section Power recovery gives. The flow's platform is made by a script from the installed sky130hd platform that only removes cells (the low-power and delay clock cells, and from release 1.6 ``and2_0``, whose own layout in the kit breaks ``npc.2`` beside some neighbours, finding F59). Beside that it maps the fill layers in the copied stream-out map, and makes run-time copies of the SRAM's Liberty without its 0.04 ns pin slew limit and of its LEF with an antenna gate area on each input. The kit's own files and decks are used unchanged.
 - Modes are ``func``, ``shift`` and ``capture``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, and the reset synchronizers are bypassed. ``capture`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, with both clocks at 25 MHz, so that the change of ``scan_en`` and the bypassed resets are timed at every flip-flop and clock gate that they reach (interface specification, section Capture timing). Until release 1.6 capture was taken as timed by ``func``, which holds ``scan_en`` and ``test_mode`` at 0 and so timed neither (finding F48).

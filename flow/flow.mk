@@ -275,8 +275,26 @@ check-sram-hold:
 		$(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl) || status=1; \
 	done; exit $$status
 
+# REFUSAL WINDOW
+# A frame whose status byte is taken 8 ns or more after rst_n falls at the pin must be refused
+# (interface specification, section Resets). The path from the pin through the flag's clear to the
+# status byte and the launch is timed at the slow corner, with the flag's output loaded in the self-test.
+REFUSAL_WINDOW_NS = 8.0
+REFUSAL_WINDOW_ENV = $(FINAL_CHECK_ENV) HSP_PLATFORM=$(CURDIR)/$(FLOW_PLATFORM) HSP_SPEF=$(CURDIR)/$(FLOW_LOGS)/refusal_window.spef
+
+.PHONY: check-refusal-window check-refusal-window-selftest
+check-refusal-window:
+	mkdir -p $(FLOW_LOGS)
+	cd $(FLOW_WORK) && $(REFUSAL_WINDOW_ENV) HSP_WINDOW_NS=$(REFUSAL_WINDOW_NS) $(PNR_RUN) $(CURDIR)/flow/check_refusal_window.tcl
+
+check-refusal-window-selftest:
+	mkdir -p $(FLOW_LOGS)
+	cd $(FLOW_WORK) && $(call expect_failure,$(CURDIR)/$(FLOW_LOGS)/check_refusal_window_selftest.log,refusal_window,\
+		$(REFUSAL_WINDOW_ENV) HSP_WINDOW_NS=$(REFUSAL_WINDOW_NS) HSP_EDIT=$(CURDIR)/tests/cases/refusal_window_loaded_flag.tcl \
+		$(PNR_RUN) $(CURDIR)/flow/check_refusal_window.tcl)
+
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-removed-cells check-outline check-floorplan check-power-sources check-sram-hold check-em check-magic-tiles check-gds-layers xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -k check-clock check-clock-cells check-removed-cells check-outline check-floorplan check-power-sources check-sram-hold check-refusal-window check-em check-magic-tiles check-gds-layers xcheck scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # expect_failure LOG, PATTERNS, COMMAND: the command must fail, and its log must name every pattern
 expect_failure = if $(3) > $(1) 2>&1; then cat $(1); echo "passed a bad input"; exit 1; fi; \
@@ -314,7 +332,7 @@ check-sram-hold-selftest:
 		HSP_EDIT=$(CURDIR)/tests/cases/sram_hold_dropped_check.tcl $(PNR_RUN) $(CURDIR)/flow/check_sram_hold.tcl)
 	grep -q "has a hold check but no timed path" $(FLOW_LOGS)/check_sram_hold_dropped_selftest.log
 
-own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-removed-cells-selftest check-outline-selftest check-sram-hold-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest check-magic-tiles-selftest check-gds-layers-selftest
+own-checks-selftest: check-clock-selftest check-clock-cells-selftest check-removed-cells-selftest check-outline-selftest check-sram-hold-selftest check-refusal-window-selftest check-power-sources-selftest check-floorplan-selftest check-em-selftest check-magic-tiles-selftest check-gds-layers-selftest
 	$(MAKE) --no-print-directory xcheck-selftest scan-check-selftest SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # MAGIC'S RULES BY TILE

@@ -55,6 +55,7 @@ package hsp_model_pkg;
     longint      r1_im;
     bit [15:0]   address;
     bit [31:0]   value;
+    bit          late;         // a start-set burst one cycle behind a ring access
   } event_t;
 
   typedef struct {
@@ -631,8 +632,28 @@ package hsp_model_pkg;
         burst.index = -1;
         burst.generation = generation[b];
         read_set(b, start_set[b], burst);
-        schedule(edge_index + 3 + half + shadow_delay, burst);
+        schedule(edge_index + 3 + half + shadow_delay + (item.late ? 1 : 0), burst);
       end
+    endfunction
+
+    // A ring library access that takes a band's port in the cycle in which the library sees a first
+    // line's start pushes that band's start-set burst one cycle later, to edges f + 6 to f + 5 + H.
+    // The bench calls this with the first sample's cycle f, before the step of edge f + 1, where the
+    // start is handled.
+    function void defer_start(int band, int first_cycle);
+      event_t list[$];
+      int edge_index;
+      edge_index = first_cycle + 1;
+      if (events.exists(edge_index)) begin
+        list = events[edge_index];
+        foreach (list[i])
+          if (list[i].kind == EV_START && list[i].band == band) begin
+            list[i].late = 1'b1;
+            events[edge_index] = list;
+            return;
+          end
+      end
+      faults.push_back($sformatf("band %0d: start-set burst deferred for cycle %0d, where no first line starts", band, first_cycle));
     endfunction
 
     function void read_set(int b, int index, ref event_t burst);

@@ -228,6 +228,7 @@ module hsp #(
     .ring_rdata     (ring_rdata),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .core_pin_rst_n (rst_n),
     .core_start     (core_start),
     .core_write     (core_write),
     .core_addr      (core_addr),

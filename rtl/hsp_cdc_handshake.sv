@@ -12,6 +12,7 @@ module hsp_cdc_handshake (
   output logic [31:0] ring_rdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_pin_rst_n,   // core reset at the block's pin
   output logic        core_start,
   output logic        core_write,
   output logic [15:0] core_addr,
@@ -54,9 +55,15 @@ module hsp_cdc_handshake (
     .q     (ack_sync)
   );
 
+  // The core reset clears the core's in-reset flag at once, so that no frame is accepted from its
+  // fall on. Only the flag's release passes the synchronizer.
+  logic core_up_rst_n;
+
+  assign core_up_rst_n = ring_rst_n & core_pin_rst_n;
+
   hsp_sync u_core_up_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (core_up_rst_n),
     .d     (rst_n),
     .q     (core_up)
   );

@@ -29,26 +29,47 @@ module hsp_coef_library #(
   localparam logic [3:0] LAST_WORD = 4'(HALF - 1);
 
   // BURST
-  logic burst_on;       // ram_addr holds a burst word
-  logic burst_more;
+  // A start-set burst comes with the cancel of the running one. When a waiting ring access takes the
+  // port in that cycle, the burst starts one cycle later, so that first lines in every second cycle
+  // cannot hold the ring access off. A zone's burst keeps the port at once.
+  logic       ring_grant;
+  logic       zone_req;
+  logic       start_defer;
+  logic       start_late;     // a start-set burst deferred behind a ring access
+  logic [5:0] start_set;
+  logic       burst_go;
+  logic [5:0] burst_first;
+  logic       burst_on;       // ram_addr holds a burst word
+  logic       burst_more;
 
-  assign burst_more = burst_on && (ram_addr[3:0] != LAST_WORD) && !burst_cancel;
+  assign zone_req    = burst_req && !burst_cancel;
+  assign start_defer = burst_req && burst_cancel && ring_grant;
+  assign burst_go    = burst_req && !start_defer || start_late;
+  assign burst_first = start_late ? start_set : burst_set;
+  assign burst_more  = burst_on && (ram_addr[3:0] != LAST_WORD) && !burst_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_late <= 1'b0;
       burst_on <= 1'b0;
     end else begin
-      burst_on <= burst_req || burst_more;
+      start_late <= start_defer;
+      burst_on <= burst_go || burst_more;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_defer) begin
+      start_set <= burst_set;
     end
   end
 
   // RING ACCESS
-  logic       ring_grant;
   logic       ring_armed;     // the previous request has been withdrawn
   logic [2:0] ring_busy;
   logic       ring_read;
 
-  assign ring_grant = lib_req && ring_armed && (ring_busy == '0) && !lib_ack && !burst_req && !burst_more;
+  assign ring_grant = lib_req && ring_armed && (ring_busy == '0) && !lib_ack && !zone_req && !burst_more;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +108,7 @@ module hsp_coef_library #(
       ram_en <= 1'b0;
       ram_we <= 1'b0;
     end else begin
-      ram_en <= burst_req || burst_more || ring_grant;
+      ram_en <= burst_go || burst_more || ring_grant;
       ram_we <= ring_grant && lib_we;
     end
   end
@@ -98,7 +119,7 @@ module hsp_coef_library #(
 
   hsp_clock_gate u_addr_gate (
     .clk     (clk),
-    .en      (burst_req || burst_more || ring_grant),
+    .en      (burst_go || burst_more || ring_grant),
     .test_en (scan_en),
     .gclk    (addr_clk)
   );
@@ -111,8 +132,8 @@ module hsp_coef_library #(
   );
 
   always_ff @(posedge addr_clk) begin
-    if (burst_req) begin
-      ram_addr <= {burst_set, 4'd0};
+    if (burst_go) begin
+      ram_addr <= {burst_first, 4'd0};
     end else if (burst_more) begin
       ram_addr[3:0] <= ram_addr[3:0] + 4'd1;
     end else begin

@@ -83,12 +83,35 @@ module hsp_regs #(
     end
   end
 
-  assign hlib_we    = core_write;
-  assign hlib_addr  = core_addr[9:0];
-  assign hlib_wdata = core_wdata;
-  assign flib_we    = core_write;
-  assign flib_addr  = core_addr[9:0];
-  assign flib_wdata = core_wdata;
+  // The access is copied at its start, because after a ring reset the crossing may take the next
+  // frame while this access still waits for the library.
+  logic        library_start;
+  logic        library_clk;
+  logic        library_write;
+  logic [9:0]  library_addr;
+  logic [31:0] library_wdata;
+
+  assign library_start = core_start & (hlib_hit | flib_hit);
+
+  hsp_clock_gate u_library_gate (
+    .clk     (clk),
+    .en      (library_start),
+    .test_en (scan_en),
+    .gclk    (library_clk)
+  );
+
+  always_ff @(posedge library_clk) begin
+    library_write <= core_write;
+    library_addr  <= core_addr[9:0];
+    library_wdata <= core_wdata;
+  end
+
+  assign hlib_we    = library_write;
+  assign hlib_addr  = library_addr;
+  assign hlib_wdata = library_wdata;
+  assign flib_we    = library_write;
+  assign flib_addr  = library_addr;
+  assign flib_wdata = library_wdata;
 
   assign core_done = register_start | hlib_ack | flib_ack;
 
@@ -199,6 +222,6 @@ module hsp_regs #(
     endcase
   end
 
-  assign core_rdata = hlib_hit ? hlib_rdata : flib_hit ? flib_rdata : register_rdata;
+  assign core_rdata = hlib_ack ? hlib_rdata : flib_ack ? flib_rdata : register_rdata;
 
 endmodule

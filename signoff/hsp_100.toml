@@ -154,9 +154,9 @@ reason = "the SRAM's Liberty asks for 0.04 ns on address and mask pins, which no
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2"]
+to = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2", "u_cdc.u_core_up_sync.sync_stage1", "u_cdc.u_core_up_sync.sync_stage2"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its two-stage synchronizer"
+reason = "core reset, asserted asynchronously and released through its two-stage synchronizer; it also clears the ring side's core-in-reset flag at once, whose release follows the synchronized core reset through the flag's own two stages"
 
 [[crossing]]
 scheme = "reset"
@@ -187,7 +187,7 @@ reason = "each domain's in-reset flag, seen by the other domain to clear its sid
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.held_addr", "u_cdc.held_wdata", "u_cdc.held_write"]
-reason = "frame address and data, held in the ring domain until the synchronized request toggle starts the core access"
+reason = "frame address and data, held in the ring domain until the synchronized request toggle starts the core access, which uses them only in that cycle (a library access copies them)"
 
 [[crossing]]
 scheme = "qualified"
@@ -216,13 +216,15 @@ built = "build/handoff/hsp_??_*.lib"
 # EXTRA BENCH
 # The main block's own bench sweeps each reset over every core cycle of a ring transfer, checks the
 # library words k and k - 8 of the sets in use, and cuts lines with core resets around their starts
-# and zone ends. The sign-off command counts it for coverage and mutants; make bench-extra also runs
+# and zone ends. It also refuses frames at a core reset's fall, holds library accesses among first
+# lines in every second cycle to their bound, and resets the ring under a waiting library access.
+# The sign-off command counts it for coverage and mutants; make bench-extra also runs
 # it as an own test at the configuration's period.
 [[extra_bench]]
 top = "hsp_main_tb"
 files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/main/hsp_main_tb.sv"]
 inc = ["tests/common"]
-plusargs = ["+test=ring_sweep", "+test=core_sweep", "+test=both_sweep", "+test=library_alias", "+test=midline"]
+plusargs = ["+test=ring_sweep", "+test=core_sweep", "+test=both_sweep", "+test=library_alias", "+test=midline", "+test=core_reset_status", "+test=library_starve", "+test=ring_reset_library", "+test=start_behind_ring"]
 
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.

@@ -142,9 +142,9 @@ reason = "the SRAM's Liberty asks for 0.04 ns on address and mask pins, which no
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2"]
+to = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2", "u_cdc.u_core_up_sync.sync_stage1", "u_cdc.u_core_up_sync.sync_stage2"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its two-stage synchronizer"
+reason = "core reset, asserted asynchronously and released through its two-stage synchronizer; it also clears the ring side's core-in-reset flag at once, whose release follows the synchronized core reset through the flag's own two stages"
 
 [[crossing]]
 scheme = "reset"
@@ -175,7 +175,7 @@ reason = "each domain's in-reset flag, seen by the other domain to clear its sid
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.held_addr", "u_cdc.held_wdata", "u_cdc.held_write"]
-reason = "frame address and data, held in the ring domain until the synchronized request toggle starts the core access"
+reason = "frame address and data, held in the ring domain until the synchronized request toggle starts the core access, which uses them only in that cycle (a library access copies them)"
 
 [[crossing]]
 scheme = "qualified"
@@ -204,14 +204,15 @@ built = "build/compact/handoff/hsp_compact_*.lib"
 # EXTRA BENCH
 # The locked bench's library checks use words that the derivative does not store, so its own bench
 # sweeps both resets over an access to a stored word and checks the stored words, and the bursts
-# that read them, after writes to the unstored ones. The sign-off command counts it for coverage and
+# that read them, after writes to the unstored ones, and runs the main block's three ring crossing
+# tests. The sign-off command counts it for coverage and
 # mutants; make bench-extra also runs it as an own test.
 [[extra_bench]]
 top = "hsp_compact_tb"
 files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/compact/hsp_compact_tb.sv"]
 inc = ["tests/common"]
 defines = { HSP_COMPACT = "1" }
-plusargs = ["+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=unstored", "+test=map", "+test=midline"]
+plusargs = ["+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=unstored", "+test=map", "+test=midline", "+test=core_reset_status", "+test=library_starve", "+test=ring_reset_library", "+test=start_behind_ring"]
 
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.

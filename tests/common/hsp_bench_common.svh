@@ -10,6 +10,8 @@ localparam bit [15:0] ADDRESS_HMAP    = 16'h0012;
 localparam bit [15:0] ADDRESS_FCENTER = 16'h0020;
 localparam bit [15:0] ADDRESS_FSTART  = 16'h0021;
 localparam bit [15:0] ADDRESS_FMAP    = 16'h0022;
+localparam bit [15:0] ADDRESS_HSTATE  = 16'h0013;
+localparam bit [15:0] ADDRESS_FSTATE  = 16'h0023;
 localparam bit [31:0] EXPECTED_ID     = 32'h4853_0110;
 
 localparam bit [1:0] OP_WRITE = 2'b01;
@@ -231,8 +233,33 @@ always @(negedge clk) begin : core_side
   rf_line_start = sample.line_start;
   rf_polarity = sample.polarity;
   rf_data = sample.data;
+  if (rst_n) probe_libraries();
   model.step(cycle, !rst_n, sample.valid, sample.line_start, sample.polarity, sample.data);
 end
+
+// LIBRARY PORT PROBES
+// The libraries see a first line's start one cycle after its sample, so a start_defer seen in cycle
+// k belongs to the first line of cycle k - 1, whose start the model handles at edge k.
+int start_defers[2] = '{0, 0};
+int defer_cycle[2] = '{-1, -1};     // first sample of the last first line whose start-set burst waited
+int grant_cycle[2] = '{-1, -1};     // last cycle in which a ring access took the port
+
+function automatic void probe_libraries();
+  logic defer[2];
+  logic grant[2];
+  defer[0] = dut.u_h_lib.start_defer;
+  defer[1] = dut.u_f_lib.start_defer;
+  grant[0] = dut.u_h_lib.ring_grant;
+  grant[1] = dut.u_f_lib.ring_grant;
+  for (int band = 0; band < 2; band++) begin
+    if (grant[band] === 1'b1) grant_cycle[band] = cycle;
+    if (defer[band] === 1'b1) begin
+      start_defers[band]++;
+      defer_cycle[band] = cycle - 1;
+      model.defer_start(band, cycle - 1);
+    end
+  end
+endfunction
 
 function automatic void check_core_outputs();
   iq_expect_t word;
@@ -978,6 +1005,550 @@ task automatic midline_sweep();
   if (estimates_checked < 8 * midline_points || words_checked[0] + words_checked[1] < 120 * midline_points)
     fail($sformatf("bench: only %0d words and %0d estimates over %0d points", words_checked[0] + words_checked[1],
                    estimates_checked, midline_points));
+endtask
+
+// ACCESS BOUNDS
+// An access is in progress from its status byte until the core's acknowledge has crossed back.
+
+function automatic real progress_bound(bit to_library);
+  return 5.0 * ring_period + (to_library ? real'(half + 10) : 5.0) * clk_period;
+endfunction
+
+// Returns the frame and the rising edge planned for its status byte, no earlier than `earliest`.
+task automatic launch_status_at(input bit [1:0] op, input bit [15:0] address, input bit [31:0] data,
+                                input real earliest, output int id, output real status_edge);
+  real now;
+  int lead;
+  wait_ring_ready();
+  while (ring_queue.size() > 0) @(negedge ring_clk);
+  @(negedge ring_clk);
+  #0.1;
+  now = $realtime - 0.1;
+  lead = 1;
+  status_edge = now + 9.5 * ring_period;
+  while (status_edge < earliest) begin
+    lead++;
+    status_edge += ring_period;
+  end
+  id = queue_frame(op, address, data, lead, 4'd0);
+endtask
+
+// A frame refused as busy shows the access whose status byte came at `since` still in progress at
+// the frame's byte 3, when no other access was accepted in between.
+function automatic void check_progress(frame_t frame, real since, bit to_library, string what);
+  real length;
+  length = frame.taken_at[3] - since;
+  if (frame.status == STATUS_BUSY && length > progress_bound(to_library))
+    fail($sformatf("%s still in progress at ring edge %0d after its status byte (%0.1f ns, %0.1f clk cycles), over the bound of %0.1f ns (5 ring_clk and %0d clk cycles)",
+                   what, int'(length / ring_period), length, length / clk_period, progress_bound(to_library),
+                   to_library ? half + 10 : 5));
+endfunction
+
+// TEST: CORE RESET AGAINST THE STATUS BYTE
+// rst_n falls a given time before the ring_clk edge that takes a frame's status byte, in the middle
+// of the core's cycle where it lands. A frame whose status byte comes RESET_REFUSAL_DELAY or more
+// after the fall must be refused with status 3 and launch nothing, so that the host sends it again
+// once the core is back.
+
+localparam real RESET_REFUSAL_DELAY = 8.0;
+localparam int  RESET_SET           = 3;
+localparam int  RESET_WORD          = 4;
+
+int reset_status_points = 0;
+
+// HCENTER read, HCENTER write, HLIB write, HLIB read
+function automatic bit [15:0] reset_status_target(int kind);
+  if (kind < 2) return ADDRESS_HCENTER;
+  return library_address(0, RESET_SET, RESET_WORD);
+endfunction
+
+function automatic bit reset_status_read(int kind);
+  return kind == 0 || kind == 3;
+endfunction
+
+// The core side releases rst_n after reset_length cycles, at a falling clk edge.
+task automatic core_reset_at(input real at);
+  #(at - $realtime);
+  rst_n = 1'b0;
+  core_falls.push_back($realtime);
+  core_release_cycle = cycle_of($realtime) + reset_length + 1;
+  samples.delete();
+  configured_zone = -1;
+  core_reset_cut();
+endtask
+
+task automatic reset_status_point(input int kind, input real lead_time);
+  bit [15:0] target;
+  bit [31:0] value;
+  bit [31:0] expected;
+  bit [31:0] refused_value;
+  bit [31:0] id_value;
+  bit        is_read;
+  frame_t    frame;
+  int        id;
+  real       status_edge;
+  real       fall;
+  real       distance;
+  target = reset_status_target(kind);
+  is_read = reset_status_read(kind);
+  step_name = $sformatf("%s frame for %s with a core reset before its status byte", op_name(is_read ? OP_READ : OP_WRITE),
+                        describe(target));
+
+  // ordinary traffic, read-hold left at ID
+  write_word(ADDRESS_HCENTER, 32'(random_range(1, 4095)));
+  read_word(ADDRESS_ID, id_value);
+  wait_cycles(int'($ceil(access_limit(1'b1) / clk_period)));
+
+  // the frame and the fall
+  // A fall within 0.3 ns of a clk edge goes 0.6 ns earlier, so that the core side and the model see
+  // it in the same cycle.
+  refused_value = random32();
+  if (!is_read && is_library(target)) refused_value = fresh_value(library_value[0][target[9:0]], 32'h0, 32'h0);
+  else if (!is_read) refused_value = 32'(random_range(1, 4095));
+  launch_status_at(is_read ? OP_READ : OP_WRITE, target, refused_value, $realtime + lead_time + 5.0, id, status_edge);
+  fall = status_edge - lead_time;
+  distance = fall - (clk_period / 2.0) * $floor(fall / (clk_period / 2.0) + 0.5);
+  if (distance < 0.3 && distance > -0.3) fall -= 0.6;
+  fork
+    core_reset_at(fall);
+  join_none
+  wait_frame(id, frame);
+  if (frame.taken_at[7] < status_edge - 0.01 || frame.taken_at[7] > status_edge + 0.01)
+    fail($sformatf("bench: status byte taken at %0.3f ns, planned at %0.3f ns", frame.taken_at[7], status_edge));
+  if (frame.status != STATUS_RESET)
+    fail($sformatf("status %0d, expected 3 (refused, core in reset), rst_n fell %0.1f ns before the status byte's edge",
+                   frame.status, frame.taken_at[7] - fall));
+
+  // two read frames once the core is back
+  while (!rst_n) @(negedge clk);
+  wait_core_ready();
+  step_name = {step_name, ", read-back"};
+  void'(expected_read(target, expected));
+  read_word(target, value);
+  if (value != expected)
+    fail($sformatf("%s reads %h after the reset, expected %h", describe(target), value, expected));
+
+  // a refused write sent again
+  if (!is_read) begin
+    write_word(target, refused_value);
+    read_word(target, value);
+    if (value != refused_value)
+      fail($sformatf("%s reads %h after the write was sent again, expected %h", describe(target), value, refused_value));
+  end
+  reset_status_points++;
+endtask
+
+task automatic test_core_reset_status();
+  real lead_times[$];
+  lead_times = '{RESET_REFUSAL_DELAY, 9.0, 10.0, 12.5, 15.0, 20.0, 25.0, 30.0, 40.0, 50.0, 60.0, 80.0, 100.0,
+                 120.0, 160.0, 200.0, 240.0};
+  step_name = "set-up";
+  write_word(library_address(0, RESET_SET, RESET_WORD), fresh_value(0, 0, 0));
+  foreach (lead_times[i])
+    for (int kind = 0; kind < 4 && !ended; kind++) reset_status_point(kind, lead_times[i]);
+  step_name = "registers at the end";
+  check_registers();
+  $display("core_reset_status: %0d frames refused with status 3, rst_n falling %0.1f to %0.1f ns before the status byte",
+           reset_status_points, lead_times[0], lead_times[lead_times.size() - 1]);
+endtask
+
+// TEST: LIBRARY ACCESS AMONG START-SET BURSTS
+// One-sample first lines in every second cycle, with both retune enables set, start a start-set
+// burst in both bands at every line. A library access sent among them must still end within its
+// bound. The bench sees an access in progress only through frames refused as busy, so each access
+// is repeated with a probe whose byte 3 comes d ring edges after the access's status byte, as in
+// measure_transfer. The first d at which the probe is accepted gives the access's length, d - 1
+// ring_clk cycles from the status byte to the edge at which the acknowledge has crossed back.
+
+localparam int STARVE_LINES = 300;
+localparam int STARVE_SET   = 9;      // word 0x091 of each library
+localparam int STARVE_WORD  = 1;
+
+bit starve_feeding = 1'b0;
+int starve_longest[4] = '{0, 0, 0, 0};
+int starve_trials = 0;
+
+task automatic queue_first_lines(input int count);
+  for (int i = 0; i < count; i++) begin
+    samples.push_back('{1'b1, 1'b1, 1'b0, 16'(random_range(-8000, 8000))});
+    samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
+  end
+endtask
+
+task automatic feed_first_lines();
+  starve_feeding = 1'b1;
+  fork
+    while (starve_feeding) begin
+      if (samples.size() < 8) queue_first_lines(4);
+      @(negedge clk);
+    end
+  join_none
+  wait_cycles(100);
+endtask
+
+task automatic stop_first_lines();
+  starve_feeding = 1'b0;
+  wait_quiet();
+endtask
+
+// One access of a kind with its probe d ring edges after the status byte, and a second probe right
+// behind it, whose byte 3 comes after the bound. The second probe writes ID, which ignores writes,
+// because a read frame's data bytes after the bound would fail the read-hold check first. Without
+// the feed, the access's first byte comes `lead` cycles after the first of STARVE_LINES first lines.
+task automatic starve_trial(input int kind, input int lead, input int d, input bit fed, output int probe_status);
+  bit [15:0] target;
+  bit [31:0] value;
+  bit [31:0] back;
+  frame_t    frame;
+  frame_t    probe;
+  frame_t    follow;
+  int        id;
+  int        probe_id;
+  int        follow_id;
+  int        start;
+  real       first_edge;
+  real       status_edge;
+  string     what;
+  target = library_address(kind / 2, STARVE_SET, STARVE_WORD);
+  value = kind_read(kind) ? random32() : fresh_value(library_value[kind / 2][target[9:0]], hold_value, 32'h0);
+  what = $sformatf("%s of %s", op_name(kind_read(kind) ? OP_READ : OP_WRITE), describe(target));
+
+  // the access and its probe
+  if (fed) begin
+    launch_aligned(kind_read(kind) ? OP_READ : OP_WRITE, target, value, 0.0, id, first_edge);
+  end else begin
+    while (samples.size() > 0) @(negedge clk);
+    launch_aligned(kind_read(kind) ? OP_READ : OP_WRITE, target, value,
+                   $realtime + real'(lead + 8) * clk_period + 2.0 * ring_period, id, first_edge);
+    start = cycle_of(first_edge) - lead;
+    while (next_slot() < start) samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
+    queue_first_lines(STARVE_LINES);
+  end
+  probe_id = queue_frame(OP_READ, ADDRESS_ID, random32(), d - 4, 4'd0);
+  follow_id = queue_frame(OP_WRITE, ADDRESS_ID, random32(), 0, 4'd0);
+  queue_idle(ring_gap);
+  wait_frame(id, frame);
+  check_first_edge(frame, first_edge);
+  if (frame.status != STATUS_ACCEPTED) fail($sformatf("bench: %s refused (status %0d)", what, frame.status));
+  if (!kind_read(kind)) note_write(target, value);
+  status_edge = frame.taken_at[7];
+  wait_frame(probe_id, probe);
+  if (probe.taken_at[3] < status_edge + real'(d) * ring_period - 0.01 || probe.taken_at[3] > status_edge + real'(d) * ring_period + 0.01)
+    fail($sformatf("bench: probe's byte 3 taken at %0.3f ns, planned %0d ring edges after %0.3f ns", probe.taken_at[3], d, status_edge));
+  wait_frame(follow_id, follow);
+  probe_status = probe.status;
+  starve_trials++;
+
+  // bound, then the read's value or the written word
+  check_progress(probe, status_edge, 1'b1, what);
+  if (probe.status == STATUS_BUSY) check_progress(follow, status_edge, 1'b1, what);
+  if (probe.status == STATUS_ACCEPTED) begin
+    if (kind_read(kind) && frame_data(probe) != library_value[kind / 2][target[9:0]])
+      fail($sformatf("the %s returned %h, expected %h", what, frame_data(probe), library_value[kind / 2][target[9:0]]));
+  end else if (probe.status != STATUS_BUSY || follow.status != STATUS_ACCEPTED) begin
+    fail($sformatf("bench: probes after the %s got status %0d and %0d", what, probe.status, follow.status));
+  end
+  if (!kind_read(kind)) begin
+    read_word(target, back);
+    if (back != value) fail($sformatf("%s reads %h after its write, expected %h", describe(target), back, value));
+  end
+  wait_cycles(int'($ceil(access_limit(1'b1) / clk_period)));
+endtask
+
+task automatic starve_measure(input int kind, input int lead, input bit fed);
+  int status;
+  int length;
+  step_name = "first lines in every second cycle that keep coming";
+  if (!fed) step_name = $sformatf("%0d first lines in every second cycle, the access's first byte %0d cycles after the first",
+                                  STARVE_LINES, lead);
+  for (int d = 4; !ended; d++) begin
+    starve_trial(kind, lead, d, fed, status);
+    if (status == STATUS_ACCEPTED) begin
+      length = d - 1;
+      if (length > starve_longest[kind]) starve_longest[kind] = length;
+      break;
+    end
+  end
+endtask
+
+task automatic test_library_starve();
+  bit [31:0] ignored;
+  frame_residue = clk_residue(ring_phase + ring_period / 2.0);
+  step_name = "set-up";
+  fill_set(0, 0, half - 1);
+  for (int band = 0; band < 2; band++) write_word(library_address(band, STARVE_SET, STARVE_WORD), fresh_value(0, 0, 0));
+  write_word(ADDRESS_CTRL, 32'd3);
+  settle();
+
+  // STARVE_LINES first lines around each access
+  for (int kind = 0; kind < 4 && !ended; kind++)
+    for (int lead = 60; lead <= 61 && !ended; lead++) starve_measure(kind, lead, 1'b0);
+
+  // first lines all through, then the retune cleared over the ring
+  feed_first_lines();
+  for (int kind = 0; kind < 4 && !ended; kind++) starve_measure(kind, 0, 1'b1);
+  step_name = "CTRL cleared among first lines";
+  write_word(ADDRESS_CTRL, 32'd0);
+  read_word(ADDRESS_CTRL, ignored);
+  stop_first_lines();
+  step_name = "read-back at the end";
+  read_sets('{STARVE_SET});
+  check_registers();
+  $display("library_starve: %0d trials; longest in progress %0d/%0d/%0d/%0d ring_clk cycles (%0.1f/%0.1f/%0.1f/%0.1f clk cycles) for HLIB write/read, FLIB write/read, bound %0.1f ns",
+           starve_trials, starve_longest[0], starve_longest[1], starve_longest[2], starve_longest[3],
+           real'(starve_longest[0]) * ring_period / clk_period, real'(starve_longest[1]) * ring_period / clk_period,
+           real'(starve_longest[2]) * ring_period / clk_period, real'(starve_longest[3]) * ring_period / clk_period,
+           progress_bound(1'b1));
+endtask
+
+// TEST: RING RESET DURING A LIBRARY ACCESS
+// A library access is launched among first lines, and ring_rst_n falls RING_CUT_CYCLES core cycles
+// after its status byte, when its request has reached the core. The access must still be performed
+// there, and the register write that is the first frame after the ring reset must not reach the
+// library. Every word of both libraries is read back after each case.
+
+localparam int        RING_CUT_CYCLES  = 7;
+localparam int        CUT_GUARD_SET    = 1;              // word 0x010, which HCENTER's address aliases
+localparam int        CUT_GUARD_WORD   = 0;
+localparam int        CUT_SET          = 5;              // word 0x052
+localparam int        CUT_WORD         = 2;
+localparam bit [31:0] CUT_GUARD_VALUE  = 32'h1111_1111;
+localparam bit [31:0] CUT_OLD_VALUE    = 32'h2222_2222;
+localparam bit [31:0] CUT_VALUE        = 32'hAAAA_5555;
+localparam bit [31:0] CUT_CENTER_VALUE = 32'h0000_0ABC;
+
+int ring_cut_cases = 0;
+
+task automatic fill_all_words();
+  for (int band = 0; band < 2; band++)
+    for (int word = 0; word < 1024; word++)
+      if (!library_known[band][word]) write_word(library_address(band, word / 16, word % 16), fresh_value(0, 0, 0));
+endtask
+
+task automatic read_all_words();
+  bit [15:0] addresses[$];
+  for (int band = 0; band < 2; band++)
+    for (int word = 0; word < 1024; word++) addresses.push_back(library_address(band, word / 16, word % 16));
+  read_words(addresses);
+endtask
+
+task automatic ring_cut_case(input int band, input bit is_read);
+  bit [15:0] guard;
+  bit [15:0] target;
+  bit [31:0] guard_value;
+  bit [31:0] target_value;
+  bit [31:0] expected;
+  frame_t    frame;
+  int        id;
+  guard = library_address(band, CUT_GUARD_SET, CUT_GUARD_WORD);
+  target = library_address(band, CUT_SET, CUT_WORD);
+  expected = is_read ? CUT_OLD_VALUE : CUT_VALUE;
+  step_name = $sformatf("ring reset during a %s of %s among first lines", op_name(is_read ? OP_READ : OP_WRITE), describe(target));
+  write_word(ADDRESS_CTRL, 32'd0);
+  write_word(guard, CUT_GUARD_VALUE);
+  write_word(target, CUT_OLD_VALUE);
+  write_word(ADDRESS_CTRL, 32'd3);
+  feed_first_lines();
+
+  // the access, then the ring reset
+  id = queue_frame(is_read ? OP_READ : OP_WRITE, target, is_read ? random32() : CUT_VALUE, 0, 4'd0);
+  queue_idle(ring_gap);
+  wait_frame(id, frame);
+  if (frame.status != STATUS_ACCEPTED) fail($sformatf("bench: access refused (status %0d)", frame.status));
+  ring_reset_cycle = cycle_of(frame.taken_at[7]) + RING_CUT_CYCLES;
+  while (ring_rst_n) @(negedge clk);
+
+  // the first frame after the release, behind one idle cycle
+  wait_ring_ready();
+  id = queue_frame(OP_WRITE, ADDRESS_HCENTER, CUT_CENTER_VALUE, 1, 4'd0);
+  queue_idle(ring_gap);
+  wait_frame(id, frame);
+  if (frame.status != STATUS_ACCEPTED) write_word(ADDRESS_HCENTER, CUT_CENTER_VALUE);
+  else note_write(ADDRESS_HCENTER, CUT_CENTER_VALUE);
+  stop_first_lines();
+
+  // both words, left out of the hold checks so that one line shows both
+  library_known[band][guard[9:0]] = 1'b0;
+  library_known[band][target[9:0]] = 1'b0;
+  read_word(guard, guard_value);
+  read_word(target, target_value);
+  if (guard_value != CUT_GUARD_VALUE || target_value != expected)
+    fail($sformatf("%s reads %h (expected %h) and %s reads %h (expected %h)", describe(guard), guard_value, CUT_GUARD_VALUE,
+                   describe(target), target_value, expected));
+  note_write(guard, CUT_GUARD_VALUE);
+  note_write(target, expected);
+
+  step_name = {step_name, ", read-back of both libraries"};
+  read_all_words();
+  check_registers();
+  ring_cut_cases++;
+endtask
+
+task automatic test_ring_reset_library();
+  step_name = "library fill";
+  write_word(ADDRESS_CTRL, 32'd0);
+  fill_all_words();
+  for (int band = 0; band < 2 && !ended; band++)
+    for (int is_read = 0; is_read < 2 && !ended; is_read++) ring_cut_case(band, is_read[0]);
+  $display("ring_reset_library: %0d cases, both libraries read back after each", ring_cut_cases);
+endtask
+
+// TEST: START-SET BURST BEHIND A RING ACCESS
+// A ring library access that takes its band's port in the cycle in which the library sees a first
+// line's start (cycle f + 1, as the library decodes the start from the pins) goes first, and that
+// band's start-set burst writes the shadow one cycle later. Each trial launches an aligned
+// access and starts a first line `offset` cycles after the access's first byte, followed at once by
+// a second line of BEHIND_SECOND samples in zones of BEHIND_ZONE. The offsets run across the
+// crossing, so that some trials meet the start (start_defer) and others take the port before it or
+// wait behind its burst. HSTATE and FSTATE, read in the middle of zone 0, show by their
+// shadow-complete flag whether the band's first boundary took the start set.
+
+localparam int BEHIND_ZONE   = 128;
+localparam int BEHIND_SECOND = 136;   // reaches the boundaries of zone 1
+localparam int BEHIND_TARGET = 23;    // set of the ring accesses, read by no burst
+localparam int BEHIND_SETS[3] = '{20, 21, 22};
+
+int behind_trials = 0;
+int behind_hits[2][2] = '{'{0, 0}, '{0, 0}};     // band, first line one sample longer
+int behind_before[2] = '{0, 0};                   // port taken one cycle before the start
+int behind_waited[2] = '{0, 0};                   // port taken after the start set's burst
+int behind_late_flags = 0;
+
+// The start set is active from the band's first word when its last shadow write, at edge
+// f + 4 + H or one later, comes before edge c + 5 of the band's first sample of the second line.
+function automatic bit start_in_first_zone(int band, int first_length, bit deferred);
+  return 4 + half + int'(deferred) < 2 * first_length + 2 * band + 5;
+endfunction
+
+// The shortest first line whose start set reaches the band's first word, unless deferred
+function automatic int deciding_length(int band);
+  return half / 2 - band;
+endfunction
+
+function automatic bit set_is_active(int band, int set);
+  bit [31:0] word;
+  for (int k = 0; k < half; k++) begin
+    word = library_value[band][16 * set + k];
+    if (model.active_re[band][k] != int'($signed(word[15:0])) || model.active_im[band][k] != int'($signed(word[31:16])))
+      return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
+// A start set that is active in neither band, so that its swap shows in the words
+task automatic behind_start_set();
+  int set;
+  set = -1;
+  foreach (BEHIND_SETS[i])
+    if (set < 0 && !set_is_active(0, BEHIND_SETS[i]) && !set_is_active(1, BEHIND_SETS[i])) set = BEHIND_SETS[i];
+  if (set < 0) begin
+    fail("bench: every start set is already active");
+    return;
+  end
+  write_word(ADDRESS_HSTART, 32'(set) << 16);
+  write_word(ADDRESS_FSTART, 32'(set) << 16);
+  settle();
+endtask
+
+task automatic behind_trial(input int kind, input int first_length, input int offset);
+  bit [15:0] target;
+  bit [31:0] value;
+  bit [31:0] state[2];
+  bit [31:0] ignored;
+  frame_t    frame;
+  int        id;
+  int        band;
+  int        first_start;
+  int        second_start;
+  int        delta;
+  bit        hit;
+  bit        expected;
+  real       first_edge;
+  band = kind / 2;
+  target = library_address(band, BEHIND_TARGET, random_range(0, 7));
+  value = kind_read(kind) ? random32() : fresh_value(library_value[band][target[9:0]], hold_value, 32'h0);
+  step_name = $sformatf("%s of %s, first line of %0d samples %0d cycles after the frame's first byte",
+                        op_name(kind_read(kind) ? OP_READ : OP_WRITE), describe(target), first_length, offset);
+  behind_start_set();
+  while (samples.size() > 0) @(negedge clk);
+
+  // the access and the pair
+  grant_cycle[band] = -1;
+  launch_aligned(kind_read(kind) ? OP_READ : OP_WRITE, target, value, 0.0, id, first_edge);
+  first_start = cycle_of(first_edge) + offset;
+  if (first_start < next_slot()) fail("bench: first line's start already passed");
+  while (next_slot() < first_start) samples.push_back('{1'b0, 1'b0, 1'b0, 16'h0000});
+  queue_pair(first_length, BEHIND_SECOND, second_start);
+  wait_frame(id, frame);
+  check_first_edge(frame, first_edge);
+  if (frame.status != STATUS_ACCEPTED) fail($sformatf("bench: access refused (status %0d)", frame.status));
+  if (!kind_read(kind)) note_write(target, value);
+
+  // both flags in the middle of zone 0
+  while (cycle < second_start + 8) @(negedge clk);
+  ring_access(OP_READ, ADDRESS_HSTATE, random32(), ignored);
+  ring_access(OP_READ, ADDRESS_FSTATE, random32(), state[0]);
+  ring_access(OP_READ, ADDRESS_ID, random32(), state[1]);
+  if (cycle > second_start + 2 * BEHIND_ZONE) fail("bench: HSTATE and FSTATE read after zone 0");
+
+  // the port's order against the start
+  if (grant_cycle[band] < 0) fail("bench: no ring access took the port");
+  delta = grant_cycle[band] - (first_start + 1);
+  hit = defer_cycle[band] == first_start;
+  if (hit != (delta == 0))
+    fail($sformatf("start-set burst deferred %0d, while the ring access took the port %0d cycles after the start", hit, delta));
+  if (defer_cycle[1 - band] == first_start) fail("the other band's start-set burst deferred");
+  for (int b = 0; b < 2; b++) begin
+    expected = start_in_first_zone(b, first_length, hit && b == band);
+    if (state[b][24] != !expected)
+      fail($sformatf("%s reads %h in zone 0: shadow complete %0d, expected %0d (start set %s from the first word, ring access %0d cycles after the start)",
+                     b ? "FSTATE" : "HSTATE", state[b], state[b][24], !expected, expected ? "active" : "not active", delta));
+    if (state[b][24]) behind_late_flags++;
+  end
+
+  // counts
+  if (hit) behind_hits[band][first_length - deciding_length(band)]++;
+  if (first_length == deciding_length(band) && delta == -1) behind_before[band]++;
+  if (first_length == deciding_length(band) && delta > 0 && delta <= half) behind_waited[band]++;
+  behind_trials++;
+  wait_quiet();
+endtask
+
+task automatic test_start_behind_ring();
+  int status_offset;
+  frame_residue = clk_residue(ring_phase + ring_period / 2.0);
+  step_name = "set-up";
+  fill_set(ZONE_SET, 0, half - 1);
+  fill_set(BEHIND_TARGET, 0, half - 1);
+  foreach (BEHIND_SETS[i]) fill_set(BEHIND_SETS[i], 0, half - 1);
+  write_filter_registers(BEHIND_SETS[0]);
+  write_word(ADDRESS_ZONE, BEHIND_ZONE);
+  settle();
+
+  // offsets around the status byte, past the crossing and a burst's length
+  status_offset = int'($floor(7.0 * ring_period / clk_period));
+  for (int kind = 0; kind < 4 && !ended; kind++)
+    for (int longer = 0; longer < 2 && !ended; longer++)
+      for (int offset = status_offset - 6; offset <= status_offset + half + 10 && !ended; offset++)
+        behind_trial(kind, deciding_length(kind / 2) + longer, offset);
+
+  step_name = "start-set bursts behind a ring access";
+  for (int band = 0; band < 2; band++) begin
+    for (int longer = 0; longer < 2; longer++)
+      if (behind_hits[band][longer] == 0)
+        fail($sformatf("no ring access took the %s port in the cycle of a first line's start (first line of %0d samples)",
+                       band ? "FLIB" : "HLIB", deciding_length(band) + longer));
+    if (behind_before[band] == 0 || behind_waited[band] == 0)
+      fail($sformatf("%s: %0d accesses took the port one cycle before the start and %0d waited behind its burst",
+                     band ? "FLIB" : "HLIB", behind_before[band], behind_waited[band]));
+  end
+  step_name = "read-back at the end";
+  read_sets('{BEHIND_TARGET});
+  check_registers();
+  $display("start_behind_ring: %0d trials; start-set burst deferred in %0d/%0d (HLIB, first line of %0d/%0d samples) and %0d/%0d (FLIB, %0d/%0d samples); port taken one cycle before the start %0d/%0d, behind its burst %0d/%0d; %0d shadow flags still set in zone 0",
+           behind_trials, behind_hits[0][0], behind_hits[0][1], deciding_length(0), deciding_length(0) + 1,
+           behind_hits[1][0], behind_hits[1][1], deciding_length(1), deciding_length(1) + 1, behind_before[0],
+           behind_before[1], behind_waited[0], behind_waited[1], behind_late_flags);
 endtask
 
 // RUN CONTROL

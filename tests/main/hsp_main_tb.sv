@@ -354,13 +354,17 @@ module hsp_main_tb;
       "both_sweep":    test_sweep(MODE_BOTH);
       "library_alias": test_library_alias();
       "midline":       test_midline();
+      "core_reset_status":  test_core_reset_status();
+      "library_starve":     test_library_starve();
+      "ring_reset_library": test_ring_reset_library();
+      "start_behind_ring":  test_start_behind_ring();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
-    close_run($sformatf("%s: %0d frames (%0d busy, %0d reset refusals, %0d lost, %0d for other blocks), %0d sweep points (%0d new, %0d old), %0d midline points, %0d and %0d words, %0d estimates in %0.1f us",
+    close_run($sformatf("%s: %0d frames (%0d busy, %0d reset refusals, %0d lost, %0d for other blocks), %0d sweep points (%0d new, %0d old), %0d midline points, %0d and %0d words, %0d estimates, %0d and %0d start-set bursts behind a ring access in %0.1f us",
                         test_name, frame_count, status_count[STATUS_BUSY], status_count[STATUS_RESET], lost_frames,
                         foreign_frames, sweep_points, sweep_new, sweep_old, midline_points, words_checked[0],
-                        words_checked[1], estimates_checked, $realtime / 1000.0));
+                        words_checked[1], estimates_checked, start_defers[0], start_defers[1], $realtime / 1000.0));
   end
 
 endmodule
