@@ -147,12 +147,12 @@ EXTRA_BENCH_BLOCK := hsp$(if $(VARIANT),_$(VARIANT))
 # run_extra_bench DIR, EDITED, REPLACEMENT: every run of every extra bench, with one file replaced
 define run_extra_bench
 	rm -rf $(1); mkdir -p $(1); \
-	python3 tests/extra_bench.py $(EXTRA_BENCH_CONFIG) > $(1)/runs.txt || exit 1; \
+	python3 tests/extra_bench.py $(EXTRA_BENCH_CONFIG) $(EXTRA_BENCH_RUNS) > $(1)/runs.txt || exit 1; \
 	failed=0; \
 	while IFS='|' read -r top files defines includes plusargs period; do \
 	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
 	  test -n "$$period" || { echo "extra bench: $$top $$name has no period"; failed=$$((failed + 1)); continue; }; \
-	  printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES)) $$includes $(addprefix -D,$(HSP_DEFINES)) $$defines $(SKY130_MODELS) \
+	  printf '%s\n' $(addprefix -I ,$(HSP_INCLUDES)) $$includes $(addprefix -D,$(HSP_DEFINES) $(EXTRA_BENCH_DEFINES)) $$defines $(SKY130_MODELS) \
 	    $(HSP_FILES) $$files | sed "s|^$(2)\$$|$(3)|" > $(1)/$$name.f; \
 	  timeout $(BENCH_TIMEOUT_S) poppy sim -f $(1)/$$name.f --top $$top --timescale $(BENCH_TIMESCALE) \
 	    --seed $(BENCH_SEED) --threads $(THREADS) --cache $(BUILD)/sim/cache \
@@ -170,6 +170,24 @@ endef
 
 bench-extra:
 	@$(call run_extra_bench,$(BUILD)/sim/extra,,)
+
+# LIBRARY PROBE
+# start_behind_ring reads the libraries' start-set deferral from inside the design, which the sign-off
+# command's flattened builds of the extra benches do not keep. It runs here, on the variant's extra
+# bench with HSP_LIBRARY_PROBE, and its self-test cases (tests/cases/library_probe_*.sed) make the
+# model ignore the deferral.
+PROBE_RUNS = +test=start_behind_ring
+PROBE_CASES = $(sort $(wildcard tests/cases/library_probe_*.sed))
+
+.PHONY: bench-probe bench-probe-selftest
+bench-probe: EXTRA_BENCH_RUNS = $(PROBE_RUNS)
+bench-probe: EXTRA_BENCH_DEFINES = HSP_LIBRARY_PROBE
+bench-probe:
+	@$(call run_extra_bench,$(BUILD)/sim/probe,,)
+
+bench-probe-selftest:
+	@$(MAKE) --no-print-directory bench-extra-selftest EXTRA_BENCH_CASES="$(PROBE_CASES)" \
+	  EXTRA_BENCH_RUNS="$(PROBE_RUNS)" EXTRA_BENCH_DEFINES=HSP_LIBRARY_PROBE
 
 bench-extra-selftest:
 	@test -n "$(EXTRA_BENCH_CASES)" || { echo "bench-extra-selftest: no cases"; exit 1; }
