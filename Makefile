@@ -72,8 +72,8 @@ ci-function: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-function-100 --only lock,design,bench
 	$(MAKE) --no-print-directory xcheck xcheck-selftest bench-selftest
-	$(MAKE) --no-print-directory bench-extra bench-extra-selftest
-	$(MAKE) --no-print-directory bench-extra EXTRA_BENCH_CONFIG=$(GRADE_CONFIG)
+	$(MAKE) --no-print-directory bench-extra bench-extra-selftest bench-probe bench-probe-selftest
+	$(MAKE) --no-print-directory bench-extra bench-probe EXTRA_BENCH_CONFIG=$(GRADE_CONFIG)
 
 ci-layout: synth
 	$(MAKE) --no-print-directory place
@@ -113,7 +113,7 @@ ci-compact:
 
 ci-compact-function: synth
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory bench-extra bench-extra-selftest
+	$(MAKE) --no-print-directory bench-extra bench-extra-selftest bench-probe bench-probe-selftest
 
 ci-compact-layout: synth
 	$(MAKE) --no-print-directory place

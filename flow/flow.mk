@@ -429,9 +429,9 @@ signoff:
 		> build/signoff/$$name.watch.log 2>&1) & \
 	done; \
 	checks=0; \
-	$(MAKE) --no-print-directory own-checks own-checks-selftest bench-extra bench-extra-selftest SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) || checks=1; \
-	$(MAKE) --no-print-directory bench-extra EXTRA_BENCH_CONFIG=$(GRADE_CONFIG) || checks=1; \
-	$(MAKE) --no-print-directory VARIANT=compact own-checks own-checks-selftest bench-extra bench-extra-selftest SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) || checks=1; \
+	$(MAKE) --no-print-directory own-checks own-checks-selftest bench-extra bench-extra-selftest bench-probe bench-probe-selftest SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) || checks=1; \
+	$(MAKE) --no-print-directory bench-extra bench-probe EXTRA_BENCH_CONFIG=$(GRADE_CONFIG) || checks=1; \
+	$(MAKE) --no-print-directory VARIANT=compact own-checks own-checks-selftest bench-extra bench-extra-selftest bench-probe bench-probe-selftest SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) || checks=1; \
 	wait; \
 	verdict=0; for config in $(SIGNOFF_CONFIGS) $(COMPACT_CONFIG); do name=$$(basename $$config .toml); \
 		cat build/signoff/$$name.log; cat build/signoff/$$name.watch.log; tail -1 build/signoff/$$name.watch.tsv; \

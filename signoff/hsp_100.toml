@@ -224,7 +224,7 @@ built = "build/handoff/hsp_??_*.lib"
 top = "hsp_main_tb"
 files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/main/hsp_main_tb.sv"]
 inc = ["tests/common"]
-plusargs = ["+test=ring_sweep", "+test=core_sweep", "+test=both_sweep", "+test=library_alias", "+test=midline", "+test=core_reset_status", "+test=library_starve", "+test=ring_reset_library", "+test=start_behind_ring"]
+plusargs = ["+test=ring_sweep", "+test=core_sweep", "+test=both_sweep", "+test=library_alias", "+test=midline", "+test=core_reset_status", "+test=library_starve", "+test=ring_reset_library"]
 
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.

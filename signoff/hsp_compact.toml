@@ -212,7 +212,7 @@ top = "hsp_compact_tb"
 files = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/hsp_model.sv", "tests/compact/hsp_compact_tb.sv"]
 inc = ["tests/common"]
 defines = { HSP_COMPACT = "1" }
-plusargs = ["+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=unstored", "+test=map", "+test=midline", "+test=core_reset_status", "+test=library_starve", "+test=ring_reset_library", "+test=start_behind_ring"]
+plusargs = ["+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=unstored", "+test=map", "+test=midline", "+test=core_reset_status", "+test=library_starve", "+test=ring_reset_library"]
 
 # POWER
 # The chip's grid feeds the block at the ends of the met5 straps on the west and east edges.

@@ -3,7 +3,9 @@ import os
 import sys
 import tomllib
 
+# Plusargs after the configuration replace each bench's own runs.
 config_path = sys.argv[1]
+only_runs = sys.argv[2:]
 with open(config_path, "rb") as config_file:
     config = tomllib.load(config_file)
 
@@ -39,5 +41,5 @@ for bench in benches:
         if not os.path.isdir(folder):
             sys.exit(f"extra_bench: include folder {folder} of {bench['top']} in {config_path} does not exist")
     include_args = " ".join(f"-I {folder}" for folder in folders)
-    for plusargs in bench["plusargs"]:
+    for plusargs in only_runs or bench["plusargs"]:
         print(f"{bench['top']}|{files}|{define_args}|{include_args}|{plusargs}|{period}")

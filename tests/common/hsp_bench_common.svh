@@ -239,12 +239,15 @@ end
 
 // LIBRARY PORT PROBES
 // The libraries see a first line's start one cycle after its sample, so a start_defer seen in cycle
-// k belongs to the first line of cycle k - 1, whose start the model handles at edge k.
+// k belongs to the first line of cycle k - 1, whose start the model handles at edge k. The probe
+// reaches inside the design, which the sign-off command's flattened builds do not keep, so it is
+// compiled only with HSP_LIBRARY_PROBE, and start_behind_ring needs it.
 int start_defers[2] = '{0, 0};
 int defer_cycle[2] = '{-1, -1};     // first sample of the last first line whose start-set burst waited
 int grant_cycle[2] = '{-1, -1};     // last cycle in which a ring access took the port
 
 function automatic void probe_libraries();
+`ifdef HSP_LIBRARY_PROBE
   logic defer[2];
   logic grant[2];
   defer[0] = dut.u_h_lib.start_defer;
@@ -259,6 +262,7 @@ function automatic void probe_libraries();
       model.defer_start(band, cycle - 1);
     end
   end
+`endif
 endfunction
 
 function automatic void check_core_outputs();
@@ -1516,6 +1520,10 @@ endtask
 
 task automatic test_start_behind_ring();
   int status_offset;
+`ifndef HSP_LIBRARY_PROBE
+  fail("start_behind_ring needs the library probe (HSP_LIBRARY_PROBE)");
+  return;
+`endif
   frame_residue = clk_residue(ring_phase + ring_period / 2.0);
   step_name = "set-up";
   fill_set(ZONE_SET, 0, half - 1);
