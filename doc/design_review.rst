@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72; F73 was found in the Magic logs of its sign-off run. F74 and F75 were found by run 033, the release bars on the fill fix, on a replaced machine. F76 to F78 are faults of the ring crossing and the library arbitration, found after release 1.8 by directed inputs at the ports, and fixed in the RTL of both blocks with a new layout run. The last column names the testbench run or flow step that covers the case.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below was worked through as a concrete case and the plan now carries its fix. A second reading of the plan added the cases S1 to S5, which were handled the same way. The floorplan was then redrawn at 2:1, and a reading of the changed Floorplan, Outline and Power sections, again by a reader with only the requirements and the plan, gave F2 to F8. F1 is the outline itself, and F9 and F10 were found by the first placements of the new floorplan, F4 by its first routed layout as well. F11 was found in a review of release 1.0 and is fixed in release 1.1. The plan of release 1.2, power recovery in a new base layer, was read before work began, and that reading found F12 to F15. F16 to F21 are the RTL changes of release 1.2, each made for a figure of the power report, and F22 was found at the first global routes of the new layout. The plan of release 1.3, a 100 MHz speed grade on the same layout, was read before it was taken up, and that reading found F23 to F27; F28 was found while the plan was revised. F29 to F31 are the RTL changes of release 1.3, each made for a path or an area figure of the grade's first measurement (run 016), and F32 was found at the first global routes of the grade's layout. The plan of release 1.4, the compact derivative in six macros, was read before it was taken up, and that reading found F33 to F37. The plan of release 1.5, verification and integration closure on the released layouts, was read before it was filed, and that reading found F38 to F42. F43 to F45 and F47 are that plan's items, and F46 was found while the test top of F41 was built. The plan of release 1.6, capture mode, current density and Magic's rules on the released layouts, was read before it was filed, and that reading found F49, F50 and F52 to F56. F48 is that plan's first item, F51, F57 to F59 were found by its first runs, and F50's fix was changed after its first run. The plan of release 1.7, the derivative's clock insertion and the sign-off command's Magic run measured to its end, was read before it was filed, and that reading found F60 to F64; F65 to F67 were found by its first runs. The plan of release 1.8, the sign-off command's Magic run to its end on release 1.7's layouts, was read before it was filed, and that reading found F68 to F72; F73 was found in the Magic logs of its sign-off run. F74 and F75 were found by run 033, the release bars on the fill fix, on a replaced machine. F76 to F78 are faults of the ring crossing and the library arbitration, found after release 1.8 by directed inputs at the ports, and fixed in the RTL of both blocks with a new layout run. F79 was found by the own checks of that layout run (run 034) and fixed in the ECO stage. The last column names the testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +473,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - The core copies a library access's write flag, address and data at its start (``hsp_regs``), and the read data is chosen by the acknowledge, so the core uses the held words only in the access's first cycle, as the crossing's qualified entry says. With F77's fix the wait is too short for the case to arise at the ports, so the test guards the two together
      - extra bench ``ring_reset_library``
+   * - F79
+     - The main block's new layout broke the current-density bound at 100 MHz on two signal nets: ``_00800_`` (line-buffer address bit 7 to the four line-buffer macros behind a ``clkinv_16``, 401.5 fF, 1.075 of the 100 C limit on 0.14 um met1 and met2) and ``scan_out_gated_6`` (the gated scan output of chain 6 behind a ``buf_12`` far from its pin, 307.7 fF, 1.065). A wider route alone did not help: with a double-width rule on the heavy nets the wire next to each driver stayed at the minimum width and carried the whole charge (1.151 and 1.369 after that trial)
+     - moderate
+     - The ECO stage splits every signal net that the check's bound puts over 0.85 of the limit on a 0.14 um wire: a ``buf_8`` takes the half of the loads farther from the driver, at their centre, or the single load or port, half way to it (14 nets in the main block, 9 in the derivative). Worst other nets 0.828 in the main block at 100 MHz and 0.968 in the derivative
+     - ``make check-em`` in every ``make signoff``; run 035

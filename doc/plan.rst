@@ -268,6 +268,8 @@ The sign-off command's drop analysis does not judge current density, so we check
 - SRAM supply pins. Segments on the macros' ``vccd1`` and ``vssd1`` rings form their own class. The SRAM has no power view, so its current is the specification's fixed 2.0 mW a macro, and the grid and pin figures near the macros are estimates.
 - Signal and clock nets. Each edge moves the net's whole charge (extracted capacitance at ff plus pin capacitance, at 1.95 V) as a triangular pulse that lasts the driver's shortest transition at ff. Its RMS current is held to the layer's ``ACCURRENTDENSITY RMS`` on the narrowest wire of every layer that the net uses. A clock net rises and falls in every core clock cycle. Every other net is taken to change in every cycle, one edge a cycle, the most that a register output makes. The ring clock's nets are judged at the core clock's period. The buffer and inverter trees of ``scan_en``, ``test_mode`` and both resets change only when the tester changes those ports, at most once in its 40 ns cycle, or at a reset, so they are taken at one edge in 40 ns (417 nets in the main block). At the core clock's rate the main block's scan enable tree of release 1.6 would reach 1.075 of the limit (``net2371``, 64 scan enables on 0.14 um met2).
 
+The ECO stage holds signal nets to this bound before the check runs: each net that it puts over 0.85 of the limit on a 0.14 um wire, from the routed layout's own extraction at ff, is split by a ``buf_8`` that takes the half of the loads farther from the driver (or the single load or port, half way to it). A wider route does not serve, because the wire next to the driver keeps the minimum width and carries the whole charge (finding F79).
+
 The figures are bounds. The triangle carries its charge with more RMS current than the real edge, which is rounder and lasts longer than the 20 to 80% transition (10 to 90% for the SRAM), and RMS current grows as the edge shortens. A wire carries only the charge downstream of it, not the whole net's. The rate leaves out glitches in combinational logic, which the sign-off command's zero-delay workload does not show either.
 
 The LEF gives its limits at a junction temperature of 90 C, and the specification's slow corner is 100 C. Black's equation, MTTF = A J^-n exp(Ea/kT) with n = 2 (J. R. Black, "Electromigration - A Brief Survey and Some Recent Results", IEEE Transactions on Electron Devices, 1969), gives the same lifetime at 100 C for J100/J90 = exp(Ea/(nk) (1/373.15 K - 1/363.15 K)). We take Ea = 0.9 eV, the upper end of the range that JEDEC's "Failure Mechanisms and Models for Semiconductor Devices" (JEP122, section on electromigration) gives for aluminium-alloy conductors, which is the pessimistic end here. It gives a factor of 0.680 on every limit (0.741 at 0.7 eV). Every ratio below rests on that factor.

@@ -96,6 +96,78 @@ foreach bterm [$block getBTerms] {
         eco_log "output driver: [$inst getName] on [$bterm getName] from $master to buf_4"
     }
 }
+# CURRENT DENSITY
+# The current-density check (flow/em_check.py) takes every signal net to change once a cycle, as a
+# triangle of the net's whole charge at 1.95 V over its driver's shortest edge at ff, on the net's
+# narrowest wire. A long net behind a strong driver then comes near the RMS limit of a minimum-width
+# met1 or met2 wire, 4.149 mA/um at 100 C, and the wire next to the driver carries all of that charge:
+# in the first layout of the ring crossing's mends a line-buffer address net of 401 fF reached 1.075
+# of the limit at 100 MHz, and a scan output net of 308 fF 1.065. A wider route does not help while
+# the driver's own stub stays at the minimum width, so each net that this bound puts over 0.85 of the
+# limit is split: a buffer takes the loads farther from the driver, at their centre, or the single
+# load or port, half way to it.
+set em_period [expr {[get_property [get_clocks clk] period] * 1e-9}]
+set em_limit [expr {4.149e-3 * 0.14}]
+set em_corner [sta::find_corner fast]
+set em_units [$block getDbUnitsPerMicron]
+proc em_place {pin units} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list [expr {$x / double($units)}] [expr {$y / double($units)}]
+}
+set split 0
+foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [$db_net getBTerms]
+    if {[llength $drivers] != 1 || [llength $loads] + [llength $ports] == 0} continue
+    set edges {}
+    foreach property {slew_min_rise slew_min_fall} {
+        set slew [get_property $drivers $property]
+        if {$slew > 0} { lappend edges [expr {$slew * 1e-9}] }
+    }
+    if {![llength $edges]} continue
+    set charge [expr {[$net capacitance $em_corner max] * 1.95}]
+    set ratio [expr {$charge * sqrt(4.0 / (3.0 * [tcl::mathfunc::min {*}$edges] * $em_period)) / $em_limit}]
+    if {$ratio <= 0.85} continue
+    lassign [em_place $drivers $em_units] driver_x driver_y
+    if {![llength $loads]} {
+        set box [[lindex $ports 0] getBBox]
+        set place [list [expr {([$box xCenter] / double($em_units) + $driver_x) / 2}] \
+            [expr {([$box yCenter] / double($em_units) + $driver_y) / 2}]]
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name $net] -location $place \
+            -buffer_name em_split -net_name em_split]
+        incr split
+        eco_log [format "current density: %s at %.3f of the limit at 0.14 um, the port behind %s at (%.1f, %.1f)" \
+            [$db_net getName] $ratio [get_full_name $buffer] {*}$place]
+        continue
+    }
+    set far {}
+    foreach load $loads {
+        lassign [em_place $load $em_units] x y
+        lappend far [list [expr {hypot($x - $driver_x, $y - $driver_y)}] $load $x $y]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $far] 0 [expr {max(0, [llength $far] / 2 - 1)}]]
+    set moved [lmap item $far {lindex $item 1}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $far {
+        set sum_x [expr {$sum_x + [lindex $item 2]}]
+        set sum_y [expr {$sum_y + [lindex $item 3]}]
+    }
+    set place [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+    if {[llength $loads] == 1} {
+        set place [list [expr {([lindex $place 0] + $driver_x) / 2}] [expr {([lindex $place 1] + $driver_y) / 2}]]
+    }
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $moved -location $place \
+        -buffer_name em_split -net_name em_split]
+    incr split
+    eco_log [format "current density: %s at %.3f of the limit at 0.14 um, %d of %d loads behind %s at (%.1f, %.1f)" \
+        [$db_net getName] $ratio [llength $moved] [llength $loads] [get_full_name $buffer] {*}$place]
+}
+eco_log "current density: $split nets split"
+
 set before [eco_state]
 
 if {[eco_clean $before]} {
