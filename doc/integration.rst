@@ -235,12 +235,12 @@ Each block has capture models at the slow and fast corners, named with the suffi
      - setup and hold (154)
    * - ``rst_n``
      - recovery and removal (1,408 flops), and setup and hold at 34 data inputs
-     - setup and hold (the in-reset flag's synchronizer)
+     - recovery and removal (the two flops of the ring side's core-in-reset flag), and setup and hold at the first one's data input
    * - ``ring_rst_n``
      - setup and hold (the in-reset flag's synchronizer)
      - recovery and removal (57 flops)
 
-The counts are those of ``hsp``. The recovery and removal arcs of ``rst_n`` against ``clk`` also stand for its 34 data checks, and hold the worse of the two. Unlike the functional and shift models, whose reset arcs count the clock insertion delay as a credit against a bound, the capture models' reset arcs agree with the block, because capture times the resets as inputs too.
+The counts are those of ``hsp``. The recovery and removal arcs of ``rst_n`` against ``clk`` also stand for its 34 data checks, and those against ``ring_clk`` for the flag's data input, and each holds the worse of the two. Unlike the functional and shift models, whose reset arcs count the clock insertion delay as a credit against a bound, the capture models' reset arcs agree with the block, because capture times the resets as inputs too.
 
 ``make views-model-check`` compares each capture model with the block's own timing in capture at every port, and for each of the three test inputs against each clock apart. Every figure, the resets included, must agree within 10 ps. It also fails unless each test input has the arcs of the table against each clock that the block reaches from it, and no arc against another, and unless the model in its wrapper is timed with the same kinds of check. The check is made per pin and per clock, because ``scan_en`` has arcs to both clocks and a check per pin would still pass with one of them gone. On the views of release 1.6 (run 026) the test inputs agree to 0.1 ps, and the capture models are within 8.2 ps (``hsp``) and 6.3 ps (``hsp_compact``) of the block at every port. The self-test removes the setup arc of ``scan_en`` against ``ring_clk`` and, in a second case, the recovery arc of ``rst_n``, and the check must fail on both, naming the pin and the clock.
 
