@@ -204,7 +204,7 @@ The models cannot carry the following:
 
 - The mean clock arrival. A model's clock tree arcs give the earliest and the latest insertion delay from an ideal clock pin (2.67 and 2.81 ns for a rising ``clk`` at ss), not the mean against which the port budgets count. The budgets stand only in the hand-off SDCs.
 - Derates on their delays. The clock-to-output and clock tree arcs are nominal, so the top must apply the block's 5% derates to the model's arcs, as the comparison does. The setup and hold arcs already hold the block's derates.
-- The reset bound. The block bounds ``rst_n`` and ``ring_rst_n`` by ``set_max_delay -ignore_clock_latency``. A model gives each reset a recovery arc against its clock instead, which credits the clock's insertion delay. The model is therefore optimistic by about that delay (2.82 ns for ``rst_n`` and 1.43 ns for ``ring_rst_n`` at ss, 1.03 and 0.49 ns at ff). These two rows are printed and not held to the tolerance, and the top must bound both resets itself.
+- The reset bound. The block bounds ``rst_n`` and ``ring_rst_n`` by ``set_max_delay -ignore_clock_latency``. A model gives each reset a recovery arc against its clock instead, which credits the clock's insertion delay. The model is therefore optimistic by about that delay (2.82 ns for ``rst_n`` and 1.43 ns for ``ring_rst_n`` at ss, 1.03 and 0.49 ns at ff). These two rows are printed and not held to the tolerance, and the top must bound both resets itself. ``rst_n`` also clears the ring side's core-in-reset flag directly, so the functional models give it a check against ``ring_clk`` as well. ``rst_n`` is asynchronous to ``ring_clk``, and the top bounds that path by the same one core period from the pin, as the integration check does, and not by the ``clk`` budget.
 - Scan shift and capture. In the functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is constant, so these ports have no arcs in the functional models. The shift and capture models below carry them.
 - Exceptions between ``clk`` and ``ring_clk``. The writer leaves them out, which touches no port path here, because every crossing lies inside the block.
 

@@ -211,3 +211,25 @@ foreach entry $block_constraints {
         }
     }
 }
+
+# ASYNCHRONOUS INPUTS
+# The block bounds the paths from its resets to one core period (set_max_delay -from the ports), and
+# rst_n also clears the ring side's core-in-reset flag at once, which the models give as a check
+# against ring_clk. rst_n is asynchronous to ring_clk, so the top gives each such pin the block's
+# bound toward every clock other than the one of its budget, which keeps its budget.
+foreach entry $block_constraints {
+    lassign $entry command arguments
+    if {$command ne "set_max_delay"} continue
+    lassign [parse_options $arguments] options positions
+    if {![dict exists $options -from] || [lindex [dict get $options -from] 0] eq "clocks"} continue
+    set bound [lindex $positions 0]
+    foreach pin [all_copies_pins [dict get $options -from]] {
+        set name [get_full_name $pin]
+        set own {}
+        if {[dict exists $budget_pins $name max]} { set own [dict keys [dict get $budget_pins $name max]] }
+        foreach clock [dict keys $clock_pins] {
+            if {$clock in $own} continue
+            set_max_delay $bound -ignore_clock_latency -from $pin -to [get_clocks $clock]
+        }
+    }
+}

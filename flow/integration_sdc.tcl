@@ -15,7 +15,7 @@ proc read_block_sdc {path} {
         proc all_clocks {} { list clocks {} }
         proc at_mean_arrival {clock} { list -clock $clock }
         foreach command {create_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load
-                set_input_delay set_output_delay set_false_path} {
+                set_input_delay set_output_delay set_false_path set_max_delay} {
             proc $command {args} "lappend ::recorded \[list $command \$args\]; return {}"
         }
     }
