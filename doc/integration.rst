@@ -234,7 +234,7 @@ Each block has capture models at the slow and fast corners, named with the suffi
      - setup and hold (5,661 registers and clock gates)
      - setup and hold (154)
    * - ``rst_n``
-     - recovery and removal (1,408 flops), and setup and hold at 34 data inputs
+     - recovery and removal (1,410 flops), and setup and hold at 34 data inputs
      - recovery and removal (the two flops of the ring side's core-in-reset flag), and setup and hold at the first one's data input
    * - ``ring_rst_n``
      - setup and hold (the in-reset flag's synchronizer)

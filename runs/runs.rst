@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a layout that was signed off in full, except run 006, whose trials of the 2:1 floorplan were judged at global routing (its row gives the trial that went on), and run 010, a trial of the ECO stage's repair at a period of 11.9 ns, judged by the stage's own timing. Runs 011 and 012 are release 1.1, the metal-only ECO of the 1.0 layout, run 013 measures it over the line pairs and holds the trials of release 1.2, runs 014 and 015 are release 1.2, run 016 measures and trials the 100 MHz grade, runs 017 and 018 are release 1.3, whose rows give the 100 MHz grade's setup slack (+2.328 ns at 80 MHz), run 019 holds the compact derivative's outline trials and first sign-off, run 020 its sign-off in the working folder, runs 021 and 022 are release 1.4, whose rows give the main block at 100 MHz and the derivative in turn, run 023 holds release 1.5's benches, shift models and test top on the layouts of release 1.4 and has no layout row, runs 024 and 025 are release 1.5, rows as for release 1.4, run 026 holds release 1.6's capture mode, the ECO of the reset synchronizers and the current-density check, and run 027 Magic's rules and the layouts built again without ``and2_0``, both with rows from their record runs (every check but the decks), run 028 is release 1.6, rows as for release 1.4, whose deck column reads open because the sign-off command's Magic run ends in its time-out (KLayout's deck: 0 markers), run 029 holds release 1.7's clock trunk with rows from its record runs (every check but the decks) and the measurement of the sign-off command's Magic run, and run 030 is release 1.7, rows as for release 1.6. Rows marked compact are the derivative (``hsp_compact``, at 80 MHz). Slacks are sign-off's, the worst over both
+Each row is a layout that was signed off in full, except run 006, whose trials of the 2:1 floorplan were judged at global routing (its row gives the trial that went on), and run 010, a trial of the ECO stage's repair at a period of 11.9 ns, judged by the stage's own timing. Runs 011 and 012 are release 1.1, the metal-only ECO of the 1.0 layout, run 013 measures it over the line pairs and holds the trials of release 1.2, runs 014 and 015 are release 1.2, run 016 measures and trials the 100 MHz grade, runs 017 and 018 are release 1.3, whose rows give the 100 MHz grade's setup slack (+2.328 ns at 80 MHz), run 019 holds the compact derivative's outline trials and first sign-off, run 020 its sign-off in the working folder, runs 021 and 022 are release 1.4, whose rows give the main block at 100 MHz and the derivative in turn, run 023 holds release 1.5's benches, shift models and test top on the layouts of release 1.4 and has no layout row, runs 024 and 025 are release 1.5, rows as for release 1.4, run 026 holds release 1.6's capture mode, the ECO of the reset synchronizers and the current-density check, and run 027 Magic's rules and the layouts built again without ``and2_0``, both with rows from their record runs (every check but the decks), run 028 is release 1.6, rows as for release 1.4, whose deck column reads open because the sign-off command's Magic run ends in its time-out (KLayout's deck: 0 markers), run 029 holds release 1.7's clock trunk with rows from its record runs (every check but the decks) and the measurement of the sign-off command's Magic run, and run 030 is release 1.7, rows as for release 1.6. Runs 034 and 035 are the first layouts of the ring crossing's mends, rows as for release 1.6; their Magic runs were stopped after an hour below 80% read, and run 034's own current-density check and mutants failed (its record). Rows marked compact are the derivative (``hsp_compact``, at 80 MHz). Slacks are sign-off's, the worst over both
 modes and corners (setup at ss, hold at ff). Overflow is the router's final count of tracks over
 the adjusted capacity, and DRC counts the router's markers and the kit deck's markers.
 
@@ -54,6 +54,10 @@ Run   Date       Commit     Stage      WNS (ns)  TNS   Hold (ns) Overflow   DRC 
 032   2026-12-25 4ae0409*   compact    n/a       n/a   n/a       0          0 / n/a   397,596
 033   2026-12-25 f714329    rel. bars  +0.339    0     +0.094    0          0 / open  404,455
 033   2026-12-25 f714329    compact    +0.896    0     +0.122    0          0 / open  397,596
+034   2026-12-25 bc5cbf3    sign-off   +0.318    0     +0.123    0          0 / open  408,921
+034   2026-12-25 bc5cbf3    compact    +1.145    0     +0.106    0          0 / open  402,547
+035   2026-12-25 010344c    sign-off   +0.318    0     +0.122    0          0 / open  409,135
+035   2026-12-25 010344c    compact    +1.145    0     +0.106    0          0 / open  402,682
 ===== ========== ========== ========== ========= ===== ========= ========== ========= ============
 
 \* The commit checked out, with changes of the run not yet committed. The run's record says what
