@@ -69,4 +69,4 @@ Both integration checks failed on run 035's views: the functional models now giv
 CI
 ==
 
-``.ci/run`` on commit 010344c in a fresh clone with an empty HOME and a bare PATH failed on the integration step for the reason above; the CI of the landing commit is given in the closing records of this change.
+``.ci/run`` on commit 010344c in a fresh clone with an empty HOME and a bare PATH failed on the integration step for the reason above (10 minutes 50 s). On commit ce5d597, with the integration fix, it passed all 9 steps in 1,188 s.

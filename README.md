@@ -85,6 +85,7 @@ The main block's current density is judged at 100 MHz, the harder grade. Setup a
 - Both integration checks and their self-tests pass on the committed views with the fix of commit ab2003f, and the derivative's view checks with their self-tests pass (run 035).
 - From release 1.7, still holding: clock insertion under 3.5 ns at ss (F65), the tiled Magic check's margin over the reach of every rule (F66), no removed library cell in the final netlist or DEF (F61), every output driven by a `buf_4` or stronger (F67).
 - F73's fix (the fill on the kit's fill layers) is in the current commit's GDS, and `make check-gds-layers` passes on it (run 035).
+- CI (`.ci/run`, 9 steps) passes in a fresh clone of commit ce5d597 with an empty HOME and a bare PATH in 1,188 s (19.8 minutes) on the machine of run 035; later commits change documents only.
 
 ### Mutants
 
